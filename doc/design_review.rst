@@ -1,0 +1,155 @@
+Design review of tipperary-cst
+==============================
+
+The architecture plan was reviewed before any design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases through it step by step,
+first in ordinary operation, then at the limits, on errors and mode changes, and last against the
+area, pin counts and budgets, and reported only faults that they could show with a failing case.
+These are DR-1 to DR-13. A second set of cases, R2-1 to R2-4, came from a later reading of the plan
+and the requirements, with nothing run. Every fix below is part of "Specification of tipperary-cst"
+and "Interface of tipperary-cst".
+
+Testbench runs are named by their plusarg. The message model and the bank group pipeline model are
+the Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Port 0 sends a RETURN with hold set and many groups, then RELEASE on the same slot. The slot
+       was freed at once, so a CLAIM from port 1 cleared it while port 0's groups were still in the
+       table, and they allocated entries in port 1's new slot. The RELEASED descriptor also left
+       ahead of the RETURN's first group.
+     - high
+     - The ownership table has a releasing state, and every operation to a releasing slot is
+       refused. The slot is freed only when the bank group reports that its RELEASED descriptor
+       has left. One in-order output sequencer serves each bank group.
+     - ``+test=ownership``, message model
+   * - DR-2
+     - A RETURN of two or more groups is followed by a RETURN to the same bank group. Quad 0 of the
+       second overwrote the only frame buffer while the first was still being split, and a later
+       group left with the wrong PC.
+     - high
+     - Two frame buffers. A RETURN never writes a buffer that still holds unsplit frames, and one
+       of more than 8 groups holds its buffer longer.
+     - ``+test=split``, ``+test=workload``, pipeline model
+   * - DR-3
+     - A RETURN with hold set whose groups hit parked entries needs a read and a write of the
+       single-port table macro for every group, two accesses a cycle.
+     - high
+     - The table uses fakeregfile_32x46 (1R1W, write mask). Group k+1 reads while group k writes,
+       with forwarding from the write to the read.
+     - ``+test=split``, pipeline model
+   * - DR-4
+     - RETURN A (hold set) allocates continuation Y in a late group. RETURN B (hold clear) to the
+       same slot matched early, missed Y and resumed its own lanes alone, leaving A's lanes parked
+       for good.
+     - high
+     - The early tag match is used only when no earlier operation of the bank group is in the
+       table stage. Otherwise groups match in order, each seeing the previous group's update.
+     - ``+test=reconverge``, pipeline model
+   * - DR-5
+     - Two stalled ports of one side receive descriptors in the same cycle, but the queue pair had
+       one write port and the bank groups could not be stopped. A bypassing descriptor could also
+       overtake queued ones.
+     - high
+     - One queue macro for each side, in the port strips. The bank groups are held back by the
+       strip (by credits since R2-2). A descriptor bypasses only while its port's queue is empty.
+       A sub-core never makes ``rsp_ready`` wait for ``req_ready``.
+     - ``+test=stalls``, message model
+   * - DR-6
+     - A core reset arrives while a gated ingress register holds a valid header. The gate stayed
+       shut, the stale header survived the reset, and the next operations' flits were misframed.
+     - high
+     - ``cst_clock_gate`` opens while reset is asserted, and the minimum reset length counts the
+       gate.
+     - ``+test=resets``
+   * - DR-7
+     - An AHB-Lite read of a core-domain count waits for its handshake when the core reset asserts.
+       The fabric side never learned of it and held ``ahb_hreadyout`` low.
+     - high
+     - The core reset is synchronized into ``hclk``. Register accesses then end with ERROR and the
+       handshake is abandoned. The core side acts on a request only after it has seen the request
+       low. The depth limits are held in the core domain.
+     - ``+test=resets``
+   * - DR-8
+     - The kit's RAM model ORs each write into the stored word, so a push, pop and push at one
+       level read back the OR of two frames and gave a false ECC error.
+     - high
+     - The project writes its own models of all three macros, with overwrite under the write
+       mask.
+     - ``+test=overwrite`` on the RTL and the netlists
+   * - DR-9
+     - A CALL in which some lanes are full and others exceed the depth limit gave one error
+       descriptor with one cause, so the sub-core could not tell the lanes apart.
+     - medium
+     - The error descriptor's mask field holds the lanes of the first cause and its PC field
+       those of the second.
+     - ``+test=errors``
+   * - DR-10
+     - The 48 um band carried about 1,600 wires across its centre cut on M4 and M6, against about
+       1,235 usable tracks, and a taller band broke the 1.2:1 outline.
+     - high
+     - The reserved lane bits are dropped at the port register, the band is sized by global route
+       (about 56 um), and port strips at the west and east edges widen the die to about
+       312 x 260 um.
+     - Global route of the first top placement, floorplan check script
+   * - DR-11
+     - The queue pair (16.7 x 28 um) sat in the band and blocked M1 to M4 over most of its height,
+       where the cut is tightest.
+     - high
+     - One queue macro for each side, in the port strips.
+     - Global route of the first top placement
+   * - DR-12
+     - The partition outline was sized at 56% on the area before scan. Scan flops, the second frame
+       buffer, the larger 32x46 macro, taps, the clock tree and hold buffers would take it to
+       about 64%.
+     - medium
+     - The outline is sized on the area after the scan swap, with 5% for taps, clock tree, hold
+       buffers and repair, to about 138 x 99 um.
+     - Floorplan check script, at placement and after routing
+   * - DR-13
+     - The bank address called the stack position "depth", which clashed with the 8-bit recursion
+       depth.
+     - low
+     - The stack position is called its level.
+     - Specification
+   * - R2-1
+     - One stall of ``rsp_ready`` under load. Bypass was allowed only with the queue empty, and the
+       queue drained at one word a cycle while descriptors kept arriving, so the port stayed at a
+       quarter of its throughput and never recovered.
+     - high
+     - Once ``rsp_ready`` returns, the port's queue is no longer written. Its descriptors stay in
+       the receive FIFOs, held by the credits, until the queue and its read stages are empty, and
+       then the bypass resumes.
+     - ``+test=stalls``, message model
+   * - R2-2
+     - The FIFO that covered the registered response ready sat at the sending end. After ready
+       fell, about three more descriptors arrived from each losing bank group and were lost.
+     - high
+     - A receive FIFO of 4 descriptors for each bank group in each port strip, and response
+       credits. A bank group sends only with a credit for the side.
+     - ``+test=stalls``, message model
+   * - R2-3
+     - Back-to-back 8-group RETURNs on one bank group. With two frame buffers, a RETURN waited for
+       a free buffer before reading, so two RETURNs took 19 cycles, and the workload reached 421
+       operations per 1,000 cycles instead of 500.
+     - high
+     - The next RETURN starts its reads before its buffer is free. Decoded quads wait in landing
+       registers after the decoders, and reads stall until the buffer frees.
+     - ``+test=split``, ``+test=workload``, pipeline model
+   * - R2-4
+     - A fabric reset during a register write. The synchronized ``hresetn`` cleared the request's
+       address and data while the core side was about to apply them, which could corrupt a depth
+       limit.
+     - high
+     - The handshake's address, data and direction registers have no reset and are held until the
+       acknowledge has returned low. After ``hresetn`` the fabric side starts no request until it
+       sees the acknowledge low.
+     - ``+test=resets``
