@@ -1,0 +1,4 @@
+# Bank group partition in functional mode
+
+set mode func
+source constraints/cst_bank_group.sdc

@@ -1,0 +1,4 @@
+# Top level in functional mode
+
+set mode func
+source constraints/cst_top.sdc
