@@ -1,0 +1,62 @@
+# Session set-up
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set level $::env(FLOW_LEVEL)
+set results $::env(FLOW_RESULTS)
+set platform $::env(PLATFORM_DIR)
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner [string toupper $::env(FLOW_CORNER)]
+}
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $results
+
+source $flow_dir/$level/setup.tcl
+
+# Read the kit and the macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $cell_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+# Read one corner of the cells, and the macros' views
+foreach vt $cell_vts {
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+    lassign [split $group _] name date
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}VT_${corner}_nldm_${date}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+set_dont_use $dont_use
+
+# Read constraints, counting every object query that finds nothing
+proc read_flow_sdc {file} {
+  set ::flow_unmatched {}
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::flow_plain_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::flow_plain_COMMAND {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::flow_unmatched "COMMAND $args"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $file} message]
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command {}
+    rename ::flow_plain_$command ::$command
+  }
+  if {$status} {
+    error $message
+  }
+  foreach query $::flow_unmatched {
+    puts "Constraint matches nothing: $query"
+  }
+}

@@ -1,0 +1,21 @@
+# Picture of a placed level
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set level $::env(FLOW_LEVEL)
+set results $::env(FLOW_RESULTS)
+set platform $::env(PLATFORM_DIR)
+source $flow_dir/$level/setup.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $cell_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $results/3_place.def
+
+# Show cells, macros and pins without the power grid
+save_image -width 1000 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $results/3_place.png

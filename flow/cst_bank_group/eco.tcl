@@ -1,0 +1,3 @@
+# Bank group timing repair
+
+repair_timing -setup -setup_margin 0 -skip_pin_swap

@@ -1,0 +1,44 @@
+# Bank group settings
+
+set design cst_bank_group
+set cell_vts {L R SL}
+
+# Keep to cells with a scan twin and leave the thin cells out, which crowd the pins
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL*}
+
+# Macros
+set macro_masters {fakeram_256x64 fakeregfile_32x46}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+  lappend macro_libs $platform/lib/NLDM/$master.lib
+}
+set macro_orientations {R0 MY}
+
+# Floorplan
+set target_utilization 0.56
+set cell_growth 0.05
+set target_aspect 1.38
+set macro_halo 2.0
+set core_margin_x 0.432
+set core_margin_y 0.54
+
+# Pins
+set pin_layer M5
+set pin_pitch_tracks 3
+
+# The M5 straps take about one pin slot in eight
+set strap_slot_factor 1.15
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set power_pin_layer M6
+
+# Placement
+set place_density 0.60
+
+# Scan: four chains on core_clk, each from its scan_in bit to its scan_out bit
+set scan_chains {core_clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}}
+set scan_async_ports {}
