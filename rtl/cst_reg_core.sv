@@ -1,0 +1,191 @@
+// Core-side registers
+
+module cst_reg_core
+  import cst_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic                         request,
+  input  logic [3:0]                   request_index,
+  input  logic                         request_write,
+  input  logic [31:0]                  request_data,
+  output logic                         acknowledge,
+  output logic [31:0]                  read_data,
+
+  output logic [PORTS-1:0][7:0]        depth_limit,
+
+  input  logic [GROUPS-1:0][2:0]       bank_corrected,
+  input  logic [GROUPS-1:0][2:0]       bank_uncorrected,
+  input  logic [1:0]                   queue_corrected,
+  input  logic [1:0]                   queue_uncorrected,
+
+  output logic [GROUPS-1:0][1:0]       bank_inject,
+  input  logic [GROUPS-1:0]            bank_inject_done,
+  output logic [1:0][1:0]              queue_inject,
+  input  logic [1:0]                   queue_inject_done
+);
+
+  localparam logic [3:0] INDEX_DEPTH_LIMIT = REG_DEPTH_LIMIT[5:2];
+  localparam logic [3:0] INDEX_BANK_ECC = REG_BANK_ECC[5:2];
+  localparam logic [3:0] INDEX_QUEUE_ECC = REG_QUEUE_ECC[5:2];
+  localparam logic [3:0] INDEX_ECC_INJECT = REG_ECC_INJECT[5:2];
+  localparam int COUNTERS = 2 * (GROUPS + 2);
+
+  // Handshake: act once per request, and only after the request was seen low
+  logic request_seen;
+  logic armed;
+  logic access;
+
+  cst_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  assign access = armed & request_seen & ~acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_seen) begin
+        armed <= 1'b1;
+      end
+      if (access) begin
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  logic write_access;
+
+  assign write_access = access & request_write;
+
+  // Depth limits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depth_limit <= {PORTS{DEPTH_LIMIT_RESET}};
+    end else if (write_access) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (request_index == INDEX_DEPTH_LIMIT + 4'(p)) begin
+          depth_limit[p] <= request_data[7:0];
+        end
+      end
+    end
+  end
+
+  // Register the error pulses from the far units
+  logic [COUNTERS-1:0][2:0] increment;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        increment[2*g] <= bank_corrected[g];
+        increment[2*g+1] <= bank_uncorrected[g];
+      end
+      for (int s = 0; s < 2; s++) begin
+        increment[2*GROUPS+2*s] <= 3'(queue_corrected[s]);
+        increment[2*GROUPS+2*s+1] <= 3'(queue_uncorrected[s]);
+      end
+    end
+  end
+
+  // Saturating counts: corrected in even, uncorrectable in odd entries
+  logic [COUNTERS-1:0][15:0] count;
+  logic [COUNTERS/2-1:0]     count_clear;
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS / 2; c++) begin
+      if (c < GROUPS) begin
+        count_clear[c] = write_access & (request_index == INDEX_BANK_ECC + 4'(c));
+      end else begin
+        count_clear[c] = write_access & (request_index == INDEX_QUEUE_ECC + 4'(c - GROUPS));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        logic [16:0] sum;
+        sum = (count_clear[c/2] ? 17'd0 : {1'b0, count[c]}) + 17'(increment[c]);
+        count[c] <= sum[16] ? 16'hffff : sum[15:0];
+      end
+    end
+  end
+
+  // Error injection
+  logic [1:0] inject_type;
+  logic [2:0] inject_target;
+  logic       inject_done;
+
+  assign inject_done = (inject_target < 3'(GROUPS)) ? bank_inject_done[inject_target[1:0]]
+                     : queue_inject_done[inject_target[0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_type <= INJECT_NONE;
+      inject_target <= 3'd0;
+    end else if (write_access && request_index == INDEX_ECC_INJECT) begin
+      inject_target <= request_data[4:2];
+      if (request_data[1:0] == 2'd3 || request_data[4:2] > 3'(GROUPS + 1)) begin
+        inject_type <= INJECT_NONE;
+      end else begin
+        inject_type <= request_data[1:0];
+      end
+    end else if (inject_done) begin
+      inject_type <= INJECT_NONE;
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      bank_inject[g] = (inject_target == 3'(g)) ? inject_type : INJECT_NONE;
+    end
+    for (int s = 0; s < 2; s++) begin
+      queue_inject[s] = (inject_target == 3'(GROUPS + s)) ? inject_type : INJECT_NONE;
+    end
+  end
+
+  // Read data, held for the fabric side until the next access
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (request_index == INDEX_DEPTH_LIMIT + 4'(p)) begin
+        read_value = {24'd0, depth_limit[p]};
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (request_index == INDEX_BANK_ECC + 4'(g)) begin
+        read_value = {count[2*g+1], count[2*g]};
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (request_index == INDEX_QUEUE_ECC + 4'(s)) begin
+        read_value = {count[2*GROUPS+2*s+1], count[2*GROUPS+2*s]};
+      end
+    end
+    if (request_index == INDEX_ECC_INJECT) begin
+      read_value = {27'd0, inject_target, inject_type};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access && !request_write) begin
+      read_data <= read_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,68 @@
+// Response receive FIFO
+
+module cst_rsp_fifo
+  import cst_pkg::*;
+#(
+  parameter int WIDTH = 95
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  input  logic             pop
+);
+
+  localparam int POINTER_BITS = $clog2(RSP_CREDITS);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+    end
+  end
+
+  assign head_valid = (count != '0);
+
+  // Entries, each on its own gated clock
+  logic [RSP_CREDITS-1:0][WIDTH-1:0] entry;
+
+  for (genvar e = 0; e < RSP_CREDITS; e++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] value;
+
+    cst_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == POINTER_BITS'(e)),
+      .scan_en   (scan_en),
+      .reset     (~rst_n),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign entry[e] = value;
+  end
+
+  assign head_data = entry[read_pointer];
+
+endmodule
