@@ -82,7 +82,8 @@ lassign [dict get $target aspect] aspect_low aspect_high
 set aspect [expr {$width / $height}]
 result [expr {$aspect >= $aspect_low - 1e-6 && $aspect <= $aspect_high + 1e-6}] aspect \
   [format "core %.3f x %.3f um, %.3f:1, target %.2f to %.2f" $width $height $aspect $aspect_low $aspect_high]
-set row_pair [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set site_width [expr {54 * $dbu / 1000}]
+set row_pair [expr {2 * 270 * $dbu / 1000}]
 result [expr {[$core dy] % $row_pair == 0}] row_pairs \
   [format "height %.3f um is %s row pairs" $height [expr {[$core dy] % $row_pair == 0 ? [expr {[$core dy] / $row_pair}] : "no whole number of"}]]
 
@@ -226,7 +227,7 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "[$bterm getName] ($side $layer, wants $want_side $want_layers)"
   }
 }
-result [expr {[llength $misplaced] == 0}] pin_sides \
+result [expr {$signal_pins > 0 && [llength $misplaced] == 0}] pin_sides \
   "[expr {$signal_pins - [llength $misplaced]}] of $signal_pins signal pins on their edge and layer [lrange $misplaced 0 4]"
 result [expr {[lsort [dict keys $power_pins]] eq [dict get $target power_pin_layers]}] power_pins \
   "supply pins on [lsort [dict keys $power_pins]], target [dict get $target power_pin_layers]"
@@ -272,7 +273,11 @@ proc chain_loads {net} {
 }
 
 proc trace_chain {scan_in} {
-  set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
+  set bterm [[ord::get_db_block] findBTerm $scan_in]
+  if {$bterm eq "NULL"} {
+    return [list {} "no port $scan_in"]
+  }
+  set net [$bterm getNet]
   set registers {}
   for {set step 0} {$net ne "NULL" && $step < 100000} {incr step} {
     set loads [chain_loads $net]
@@ -310,6 +315,15 @@ foreach {domain chains} $scan_chains {
     foreach inst $registers {
       dict incr chained [$inst getName]
     }
+  }
+}
+if {[info exists scan_partition_chains]} {
+  foreach {name ports} $scan_partition_chains {
+    lassign $ports scan_in scan_out
+    lassign [trace_chain $scan_in] registers end
+    set through [lmap inst $registers {$inst getName}]
+    result [expr {$end eq $scan_out && [lsort -unique $through] eq [list $name]}] chain/$scan_in \
+      "through [lsort -unique $through], ends at $end, target $name to $scan_out"
   }
 }
 set unchained 0
@@ -374,10 +388,9 @@ if {$level eq "cst_top"} {
     dict set boxes $place $box
     result [expr {$at eq $place && [$inst getOrient] eq $orientation}] partition/[$inst getName] \
       "$at turned [$inst getOrient], target $place $orientation"
-    set site [[lindex [$block getRows] 0] getSite]
     set dx [expr {[$box xMin] - [$core xMin]}]
     set dy [expr {[$box yMin] - [$core yMin]}]
-    result [expr {$dx % [$site getWidth] == 0 && $dx % $track == 0 && $dy % (2 * [$site getHeight]) == 0}] grid/[$inst getName] \
+    result [expr {$dx % $site_width == 0 && $dx % $track == 0 && $dy % $row_pair == 0}] grid/[$inst getName] \
       [format "origin (%.3f, %.3f) um from the core's corner" [um $dx] [um $dy]]
   }
   if {[dict size $boxes] == 4} {

@@ -93,9 +93,9 @@ check-floorplan-negative:
 	@if $(call flow_env,cst_bank_group) FLOW_CHECK_DEF=tests/cases/bank_turned.def $(PNR) $(PNR_FLAGS) checks/floorplan_check.tcl > build/cst_bank_group/check_negative.log 2>&1; then \
 	  echo "floorplan check passed a turned bank"; exit 1; \
 	fi
-	@grep -q 'orientation' build/cst_bank_group/check_negative.log \
+	@grep -q '^FAIL orientation/' build/cst_bank_group/check_negative.log \
 	  || { echo "floorplan check failed, but not on the orientation"; tail -20 build/cst_bank_group/check_negative.log; exit 1; }
-	@grep 'FAIL' build/cst_bank_group/check_negative.log
+	@grep '^FAIL' build/cst_bank_group/check_negative.log
 	@echo "floorplan check failed on the turned bank, as it must"
 
 # Continuous integration: the partition through placement, held to its targets

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
 set platform $::env(PLATFORM_DIR)
+set corner SS
 source $flow_dir/$level/setup.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -15,7 +16,10 @@ foreach lef $macro_lefs {
 }
 read_def $results/3_place.def
 
-# Show cells, macros and pins without the power grid
-save_image -width 1000 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $results/3_place.png
+# Show cells, macros and pins without the power grid, and where the cells
+# are too small to draw, their density
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+if {$picture_density} {
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width $picture_width {*}$options $results/3_place.png

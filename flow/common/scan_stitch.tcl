@@ -200,10 +200,44 @@ foreach {domain chains} $scan_chains {
       set previous $inst
     }
     drive_port $scan_out $net
-    lappend chain_report [list $scan_in $scan_out [llength $order] [expr {$length / double($dbu)}]]
+    lappend chain_report [list $scan_in $scan_out [format "%d registers, %.0f um between them" [llength $order] [expr {$length / double($dbu)}]]]
   }
 }
+# Run each top chain through a partition's chains in series, from its first
+# scan input to its last scan output
+if {[info exists scan_partition_chains]} {
+  foreach {name ports} $scan_partition_chains {
+    lassign $ports scan_in scan_out
+    set inst [$block findInst $name]
+    set inputs [lsort -dictionary [lmap iterm [$inst getITerms] {
+      expr {[string match scan_in* [[$iterm getMTerm] getName]] ? [[$iterm getMTerm] getName] : [continue]}
+    }]]
+    set count [llength $inputs]
+    set first [$inst findITerm [lindex $inputs 0]]
+    set net [port_net $scan_in]
+    if {[$first getNet] ne $net} {
+      $first disconnect
+      $first connect $net
+    }
+    for {set chain 1} {$chain < $count} {incr chain} {
+      set from [$inst findITerm "scan_out\[[expr {$chain - 1}]\]"]
+      set to [$inst findITerm "scan_in\[$chain\]"]
+      if {[$from getNet] eq "NULL" || [$to getNet] ne [$from getNet]} {
+        error "$name: scan_out\[[expr {$chain - 1}]\] does not feed scan_in\[$chain\]"
+      }
+    }
+    set last [$inst findITerm "scan_out\[[expr {$count - 1}]\]"]
+    set net [$last getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_$name"]
+      $last connect $net
+    }
+    drive_port $scan_out $net
+    lappend chain_report [list $scan_in $scan_out "the $count chains of $name"]
+  }
+}
+
 foreach chain $chain_report {
-  lassign $chain scan_in scan_out length wire
-  puts [format "Scan chain %s to %s: %d registers, %.0f um between them" $scan_in $scan_out $length $wire]
+  lassign $chain scan_in scan_out description
+  puts "Scan chain $scan_in to $scan_out: $description"
 }

@@ -39,6 +39,10 @@ set power_pin_layer M6
 # Placement
 set place_density 0.60
 
+# Picture
+set picture_width 600
+set picture_density 0
+
 # Scan: four chains on core_clk, each from its scan_in bit to its scan_out bit
 set scan_chains {core_clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}}
 set scan_async_ports {}

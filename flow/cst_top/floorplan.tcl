@@ -1,0 +1,144 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [um [$site getWidth]]
+set row_pair [expr {2 * [um [$site getHeight]]}]
+
+# Partition origins go on a grid of whole sites and M5 tracks in x and of
+# row pairs in y, so that the copies' pins stay on the top's tracks whether
+# turned R0 or MX
+set origin_grid_x 0.432
+set partitions [sort_by_name [find_macros $partition]]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+
+# Lay out the rows: south channel, partitions, band, partitions, north channel
+set south_y [snap_down $south_channel $row_pair]
+set north_y [snap_up [expr {$south_y + $partition_height + $band_height}] $row_pair]
+set die_height [snap_down [expr {$north_y + $partition_height + $north_channel}] $row_pair]
+
+# Lay out the columns: strip, partition, middle channel, partition, strip
+set strip_width [expr {max($strip_width_min, ($target_aspect * $die_height - 2 * $partition_width - $middle_channel) / 2.0)}]
+set west_x [snap_up [expr {$core_margin_x + $strip_width}] $origin_grid_x]
+set east_x [snap_down [expr {$west_x + $partition_width + $middle_channel}] $origin_grid_x]
+set core_width [snap_up [expr {$east_x + $partition_width + $strip_width - $core_margin_x}] $origin_grid_x]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set rows [expr {round($core_height / [um [$site getHeight]])}]
+set sites [expr {round($core_width / $site_width)}]
+puts [format "Floorplan: partitions %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f, band %.2f um, strips %.2f um" \
+  $partition_width $partition_height $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {$north_y - $south_y - $partition_height}] [expr {$west_x - $core_margin_x}]]
+
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites \
+  -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
+source $platform/openRoad/make_tracks.tcl
+
+# Place the partitions with every pin field facing the band
+set partition_sites [list \
+  [list $west_x $north_y R0] \
+  [list $east_x $north_y R0] \
+  [list $west_x $south_y MX] \
+  [list $east_x $south_y MX]]
+foreach inst $partitions partition_site $partition_sites {
+  lassign $partition_site x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+# Place a queue macro in each port strip, level with the band, pins facing
+# the centre; the first strip by name serves the west ports
+set track_pitch 0.048
+set queues [sort_by_name [find_macros fakeregfile_64x64]]
+set queue_master [[lindex $queues 0] getMaster]
+set band_middle [expr {($south_y + $partition_height + $north_y) / 2.0}]
+set queue_y [snap_down [expr {$band_middle - [um [$queue_master getHeight]] / 2.0}] $track_pitch]
+set queue_sites [list \
+  [list $core_margin_x $queue_y MY] \
+  [list [expr {$core_margin_x + $core_width - [um [$queue_master getWidth]]}] $queue_y R0]]
+foreach inst $queues queue_site $queue_sites {
+  lassign $queue_site x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+foreach inst [find_macros] {
+  $inst setPlacementStatus FIRM
+}
+
+# Cut the rows around the macros and place the taps
+tapcell -distance 20 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# Keep cells out of the halos
+foreach inst [find_macros] {
+  set halo [expr {[[$inst getMaster] getName] eq $partition ? $partition_halo : $macro_halo}]
+  set box [$inst getBBox]
+  set x1 [expr {max($core_margin_x, [um [$box xMin]] - $halo)}]
+  set y1 [expr {max($core_margin_y, [um [$box yMin]] - $halo)}]
+  set x2 [expr {min($core_margin_x + $core_width, [um [$box xMax]] + $halo)}]
+  set y2 [expr {min($core_margin_y + $core_height, [um [$box yMax]] + $halo)}]
+  create_blockage -region [list $x1 $y1 $x2 $y2]
+}
+
+# Build the power grid: rails and M5/M6 straps between the partitions, M7
+# straps over them onto their M6 pins, and the M8/M9 mesh over everything.
+# Cuts between M6 and M7 and between M8 and M9 are spread out as the
+# kit's spacing rules need, which the default via arrays break.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -halo $partition_halo
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
+define_pdn_grid -name queues -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo $macro_halo
+add_pdn_connect -grid queues -layers {M4 M5}
+pdngen
+
+# Place the sub-core pins on the west and east edges, level with the band,
+# and the AHB-Lite, scan, clock and reset pins on the south edge, under the
+# middle channel
+set port_span 34.0
+set west_groups [list sc0_* [expr {$band_middle}] sc1_* [expr {$band_middle - $port_span}]]
+foreach {pattern y} $west_groups {
+  set_io_pin_constraint -pin_names [get_ports $pattern] -region left:[format %.3f $y]-[format %.3f [expr {$y + $port_span}]]
+}
+set east_groups [list sc2_* [expr {$band_middle}] sc3_* [expr {$band_middle - $port_span}]]
+foreach {pattern y} $east_groups {
+  set_io_pin_constraint -pin_names [get_ports $pattern] -region right:[format %.3f $y]-[format %.3f [expr {$y + $port_span}]]
+}
+set south_ports [get_ports {core_clk core_rst_n hclk hresetn ahb_* scan_* test_mode}]
+set middle_x [expr {$die_width / 2.0}]
+set south_span 16.0
+set_io_pin_constraint -pin_names $south_ports \
+  -region bottom:[format %.3f [expr {$middle_x - $south_span / 2}]]-[format %.3f [expr {$middle_x + $south_span / 2}]]
+place_pins -hor_layers $port_layers_west_east -ver_layers $port_layers_south

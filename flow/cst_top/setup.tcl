@@ -1,0 +1,56 @@
+# Top level settings
+
+set design cst_top
+set cell_vts {L R SL}
+
+# Keep to cells with a scan twin and leave the thin cells out, which crowd the pins
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL*}
+
+# Macros: the queues and the placed partition, whose views the partition's flow writes
+set partition cst_bank_group
+set partition_views [file normalize [file join $results .. $partition]]
+set macro_masters [list fakeregfile_64x64 $partition]
+set macro_lefs [list $platform/lef/fakeregfile_64x64.lef $partition_views/$partition.lef]
+set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/${partition}_[string tolower $corner].lib]
+set macro_orientations {R0 MY MX}
+
+# Floorplan: the band carries the request and response buses past the
+# partitions' pin fields, the strips hold the ports' registers and queues
+# and take up what the outline's aspect leaves over
+set target_aspect 1.2
+set band_height 56.0
+set strip_width_min 12.0
+set middle_channel 8.0
+set north_channel 2.0
+set south_channel 8.0
+set macro_halo 2.0
+set partition_halo 1.0
+set core_margin_x 0.432
+set core_margin_y 0.54
+
+# Pins
+set port_layers_west_east {M4 M6}
+set port_layers_south {M5 M7}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_pin_layer M9
+
+# Placement
+set place_density 0.60
+
+# Picture
+set picture_width 800
+set picture_density 1
+
+# Scan: a chain for each domain of the top's registers, and four chains that
+# run through the partitions' own chains in series
+set scan_chains {core_clk {{scan_in[4] scan_out[4]}} hclk {{scan_in[5] scan_out[5]}}}
+set scan_partition_chains {
+  u_bank_group0 {scan_in[0] scan_out[0]}
+  u_bank_group1 {scan_in[1] scan_out[1]}
+  u_bank_group2 {scan_in[2] scan_out[2]}
+  u_bank_group3 {scan_in[3] scan_out[3]}
+}
+set scan_async_ports {core_rst_n hresetn}
