@@ -11,9 +11,9 @@ FLOW_COMMON := flow/common/init.tcl flow/common/util.tcl flow/common/checks.tcl 
 flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).sdc
 
-.PHONY: FORCE $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) picture-$(level))
+.PHONY: FORCE $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) cts-$(level) picture-$(level))
 .PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
-FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
+FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
   $(foreach corner,ss tt ff,build/cst_bank_group/abstract_$(corner).inputs build/cst_bank_group/cst_bank_group_$(corner).lib)
 .SECONDARY: $(FLOW_STAGE_FILES)
 
@@ -32,7 +32,7 @@ define flow_run
 	@echo "$(1): $(2), log in build/$(2)/$(1).log"
 	@$(call flow_env,$(2)) $(3) $(PNR) $(PNR_FLAGS) $(4) > build/$(2)/$(1).log 2>&1 \
 	  || { tail -30 build/$(2)/$(1).log; exit 1; }
-	@grep -h -E '^(Floorplan|Scan|Timing|Checks|Check failed)' build/$(2)/$(1).log || true
+	@grep -h -E '^(Floorplan|Scan|Clock tree|Timing|Checks|Check failed)' build/$(2)/$(1).log || true
 endef
 
 # Floorplan, power grid, pins and scan swap
@@ -51,8 +51,16 @@ build/%/3_place.inputs: FORCE build/%/2_floorplan.odb constraints/%.sdc $(FLOW_C
 build/%/3_place.odb: build/%/3_place.inputs
 	$(call flow_run,3_place,$*,,flow/common/place.tcl)
 
-# Views of the placed partition for the top, one corner a session
-build/cst_bank_group/abstract_%.inputs: FORCE build/cst_bank_group/3_place.odb constraints/cst_bank_group.sdc \
+# Clock trees, then repair of setup and hold against them
+build/%/4_cts.inputs: FORCE build/%/3_place.odb constraints/%.sdc $(FLOW_COMMON) \
+    flow/common/cts.tcl flow/%/setup.tcl flow/%/clock.tcl flow/%/eco.tcl
+	$(flow_record_inputs)
+
+build/%/4_cts.odb: build/%/4_cts.inputs
+	$(call flow_run,4_cts,$*,,flow/common/cts.tcl)
+
+# Views of the partition with its clock tree for the top, one corner a session
+build/cst_bank_group/abstract_%.inputs: FORCE build/cst_bank_group/4_cts.odb constraints/cst_bank_group.sdc \
     $(FLOW_COMMON) flow/common/abstract.tcl flow/cst_bank_group/setup.tcl
 	$(flow_record_inputs)
 
@@ -68,6 +76,7 @@ build/cst_top/3_place.inputs: build/cst_bank_group/cst_bank_group.lef build/cst_
 # Stage targets
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: build/%/2_floorplan.odb
 $(foreach level,$(FLOW_LEVELS),place-$(level)): place-%: build/%/3_place.odb
+$(foreach level,$(FLOW_LEVELS),cts-$(level)): cts-%: build/%/4_cts.odb
 abstract-cst_bank_group: build/cst_bank_group/cst_bank_group_ss.lib
 
 # Pictures of the placed levels

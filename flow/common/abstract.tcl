@@ -3,11 +3,13 @@
 source [file join [file dirname [file normalize [info script]]] init.tcl]
 source $flow_dir/common/util.tcl
 
-read_db $results/3_place.odb
+read_db $results/4_cts.odb
 
 # Time the block without outside drivers, which the top supplies
 set no_drivers 1
+set clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -35,21 +35,41 @@ foreach lib $macro_libs {
 }
 set_dont_use $dont_use
 
-# Read constraints, counting every object query that finds nothing
+# Read constraints, counting every name or pattern in an object query that
+# finds nothing, also where others in the same query do
 proc read_flow_sdc {file} {
   set ::flow_unmatched {}
-  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $queries {
     rename ::$command ::flow_plain_$command
     proc ::$command {args} [string map [list COMMAND $command] {
-      set found [::flow_plain_COMMAND {*}$args]
-      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
-        lappend ::flow_unmatched "COMMAND $args"
+      set options {}
+      set patterns {}
+      for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        if {$word in {-filter -of_objects}} {
+          lappend options $word [lindex $args [incr i]]
+        } elseif {[string match -* $word]} {
+          lappend options $word
+        } else {
+          lappend patterns {*}$word
+        }
       }
-      return $found
+      if {"-quiet" ni $options && "-of_objects" ni $options} {
+        foreach pattern $patterns {
+          if {[llength [::flow_plain_COMMAND -quiet {*}$options $pattern]] == 0} {
+            lappend ::flow_unmatched "COMMAND $options $pattern"
+          }
+        }
+        if {[llength $patterns] == 0 && [llength [::flow_plain_COMMAND -quiet {*}$options]] == 0} {
+          lappend ::flow_unmatched "COMMAND $options"
+        }
+      }
+      return [::flow_plain_COMMAND {*}$args]
     }]
   }
   set status [catch {read_sdc $file} message]
-  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  foreach command $queries {
     rename ::$command {}
     rename ::flow_plain_$command ::$command
   }

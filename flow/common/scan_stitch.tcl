@@ -3,34 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Return the port that clocks a register, through clock gates and buffers
-proc clock_source {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Return the register or port that drives a net, through buffers
 proc data_source {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {

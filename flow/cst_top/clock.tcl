@@ -1,0 +1,17 @@
+# Top clock trees
+
+# Price clock wires as routed on M5, not by the kit's slower average
+set_wire_rc -clock -layer M5
+
+# Take the queue macros' clock pins off the net while the trees are built,
+# so that the builder puts no separate macro tree ahead of the registers.
+# The partitions stay on the tree, which balances them by the insertion
+# delay that their timing views give.
+set macro_clocks [detach_macro_clocks fakeregfile_64x64]
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 25
+
+# Hang each macro clock pin on the nearest buffer of the register tree
+attach_to_leaves $macro_clocks
