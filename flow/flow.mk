@@ -32,7 +32,7 @@ define flow_run
 	@echo "$(1): $(2), log in build/$(2)/$(1).log"
 	@$(call flow_env,$(2)) $(3) $(PNR) $(PNR_FLAGS) $(4) > build/$(2)/$(1).log 2>&1 \
 	  || { tail -30 build/$(2)/$(1).log; exit 1; }
-	@grep -h -E '^(Floorplan|Scan|Clock tree|Timing|Checks|Check failed)' build/$(2)/$(1).log || true
+	@grep -h -E '^(Floorplan|Scan|Clock tree|Timing|Checks|Check failed|.INFO GRT-9041)' build/$(2)/$(1).log || true
 endef
 
 # Floorplan, power grid, pins and scan swap

@@ -30,6 +30,9 @@ check_endpoints_constrained $results/3_place.unconstrained.rpt
 check_macros_legal $macro_orientations
 check_supplies_connected 1
 set figures [concat [design_figures] [write_timing_report 3_place]]
+
+# Route a copy globally to see whether the placement will route, and where it is crowded
+lappend figures routable [check_routability -allow_congestion -report_file $results/3_place.congestion.rpt]
 write_figures 3_place $figures
 finish_checks 3_place
 

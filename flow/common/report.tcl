@@ -56,6 +56,7 @@ proc design_figures {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
+  set slvt 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -66,6 +67,9 @@ proc design_figures {} {
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
     }
   }
   set core [$block getCoreArea]
@@ -74,7 +78,7 @@ proc design_figures {} {
   return [list cells $cells cell_area_um2 $cell_area macro_area_um2 $macro_area \
     core_width_um [expr {[$core dx] / double($dbu)}] core_height_um [expr {[$core dy] / double($dbu)}] \
     die_width_um [expr {[$die dx] / double($dbu)}] die_height_um [expr {[$die dy] / double($dbu)}] \
-    utilization [expr {($cell_area + $macro_area) / $core_area}]]
+    utilization [expr {($cell_area + $macro_area) / $core_area}] slvt_share [expr {double($slvt) / max(1, $cells)}]]
 }
 
 # Write a stage's figures as name and value lines
