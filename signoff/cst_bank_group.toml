@@ -1,0 +1,94 @@
+# Bank group partition
+
+include = "signoff/cst_bank_group.limits.toml"
+design = "designs/cst_bank_group.json"
+
+[files]
+synth = "build/cst_bank_group/synth.v"
+def = "build/cst_bank_group/6_final.def"
+gds = "build/cst_bank_group/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cst_bank_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cst_bank_group_shift.sdc"]
+
+# Port budgets from the top's wire lengths, as derived in "Partition port budgets"
+[[timing.port]]
+name = ["req_credit"]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["req_*"]
+input_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rsp_credit"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rsp_*"]
+output_ns = [0.0, 0.350]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["release_*"]
+output_ns = [0.0, 0.200]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ecc_inject"]
+input_ns = [0.0, 0.325]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ecc_*"]
+output_ns = [0.0, 0.225]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.325]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out"]
+output_ns = [0.0, 0.850]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in"]
+input_ns = [0.0, 0.725]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Macros, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# The top's queue macro, which the testbench around the partition instantiates
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
