@@ -5,7 +5,8 @@ set -eu
 level=$1
 netlist=$2
 work=$3
-scan=${4:-}
+stages=$4
+scan=${5:-}
 
 # Work in the real folder, with the inputs one folder below
 rm -rf "$work"
@@ -41,8 +42,8 @@ if [ -n "$scan" ]; then
 else
   cp "$netlist" "$work/in/net.v"
 fi
-if [ -d "build/syn/$level/stages" ]; then
-  cp -r "build/syn/$level/stages" "$work/in/stages"
+if [ -d "$stages" ]; then
+  cp -r "$stages" "$work/in/stages"
 fi
 
 # Let an unknown of the RTL match any value where the reference holds one

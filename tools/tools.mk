@@ -60,10 +60,10 @@ FORCE:
 
 # Equivalence of the partition's netlists with its RTL
 equiv-cst_bank_group: build/cst_bank_group/synth.v
-	tools/equiv.sh cst_bank_group build/cst_bank_group/synth.v $(SYN_DIR)/equiv_cst_bank_group
+	tools/equiv.sh cst_bank_group build/cst_bank_group/synth.v $(SYN_DIR)/equiv_cst_bank_group $(SYN_DIR)/cst_bank_group/stages
 
 equiv-cst_bank_group-scan: build/cst_bank_group/synth.v
-	tools/equiv.sh cst_bank_group $(BANK_GROUP_SCAN_NETLIST) $(SYN_DIR)/equiv_cst_bank_group_scan scan
+	tools/equiv.sh cst_bank_group $(BANK_GROUP_SCAN_NETLIST) $(SYN_DIR)/equiv_cst_bank_group_scan $(SYN_DIR)/cst_bank_group/stages scan
 
 # Sign-off configuration and early constraint checks
 validate:
