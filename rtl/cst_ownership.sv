@@ -20,6 +20,7 @@ module cst_ownership
   output logic [PORTS-1:0][1:0]             op_opcode,
   output logic [PORTS-1:0]                  op_hold,
   output logic [PORTS-1:0][3:0]             op_slot,
+  output logic [PORTS-1:0][GROUPS-1:0]      op_target,
   output logic [PORTS-1:0][LANES-1:0]       op_mask,
   output logic [PORTS-1:0][2:0]             op_refuse,
   output logic [PORTS-1:0][BEAT_BITS-1:0]   op_beat,
@@ -29,7 +30,7 @@ module cst_ownership
   input  logic [GROUPS-1:0][1:0]            release_slot
 );
 
-  localparam int OP_BITS = 2 + 2 + 1 + 4 + LANES + 3 + BEAT_BITS;
+  localparam int OP_BITS = 2 + 2 + 1 + 4 + GROUPS + LANES + 3 + BEAT_BITS;
 
   // Table of owner, valid and releasing per wave slot
   logic [SLOTS-1:0]      entry_valid;
@@ -60,23 +61,40 @@ module cst_ownership
   assign check = load & flit_first;
   assign flit_take = drop | load;
 
-  // Check each header against the table once, as it enters
-  logic [PORTS-1:0][2:0] cause;
-  logic [PORTS-1:0]      claim_ahead;
+  // Check each header against the table once, as it enters. Everything but the acceptance of
+  // lower ports is formed first, because acceptance waits for the crossbars' grants.
+  logic [PORTS-1:0]             releasing;
+  logic [PORTS-1:0]             claim_free;
+  logic [PORTS-1:0]             release_own;
+  logic [PORTS-1:0]             other_own;
+  logic [PORTS-1:0][PORTS-1:0]  same_slot;
+  logic [PORTS-1:0]             claim_ahead;
+  logic [PORTS-1:0][2:0]        cause;
 
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      releasing[p] = entry_releasing[in_slot[p]];
+      claim_free[p] = (in_opcode[p] == OP_CLAIM) & ~entry_valid[in_slot[p]] & ~releasing[p];
+      other_own[p] = entry_valid[in_slot[p]] & (entry_owner[in_slot[p]] == 2'(p)) & ~releasing[p];
+      release_own[p] = (in_opcode[p] == OP_RELEASE) & other_own[p];
+      for (int q = 0; q < PORTS; q++) begin
+        same_slot[p][q] = (in_slot[p] == in_slot[q]);
+      end
+    end
+  end
+
+  // Claims of one free slot in the same cycle go to the lowest port
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       claim_ahead[p] = 1'b0;
       for (int q = 0; q < p; q++) begin
-        if (check[q] && in_opcode[q] == OP_CLAIM && in_slot[q] == in_slot[p]) begin
-          claim_ahead[p] = 1'b1;
-        end
+        claim_ahead[p] = claim_ahead[p] | (check[q] & claim_free[q] & same_slot[p][q]);
       end
-      if (entry_releasing[in_slot[p]]) begin
+      if (releasing[p]) begin
         cause[p] = CAUSE_RELEASING;
       end else if (in_opcode[p] == OP_CLAIM) begin
-        cause[p] = (entry_valid[in_slot[p]] || claim_ahead[p]) ? CAUSE_OWNED : CAUSE_NONE;
-      end else if (!entry_valid[in_slot[p]] || entry_owner[in_slot[p]] != 2'(p)) begin
+        cause[p] = (claim_free[p] && !claim_ahead[p]) ? CAUSE_NONE : CAUSE_OWNED;
+      end else if (!other_own[p]) begin
         cause[p] = CAUSE_NOT_OWNER;
       end else begin
         cause[p] = CAUSE_NONE;
@@ -84,7 +102,7 @@ module cst_ownership
     end
   end
 
-  // Update the table
+  // Update the table; a slot that several ports claim gets its valid bit from any of them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -98,11 +116,11 @@ module cst_ownership
         end
       end
       for (int p = PORTS - 1; p >= 0; p--) begin
-        if (check[p] && cause[p] == CAUSE_NONE && in_opcode[p] == OP_CLAIM) begin
+        if (check[p] && claim_free[p]) begin
           entry_valid[in_slot[p]] <= 1'b1;
           entry_owner[in_slot[p]] <= 2'(p);
         end
-        if (check[p] && cause[p] == CAUSE_NONE && in_opcode[p] == OP_RELEASE) begin
+        if (check[p] && release_own[p]) begin
           entry_releasing[in_slot[p]] <= 1'b1;
         end
       end
@@ -137,6 +155,15 @@ module cst_ownership
     logic op_clk;
     logic [OP_BITS-1:0] op_next;
     logic [OP_BITS-1:0] op_data;
+    logic [GROUPS-1:0]  target;
+
+    // Decode the bank group of a header ahead, to keep the crossbar's request shallow
+    always_comb begin
+      target = '0;
+      if (flit_first[p]) begin
+        target[in_slot[p][1:0]] = 1'b1;
+      end
+    end
 
     cst_clock_gate u_gate (
       .clk       (clk),
@@ -146,15 +173,15 @@ module cst_ownership
       .gated_clk (op_clk)
     );
 
-    assign op_next = {flit_first[p], flit_last[p], in_opcode[p], flit_hdr[p][HDR_HOLD], in_slot[p],
+    assign op_next = {flit_first[p], flit_last[p], in_opcode[p], flit_hdr[p][HDR_HOLD], in_slot[p], target,
                       flit_hdr[p][HDR_MASK +: LANES], cause[p], flit_beat[p]};
 
     always_ff @(posedge op_clk) begin
       op_data <= op_next;
     end
 
-    assign {op_first[p], op_last[p], op_opcode[p], op_hold[p], op_slot[p], op_mask[p], op_refuse[p],
-            op_beat[p]} = op_data;
+    assign {op_first[p], op_last[p], op_opcode[p], op_hold[p], op_slot[p], op_target[p], op_mask[p],
+            op_refuse[p], op_beat[p]} = op_data;
   end
 
 endmodule

@@ -9,7 +9,7 @@ module cst_reg_core
   input  logic                         request,
   input  logic [3:0]                   request_index,
   input  logic                         request_write,
-  input  logic [31:0]                  request_data,
+  input  logic [7:0]                   request_data,
   output logic                         acknowledge,
   output logic [31:0]                  read_data,
 
@@ -35,6 +35,7 @@ module cst_reg_core
   // Handshake: act once per request, and only after the request was seen low
   logic request_seen;
   logic armed;
+  logic capture;
   logic access;
 
   cst_sync #(
@@ -45,16 +46,18 @@ module cst_reg_core
     .q   (request_seen)
   );
 
-  assign access = armed & request_seen & ~acknowledge;
+  assign capture = armed & request_seen & ~acknowledge & ~access;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
+      access <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       if (!request_seen) begin
         armed <= 1'b1;
       end
+      access <= capture;
       if (access) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
@@ -63,9 +66,22 @@ module cst_reg_core
     end
   end
 
+  // Take the payload into this domain one cycle before acting on it
+  logic [3:0] access_index;
+  logic       access_write;
+  logic [7:0] access_data;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      access_index <= request_index;
+      access_write <= request_write;
+      access_data <= request_data;
+    end
+  end
+
   logic write_access;
 
-  assign write_access = access & request_write;
+  assign write_access = access & access_write;
 
   // Depth limits
   always_ff @(posedge clk) begin
@@ -73,28 +89,33 @@ module cst_reg_core
       depth_limit <= {PORTS{DEPTH_LIMIT_RESET}};
     end else if (write_access) begin
       for (int p = 0; p < PORTS; p++) begin
-        if (request_index == INDEX_DEPTH_LIMIT + 4'(p)) begin
-          depth_limit[p] <= request_data[7:0];
+        if (access_index == INDEX_DEPTH_LIMIT + 4'(p)) begin
+          depth_limit[p] <= access_data[7:0];
         end
       end
     end
   end
 
-  // Register the error pulses from the far units
+  // Register the error counts of the bank groups; the strips register their own
+  logic [2*GROUPS-1:0][2:0] bank_increment;
   logic [COUNTERS-1:0][2:0] increment;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      increment <= '0;
+      bank_increment <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        increment[2*g] <= bank_corrected[g];
-        increment[2*g+1] <= bank_uncorrected[g];
+        bank_increment[2*g] <= bank_corrected[g];
+        bank_increment[2*g+1] <= bank_uncorrected[g];
       end
-      for (int s = 0; s < 2; s++) begin
-        increment[2*GROUPS+2*s] <= 3'(queue_corrected[s]);
-        increment[2*GROUPS+2*s+1] <= 3'(queue_uncorrected[s]);
-      end
+    end
+  end
+
+  always_comb begin
+    increment[2*GROUPS-1:0] = bank_increment;
+    for (int s = 0; s < 2; s++) begin
+      increment[2*GROUPS+2*s] = 3'(queue_corrected[s]);
+      increment[2*GROUPS+2*s+1] = 3'(queue_uncorrected[s]);
     end
   end
 
@@ -105,9 +126,9 @@ module cst_reg_core
   always_comb begin
     for (int c = 0; c < COUNTERS / 2; c++) begin
       if (c < GROUPS) begin
-        count_clear[c] = write_access & (request_index == INDEX_BANK_ECC + 4'(c));
+        count_clear[c] = write_access & (access_index == INDEX_BANK_ECC + 4'(c));
       end else begin
-        count_clear[c] = write_access & (request_index == INDEX_QUEUE_ECC + 4'(c - GROUPS));
+        count_clear[c] = write_access & (access_index == INDEX_QUEUE_ECC + 4'(c - GROUPS));
       end
     end
   end
@@ -118,8 +139,14 @@ module cst_reg_core
     end else begin
       for (int c = 0; c < COUNTERS; c++) begin
         logic [16:0] sum;
-        sum = (count_clear[c/2] ? 17'd0 : {1'b0, count[c]}) + 17'(increment[c]);
-        count[c] <= sum[16] ? 16'hffff : sum[15:0];
+        sum = {1'b0, count[c]} + 17'(increment[c]);
+        if (count_clear[c/2]) begin
+          count[c] <= 16'(increment[c]);
+        end else if (sum[16]) begin
+          count[c] <= 16'hffff;
+        end else begin
+          count[c] <= sum[15:0];
+        end
       end
     end
   end
@@ -136,12 +163,12 @@ module cst_reg_core
     if (!rst_n) begin
       inject_type <= INJECT_NONE;
       inject_target <= 3'd0;
-    end else if (write_access && request_index == INDEX_ECC_INJECT) begin
-      inject_target <= request_data[4:2];
-      if (request_data[1:0] == 2'd3 || request_data[4:2] > 3'(GROUPS + 1)) begin
+    end else if (write_access && access_index == INDEX_ECC_INJECT) begin
+      inject_target <= access_data[4:2];
+      if (access_data[1:0] == 2'd3 || access_data[4:2] > 3'(GROUPS + 1)) begin
         inject_type <= INJECT_NONE;
       end else begin
-        inject_type <= request_data[1:0];
+        inject_type <= access_data[1:0];
       end
     end else if (inject_done) begin
       inject_type <= INJECT_NONE;
@@ -157,33 +184,33 @@ module cst_reg_core
     end
   end
 
-  // Read data, held for the fabric side until the next access
+  // Read access_data, held for the fabric side until the next access
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (request_index == INDEX_DEPTH_LIMIT + 4'(p)) begin
+      if (access_index == INDEX_DEPTH_LIMIT + 4'(p)) begin
         read_value = {24'd0, depth_limit[p]};
       end
     end
     for (int g = 0; g < GROUPS; g++) begin
-      if (request_index == INDEX_BANK_ECC + 4'(g)) begin
+      if (access_index == INDEX_BANK_ECC + 4'(g)) begin
         read_value = {count[2*g+1], count[2*g]};
       end
     end
     for (int s = 0; s < 2; s++) begin
-      if (request_index == INDEX_QUEUE_ECC + 4'(s)) begin
+      if (access_index == INDEX_QUEUE_ECC + 4'(s)) begin
         read_value = {count[2*GROUPS+2*s+1], count[2*GROUPS+2*s]};
       end
     end
-    if (request_index == INDEX_ECC_INJECT) begin
+    if (access_index == INDEX_ECC_INJECT) begin
       read_value = {27'd0, inject_target, inject_type};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (access && !request_write) begin
+    if (access && !access_write) begin
       read_data <= read_value;
     end
   end

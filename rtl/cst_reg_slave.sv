@@ -20,7 +20,7 @@ module cst_reg_slave
   output logic        request,
   output logic [3:0]  request_index,
   output logic        request_write,
-  output logic [31:0] request_data,
+  output logic [7:0]  request_data,
   input  logic        acknowledge,
   input  logic [31:0] read_data
 );
@@ -112,7 +112,7 @@ module cst_reg_slave
     if (start) begin
       request_index <= data_index;
       request_write <= data_write;
-      request_data <= hwdata;
+      request_data <= hwdata[7:0];
     end
   end
 

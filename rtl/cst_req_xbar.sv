@@ -15,6 +15,7 @@ module cst_req_xbar
   input  logic [PORTS-1:0][1:0]             op_opcode,
   input  logic [PORTS-1:0]                  op_hold,
   input  logic [PORTS-1:0][3:0]             op_slot,
+  input  logic [PORTS-1:0][GROUPS-1:0]      op_target,
   input  logic [PORTS-1:0][LANES-1:0]       op_mask,
   input  logic [PORTS-1:0][2:0]             op_refuse,
   input  logic [PORTS-1:0][BEAT_BITS-1:0]   op_beat,
@@ -48,24 +49,28 @@ module cst_req_xbar
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      header_request[p] = op_valid[p] & op_first[p] & (op_slot[p][1:0] == 2'(GROUP));
+      header_request[p] = op_valid[p] & op_target[p][GROUP];
       beat_request[p] = op_valid[p] & ~op_first[p] & (lock_port == 2'(p));
     end
   end
 
-  // Round-robin over headers, or the locked port's beats
+  // Round-robin over headers, or the locked port's beats: a port after the last one served goes first
   logic [PORTS-1:0] header_grant;
   logic [1:0]       grant_port;
+  logic [PORTS-1:0][1:0]       rank;
+  logic [PORTS-1:0][PORTS-1:0] ahead;
 
   always_comb begin
-    header_grant = '0;
-    if (!locked && credit) begin
-      for (int offset = PORTS; offset >= 1; offset--) begin
-        if (header_request[2'(int'(last_port) + offset)]) begin
-          header_grant = '0;
-          header_grant[2'(int'(last_port) + offset)] = 1'b1;
-        end
+    for (int p = 0; p < PORTS; p++) begin
+      rank[p] = 2'(p) - last_port - 2'd1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        ahead[p][q] = (rank[q] < rank[p]);
       end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      header_grant[p] = ~locked & credit & header_request[p] & ~|(header_request & ahead[p]);
     end
   end
 

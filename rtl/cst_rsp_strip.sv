@@ -60,15 +60,6 @@ module cst_rsp_strip
     assign head_desc[g] = {head_data[g][ENTRY_BITS-2:DESC_SLOT], 2'(g), head_data[g][DESC_SLOT-1:0]};
   end
 
-  // A descriptor leaves its receive slot as it enters a port's arbiter stage
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      pop[g] = (stage_take[0] & pick[0][g]) | (stage_take[1] & pick[1][g]);
-    end
-  end
-
-  assign bank_rsp_credit = pop;
-
   // Port state
   logic [1:0]                 out_ready;
   logic [1:0]                 stalled;
@@ -116,14 +107,30 @@ module cst_rsp_strip
     .uncorrectable (uncorrectable)
   );
 
-  assign ecc_corrected = (low_arrives | high_arrives) & corrected;
-  assign ecc_uncorrected = (low_arrives | high_arrives) & uncorrectable;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ecc_corrected <= 1'b0;
+      ecc_uncorrected <= 1'b0;
+    end else begin
+      ecc_corrected <= (low_arrives | high_arrives) & corrected;
+      ecc_uncorrected <= (low_arrives | high_arrives) & uncorrectable;
+    end
+  end
 
   assign out_ready = ~rsp_valid | rsp_ready;
-  assign stalled = rsp_valid & ~rsp_ready;
+
+  // Decide queue writes on the stall seen in the last cycle, to keep rsp_ready off the write data path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stalled <= 2'b00;
+    end else begin
+      stalled <= rsp_valid & ~rsp_ready;
+    end
+  end
 
   for (genvar i = 0; i < 2; i++) begin : g_port
     logic [1:0]        last_group;
+    logic [1:0]        candidate;
     logic [GROUPS-1:0] want;
     logic              stage_clk;
     logic              out_clk;
@@ -145,9 +152,10 @@ module cst_rsp_strip
       end
       pick[i] = '0;
       for (int offset = GROUPS; offset >= 1; offset--) begin
-        if (want[2'(int'(last_group) + offset)]) begin
+        candidate = last_group + 2'(offset);
+        if (want[candidate]) begin
           pick[i] = '0;
-          pick[i][2'(int'(last_group) + offset)] = 1'b1;
+          pick[i][candidate] = 1'b1;
         end
       end
     end
@@ -203,7 +211,7 @@ module cst_rsp_strip
 
     // Port output register, fed by the queue or by the bypass
     assign load_queued[i] = out_ready[i] & read_valid[i];
-    assign bypass[i] = out_ready[i] & ~queue_busy[i] & stage_valid[i];
+    assign bypass[i] = out_ready[i] & ~queue_busy[i] & stage_valid[i] & ~write_request[i];
 
     cst_clock_gate u_out_gate (
       .clk       (clk),
@@ -223,7 +231,7 @@ module cst_rsp_strip
       if (!rst_n) begin
         rsp_valid[i] <= 1'b0;
       end else begin
-        rsp_valid[i] <= ~out_ready[i] | read_valid[i] | (~queue_busy[i] & stage_valid[i]);
+        rsp_valid[i] <= ~out_ready[i] | read_valid[i] | bypass[i];
       end
     end
 
@@ -244,7 +252,8 @@ module cst_rsp_strip
       end
     end
 
-    assign write_request[i] = stage_valid[i] & stalled[i] & ~write_active & (used[i] != 5'(QUEUE_DEPTH));
+    assign write_request[i] = stage_valid[i] & stalled[i] & rsp_valid[i] & ~write_active
+                              & (used[i] != 5'(QUEUE_DEPTH));
     assign read_request[i] = (used[i] != 5'd0) & ~read_inflight[i] & ~read_valid[i] & ~read_second;
 
     // Read buffer, filled one word at a time
@@ -292,6 +301,15 @@ module cst_rsp_strip
       end
     end
   end
+
+  // A descriptor leaves its receive slot as it enters a port's arbiter stage
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      pop[g] = (stage_take[0] & pick[0][g]) | (stage_take[1] & pick[1][g]);
+    end
+  end
+
+  assign bank_rsp_credit = pop;
 
   // Queue writes: one word a cycle, the two words of a descriptor back to back
   assign write_start = |write_request;

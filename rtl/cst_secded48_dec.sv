@@ -51,16 +51,11 @@ module cst_secded48_dec (
     end
   end
 
-  // Classify: odd weight is a single error, even weight a double one
-  logic syndrome_odd;
-  logic check_hit;
+  // Classify by syndrome weight: every column is odd, so odd is a single error and even a double
+  assign corrected = ^syndrome;
+  assign uncorrectable = (syndrome != '0) & ~(^syndrome);
 
-  assign syndrome_odd = ^syndrome;
-  assign check_hit = (syndrome != '0) & ((syndrome & (syndrome - 7'd1)) == '0);
-  assign corrected = syndrome_odd & ((|flip) | check_hit);
-  assign uncorrectable = (syndrome != '0) & ~corrected;
-
-  // Deliver uncorrectable words as read
-  assign data = corrected ? (codeword[47:0] ^ flip) : codeword[47:0];
+  // An even syndrome matches no column, so an uncorrectable word passes as read
+  assign data = codeword[47:0] ^ flip;
 
 endmodule

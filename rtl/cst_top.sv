@@ -157,6 +157,7 @@ module cst_top
   logic [PORTS-1:0][1:0]            op_opcode;
   logic [PORTS-1:0]                 op_hold;
   logic [PORTS-1:0][3:0]            op_slot;
+  logic [PORTS-1:0][GROUPS-1:0]     op_target;
   logic [PORTS-1:0][LANES-1:0]      op_mask;
   logic [PORTS-1:0][2:0]            op_refuse;
   logic [PORTS-1:0][BEAT_BITS-1:0]  op_beat;
@@ -180,6 +181,7 @@ module cst_top
     .op_opcode    (op_opcode),
     .op_hold      (op_hold),
     .op_slot      (op_slot),
+    .op_target    (op_target),
     .op_mask      (op_mask),
     .op_refuse    (op_refuse),
     .op_beat      (op_beat),
@@ -216,6 +218,7 @@ module cst_top
       .op_opcode   (op_opcode),
       .op_hold     (op_hold),
       .op_slot     (op_slot),
+      .op_target   (op_target),
       .op_mask     (op_mask),
       .op_refuse   (op_refuse),
       .op_beat     (op_beat),
@@ -411,7 +414,7 @@ module cst_top
   logic        request;
   logic [3:0]  request_index;
   logic        request_write;
-  logic [31:0] request_data;
+  logic [7:0]  request_data;
   logic        acknowledge;
   logic [31:0] read_data;
 
