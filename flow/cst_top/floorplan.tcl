@@ -124,17 +124,18 @@ define_pdn_grid -name queues -voltage_domains CORE -macro -cells fakeregfile_64x
 add_pdn_connect -grid queues -layers {M4 M5}
 pdngen
 
-# Place the sub-core pins on the west and east edges, level with the band,
-# and the AHB-Lite, scan, clock and reset pins on the south edge, under the
-# middle channel
-set port_span 34.0
-set west_groups [list sc0_* [expr {$band_middle}] sc1_* [expr {$band_middle - $port_span}]]
-foreach {pattern y} $west_groups {
-  set_io_pin_constraint -pin_names [get_ports $pattern] -region left:[format %.3f $y]-[format %.3f [expr {$y + $port_span}]]
-}
-set east_groups [list sc2_* [expr {$band_middle}] sc3_* [expr {$band_middle - $port_span}]]
-foreach {pattern y} $east_groups {
-  set_io_pin_constraint -pin_names [get_ports $pattern] -region right:[format %.3f $y]-[format %.3f [expr {$y + $port_span}]]
+# Place the sub-core pins on the west and east edges, one port north and
+# one south of the strip's queue macro, whose obstructions would otherwise
+# block their wires on M4
+set port_span 44.0
+set queue_box [[lindex $queues 0] getBBox]
+set north_start [expr {[um [$queue_box yMax]] + $macro_halo}]
+set south_end [expr {[um [$queue_box yMin]] - $macro_halo}]
+foreach {edge upper lower} {left sc0_* sc1_* right sc2_* sc3_*} {
+  set_io_pin_constraint -pin_names [get_ports $upper] \
+    -region $edge:[format %.3f $north_start]-[format %.3f [expr {$north_start + $port_span}]]
+  set_io_pin_constraint -pin_names [get_ports $lower] \
+    -region $edge:[format %.3f [expr {$south_end - $port_span}]]-[format %.3f $south_end]
 }
 set south_ports [get_ports {core_clk core_rst_n hclk hresetn ahb_* scan_* test_mode}]
 set middle_x [expr {$die_width / 2.0}]
