@@ -11,11 +11,11 @@
     "rtl/cst_bg_reconv_table.sv",
     "rtl/cst_bg_splitter.sv",
     "rtl/cst_bg_stack_pointers.sv",
+    "rtl/cst_clock_gate.sv",
     "rtl/cst_rf_32x46.sv",
     "rtl/cst_secded54_dec.sv",
     "rtl/cst_secded54_enc.sv",
     "rtl/cst_sram_256x64.sv",
-    "rtl/cst_clock_gate.sv",
     "rtl/cst_ownership.sv",
     "rtl/cst_port_ingress.sv",
     "rtl/cst_reg_core.sv",
