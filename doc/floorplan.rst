@@ -1,0 +1,184 @@
+Floorplan of tipperary-cst
+==========================
+
+The unit is laid out as one top level around four copies of the bank group partition. Requests
+enter at the west and east edges, run along a horizontal band through the middle of the die, and
+turn north or south into the partitions' pin fields. Responses come back the same way. The flow in
+``flow/`` derives every size below from the netlist it reads, so the figures here are those of the
+first placement of the committed netlists (see "Placement runs") and move with the RTL.
+
+Bank group partition
+--------------------
+
+Outline
+~~~~~~~
+
+The core is sized on the cell area that the netlist will have after the scan swap, with 5% added
+for taps, the clock tree, hold buffers and repair, and with the macros, at 56% utilization. Its
+height is rounded up to whole row pairs (0.54 um), which keeps the rails' order right in the
+mirrored copies, and its width up to whole sites, from an aspect of 1.38:1.
+
+==========================================================  ============
+Item                                                        Value
+==========================================================  ============
+Cells after the scan swap (25,096 cells, 8,642 registers)   4,990.2 um2
+Taps, clock tree, hold buffers and repair (5%)              249.5 um2
+Four fakeram_256x64 and one fakeregfile_32x46               2,911.1 um2
+Core area at 56%                                            14,555 um2
+Core, 2,614 sites by 382 rows                               141.156 x 103.140 um
+Die, with 0.432 um at the sides and 0.54 um at top and      142.020 x 104.220 um
+bottom
+Aspect of the core                                          1.369:1
+Utilization after placement and repair                      56.3%
+==========================================================  ============
+
+The margin between core and die keeps the rails and straps off the die edge, so that only the M6
+straps become supply pins. The die height is a whole number of row pairs, and the top relies on it.
+
+Macros
+~~~~~~
+
+The macros are found by their cell names and placed in name order.
+
+=======================  ====================  ===========  ===============================
+Macro                    Place                 Orientation  Reason
+=======================  ====================  ===========  ===============================
+Banks 0 and 1            west edge, stacked    MY           pins face the centre
+Banks 2 and 3            east edge, stacked    R0           pins face the centre
+Table register file      north edge, centred   R0           next to the table logic
+=======================  ====================  ===========  ===============================
+
+Each stack is flush with the core's north edge, to within one M4 track, so that the 19 um below
+the banks stay free for the pin field's registers. Macro origins lie on the M4 track pitch
+(0.048 um), so the macros' pins meet the tracks. Each macro has a 2 um halo with no rows and a
+placement blockage over it, which leaves room for the hold buffers on its inputs. Taps stand every
+20 um in a checkerboard, and every cut row ends in a tap, so the short rows beside the macros are
+covered.
+
+Pins
+~~~~
+
+All 394 signal pins are on the south edge, on M5, one every third track with room left for the M5
+straps, 65 um of edge in all, centred. They are grouped along the edge in the order of the data
+flow, from west to east:
+
+===============================  =====================  ====================================
+Group                            Span (um from west)    Connects to
+===============================  =====================  ====================================
+``req_beat[107:0]``              38.4 to 56.3           lanes 0 and 1, west banks
+Request header and credit        56.3 to 65.1           input register, operation control
+Clock, reset, scan, ECC          65.1 to 68.5           middle of the pin field
+Responses and release            68.5 to 85.8           output sequencer
+``req_beat[215:108]``            85.8 to 103.6          lanes 2 and 3, east banks
+===============================  =====================  ====================================
+
+Power
+~~~~~
+
+M1 and M2 rails follow the rows. M5 straps (0.12 um) and M6 straps (0.288 um) run every 5.4 um,
+and the M6 straps are the partition's supply pins. The banks' and the table's M4 supply pins are
+joined to the M5 straps over them. Signals route on M2 to M6; M1 carries the rails and the cells'
+pins only.
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+The die is built around the partition's outline. Its height stacks the south channel, a
+partition, the band, a partition and the north channel. Its width then follows from the aspect of
+1.2:1, and the port strips at the west and east edges take up what the partitions and the middle
+channel leave.
+
+===============================  ==========  ===========================================
+Item                             Size (um)   Set by
+===============================  ==========  ===========================================
+South channel                    7.56        AHB, scan, clock and reset pins, at most 8
+Partitions                       2 x 104.22  partition outline
+Band                             56.16       about 1,460 bus wires across its middle
+North channel                    1.62        row pairs left over, at most 8
+Die height                       273.78
+Port strips                      2 x 18.58   aspect of 1.2:1, at least 12
+Partitions                       2 x 142.02  partition outline
+Middle channel                   7.88        at most 8
+Die width                        329.62      aspect 1.204:1
+===============================  ==========  ===========================================
+
+Each partition origin lies on a grid of 0.432 um in x (whole sites and M5 tracks) and 0.54 um in
+y (row pairs), so a copy's pins stay on the top's tracks whether it is turned R0 or MX.
+
+Placement
+~~~~~~~~~
+
+``u_bank_group0`` is north-west and ``u_bank_group1`` north-east in R0, ``u_bank_group2``
+south-west and ``u_bank_group3`` south-east in MX, so every pin field faces the band. One queue
+macro stands in each port strip, level with the middle of the band, flush with the die edge, its
+pins facing the centre (MY in the west strip, R0 in the east). The strip that comes first by name
+serves the west ports. Partitions keep a 1 um halo and the queues 2 um.
+
+Pins
+~~~~
+
+=======================================  ============  =========  ===============================
+Ports                                    Edge          Layers     Place
+=======================================  ============  =========  ===============================
+``sc0_*``                                west          M4, M6     44 um north of the west queue
+``sc1_*``                                west          M4, M6     44 um south of the west queue
+``sc2_*``                                east          M4, M6     44 um north of the east queue
+``sc3_*``                                east          M4, M6     44 um south of the east queue
+AHB-Lite, scan, clocks and resets        south         M5, M7     16 um under the middle channel
+Supplies                                 over the die  M9         the mesh's straps
+=======================================  ============  =========  ===============================
+
+The sub-core pins keep clear of the queues, whose obstructions would block their M4 wires (see
+the run record "Top sub-core pins beside the queue macros").
+
+Bus routes
+~~~~~~~~~~
+
+A request flit enters at a strip's pins and is registered in the strip. Its header and beats then
+run along the band on M4 and M6 to the ownership stage in the middle and to the request crossbar of
+each bank group, whose output registers sit in the band at that partition's pin field, and turn
+north or south into the field on M5. A descriptor leaves a partition's pin field into the band,
+runs to both strips' receive FIFOs, and passes the port's arbiter, the queue or its bypass, and the
+port output register in the strip next to its pins. The AHB-Lite, scan, clock and reset wires come
+up from the south edge through the middle channel to the band. The top routes on M2 to M7, and
+only M7 crosses the partitions.
+
+Power
+~~~~~
+
+Rails and M5/M6 straps as in the partition cover the top's rows. M7 straps (0.544 um every 10.8 um)
+run over everything and join the partitions' M6 pins. An M8 and M9 mesh (1.6 um every 21.6 um)
+covers the die, and its M9 straps are the top's supply pins. Cuts between M6 and M7 stand 0.078 um
+apart and those between M8 and M9 0.114 um apart, as the kit's cut spacing needs.
+
+Scan chains
+-----------
+
+Plain flops are swapped for SDFH scan flops after the floorplan, with the enable on ``scan_en``.
+After the first global placement each clock domain's registers are split by x into stripes, one a
+chain, and each chain runs north through the west half of its stripe and back south through the
+east half, so that it starts and ends near the pins. No chain ends on the first stage of a
+synchronizer.
+
+====================  =========================================  ===================
+Chain                 Registers                                  Length (registers)
+====================  =========================================  ===================
+Partition 0 to 3      bank group's ``core_clk`` registers        2,160 or 2,161
+Top 0 to 3            the four chains of bank group 0 to 3       8,642
+Top 4                 top's ``core_clk`` registers               8,949
+Top 5                 top's ``hclk`` registers                   62
+====================  =========================================  ===================
+
+Checks
+------
+
+``make check-floorplan`` holds the placed levels and the flow's settings to the targets above:
+utilization 56% within 2 points at placement, aspect, row pairs, macro orientation, halos, taps
+within 30 um, pin edges and layers, supply pin layers, channels of at most 8 um, partition origins
+on the grid, queues in the strips, routing layers, and every chain traced from its input to its
+output through every scan register exactly once. ``make check-floorplan-negative`` runs it on
+``tests/cases/bank_turned.def``, in which one bank is turned R180, and passes only if the check
+fails there on the orientation.
