@@ -36,9 +36,16 @@ gatesyn ref --top "$level" $lib_words $remove --threads 4 \
 
 # Copy the netlist, without its scan outputs after scan insertion
 if [ -n "$scan" ]; then
-  sed -e '/^module '"$level"'\b/,/);/s/\bscan_out\b,\{0,1\}//' \
-      -e 's/^\( *\)output\( *\[[0-9]*:0\]\)\{0,1\} *scan_out;/\1wire\2 scan_out;/' \
-      "$netlist" > "$work/in/net.v"
+  python3 - "$netlist" "$work/in/net.v" <<'END'
+import re, sys
+text = open(sys.argv[1]).read()
+head, rest = text.split(");", 1)
+start = head.index("(") + 1
+names = [name.strip() for name in head[start:].split(",")]
+head = head[:start] + ",\n    ".join(name for name in names if name != "scan_out")
+rest = re.sub(r"\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", rest, count=1)
+open(sys.argv[2], "w").write(head + ");" + rest)
+END
 else
   cp "$netlist" "$work/in/net.v"
 fi
