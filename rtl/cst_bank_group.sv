@@ -121,6 +121,7 @@ module cst_bank_group
 
   logic        credit;
   logic        inject_done;
+  logic        inject_written;
 
   logic        issue_ready;
   logic        item_valid;
@@ -388,18 +389,20 @@ module cst_bank_group
     .release_slot  (release_slot)
   );
 
-  // output registers
+  // output registers; the injection is reported once its codeword is in the bank
   always_ff @(posedge core_clk) begin
     if (reset) begin
       req_credit <= 1'b0;
       ecc_corrected <= '0;
       ecc_uncorrected <= '0;
+      inject_written <= 1'b0;
       ecc_inject_done <= 1'b0;
     end else begin
       req_credit <= credit;
       ecc_corrected <= corrected_count;
       ecc_uncorrected <= uncorrected_count;
-      ecc_inject_done <= inject_done;
+      inject_written <= inject_done;
+      ecc_inject_done <= inject_written;
     end
   end
 
