@@ -44,8 +44,8 @@ set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
 
 # Sub-core ports
-set subcore_inputs [get_ports -filter "direction == input" sc*]
-set subcore_outputs [get_ports -filter "direction == output" sc*]
+set subcore_inputs [get_ports -filter "direction == input" {sc?_req_* sc?_rsp_*}]
+set subcore_outputs [get_ports -filter "direction == output" {sc?_req_* sc?_rsp_*}]
 set_input_delay {*}$core_outside -max 445 $subcore_inputs
 set_input_delay {*}$core_outside -min 0 $subcore_inputs
 set_output_delay {*}$core_outside -max 555 $subcore_outputs

@@ -58,9 +58,13 @@ from = ["core_rst_n", "hresetn"]
 modes = ["func"]
 reason = "outside pins, each taken into its domains by a reset synchronizer"
 
-# Scan bypasses the reset synchronizers
+# Register handshake between the fabric and the core domain
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode takes both resets straight from the pins while the chains shift"
+scheme = "synchroniser"
+from = ["u_reg_slave.request", "u_reg_core.acknowledge", "u_core_reset_sync.u_sync.q"]
+reason = "request and acknowledge of the four-phase handshake, and the synchronized core reset into the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_slave.request_index", "u_reg_slave.request_write", "u_reg_slave.request_data", "u_reg_core.read_data"]
+reason = "handshake payload, held from the request until the acknowledge returns low and taken only behind the synchronized request or acknowledge"
