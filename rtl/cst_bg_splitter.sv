@@ -72,6 +72,7 @@ module cst_bg_splitter
   logic                   prior_found;
 
   logic                   split_buffer;
+  logic [7:0]             split_buffer_copy;
   logic                   split_first;
   logic [53:0]            leader_key;
   logic [31:0][53:0]      lane_frame;
@@ -249,9 +250,15 @@ module cst_bg_splitter
     assign first_key[buffer] = buffer_first_key;
   end
 
-  // split the current buffer, one group a cycle
-  assign lane_frame = frame[split_buffer];
-  assign lane_have = have[split_buffer];
+  // split the current buffer, one group a cycle; each quad has its own copy of the buffer select
+  // to keep its fan-out off the compare path
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_frame[lane] = frame[split_buffer_copy[lane / 4]][lane];
+      lane_have[lane] = have[split_buffer_copy[lane / 4]][lane];
+    end
+  end
+
   assign key = split_first ? first_key[split_buffer] : leader_key;
 
   always_comb begin
@@ -285,11 +292,13 @@ module cst_bg_splitter
   always_ff @(posedge clk) begin
     if (reset) begin
       split_buffer <= 1'b0;
+      split_buffer_copy <= '0;
       split_first <= 1'b1;
       error_pending <= 1'b0;
     end else begin
       if (finish) begin
         split_buffer <= ~split_buffer;
+        split_buffer_copy <= ~split_buffer_copy;
         split_first <= 1'b1;
       end else if (group_go) begin
         split_first <= 1'b0;
