@@ -68,3 +68,31 @@ reason = "request and acknowledge of the four-phase handshake, and the synchroni
 scheme = "qualified"
 from = ["u_reg_slave.request_index", "u_reg_slave.request_write", "u_reg_slave.request_data", "u_reg_core.read_data"]
 reason = "handshake payload, held from the request until the acknowledge returns low and taken only behind the synchronized request or acknowledge"
+
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = [
+  "sc0_req_data[54]", "sc0_req_data[55]", "sc0_req_data[56]", "sc0_req_data[57]", "sc0_req_data[58]", "sc0_req_data[59]", "sc0_req_data[60]", "sc0_req_data[61]", "sc0_req_data[62]", "sc0_req_data[63]",
+  "sc0_req_data[118]", "sc0_req_data[119]", "sc0_req_data[120]", "sc0_req_data[121]", "sc0_req_data[122]", "sc0_req_data[123]", "sc0_req_data[124]", "sc0_req_data[125]", "sc0_req_data[126]", "sc0_req_data[127]",
+  "sc0_req_data[182]", "sc0_req_data[183]", "sc0_req_data[184]", "sc0_req_data[185]", "sc0_req_data[186]", "sc0_req_data[187]", "sc0_req_data[188]", "sc0_req_data[189]", "sc0_req_data[190]", "sc0_req_data[191]",
+  "sc0_req_data[246]", "sc0_req_data[247]", "sc0_req_data[248]", "sc0_req_data[249]", "sc0_req_data[250]", "sc0_req_data[251]", "sc0_req_data[252]", "sc0_req_data[253]", "sc0_req_data[254]", "sc0_req_data[255]",
+  "sc1_req_data[54]", "sc1_req_data[55]", "sc1_req_data[56]", "sc1_req_data[57]", "sc1_req_data[58]", "sc1_req_data[59]", "sc1_req_data[60]", "sc1_req_data[61]", "sc1_req_data[62]", "sc1_req_data[63]",
+  "sc1_req_data[118]", "sc1_req_data[119]", "sc1_req_data[120]", "sc1_req_data[121]", "sc1_req_data[122]", "sc1_req_data[123]", "sc1_req_data[124]", "sc1_req_data[125]", "sc1_req_data[126]", "sc1_req_data[127]",
+  "sc1_req_data[182]", "sc1_req_data[183]", "sc1_req_data[184]", "sc1_req_data[185]", "sc1_req_data[186]", "sc1_req_data[187]", "sc1_req_data[188]", "sc1_req_data[189]", "sc1_req_data[190]", "sc1_req_data[191]",
+  "sc1_req_data[246]", "sc1_req_data[247]", "sc1_req_data[248]", "sc1_req_data[249]", "sc1_req_data[250]", "sc1_req_data[251]", "sc1_req_data[252]", "sc1_req_data[253]", "sc1_req_data[254]", "sc1_req_data[255]",
+  "sc2_req_data[54]", "sc2_req_data[55]", "sc2_req_data[56]", "sc2_req_data[57]", "sc2_req_data[58]", "sc2_req_data[59]", "sc2_req_data[60]", "sc2_req_data[61]", "sc2_req_data[62]", "sc2_req_data[63]",
+  "sc2_req_data[118]", "sc2_req_data[119]", "sc2_req_data[120]", "sc2_req_data[121]", "sc2_req_data[122]", "sc2_req_data[123]", "sc2_req_data[124]", "sc2_req_data[125]", "sc2_req_data[126]", "sc2_req_data[127]",
+  "sc2_req_data[182]", "sc2_req_data[183]", "sc2_req_data[184]", "sc2_req_data[185]", "sc2_req_data[186]", "sc2_req_data[187]", "sc2_req_data[188]", "sc2_req_data[189]", "sc2_req_data[190]", "sc2_req_data[191]",
+  "sc2_req_data[246]", "sc2_req_data[247]", "sc2_req_data[248]", "sc2_req_data[249]", "sc2_req_data[250]", "sc2_req_data[251]", "sc2_req_data[252]", "sc2_req_data[253]", "sc2_req_data[254]", "sc2_req_data[255]",
+  "sc3_req_data[54]", "sc3_req_data[55]", "sc3_req_data[56]", "sc3_req_data[57]", "sc3_req_data[58]", "sc3_req_data[59]", "sc3_req_data[60]", "sc3_req_data[61]", "sc3_req_data[62]", "sc3_req_data[63]",
+  "sc3_req_data[118]", "sc3_req_data[119]", "sc3_req_data[120]", "sc3_req_data[121]", "sc3_req_data[122]", "sc3_req_data[123]", "sc3_req_data[124]", "sc3_req_data[125]", "sc3_req_data[126]", "sc3_req_data[127]",
+  "sc3_req_data[182]", "sc3_req_data[183]", "sc3_req_data[184]", "sc3_req_data[185]", "sc3_req_data[186]", "sc3_req_data[187]", "sc3_req_data[188]", "sc3_req_data[189]", "sc3_req_data[190]", "sc3_req_data[191]",
+  "sc3_req_data[246]", "sc3_req_data[247]", "sc3_req_data[248]", "sc3_req_data[249]", "sc3_req_data[250]", "sc3_req_data[251]", "sc3_req_data[252]", "sc3_req_data[253]", "sc3_req_data[254]", "sc3_req_data[255]",
+]
+reason = "bits 63:54 of every lane of a beat are reserved and dropped at the port register"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a word access, HTRANS[1] alone marks a NONSEQ or SEQ transfer, and no register holds more than 8 writable bits"
