@@ -77,7 +77,7 @@ build/cst_top/3_place.inputs: build/cst_bank_group/cst_bank_group.lef build/cst_
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: build/%/2_floorplan.odb
 $(foreach level,$(FLOW_LEVELS),place-$(level)): place-%: build/%/3_place.odb
 $(foreach level,$(FLOW_LEVELS),cts-$(level)): cts-%: build/%/4_cts.odb
-abstract-cst_bank_group: build/cst_bank_group/cst_bank_group_ss.lib
+abstract-cst_bank_group: $(foreach corner,ss tt ff,build/cst_bank_group/cst_bank_group_$(corner).lib)
 
 # Pictures of the placed levels
 runs/%_place.png: build/%/3_place.odb flow/common/picture.tcl
