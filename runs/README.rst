@@ -94,3 +94,23 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - not routed
      - 328.75 x 272.70 um
      - Top placement stopped on the reset inputs
+   * - 8
+     - top
+     - placement
+     - 74.1
+     - 0
+     - 40.1
+     - 3 tracks, 0 edges
+     - not routed
+     - 328.75 x 272.70 um
+     - Top placement stopped on the reset inputs
+   * - 9
+     - top
+     - clock trees
+     - -38.9
+     - -1,283.0
+     - 13.5
+     - not run
+     - not routed
+     - 328.75 x 272.70 um
+     - Top placement stopped on the reset inputs

@@ -11,18 +11,47 @@ endpoints, the first stages of the reset synchronizers:
      u_fabric_reset_sync.u_sync.meta$_DFF_P_/D
 
 The constraints bound ``core_rst_n`` and ``hresetn`` with ``set_max_delay -ignore_clock_latency``
-and drop their hold check, but give them no input delay. On the netlists of the draft RTL a timing report found
-the bounded path (1,075.8 ps of slack), yet the check of the setup still counts a register input that only an
-unclocked port reaches as unconstrained. With an input delay of 0 on each reset against its own
-clock (``core_clk`` and ``hclk``), added ahead of the bound, a scratch copy of the constraints
-leaves no unconstrained endpoint, and the bound still applies. That change belongs to the
-constraints and was not made here.
+and drop their hold check, with no input delay, as the sign-off rules ask of asynchronous inputs.
+A timing report finds the bounded path, yet the timer's setup check counts a register input that
+only an unclocked port reaches as unconstrained. The sign-off constraint check, run early on the
+same netlist, passes these ports and notes them:
 
-Apart from that check the placement is sound: setup slack 64.1 ps, hold 13.2 ps with ideal clocks,
-and a global route of a copy asks for at most 116% of the easy fill in one spot, 56 tracks over
-115% in all. The worst paths are the register core's error counters, 19 to 23 cells deep, fed from
-the bank groups' ECC reports in the band.
+.. code-block:: text
 
-The netlist was synthesized before the partition's views existed, so the top's synthesis saw the
-partition as a box without timing. The run is to be repeated on a netlist synthesized with the
-views.
+   PASS  constrained  19 of 19 items passed, 39 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, hresetn
+
+The flow's check was therefore stricter than sign-off. It now passes an endpoint of that list when
+a bounded path reaches it, and an input port that drives nothing (after the clock tree the timer
+lists the dropped lane bits of ``scN_req_data`` and unused AHB bits too). An output without a
+delay still fails it, as a test with the budget of ``req_credit`` removed showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Tracks over 115%
+   * - Timer's list as it stands
+     - placement, stopped
+     - 64.1
+     - 13.2
+     - 56
+   * - Bounded and unloaded endpoints passed
+     - placement
+     - 74.1
+     - 40.1
+     - 3
+
+The second run also read a netlist that synthesis had made again in the meantime, so its timing
+differs from the first by more than the check.
+
+After the clock trees the top misses setup by 38.9 ps. Every failing path starts at ``test_mode``,
+which the flow's constraints leave free with a 445 ps input budget, and runs through the reset
+multiplexers to the register slave's read data, 9 cells deep, from the south pins (163.5, 15.8 um)
+into the band (164, 60 um). The functional mode holds ``test_mode`` at 0, so these paths bind the
+shift mode only, at 100 MHz. The tree of ``core_clk`` reaches the partitions 160 ps and the top's
+registers up to 432 ps after the root, and the timer puts the top's registers 105 ps apart. That
+spread is not yet examined.
