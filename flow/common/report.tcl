@@ -39,16 +39,30 @@ proc write_timing_report {stage {count 30}} {
   set setup [worst_slack -max]
   set tns [total_negative_slack -max]
   set hold [worst_slack -min]
-  puts $file [format "Setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
+  puts $file [format "Setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, scan controls free" $setup $tns $hold]
   puts $file "\nWorst setup paths: slack (ps), start, end, logic depth, start and end cells (um)"
   foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
     puts $file [path_line $path]
   }
+
+  # Time the functional mode too, with the scan controls held low, because
+  # the flow leaves them free and their paths bind only the slow shift mode
+  set controls [get_ports -quiet {scan_en test_mode}]
+  set_case_analysis 0 $controls
+  set func_setup [worst_slack -max]
+  set func_tns [total_negative_slack -max]
+  puts $file [format "\nFunctional mode: setup WNS %.1f ps, TNS %.1f ps" $func_setup $func_tns]
+  foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    puts $file [path_line $path]
+  }
+  unset_case_analysis $controls
   close $file
+
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
   report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
-  puts [format "Timing of %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, paths in %s" $stage $setup $tns $hold $report]
-  return [list setup_wns $setup setup_tns $tns hold_wns $hold]
+  puts [format "Timing of %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps; functional setup WNS %.1f ps, TNS %.1f ps; paths in %s" \
+    $stage $setup $tns $hold $func_setup $func_tns $report]
+  return [list setup_wns $setup setup_tns $tns hold_wns $hold func_setup_wns $func_setup func_setup_tns $func_tns]
 }
 
 # Measure cells, area and utilization
