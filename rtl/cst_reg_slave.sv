@@ -53,16 +53,18 @@ module cst_reg_slave
   logic       accept;
   logic       start;
 
-  assign accept = ~pending & ~waiting & ~error_first & address_valid & register_address;
+  // Take an address phase during the synchronizer's reset tail too: the master may start in the
+  // first cycle after hresetn rises, and an idle data phase must not be stretched
+  assign accept = address_valid & register_address & (~hreset_n | (~pending & ~waiting & ~error_first));
   assign start = pending & core_reset_n & ~acknowledge_seen;
 
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
-      pending <= 1'b0;
+      pending <= accept;
       waiting <= 1'b0;
       error_first <= 1'b0;
       request <= 1'b0;
-      hreadyout <= 1'b1;
+      hreadyout <= ~accept;
       hresp <= 1'b0;
       hrdata <= '0;
     end else if (pending || waiting) begin
