@@ -3,13 +3,14 @@
 PNR ?= openroad
 FLOW_THREADS ?= 4
 PNR_FLAGS ?= -exit -no_splash -threads $(FLOW_THREADS)
+PNR_CTS_FLAGS ?=
 PICTURE_TOOL ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 FLOW_LEVELS := cst_bank_group cst_top
 FLOW_COMMON := flow/common/init.tcl flow/common/util.tcl flow/common/checks.tcl flow/common/report.tcl
 flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
-  FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).sdc
+  FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).sdc FLOW_CTS_FLAGS="$(PNR_CTS_FLAGS)"
 
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) cts-$(level) picture-$(level))
 .PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
@@ -19,11 +20,11 @@ FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3
 
 FORCE:
 
-# Record a stage's inputs by content, so that a stage runs again only when
-# what it reads has changed, whatever the files' dates
+# Record a stage's inputs and the tool settings by content, so that a stage
+# runs again only when what it reads has changed, whatever the files' dates
 define flow_record_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(PNR_FLAGS) $(PNR_CTS_FLAGS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

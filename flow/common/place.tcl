@@ -30,12 +30,14 @@ check_endpoints_constrained $results/3_place.unconstrained.rpt
 check_macros_legal $macro_orientations
 check_supplies_connected 1
 set figures [concat [design_figures] [write_timing_report 3_place]]
-
-# Route a copy globally to see whether the placement will route, and where it is crowded
-lappend figures routable [check_routability -allow_congestion -report_file $results/3_place.congestion.rpt]
-write_figures 3_place $figures
 finish_checks 3_place
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v
+
+# Route globally after saving, to see where the placement is crowded
+file delete $results/3_place.congestion.rpt
+global_route -allow_congestion -congestion_report_file $results/3_place.congestion.rpt
+lappend figures congested_gcells [congestion_markers $results/3_place.congestion.rpt]
+write_figures 3_place $figures

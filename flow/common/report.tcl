@@ -104,3 +104,14 @@ proc write_figures {stage figures} {
   close $file
   puts "Figures of $stage: $figures"
 }
+
+# Count the crowded places in a congestion report, none if it was not written
+proc congestion_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}

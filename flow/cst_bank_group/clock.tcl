@@ -7,9 +7,10 @@ set_wire_rc -clock -layer M5
 # the builder puts no separate macro tree ahead of the registers
 set macro_clocks [detach_macro_clocks $macro_masters]
 
+# Take the router's own limits on skew from the tool settings
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 25
+  {*}$::env(FLOW_CTS_FLAGS)
 
 # Hang each macro clock pin on the nearest buffer of the register tree
 attach_to_leaves $macro_clocks

@@ -40,8 +40,11 @@ puts [format "Floorplan: cells %.1f um2 after the scan swap, macros %.1f um2, co
 
 # Keep the rails and straps off the die edge, so that only the M6 straps
 # become supply pins
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites \
-  -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
+set core_right [format %.3f [expr {$core_margin_x + $sites * $site_width}]]
+set core_top [format %.3f [expr {$core_margin_y + $rows * $row_height}]]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_right + $core_margin_x}] [expr {$core_top + $core_margin_y}]] \
+  -core_area [list $core_margin_x $core_margin_y $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 set core_box [$block getCoreArea]
 set core_x [expr {[$core_box xMin] / double($dbu)}]
@@ -52,7 +55,6 @@ set banks [sort_by_name [find_macros fakeram_256x64]]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set track_pitch 0.048
-set core_top [expr {$core_y + $height}]
 set stack_bottom [expr {floor(($core_top - 2 * $bank_height) / $track_pitch) * $track_pitch}]
 set bank_sites [list \
   [list $core_x $stack_bottom MY] \

@@ -14,6 +14,7 @@ proc snap_up {value grid} {
 
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
 set row_pair [expr {2 * [um [$site getHeight]]}]
 
 # Partition origins go on a grid of whole sites and M5 tracks in x and of
@@ -37,14 +38,17 @@ set east_x [snap_down [expr {$west_x + $partition_width + $middle_channel}] $ori
 set core_width [snap_up [expr {$east_x + $partition_width + $strip_width - $core_margin_x}] $origin_grid_x]
 set core_height [expr {$die_height - 2 * $core_margin_y}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
-set rows [expr {round($core_height / [um [$site getHeight]])}]
+set rows [expr {round($core_height / $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
 puts [format "Floorplan: partitions %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f, band %.2f um, strips %.2f um" \
   $partition_width $partition_height $die_width $die_height [expr {$die_width / $die_height}] \
   [expr {$north_y - $south_y - $partition_height}] [expr {$west_x - $core_margin_x}]]
 
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites \
-  -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
+set core_right [format %.3f [expr {$core_margin_x + $sites * $site_width}]]
+set core_top [format %.3f [expr {$core_margin_y + $rows * $row_height}]]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_right + $core_margin_x}] [expr {$core_top + $core_margin_y}]] \
+  -core_area [list $core_margin_x $core_margin_y $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
 # Place the partitions with every pin field facing the band
