@@ -7,6 +7,11 @@ EQUIV := eqcheck
 THREADS := 4
 
 PNR_FLAGS := -exit -no_splash -threads $(THREADS)
+
+# The tree builder spends skew on timing unless it is bounded; 25 ps keeps port
+# registers within the 30 ps that sign-off allows around the mean arrival
+PNR_CTS_FLAGS := -max_skew 25
+
 SIM_FLAGS := sim
 EQUIV_BUDGET_S := 3600
 
