@@ -3,9 +3,12 @@ Placement runs
 
 Each row is one run of the layout flow, at SS with the flow's constraints (``scan_en`` and
 ``test_mode`` left free), 5% derates and the clock uncertainty. Before the clock tree the clocks are
-ideal, so hold is only a first reading. Nothing has been routed yet, so no run has a DRC count, and
-the overflow column comes from a global route of a copy of the placement: the tracks over 115% of
-what detailed routing fills with ease, and the gcell edges that lack tracks. Area is the core's
+ideal, so hold is only a first reading. Nothing has been routed yet, so no run has a DRC count. In
+runs 1 to 13 the overflow column comes from the router's own check of a copy of the placement: the
+tracks over 115% of what detailed routing fills with ease, and the gcell edges that lack tracks.
+The flow now routes the saved placement globally instead and counts the congested gcells of its
+report (``congested_gcells`` in the stage's figures), which was 0 at both levels for runs 10 and
+12. Area is the core's
 outline and its utilization by cells, taps and macros. The functional WNS holds ``scan_en`` and
 ``test_mode`` low, as the functional mode does.
 
