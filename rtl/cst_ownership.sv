@@ -61,8 +61,9 @@ module cst_ownership
   assign check = load & flit_first;
   assign flit_take = drop | load;
 
-  // Check each header against the table once, as it enters. Everything but the acceptance of
-  // lower ports is formed first, because acceptance waits for the crossbars' grants.
+  // Check each header against the table once, as it enters. The check leaves out whether the
+  // headers enter at all, because that waits for the crossbars' grants.
+  logic [PORTS-1:0]             present;
   logic [PORTS-1:0]             releasing;
   logic [PORTS-1:0]             claim_free;
   logic [PORTS-1:0]             release_own;
@@ -70,6 +71,8 @@ module cst_ownership
   logic [PORTS-1:0][PORTS-1:0]  same_slot;
   logic [PORTS-1:0]             claim_ahead;
   logic [PORTS-1:0][2:0]        cause;
+
+  assign present = flit_valid & ~dropping & flit_first;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -83,12 +86,13 @@ module cst_ownership
     end
   end
 
-  // Claims of one free slot in the same cycle go to the lowest port
+  // Claims of one free slot in the same cycle go to the lowest port. A lower port's claim counts
+  // from the first cycle it is offered, even while its stage register is still full.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       claim_ahead[p] = 1'b0;
       for (int q = 0; q < p; q++) begin
-        claim_ahead[p] = claim_ahead[p] | (check[q] & claim_free[q] & same_slot[p][q]);
+        claim_ahead[p] = claim_ahead[p] | (present[q] & claim_free[q] & same_slot[p][q]);
       end
       if (releasing[p]) begin
         cause[p] = CAUSE_RELEASING;
@@ -102,7 +106,21 @@ module cst_ownership
     end
   end
 
-  // Update the table; a slot that several ports claim gets its valid bit from any of them
+  // Register the drained reports where they arrive from the bank groups
+  logic [GROUPS-1:0]      released;
+  logic [GROUPS-1:0][1:0] released_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= '0;
+      released_slot <= '0;
+    end else begin
+      released <= release_done;
+      released_slot <= release_slot;
+    end
+  end
+
+  // Update the table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -110,13 +128,13 @@ module cst_ownership
       entry_owner <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (release_done[g]) begin
-          entry_valid[{release_slot[g], 2'(g)}] <= 1'b0;
-          entry_releasing[{release_slot[g], 2'(g)}] <= 1'b0;
+        if (released[g]) begin
+          entry_valid[{released_slot[g], 2'(g)}] <= 1'b0;
+          entry_releasing[{released_slot[g], 2'(g)}] <= 1'b0;
         end
       end
-      for (int p = PORTS - 1; p >= 0; p--) begin
-        if (check[p] && claim_free[p]) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (check[p] && claim_free[p] && !claim_ahead[p]) begin
           entry_valid[in_slot[p]] <= 1'b1;
           entry_owner[in_slot[p]] <= 2'(p);
         end

@@ -156,7 +156,18 @@ module cst_reg_core
   logic [2:0] inject_target;
   logic       inject_done;
 
-  assign inject_done = (inject_target < 3'(GROUPS)) ? bank_inject_done[inject_target[1:0]]
+  // Register the bank groups' done pulses where they arrive
+  logic [GROUPS-1:0] bank_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_done <= '0;
+    end else begin
+      bank_done <= bank_inject_done;
+    end
+  end
+
+  assign inject_done = (inject_target < 3'(GROUPS)) ? bank_done[inject_target[1:0]]
                      : queue_inject_done[inject_target[0]];
 
   always_ff @(posedge clk) begin
@@ -175,10 +186,18 @@ module cst_reg_core
     end
   end
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      bank_inject[g] = (inject_target == 3'(g)) ? inject_type : INJECT_NONE;
+  // Drive the bank groups from registers, as their wires are long
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_inject <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        bank_inject[g] <= (inject_target == 3'(g)) ? inject_type : INJECT_NONE;
+      end
     end
+  end
+
+  always_comb begin
     for (int s = 0; s < 2; s++) begin
       queue_inject[s] = (inject_target == 3'(GROUPS + s)) ? inject_type : INJECT_NONE;
     end

@@ -100,11 +100,9 @@ module cst_req_xbar
       lock_port <= 2'd0;
       last_port <= 2'(PORTS - 1);
     end else begin
+      credit <= (credit & ~|header_grant) | req_credit;
       if (|header_grant) begin
-        credit <= 1'b0;
         last_port <= grant_port;
-      end else if (req_credit) begin
-        credit <= 1'b1;
       end
       if (start_call) begin
         locked <= 1'b1;

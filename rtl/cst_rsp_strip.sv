@@ -302,14 +302,21 @@ module cst_rsp_strip
     end
   end
 
-  // A descriptor leaves its receive slot as it enters a port's arbiter stage
+  // A descriptor leaves its receive slot as it enters a port's arbiter stage. The credit goes back
+  // from a register, because its wire to the far bank groups is long; 4 credits still cover the loop.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       pop[g] = (stage_take[0] & pick[0][g]) | (stage_take[1] & pick[1][g]);
     end
   end
 
-  assign bank_rsp_credit = pop;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_rsp_credit <= '0;
+    end else begin
+      bank_rsp_credit <= pop;
+    end
+  end
 
   // Queue writes: one word a cycle, the two words of a descriptor back to back
   assign write_start = |write_request;
