@@ -235,7 +235,7 @@ remaining lane leads the next group, and the group holds every remaining lane wi
 return PC and depth. A group's record index is its leader's. Groups leave in the order of their
 leaders.
 
-Each wave slot has ``RECONV_ENTRIES`` reconvergence entries (8 in this build). An entry holds a
+Each wave slot has ``RECONV_ENTRIES`` reconvergence entries (4 in this build). An entry holds a
 return PC, a depth, a lane mask and a record index. A group hits an entry of its slot when a valid
 entry has the group's return PC and depth.
 

@@ -25,7 +25,7 @@ reported in one ERROR descriptor after the operation.
 With hold set, a RETURN parks its groups in the slot's reconvergence table, and lanes that later
 return to the same continuation are added to the parked entry. A RETURN with hold clear that hits
 a parked entry resumes the parked lanes together with its own and frees the entry. Each slot has
-``RECONV_ENTRIES`` entries (8 in this build). A group that finds them all in use resumes at once
+``RECONV_ENTRIES`` entries (4 in this build). A group that finds them all in use resumes at once
 with its own lanes, so the entry count changes how much is merged but not the throughput.
 
 When the wave is done, the owner sends RELEASE. The slot is refused to every port while its earlier

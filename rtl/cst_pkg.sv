@@ -3,7 +3,7 @@
 package cst_pkg;
 
   // sizing
-  parameter int RECONV_ENTRIES = 8;
+  parameter int RECONV_ENTRIES = 4;
   parameter int PORTS = 4;
   parameter int GROUPS = 4;
   parameter int SLOTS = 16;
