@@ -12,6 +12,7 @@ module cst_ownership
   input  logic [PORTS-1:0]                  flit_last,
   input  logic [PORTS-1:0][HDR_BITS-1:0]    flit_hdr,
   input  logic [PORTS-1:0][BEAT_BITS-1:0]   flit_beat,
+  input  logic [PORTS-1:0][SLOTS-1:0]       flit_slot_select,
   output logic [PORTS-1:0]                  flit_take,
 
   output logic [PORTS-1:0]                  op_valid,
@@ -70,18 +71,30 @@ module cst_ownership
   logic [PORTS-1:0]             other_own;
   logic [PORTS-1:0][PORTS-1:0]  same_slot;
   logic [PORTS-1:0]             claim_ahead;
+  logic [PORTS-1:0]             claim_won;
   logic [PORTS-1:0][2:0]        cause;
 
   assign present = flit_valid & ~dropping & flit_first;
 
+  // Look the slots up through their one-hot selects
+  logic [PORTS-1:0] slot_valid;
+  logic [PORTS-1:0] slot_owned;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      releasing[p] = entry_releasing[in_slot[p]];
-      claim_free[p] = (in_opcode[p] == OP_CLAIM) & ~entry_valid[in_slot[p]] & ~releasing[p];
-      other_own[p] = entry_valid[in_slot[p]] & (entry_owner[in_slot[p]] == 2'(p)) & ~releasing[p];
+      slot_valid[p] = 1'b0;
+      slot_owned[p] = 1'b0;
+      releasing[p] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_valid[p] = slot_valid[p] | (flit_slot_select[p][s] & entry_valid[s]);
+        slot_owned[p] = slot_owned[p] | (flit_slot_select[p][s] & (entry_owner[s] == 2'(p)));
+        releasing[p] = releasing[p] | (flit_slot_select[p][s] & entry_releasing[s]);
+      end
+      claim_free[p] = (in_opcode[p] == OP_CLAIM) & ~slot_valid[p] & ~releasing[p];
+      other_own[p] = slot_valid[p] & slot_owned[p] & ~releasing[p];
       release_own[p] = (in_opcode[p] == OP_RELEASE) & other_own[p];
       for (int q = 0; q < PORTS; q++) begin
-        same_slot[p][q] = (in_slot[p] == in_slot[q]);
+        same_slot[p][q] = |(flit_slot_select[p] & flit_slot_select[q]);
       end
     end
   end
@@ -94,10 +107,11 @@ module cst_ownership
       for (int q = 0; q < p; q++) begin
         claim_ahead[p] = claim_ahead[p] | (present[q] & claim_free[q] & same_slot[p][q]);
       end
+      claim_won[p] = claim_free[p] & ~claim_ahead[p];
       if (releasing[p]) begin
         cause[p] = CAUSE_RELEASING;
       end else if (in_opcode[p] == OP_CLAIM) begin
-        cause[p] = (claim_free[p] && !claim_ahead[p]) ? CAUSE_NONE : CAUSE_OWNED;
+        cause[p] = claim_won[p] ? CAUSE_NONE : CAUSE_OWNED;
       end else if (!other_own[p]) begin
         cause[p] = CAUSE_NOT_OWNER;
       end else begin
@@ -134,12 +148,14 @@ module cst_ownership
         end
       end
       for (int p = 0; p < PORTS; p++) begin
-        if (check[p] && claim_free[p] && !claim_ahead[p]) begin
-          entry_valid[in_slot[p]] <= 1'b1;
-          entry_owner[in_slot[p]] <= 2'(p);
-        end
-        if (check[p] && release_own[p]) begin
-          entry_releasing[in_slot[p]] <= 1'b1;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (check[p] && claim_won[p] && flit_slot_select[p][s]) begin
+            entry_valid[s] <= 1'b1;
+            entry_owner[s] <= 2'(p);
+          end
+          if (check[p] && release_own[p] && flit_slot_select[p][s]) begin
+            entry_releasing[s] <= 1'b1;
+          end
         end
       end
     end

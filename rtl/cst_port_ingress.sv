@@ -17,6 +17,7 @@ module cst_port_ingress
   output logic                 flit_last,
   output logic [HDR_BITS-1:0]  flit_hdr,
   output logic [BEAT_BITS-1:0] flit_beat,
+  output logic [SLOTS-1:0]     flit_slot_select,
   input  logic                 flit_take
 );
 
@@ -103,8 +104,22 @@ module cst_port_ingress
     .gated_clk (skid_clk)
   );
 
+  // Decode the slot as the flit enters the main register, so that the ownership check across
+  // the band starts from a one-hot select
+  logic [FLIT_BITS-1:0] main_next;
+  logic [SLOTS-1:0]     main_select;
+  logic [SLOTS-1:0]     select_next;
+
+  assign main_next = skid_valid ? skid_flit : in_flit;
+
+  always_comb begin
+    select_next = '0;
+    select_next[main_next[BEAT_BITS + HDR_SLOT +: 4]] = 1'b1;
+  end
+
   always_ff @(posedge main_clk) begin
-    main_flit <= skid_valid ? skid_flit : in_flit;
+    main_flit <= main_next;
+    main_select <= select_next;
   end
 
   always_ff @(posedge skid_clk) begin
@@ -113,5 +128,6 @@ module cst_port_ingress
 
   assign flit_valid = main_valid;
   assign {flit_first, flit_last, flit_hdr, flit_beat} = main_flit;
+  assign flit_slot_select = main_select;
 
 endmodule

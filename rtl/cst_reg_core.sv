@@ -133,19 +133,29 @@ module cst_reg_core
     end
   end
 
+  // Saturate only from the top four values, which an increment of at most 4 can pass, so that the
+  // choice does not wait for the adder's carry out
+  logic [COUNTERS-1:0]      near_top;
+  logic [COUNTERS-1:0][2:0] top_sum;
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      near_top[c] = &count[c][15:2];
+      top_sum[c] = {1'b0, count[c][1:0]} + increment[c];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
       for (int c = 0; c < COUNTERS; c++) begin
-        logic [16:0] sum;
-        sum = {1'b0, count[c]} + 17'(increment[c]);
         if (count_clear[c/2]) begin
           count[c] <= 16'(increment[c]);
-        end else if (sum[16]) begin
-          count[c] <= 16'hffff;
+        end else if (near_top[c]) begin
+          count[c] <= top_sum[c][2] ? 16'hffff : {14'h3fff, top_sum[c][1:0]};
         end else begin
-          count[c] <= sum[15:0];
+          count[c] <= count[c] + 16'(increment[c]);
         end
       end
     end

@@ -19,15 +19,14 @@ module cst_rsp_fifo
 
   localparam int POINTER_BITS = $clog2(RSP_CREDITS);
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
+  // Pointers carry a wrap bit, so that full and empty differ
+  logic [POINTER_BITS:0] write_pointer;
+  logic [POINTER_BITS:0] read_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -35,11 +34,10 @@ module cst_rsp_fifo
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
     end
   end
 
-  assign head_valid = (count != '0);
+  assign head_valid = (write_pointer != read_pointer);
 
   // Entries, each on its own gated clock
   logic [RSP_CREDITS-1:0][WIDTH-1:0] entry;
@@ -50,7 +48,7 @@ module cst_rsp_fifo
 
     cst_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_pointer == POINTER_BITS'(e)),
+      .enable    (push && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e)),
       .scan_en   (scan_en),
       .reset     (~rst_n),
       .gated_clk (entry_clk)
@@ -63,6 +61,6 @@ module cst_rsp_fifo
     assign entry[e] = value;
   end
 
-  assign head_data = entry[read_pointer];
+  assign head_data = entry[read_pointer[POINTER_BITS-1:0]];
 
 endmodule

@@ -355,9 +355,32 @@ module cst_rsp_strip
                      : (write_start && ecc_inject == INJECT_DOUBLE) ? 55'b11 : 55'b0;
   assign ecc_inject_done = write_start & (ecc_inject == INJECT_SINGLE || ecc_inject == INJECT_DOUBLE);
 
-  assign write_enable = write_start | write_active;
-  assign write_address = write_active ? {write_port, write_pointer[write_port], 1'b1}
-                                      : {start_port, write_pointer[start_port], 1'b0};
+  // Register the macro's write inputs: the encoder then ends at a flop. A read of the row starts
+  // no earlier than the cycle of its first word's write, and the second word is written first.
+  logic [54:0] queue_write_data;
+  logic        write_input_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= write_start | write_active;
+    end
+  end
+
+  cst_clock_gate u_write_input_gate (
+    .clk       (clk),
+    .enable    (write_start | write_active),
+    .scan_en   (scan_en),
+    .reset     (~rst_n),
+    .gated_clk (write_input_clk)
+  );
+
+  always_ff @(posedge write_input_clk) begin
+    write_address <= write_active ? {write_port, write_pointer[write_port], 1'b1}
+                                  : {start_port, write_pointer[start_port], 1'b0};
+    queue_write_data <= write_codeword ^ inject_flip;
+  end
 
   // Queue reads, issued the same way
   assign read_start = |read_request;
@@ -412,7 +435,7 @@ module cst_rsp_strip
     .write_clk     (write_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    ({9'b0, write_codeword ^ inject_flip}),
+    .write_data    ({9'b0, queue_write_data}),
     .read_clk      (read_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),

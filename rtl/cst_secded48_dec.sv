@@ -51,9 +51,13 @@ module cst_secded48_dec (
     end
   end
 
-  // Classify by syndrome weight: every column is odd, so odd is a single error and even a double
-  assign corrected = ^syndrome;
-  assign uncorrectable = (syndrome != '0) & ~(^syndrome);
+  // Classify by syndrome weight: every column is odd, so odd is a single error and even a double.
+  // The weight's parity is the parity of the whole codeword, which is one level shallower.
+  logic odd;
+
+  assign odd = ^codeword;
+  assign corrected = odd;
+  assign uncorrectable = (syndrome != '0) & ~odd;
 
   // An even syndrome matches no column, so an uncorrectable word passes as read
   assign data = codeword[47:0] ^ flip;

@@ -130,23 +130,25 @@ module cst_top
   logic [PORTS-1:0]                 flit_last;
   logic [PORTS-1:0][HDR_BITS-1:0]   flit_hdr;
   logic [PORTS-1:0][BEAT_BITS-1:0]  flit_beat;
+  logic [PORTS-1:0][SLOTS-1:0]      flit_slot_select;
   logic [PORTS-1:0]                 flit_take;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_ingress
     cst_port_ingress u_ingress (
-      .clk        (core_clk),
-      .rst_n      (core_reset_n),
-      .scan_en    (scan_en),
-      .req_valid  (port_req_valid[p]),
-      .req_ready  (port_req_ready[p]),
-      .req_hdr    (port_req_hdr[p]),
-      .req_data   (port_req_data[p]),
-      .flit_valid (flit_valid[p]),
-      .flit_first (flit_first[p]),
-      .flit_last  (flit_last[p]),
-      .flit_hdr   (flit_hdr[p]),
-      .flit_beat  (flit_beat[p]),
-      .flit_take  (flit_take[p])
+      .clk              (core_clk),
+      .rst_n            (core_reset_n),
+      .scan_en          (scan_en),
+      .req_valid        (port_req_valid[p]),
+      .req_ready        (port_req_ready[p]),
+      .req_hdr          (port_req_hdr[p]),
+      .req_data         (port_req_data[p]),
+      .flit_valid       (flit_valid[p]),
+      .flit_first       (flit_first[p]),
+      .flit_last        (flit_last[p]),
+      .flit_hdr         (flit_hdr[p]),
+      .flit_beat        (flit_beat[p]),
+      .flit_slot_select (flit_slot_select[p]),
+      .flit_take        (flit_take[p])
     );
   end
 
@@ -166,28 +168,29 @@ module cst_top
   logic [GROUPS-1:0][1:0]           release_slot;
 
   cst_ownership u_ownership (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .scan_en      (scan_en),
-    .flit_valid   (flit_valid),
-    .flit_first   (flit_first),
-    .flit_last    (flit_last),
-    .flit_hdr     (flit_hdr),
-    .flit_beat    (flit_beat),
-    .flit_take    (flit_take),
-    .op_valid     (op_valid),
-    .op_first     (op_first),
-    .op_last      (op_last),
-    .op_opcode    (op_opcode),
-    .op_hold      (op_hold),
-    .op_slot      (op_slot),
-    .op_target    (op_target),
-    .op_mask      (op_mask),
-    .op_refuse    (op_refuse),
-    .op_beat      (op_beat),
-    .op_taken     (op_taken),
-    .release_done (release_done),
-    .release_slot (release_slot)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
+    .flit_valid       (flit_valid),
+    .flit_first       (flit_first),
+    .flit_last        (flit_last),
+    .flit_hdr         (flit_hdr),
+    .flit_beat        (flit_beat),
+    .flit_slot_select (flit_slot_select),
+    .flit_take        (flit_take),
+    .op_valid         (op_valid),
+    .op_first         (op_first),
+    .op_last          (op_last),
+    .op_opcode        (op_opcode),
+    .op_hold          (op_hold),
+    .op_slot          (op_slot),
+    .op_target        (op_target),
+    .op_mask          (op_mask),
+    .op_refuse        (op_refuse),
+    .op_beat          (op_beat),
+    .op_taken         (op_taken),
+    .release_done     (release_done),
+    .release_slot     (release_slot)
   );
 
   // Request crossbars, one at each partition's pin field
