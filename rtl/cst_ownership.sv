@@ -207,8 +207,8 @@ module cst_ownership
       .gated_clk (op_clk)
     );
 
-    assign op_next = {flit_first[p], flit_last[p], in_opcode[p], flit_hdr[p][HDR_HOLD], in_slot[p], target,
-                      flit_hdr[p][HDR_MASK +: LANES], cause[p], flit_beat[p]};
+    assign op_next = {flit_first[p], flit_last[p], in_opcode[p], flit_hdr[p][HDR_HOLD], in_slot[p],
+                      target, flit_hdr[p][HDR_MASK +: LANES], cause[p], flit_beat[p]};
 
     always_ff @(posedge op_clk) begin
       op_data <= op_next;

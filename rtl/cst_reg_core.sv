@@ -213,7 +213,7 @@ module cst_reg_core
     end
   end
 
-  // Read access_data, held for the fabric side until the next access
+  // Read data, held for the fabric side until the next access
   logic [31:0] read_value;
 
   always_comb begin

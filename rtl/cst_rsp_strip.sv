@@ -236,17 +236,23 @@ module cst_rsp_strip
     end
 
     // Queue pointers and count
+    logic written;
+    logic read_out;
+
+    assign written = write_active & (write_port == 1'(i));
+    assign read_out = read_second & (read_port == 1'(i));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         used[i] <= 5'd0;
         write_pointer[i] <= 4'd0;
         read_pointer[i] <= 4'd0;
       end else begin
-        used[i] <= used[i] + 5'(write_active && write_port == 1'(i)) - 5'(read_second && read_port == 1'(i));
-        if (write_active && write_port == 1'(i)) begin
+        used[i] <= used[i] + 5'(written) - 5'(read_out);
+        if (written) begin
           write_pointer[i] <= write_pointer[i] + 4'd1;
         end
-        if (read_second && read_port == 1'(i)) begin
+        if (read_out) begin
           read_pointer[i] <= read_pointer[i] + 4'd1;
         end
       end
@@ -355,8 +361,8 @@ module cst_rsp_strip
                      : (write_start && ecc_inject == INJECT_DOUBLE) ? 55'b11 : 55'b0;
   assign ecc_inject_done = write_start & (ecc_inject == INJECT_SINGLE || ecc_inject == INJECT_DOUBLE);
 
-  // Register the macro's write inputs: the encoder then ends at a flop. A read of the row starts
-  // no earlier than the cycle of its first word's write, and the second word is written first.
+  // Register the macro's write inputs, so that the encoder ends at a flop. Each word of a row is
+  // still written a cycle before its first possible read.
   logic [54:0] queue_write_data;
   logic        write_input_clk;
 
