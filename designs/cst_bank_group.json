@@ -47,6 +47,7 @@
       "rtl/cst_sync.sv",
       "rtl/cst_top.sv",
       "tb/cst_ref_model.sv",
+      "tb/cst_tb_pkg.sv",
       "tb/cst_tb.sv"
     ],
     "inc": [],

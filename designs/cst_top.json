@@ -59,6 +59,7 @@
     "top": "cst_tb",
     "files": [
       "tb/cst_ref_model.sv",
+      "tb/cst_tb_pkg.sv",
       "tb/cst_tb.sv"
     ],
     "inc": [],
