@@ -79,7 +79,7 @@ validate:
 early: early-cst_bank_group early-cst_top
 
 early-cst_bank_group: $(EARLY_cst_bank_group)
-	signoff run signoff/cst_bank_group.toml --early $(EARLY_cst_bank_group)
+	signoff run signoff/cst_bank_group.toml -j $(THREADS) --early $(EARLY_cst_bank_group)
 
 early-cst_top: $(EARLY_cst_top)
-	signoff run signoff/cst_top.toml --early $(EARLY_cst_top)
+	signoff run signoff/cst_top.toml -j $(THREADS) --early $(EARLY_cst_top)
