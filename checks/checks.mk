@@ -1,0 +1,69 @@
+# Own sign-off checks
+
+SHELL := /bin/bash
+
+ifndef SIM
+include tools/tools.mk
+endif
+
+CHECKS_BUILD := build/checks
+CHECKS_CELL_MODELS := $(CHECKS_BUILD)/asap7_cells.v
+MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
+
+.PHONY: own-checks own-checks-negative
+.PHONY: scan-shift scan-shift-cst_bank_group scan-shift-cst_top scan-shift-placed scan-shift-negative
+
+own-checks: scan-shift
+	@echo "own checks: every one passed"
+
+own-checks-negative: scan-shift-negative
+	@echo "own checks: every one failed on its bad input, as it must"
+
+# Scan shift through every chain of a netlist: $(1) level, $(2) folder,
+# $(3) the level's netlist, then those of the partitions it holds
+define scan_shift_run
+for netlist in $(3); do \
+  test -f $$netlist || { echo "FAIL scan shift of $(1): no netlist $$netlist"; exit 1; }; \
+done; \
+mkdir -p $(2); \
+echo "scan shift: $(1) from $(3)"; \
+tclsh checks/scan_shift.tcl $(1) $(2) $(3) > $(2)/chains.log; structure=$$?; \
+cat $(2)/chains.log; \
+$(SIM) $(SIM_FLAGS) --top scan_shift_tb -nospecify +incdir+$(2) \
+  $(CHECKS_CELL_MODELS) $(MACRO_MODELS) $(3) checks/scan_shift_tb.sv > $(2)/shift.log 2>&1; shift=$$?; \
+grep -E '^(scan shift|PASS|FAIL)|SCAN (PASS|FAIL)' $(2)/shift.log; \
+test $$structure -eq 0 && test $$shift -eq 0 && grep -q '^SCAN PASS' $(2)/shift.log
+endef
+
+SCAN_NETLIST_cst_bank_group ?= build/cst_bank_group/cst_bank_group.v
+SCAN_NETLIST_cst_top ?= build/cst_top/cst_top.v
+
+$(CHECKS_CELL_MODELS): checks/cell_models.tcl
+	@mkdir -p $(@D)
+	@tclsh checks/cell_models.tcl $(KIT)/verilog/stdcell $@
+
+scan-shift: scan-shift-cst_bank_group scan-shift-cst_top
+
+scan-shift-cst_bank_group: $(CHECKS_CELL_MODELS)
+	@$(call scan_shift_run,cst_bank_group,$(CHECKS_BUILD)/scan_cst_bank_group,$(SCAN_NETLIST_cst_bank_group))
+
+scan-shift-cst_top: $(CHECKS_CELL_MODELS)
+	@$(call scan_shift_run,cst_top,$(CHECKS_BUILD)/scan_cst_top,$(SCAN_NETLIST_cst_top) $(SCAN_NETLIST_cst_bank_group))
+
+# Both levels on their placed netlists, where no final one exists yet
+scan-shift-placed: $(CHECKS_CELL_MODELS)
+	@$(call scan_shift_run,cst_bank_group,$(CHECKS_BUILD)/scan_placed_cst_bank_group,build/cst_bank_group/3_place.v)
+	@$(call scan_shift_run,cst_top,$(CHECKS_BUILD)/scan_placed_cst_top,build/cst_top/3_place.v build/cst_bank_group/3_place.v)
+
+# The check must fail on a partition netlist whose chain 1 is cut
+scan-shift-negative: $(CHECKS_CELL_MODELS)
+	@echo "scan shift on the partition netlist with a link cut by tests/cases/scan_link_cut.tcl, which must fail"
+	@mkdir -p $(CHECKS_BUILD)/scan_cut
+	@tclsh tests/cases/scan_link_cut.tcl $(SCAN_NETLIST_cst_bank_group) $(CHECKS_BUILD)/scan_cut/cst_bank_group.v
+	@if ( $(call scan_shift_run,cst_bank_group,$(CHECKS_BUILD)/scan_cut,$(CHECKS_BUILD)/scan_cut/cst_bank_group.v) ); then \
+	  echo "scan shift passed a cut chain"; exit 1; \
+	fi
+	@grep -q '^FAIL chain scan_in\[1\]: ends at 0 scan loads' $(CHECKS_BUILD)/scan_cut/chains.log \
+	  && grep -q '^FAIL chain 1: .* it never arrives' $(CHECKS_BUILD)/scan_cut/shift.log \
+	  || { echo "scan shift failed, but not on chain 1"; exit 1; }
+	@echo "scan shift failed on the cut chain, as it must"
