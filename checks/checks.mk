@@ -5,6 +5,9 @@ SHELL := /bin/bash
 ifndef SIM
 include tools/tools.mk
 endif
+ifndef TB_SOURCES
+include tb/tb.mk
+endif
 
 CHECKS_BUILD := build/checks
 CHECKS_CELL_MODELS := $(CHECKS_BUILD)/asap7_cells.v
@@ -12,11 +15,12 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 
 .PHONY: own-checks own-checks-negative
 .PHONY: scan-shift scan-shift-cst_bank_group scan-shift-cst_top scan-shift-placed scan-shift-negative
+.PHONY: four-state four-state-negative
 
-own-checks: scan-shift
+own-checks: scan-shift four-state
 	@echo "own checks: every one passed"
 
-own-checks-negative: scan-shift-negative
+own-checks-negative: scan-shift-negative four-state-negative
 	@echo "own checks: every one failed on its bad input, as it must"
 
 # Scan shift through every chain of a netlist: $(1) level, $(2) folder,
@@ -67,3 +71,27 @@ scan-shift-negative: $(CHECKS_CELL_MODELS)
 	  && grep -q '^FAIL chain 1: .* it never arrives' $(CHECKS_BUILD)/scan_cut/shift.log \
 	  || { echo "scan shift failed, but not on chain 1"; exit 1; }
 	@echo "scan shift failed on the cut chain, as it must"
+
+# Four-state simulation of the RTL from an unknown start: $(1) sources, $(2) folder
+define four_state_run
+mkdir -p $(2); \
+echo "four-state: RTL of both levels, log in $(2)/four_state.log"; \
+$(SIM) $(SIM_FLAGS) --top reset_known_tb --timescale 1ns/1ps $(1) $(MACRO_MODELS) $(TB_CELLS) \
+  checks/reset_known_tb.sv > $(2)/four_state.log 2>&1; status=$$?; \
+grep -E '^(four-state|FAIL)|FOUR-STATE (PASS|FAIL)' $(2)/four_state.log; \
+test $$status -eq 0 && grep -q '^FOUR-STATE PASS' $(2)/four_state.log
+endef
+
+four-state:
+	@$(call four_state_run,$(RTL),$(CHECKS_BUILD)/four_state)
+
+# The check must fail on a copy of the RTL whose ingress ready flop has no reset
+four-state-negative:
+	@echo "four-state simulation of the RTL changed by tests/cases/reset_removed.tcl, which must fail"
+	@tclsh tests/cases/reset_removed.tcl rtl $(CHECKS_BUILD)/four_state_bad/rtl
+	@if ( $(call four_state_run,$(patsubst rtl/%,$(CHECKS_BUILD)/four_state_bad/rtl/%,$(RTL)),$(CHECKS_BUILD)/four_state_bad) ); then \
+	  echo "four-state simulation passed a ready flop without reset"; exit 1; \
+	fi
+	@grep -q '^FAIL sc0_req_ready is x' $(CHECKS_BUILD)/four_state_bad/four_state.log \
+	  || { echo "four-state simulation failed, but not on sc0_req_ready"; exit 1; }
+	@echo "four-state simulation failed on the unknown ready, as it must"
