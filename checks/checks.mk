@@ -8,19 +8,24 @@ endif
 ifndef TB_SOURCES
 include tb/tb.mk
 endif
+ifndef FLOW_LEVELS
+include flow/flow.mk
+endif
 
 CHECKS_BUILD := build/checks
+CHECKS_THREADS := 2
+CHECKS_PNR = $(PNR) -exit -no_splash -threads $(CHECKS_THREADS)
 CHECKS_CELL_MODELS := $(CHECKS_BUILD)/asap7_cells.v
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 
 .PHONY: own-checks own-checks-negative
 .PHONY: scan-shift scan-shift-cst_bank_group scan-shift-cst_top scan-shift-placed scan-shift-negative
-.PHONY: four-state four-state-negative
+.PHONY: four-state four-state-negative targets targets-negative latency-run
 
-own-checks: scan-shift four-state
+own-checks: scan-shift four-state targets
 	@echo "own checks: every one passed"
 
-own-checks-negative: scan-shift-negative four-state-negative
+own-checks-negative: scan-shift-negative four-state-negative targets-negative
 	@echo "own checks: every one failed on its bad input, as it must"
 
 # Scan shift through every chain of a netlist: $(1) level, $(2) folder,
@@ -95,3 +100,53 @@ four-state-negative:
 	@grep -q '^FAIL sc0_req_ready is x' $(CHECKS_BUILD)/four_state_bad/four_state.log \
 	  || { echo "four-state simulation failed, but not on sc0_req_ready"; exit 1; }
 	@echo "four-state simulation failed on the unknown ready, as it must"
+
+# Targets of the routed levels, the sign-off reports' drops and the
+# testbench's latency table
+TARGET_DEF_cst_bank_group ?= build/cst_bank_group/6_final.def
+TARGET_DEF_cst_top ?= build/cst_top/6_final.def
+SIGNOFF_REPORT_cst_bank_group ?= build/signoff/cst_bank_group/report.json
+SIGNOFF_REPORT_cst_top ?= build/signoff/cst_top/report.json
+LATENCY_LOG := $(CHECKS_BUILD)/latency/latency.log
+
+define targets_run
+echo "targets: routed layouts $(TARGET_DEF_cst_bank_group) and $(TARGET_DEF_cst_top)"; \
+PLATFORM_DIR=$(KIT) TARGET_PARTITION_DEF=$(TARGET_DEF_cst_bank_group) TARGET_TOP_DEF=$(TARGET_DEF_cst_top) \
+  TARGET_PARTITION_REPORT=$(SIGNOFF_REPORT_cst_bank_group) TARGET_TOP_REPORT=$(SIGNOFF_REPORT_cst_top) \
+  TARGET_LATENCY_LOG=$(1) tclsh checks/targets.tcl | tee $(2)
+endef
+
+# Run the testbench's latency run from a build of its own
+latency-run:
+	@$(MAKE) --no-print-directory TB_BUILD=$(CHECKS_BUILD)/tb sim-build
+	@mkdir -p $(dir $(LATENCY_LOG))
+	@echo "latency: the testbench's latency run, log in $(LATENCY_LOG)"
+	@$(CHECKS_BUILD)/tb/verilator/Vcst_tb +test=latency +period_ns=$(TB_PERIOD_NS) > $(LATENCY_LOG) 2>&1 || true
+
+# Utilization, aspect, channels and pin sides of the placed levels are held
+# by the layout flow's floorplan check, run here on both levels
+define floorplan_run
+echo "targets: floorplan check of $(1), log in $(CHECKS_BUILD)/floorplan_$(1).log"; \
+$(call flow_env,$(1)) $(CHECKS_PNR) checks/floorplan_check.tcl > $(CHECKS_BUILD)/floorplan_$(1).log 2>&1; status=$$?; \
+grep -E '^FAIL|^Floorplan check' $(CHECKS_BUILD)/floorplan_$(1).log || tail -5 $(CHECKS_BUILD)/floorplan_$(1).log; \
+test $$status -eq 0
+endef
+
+targets: latency-run
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; \
+	( $(call floorplan_run,cst_bank_group) ) || failed=1; \
+	( $(call floorplan_run,cst_top) ) || failed=1; \
+	( set -o pipefail; $(call targets_run,$(LATENCY_LOG),$(CHECKS_BUILD)/targets.log) ) || failed=1; \
+	exit $$failed
+
+# The check must fail on a latency table with one pair over the bound
+targets-negative:
+	@echo "target checks on tests/cases/latency_over.log, which must fail"
+	@mkdir -p $(CHECKS_BUILD)
+	@if ( set -o pipefail; $(call targets_run,tests/cases/latency_over.log,$(CHECKS_BUILD)/targets_negative.log) ); then \
+	  echo "target checks passed a latency of 25 cycles"; exit 1; \
+	fi
+	@grep -q '^FAIL latency: .* over: port 2 to group 3: 25' $(CHECKS_BUILD)/targets_negative.log \
+	  || { echo "target checks failed, but not on the latency"; exit 1; }
+	@echo "target checks failed on the latency, as they must"

@@ -1,0 +1,237 @@
+# Targets that sign-off does not measure
+
+package require json
+
+set platform $::env(PLATFORM_DIR)
+set partition_def $::env(TARGET_PARTITION_DEF)
+set top_def $::env(TARGET_TOP_DEF)
+set latency_log $::env(TARGET_LATENCY_LOG)
+set reports [dict create cst_bank_group $::env(TARGET_PARTITION_REPORT) cst_top $::env(TARGET_TOP_REPORT)]
+set defs [dict create cst_bank_group $partition_def cst_top $top_def]
+
+set passed 0
+set failed 0
+proc result {ok item detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $item: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $item: $detail"
+  }
+}
+
+# Return the components of a DEF as master and count, with its core box
+# from the rows of the kit's one site
+set row_height 0.27
+proc read_def_cells {file} {
+  set masters {}
+  set core {}
+  set channel [open $file]
+  set in_components 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^DESIGN (\S+)} $line -> design]} {
+      continue
+    }
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> dbu]} {
+      continue
+    }
+    if {[regexp {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)} $line -> x y columns rows step_x step_y]} {
+      set x2 [expr {$x + $columns * $step_x}]
+      set y2 [expr {$y + max($rows * $step_y, round($::row_height * $dbu))}]
+      if {$core eq ""} {
+        set core [list $x $y $x2 $y2]
+      } else {
+        lassign $core a b c d
+        set core [list [expr {min($a, $x)}] [expr {min($b, $y)}] [expr {max($c, $x2)}] [expr {max($d, $y2)}]]
+      }
+      continue
+    }
+    if {[string match "COMPONENTS *" $line]} {
+      set in_components 1
+      continue
+    }
+    if {$in_components && [string match "END COMPONENTS*" $line]} {
+      break
+    }
+    if {$in_components && [regexp {^\s*- \S+ (\S+)} $line -> master]} {
+      dict incr masters $master
+    }
+  }
+  close $channel
+  return [dict create design $design dbu $dbu core $core masters $masters]
+}
+
+# Return the sizes of the macros in LEF files, in square microns
+proc read_lef_areas {files} {
+  set areas {}
+  foreach file $files {
+    set channel [open $file]
+    set name ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+        continue
+      }
+      if {$name ne "" && [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+        dict set areas $name [expr {$width * $height}]
+        set name ""
+      }
+    }
+    close $channel
+  }
+  return $areas
+}
+
+proc physical_only {master} {
+  return [regexp {^(FILLER|TAPCELL|DECAP)} $master]
+}
+
+# Read the routed layouts
+set layouts {}
+dict for {level def} $defs {
+  if {![file exists $def]} {
+    result 0 layout/$level "no routed layout $def"
+    continue
+  }
+  puts "targets: reading $def"
+  dict set layouts $level [read_def_cells $def]
+}
+
+# Partition utilization on the routed layout. The outline is sized at 56%
+# with 5% of cell growth for taps, the clock tree, hold buffers and repair.
+# Two points either side allow a growth of about -1% to 11% over the scan
+# netlist; outside that band the outline no longer meets the 56% target.
+if {[dict exists $layouts cst_bank_group]} {
+  set layout [dict get $layouts cst_bank_group]
+  set lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_32x46.lef]
+  foreach vt {L R SL} {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  set areas [read_lef_areas $lefs]
+  set cell_area 0.0
+  set unknown {}
+  dict for {master count} [dict get $layout masters] {
+    if {[string match FILLER* $master]} {
+      continue
+    }
+    if {![dict exists $areas $master]} {
+      lappend unknown $master
+      continue
+    }
+    set cell_area [expr {$cell_area + $count * [dict get $areas $master]}]
+  }
+  lassign [dict get $layout core] x1 y1 x2 y2
+  set dbu [dict get $layout dbu]
+  set core_area [expr {($x2 - $x1) * ($y2 - $y1) / double($dbu * $dbu)}]
+  set utilization [expr {$cell_area / $core_area * 100}]
+  result [expr {[llength $unknown] == 0 && $utilization >= 54.0 && $utilization <= 58.0}] routed_utilization/cst_bank_group \
+    [format "%.1f%% of the %.1f um2 core (cells, taps and macros %.1f um2), target 56%% within 2 points%s" \
+      $utilization $core_area $cell_area [expr {[llength $unknown] ? ", masters without a size: $unknown" : ""}]]
+}
+
+# SLVT share of the logic cells of each level, and of the whole unit with
+# four partition copies
+set copies {cst_bank_group 4 cst_top 1}
+set total_cells 0
+set total_slvt 0
+dict for {level layout} $layouts {
+  set cells 0
+  set slvt 0
+  dict for {master count} [dict get $layout masters] {
+    if {[physical_only $master] || ![string match *_ASAP7_75t_* $master]} {
+      continue
+    }
+    incr cells $count
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt $count
+    }
+  }
+  set share [expr {100.0 * $slvt / max(1, $cells)}]
+  result [expr {$cells > 0 && $share <= 35.0}] slvt/$level [format "%d of %d cells, %.1f%%, at most 35%%" $slvt $cells $share]
+  incr total_cells [expr {$cells * [dict get $copies $level]}]
+  incr total_slvt [expr {$slvt * [dict get $copies $level]}]
+}
+if {[dict size $layouts] == 2} {
+  set share [expr {100.0 * $total_slvt / $total_cells}]
+  result [expr {$share <= 35.0}] slvt/overall [format "%d of %d cells with four partition copies, %.1f%%, at most 35%%" $total_slvt $total_cells $share]
+} else {
+  result 0 slvt/overall "needs the routed layouts of both levels"
+}
+
+# Static IR drop of each level from its sign-off report, on the layout it
+# was run on. The drops add, so the requirement's 3% is split between the levels.
+set shares {cst_bank_group 1.0 cst_top 2.0}
+set drops {}
+dict for {level report} $reports {
+  set limit [dict get $shares $level]
+  if {![file exists $report]} {
+    result 0 ir/$level "no sign-off report $report"
+    continue
+  }
+  set channel [open $report]
+  set data [json::json2dict [read $channel]]
+  close $channel
+  set def [dict get $defs $level]
+  set run_hash ""
+  if {[dict exists $data inputs $def]} {
+    set run_hash [dict get $data inputs $def]
+  }
+  set def_hash [expr {[file exists $def] ? [lindex [exec sha256sum $def] 0] : "none"}]
+  if {[lsearch -exact [dict get $data not_run] ir] >= 0 || ![dict exists $data figures ir_drop_pct]} {
+    result 0 ir/$level "$report has no ir_drop_pct, since its run left the ir check out"
+  } elseif {$run_hash ne $def_hash} {
+    result 0 ir/$level "$report is of another layout than $def"
+  } else {
+    set drop [dict get $data figures ir_drop_pct]
+    dict set drops $level $drop
+    result [expr {$drop <= $limit}] ir/$level [format "%.2f%% static drop, share at most %.1f%%" $drop $limit]
+  }
+}
+if {[dict size $drops] == 2} {
+  set total [expr {[dict get $drops cst_bank_group] + [dict get $drops cst_top]}]
+  result [expr {$total <= 3.0}] ir/total [format "%.2f%% through both levels, at most 3%%" $total]
+} else {
+  result 0 ir/total "needs the ir_drop_pct of both levels"
+}
+
+# Return latency from every port to every bank group, from the testbench's latency run
+if {![file exists $latency_log]} {
+  result 0 latency "no latency run $latency_log"
+} else {
+  set channel [open $latency_log]
+  set lines [split [read $channel] \n]
+  close $channel
+  set table {}
+  set figure ""
+  set verdict ""
+  foreach line $lines {
+    if {[regexp {^\s*port (\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s*$} $line -> port g0 g1 g2 g3]} {
+      dict set table $port [list $g0 $g1 $g2 $g3]
+    }
+    regexp {^FIGURE return_latency_max (\d+)} $line -> figure
+    regexp {^BENCH (PASS|FAIL)} $line -> verdict
+  }
+  set worst 0
+  set over {}
+  dict for {port row} $table {
+    foreach cycles $row group {0 1 2 3} {
+      set worst [expr {max($worst, $cycles)}]
+      if {$cycles > 24} {
+        lappend over "port $port to group $group: $cycles"
+      }
+    }
+  }
+  if {$verdict ne "PASS"} {
+    result 0 latency "the latency run did not pass, see $latency_log"
+  } elseif {[lsort [dict keys $table]] ne {0 1 2 3}} {
+    result 0 latency "the latency run gave rows for ports [lsort [dict keys $table]], not 0 to 3"
+  } elseif {$figure ne $worst} {
+    result 0 latency "the table's largest value $worst differs from the run's figure '$figure'"
+  } else {
+    result [expr {[llength $over] == 0}] latency \
+      "largest of 16 port and bank group pairs $worst cycles, at most 24[expr {[llength $over] ? "; over: [join $over {, }]" : ""}]"
+  }
+}
+
+puts "Target checks: $passed passed, $failed failed"
+exit [expr {$failed > 0}]
