@@ -21,11 +21,12 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 .PHONY: own-checks own-checks-negative
 .PHONY: scan-shift scan-shift-cst_bank_group scan-shift-cst_top scan-shift-placed scan-shift-negative
 .PHONY: four-state four-state-negative targets targets-negative latency-run
+.PHONY: flat-timing flat-timing-trial flat-trial-netlist flat-timing-negative clock-slew-limit
 
-own-checks: scan-shift four-state targets
+own-checks: scan-shift four-state targets flat-timing clock-slew-limit
 	@echo "own checks: every one passed"
 
-own-checks-negative: scan-shift-negative four-state-negative targets-negative
+own-checks-negative: scan-shift-negative four-state-negative targets-negative flat-timing-negative
 	@echo "own checks: every one failed on its bad input, as it must"
 
 # Scan shift through every chain of a netlist: $(1) level, $(2) folder,
@@ -150,3 +151,75 @@ targets-negative:
 	@grep -q '^FAIL latency: .* over: port 2 to group 3: 25' $(CHECKS_BUILD)/targets_negative.log \
 	  || { echo "target checks failed, but not on the latency"; exit 1; }
 	@echo "target checks failed on the latency, as they must"
+
+# Flat timing across both levels, one session a mode and corner: $(1) mode,
+# $(2) corner, $(3) folder, $(4) top netlist, $(5) top parasitics,
+# $(6) partition netlist, $(7) partition parasitics, $(8) more settings
+define flat_timing_run
+mkdir -p $(3); \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(3) PLATFORM_DIR=$(KIT) \
+  FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(5) FLAT_PARTITION_NETLIST=$(6) FLAT_PARTITION_SPEF=$(7) $(8) \
+  $(CHECKS_PNR) checks/flat_timing.tcl > $(3).log 2>&1; status=$$?; \
+grep -E '^(TRIAL )?(PASS|FAIL) flat|^(FAIL|TRIAL) flat timing|drivers without parasitics' $(3).log \
+  || { echo "FAIL flat timing $(1) $(2): no result, log in $(3).log"; tail -5 $(3).log; }; \
+test $$status -eq 0
+endef
+
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_SIGNOFF_cst_bank_group ?= build/signoff/cst_bank_group
+FLAT_SIGNOFF_cst_top ?= build/signoff/cst_top
+FLAT_TOP = $(FLAT_SIGNOFF_cst_top)/layout/final.v
+FLAT_TOP_SPEF = $(FLAT_SIGNOFF_cst_top)/parasitics/$$corner.spef
+FLAT_PARTITION = $(FLAT_SIGNOFF_cst_bank_group)/layout/final.v
+FLAT_PARTITION_SPEF = $(FLAT_SIGNOFF_cst_bank_group)/parasitics/$$corner.spef
+
+# The sign-off runs' final netlists and parasitics of each corner
+flat-timing:
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  ( $(call flat_timing_run,$$mode,$$corner,$(CHECKS_BUILD)/flat/$$session,$(FLAT_TOP),$(FLAT_TOP_SPEF),$(FLAT_PARTITION),$(FLAT_PARTITION_SPEF)) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# A trial while the top is not routed: the top's netlist from its latest
+# layout without parasitics, and the partition's final netlist and
+# parasitics from the flow. Its figures are no sign-off result.
+FLAT_TRIAL_TOP_DEF ?= $(lastword $(wildcard build/cst_top/3_place.def build/cst_top/4_cts.def build/cst_top/5_1_grt.def))
+FLAT_TRIAL_TOP := $(CHECKS_BUILD)/flat_trial/cst_top.v
+FLAT_TRIAL_PARTITION := build/cst_bank_group/cst_bank_group.v
+FLAT_TRIAL_PARTITION_SPEF := build/cst_bank_group/cst_bank_group.spef
+
+flat-trial-netlist:
+	@test -n "$(FLAT_TRIAL_TOP_DEF)" || { echo "FAIL flat timing trial: the top has no placed layout"; exit 1; }
+	@mkdir -p $(dir $(FLAT_TRIAL_TOP))
+	@PLATFORM_DIR=$(KIT) FLAT_TOP_DEF=$(FLAT_TRIAL_TOP_DEF) FLAT_PARTITION_LEF=build/cst_bank_group/cst_bank_group.lef \
+	  FLAT_TOP_NETLIST=$(FLAT_TRIAL_TOP) $(CHECKS_PNR) checks/def_netlist.tcl > $(dir $(FLAT_TRIAL_TOP))/netlist.log 2>&1 \
+	  || { tail -5 $(dir $(FLAT_TRIAL_TOP))/netlist.log; exit 1; }
+	@grep '^flat timing trial' $(dir $(FLAT_TRIAL_TOP))/netlist.log
+
+flat-timing-trial: flat-trial-netlist
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  ( $(call flat_timing_run,$$mode,$$corner,$(CHECKS_BUILD)/flat_trial/$$session,$(FLAT_TRIAL_TOP),,$(FLAT_TRIAL_PARTITION),$(FLAT_TRIAL_PARTITION_SPEF),FLAT_TRIAL=1) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# The check must fail when the constraints leave no setup margin
+flat-timing-negative: flat-trial-netlist
+	@echo "flat timing trial with tests/cases/flat_setup_margin.sdc, which must fail"
+	@if ( $(call flat_timing_run,func,SS,$(CHECKS_BUILD)/flat_negative/func_SS,$(FLAT_TRIAL_TOP),,$(FLAT_TRIAL_PARTITION),$(FLAT_TRIAL_PARTITION_SPEF),FLAT_TRIAL=1 FLAT_EXTRA_SDC=tests/cases/flat_setup_margin.sdc) ); then \
+	  echo "flat timing passed 900 ps of setup uncertainty"; exit 1; \
+	fi
+	@grep -q '^TRIAL FAIL flat setup func SS' $(CHECKS_BUILD)/flat_negative/func_SS.log \
+	  || { echo "flat timing failed, but not on setup"; exit 1; }
+	@echo "flat timing failed on setup, as it must"
+
+# No clock-path slew is limited in the constraints, so none is measured on
+# the layout; stop here once a limit appears without its measurement
+clock-slew-limit:
+	@if grep -n -e '-clock_path' constraints/*.sdc; then \
+	  echo "FAIL clock slew: the constraints limit the slew on clock paths, which no own check measures"; exit 1; \
+	fi
+	@echo "clock slew: the constraints set no slew limit on clock paths, so there is nothing to measure"

@@ -1,0 +1,117 @@
+# Flat timing of the top and its partitions
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_dir $::env(FLAT_REPORT_DIR)
+set platform $::env(PLATFORM_DIR)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set partition_netlist $::env(FLAT_PARTITION_NETLIST)
+set partition_spef $::env(FLAT_PARTITION_SPEF)
+set trial [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL) eq "1"}]
+set session "$mode $corner"
+file mkdir $report_dir
+
+# Stop plainly on any missing view; a trial may leave the top unextracted
+set inputs [list $top_netlist $partition_netlist $partition_spef]
+if {!$trial || $top_spef ne ""} {
+  lappend inputs $top_spef
+}
+set missing {}
+foreach file $inputs {
+  if {$file eq "" || ![file exists $file]} {
+    lappend missing '$file'
+  }
+}
+if {[llength $missing] > 0} {
+  puts "FAIL flat timing $session: missing [join $missing {, }]"
+  exit 1
+}
+if {$trial} {
+  puts "TRIAL flat timing $session: not a sign-off result[expr {$top_spef eq "" ? "; the top's wires are not extracted" : ""}]"
+}
+
+# Read the cells and macros at this corner
+set cell_vts {L R SL}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $cell_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macros {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+foreach vt $cell_vts {
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+    lassign [split $group _] name date
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}VT_${corner}_nldm_${date}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Link the top with every partition copy as its own netlist
+puts "flat timing $session: linking $top_netlist with $partition_netlist"
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design -hier cst_top
+set channel [open $top_netlist]
+set partitions [lsort [lmap {whole name} [regexp -all -inline {\mcst_bank_group\s+(\S+)\s*\(} [read $channel]] {set name}]]
+close $channel
+if {[llength $partitions] != 4} {
+  puts "FAIL flat timing $session: [llength $partitions] partition copies found, 4 expected"
+  exit 1
+}
+
+# Read the extracted wires, each partition copy's under its instance
+if {$top_spef ne ""} {
+  read_spef $top_spef
+}
+foreach instance $partitions {
+  read_spef -path $instance $partition_spef
+}
+puts "flat timing $session: parasitics of the top[expr {$top_spef eq "" ? " missing" : ""}] and of [join $partitions {, }]"
+
+# Constraints of the mode, counted from the built trees
+set clock_tree_built 1
+read_sdc constraints/cst_top_$mode.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  puts "flat timing $session: adding constraints from $::env(FLAT_EXTRA_SDC)"
+  read_sdc $::env(FLAT_EXTRA_SDC)
+}
+
+# The partition's banks and table have a typical view only, so they get the
+# same doubled derate as in the partition's own constraints, which the top's
+# constraints leave out because the top sees them inside the partition view
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
+set_timing_derate -cell_delay -early 0.90 $typical_only
+set_timing_derate -cell_delay -late 1.10 $typical_only
+
+# Report
+report_parasitic_annotation > $report_dir/annotation.rpt
+set channel [open $report_dir/annotation.rpt]
+set annotation [read $channel]
+close $channel
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "flat timing $session: $unannotated drivers without parasitics, listed by report_parasitic_annotation in $report_dir/annotation.rpt"
+}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/hold.rpt
+
+set failed 0
+foreach {kind slack tns} [list setup $setup $setup_tns hold $hold $hold_tns] {
+  set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
+  if {$slack < 0} {
+    set failed 1
+  }
+  puts [format "%s%s flat %s %s: worst slack %.1f ps, total negative %.1f ps, paths in %s/%s.rpt" \
+    [expr {$trial ? "TRIAL " : ""}] $verdict $kind $session $slack $tns $report_dir $kind]
+}
+exit $failed
