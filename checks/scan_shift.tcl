@@ -1,7 +1,5 @@
-# Scan chains of a netlist, and the testbench glue that shifts through them
+# Scan chains and shift bench glue
 
-# Arguments: the level, its folder for results, and its netlist followed by
-# the netlists of the partitions that it instantiates
 set argv [lassign $argv level out_dir]
 source [file join [file dirname [info script]] netlist.tcl]
 
