@@ -7,6 +7,7 @@ include tools/tools.mk
 include tb/tb.mk
 include flow/flow.mk
 -include model/model.mk
+include checks/checks.mk
 
 SIGNOFF_OUT := build/signoff-ci
 
