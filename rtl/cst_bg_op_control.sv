@@ -188,11 +188,17 @@ module cst_bg_op_control
   assign inject_done = inject_now;
 
   // collect the lanes that failed to push
+  // Decode the quad in a loop rather than write a part-select at a variable offset, which
+  // reaches the mutant bench as a negative-offset select that Verilator reads wrongly.
   always_comb begin
     call_full_total = call_full_held;
     call_over_total = call_over_held;
-    call_full_total[4 * call_quad +: 4] = lane_full;
-    call_over_total[4 * call_quad +: 4] = lane_over;
+    for (int quad = 0; quad < 8; quad++) begin
+      if (call_quad == 3'(quad)) begin
+        call_full_total[4 * quad +: 4] = lane_full;
+        call_over_total[4 * quad +: 4] = lane_over;
+      end
+    end
   end
 
   assign call_error = (|call_full_total) | (|call_over_total);
