@@ -12,5 +12,5 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   {*}$::env(FLOW_CTS_FLAGS)
 
-# Hang each macro clock pin on the nearest buffer of the register tree
+# Hang each macro clock pin on the register tree through a buffer of its own
 attach_to_leaves $macro_clocks
