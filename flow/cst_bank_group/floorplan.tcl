@@ -55,12 +55,17 @@ set banks [sort_by_name [find_macros fakeram_256x64]]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set track_pitch 0.048
-set stack_bottom [expr {floor(($core_top - 2 * $bank_height) / $track_pitch) * $track_pitch}]
+
+# Leave two M4 tracks between the banks of a stack. The upper bank's lowest
+# pin lies 0.048 um above its edge, and M4 must keep 0.072 um from a wide
+# shape, such as the obstruction of the bank below.
+set upper_bottom [expr {floor(($core_top - $bank_height) / $track_pitch + 1e-6) * $track_pitch}]
+set stack_bottom [expr {$upper_bottom - $bank_gap - $bank_height}]
 set bank_sites [list \
   [list $core_x $stack_bottom MY] \
-  [list $core_x [expr {$stack_bottom + $bank_height}] MY] \
+  [list $core_x $upper_bottom MY] \
   [list [expr {$core_x + $width - $bank_width}] $stack_bottom R0] \
-  [list [expr {$core_x + $width - $bank_width}] [expr {$stack_bottom + $bank_height}] R0]]
+  [list [expr {$core_x + $width - $bank_width}] $upper_bottom R0]]
 foreach inst $banks bank_site $bank_sites {
   lassign $bank_site x y orientation
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -101,13 +106,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Align the M5 straps so that a pair stands just outside each side of the
+# table's halo. The rows there end against the halo, and with the straps
+# over it they reached their nearest strap 4 um away on rails of 0.018 um,
+# with 7.4 mV of drop at a clock buffer.
+set strap_pitch 5.4
+set strap_offset [expr {fmod($table_x - $macro_halo - 0.3 - 0.192 - $core_x, $strap_pitch)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M5}
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 -halo $macro_halo
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# Give the table's register file M5 straps of its own at a fine pitch. It
+# draws about 6 mW through eleven M4 pins of 6 um, and the core's straps
+# cross it only once, which left 17.8 mV of drop at it.
+define_pdn_grid -name table -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo $macro_halo
+add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch $table_strap_pitch -offset 0.3
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
 pdngen
 
 # Place the pins along the middle of the south edge, in data-flow order: the

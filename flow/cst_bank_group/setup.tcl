@@ -15,6 +15,8 @@ foreach master $macro_masters {
   lappend macro_libs $platform/lib/NLDM/$master.lib
 }
 set macro_orientations {R0 MY}
+set bank_gap 0.096
+set table_strap_pitch 1.08
 
 # Floorplan
 set target_utilization 0.56
@@ -38,6 +40,12 @@ set power_pin_layer M6
 
 # Placement
 set place_density 0.60
+
+# Fill, in every threshold voltage
+set fill_masters {}
+foreach vt $cell_vts {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # Picture
 set picture_width 600
