@@ -5,16 +5,31 @@ FLOW_THREADS ?= 4
 PNR_FLAGS ?= -exit -no_splash -threads $(FLOW_THREADS)
 PNR_CTS_FLAGS ?=
 PICTURE_TOOL ?= openroad
+GDS_TOOL ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 FLOW_LEVELS := cst_bank_group cst_top
+
+# Corners that the stages from the clock tree on time and repair together;
+# the top keeps to the slow corner until its partition views are final
+FLOW_TIMING_CORNERS_cst_bank_group := ss ff
+
+# Layouts that the GDS of a level takes its cells from, and the macros that
+# have none and stay empty there
+FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_MACRO_LEFS_cst_bank_group := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+FLOW_GDS_ALLOW_EMPTY := fake(ram|regfile)_.*
+
 FLOW_COMMON := flow/common/init.tcl flow/common/util.tcl flow/common/checks.tcl flow/common/report.tcl
 flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).sdc FLOW_CTS_FLAGS="$(PNR_CTS_FLAGS)"
 
-.PHONY: FORCE $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) cts-$(level) picture-$(level))
-.PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
-FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
+FLOW_STAGES := floorplan place cts grt route fill final gds picture
+.PHONY: FORCE $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level)))
+.PHONY: abstract-cst_bank_group handoff-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
+FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
+  $(foreach level,$(FLOW_LEVELS),build/$(level)/6_final_gds.inputs build/$(level)/6_final.gds) \
   $(foreach corner,ss tt ff,build/cst_bank_group/abstract_$(corner).inputs build/cst_bank_group/cst_bank_group_$(corner).lib)
 .SECONDARY: $(FLOW_STAGE_FILES)
 
@@ -24,7 +39,7 @@ FORCE:
 # runs again only when what it reads has changed, whatever the files' dates
 define flow_record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(PNR_FLAGS) $(PNR_CTS_FLAGS)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(PNR_FLAGS) $(PNR_CTS_FLAGS) $(FLOW_TIMING_CORNERS_$*)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -58,10 +73,62 @@ build/%/4_cts.inputs: FORCE build/%/3_place.odb constraints/%.sdc $(FLOW_COMMON)
 	$(flow_record_inputs)
 
 build/%/4_cts.odb: build/%/4_cts.inputs
-	$(call flow_run,4_cts,$*,,flow/common/cts.tcl)
+	$(call flow_run,4_cts,$*,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_$*)",flow/common/cts.tcl)
 
-# Views of the partition with its clock tree for the top, one corner a session
-build/cst_bank_group/abstract_%.inputs: FORCE build/cst_bank_group/4_cts.odb constraints/cst_bank_group.sdc \
+# Global route, with repair on its estimates
+build/%/5_1_grt.inputs: FORCE build/%/4_cts.odb constraints/%.sdc $(FLOW_COMMON) \
+    flow/common/global_route.tcl flow/%/setup.tcl flow/%/eco.tcl
+	$(flow_record_inputs)
+
+build/%/5_1_grt.odb: build/%/5_1_grt.inputs
+	$(call flow_run,5_1_grt,$*,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_$*)",flow/common/global_route.tcl)
+
+# Detailed route, with the router's antenna cure
+build/%/5_2_route.inputs: FORCE build/%/5_1_grt.odb constraints/%.sdc $(FLOW_COMMON) \
+    flow/common/route.tcl flow/%/setup.tcl
+	$(flow_record_inputs)
+
+build/%/5_2_route.odb: build/%/5_2_route.inputs
+	$(call flow_run,5_2_route,$*,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_$*)",flow/common/route.tcl)
+
+# Fillers in every row
+build/%/5_3_fill.inputs: FORCE build/%/5_2_route.odb $(FLOW_COMMON) flow/common/fill.tcl flow/%/setup.tcl
+	$(flow_record_inputs)
+
+build/%/5_3_fill.odb: build/%/5_3_fill.inputs
+	$(call flow_run,5_3_fill,$*,,flow/common/fill.tcl)
+
+# ECO on the routed database, then the final layout, netlist, parasitics and constraints
+build/%/6_final.inputs: FORCE build/%/5_3_fill.odb constraints/%.sdc $(FLOW_COMMON) \
+    flow/common/final.tcl flow/%/setup.tcl flow/%/eco.tcl
+	$(flow_record_inputs)
+
+build/%/6_final.odb: build/%/6_final.inputs
+	$(call flow_run,6_final,$*,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_$*)",flow/common/final.tcl)
+
+build/%/6_final.def: build/%/6_final.odb
+	@test -f $@
+
+$(foreach view,v spef sdc,build/cst_bank_group/cst_bank_group.$(view)): build/cst_bank_group/6_final.odb
+	@test -f $@
+
+# GDS from the final DEF and the cells' own layouts
+build/%/6_final_gds.inputs: FORCE build/%/6_final.odb flow/common/gds.py
+	@mkdir -p $(@D)
+	@{ sha256sum build/$*/6_final.def flow/common/gds.py $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS_$*) $(FLOW_CELL_GDS); \
+	  echo '$(GDS_TOOL) $(FLOW_GDS_ALLOW_EMPTY)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/6_final.gds: build/%/6_final_gds.inputs
+	@echo "gds: $*, log in build/$*/gds.log"
+	@FLOW_DESIGN=$* FLOW_DEF=build/$*/6_final.def FLOW_GDS=$@ FLOW_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  FLOW_LEFS="$(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS_$*)" FLOW_CELL_GDS="$(FLOW_CELL_GDS)" \
+	  FLOW_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' $(GDS_TOOL) -zz -r flow/common/gds.py > build/$*/gds.log 2>&1 \
+	  || { tail -20 build/$*/gds.log; rm -f $@; exit 1; }
+	@grep -h '^gds: wrote' build/$*/gds.log
+
+# Views of the routed partition for the top, one corner a session
+build/cst_bank_group/abstract_%.inputs: FORCE build/cst_bank_group/6_final.odb constraints/cst_bank_group.sdc \
     $(FLOW_COMMON) flow/common/abstract.tcl flow/cst_bank_group/setup.tcl
 	$(flow_record_inputs)
 
@@ -78,18 +145,36 @@ build/cst_top/3_place.inputs: build/cst_bank_group/cst_bank_group.lef build/cst_
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: build/%/2_floorplan.odb
 $(foreach level,$(FLOW_LEVELS),place-$(level)): place-%: build/%/3_place.odb
 $(foreach level,$(FLOW_LEVELS),cts-$(level)): cts-%: build/%/4_cts.odb
+$(foreach level,$(FLOW_LEVELS),grt-$(level)): grt-%: build/%/5_1_grt.odb
+$(foreach level,$(FLOW_LEVELS),route-$(level)): route-%: build/%/5_2_route.odb
+$(foreach level,$(FLOW_LEVELS),fill-$(level)): fill-%: build/%/5_3_fill.odb
+$(foreach level,$(FLOW_LEVELS),final-$(level)): final-%: build/%/6_final.odb
+$(foreach level,$(FLOW_LEVELS),gds-$(level)): gds-%: build/%/6_final.gds
 abstract-cst_bank_group: $(foreach corner,ss tt ff,build/cst_bank_group/cst_bank_group_$(corner).lib)
 
-# Pictures of the placed levels
+# Hand-off views of the partition: GDS, LEF, Liberty at three corners,
+# netlist, parasitics and constraints
+handoff-cst_bank_group: build/cst_bank_group/6_final.gds abstract-cst_bank_group \
+    $(foreach view,v spef sdc,build/cst_bank_group/cst_bank_group.$(view))
+	@ls -l build/cst_bank_group/6_final.gds build/cst_bank_group/cst_bank_group.*  build/cst_bank_group/cst_bank_group_*.lib
+
+# Pictures of the placed and the routed levels
+define flow_picture
+	@echo "picture: $(1) of $(2)"
+	@FLOW_LEVEL=$(2) FLOW_RESULTS=build/$(2) FLOW_PICTURE_STAGE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit -no_splash -threads $(FLOW_THREADS) flow/common/picture.tcl > build/$(2)/picture_$(1).log 2>&1 \
+	  || { tail -20 build/$(2)/picture_$(1).log; exit 1; }
+	@cp build/$(2)/$(1).png $@
+endef
+
 runs/%_place.png: build/%/3_place.odb flow/common/picture.tcl
-	@echo "picture: $*"
-	@FLOW_LEVEL=$* FLOW_RESULTS=build/$* PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -exit -no_splash -threads $(FLOW_THREADS) flow/common/picture.tcl > build/$*/picture.log 2>&1 \
-	  || { tail -20 build/$*/picture.log; exit 1; }
-	@cp build/$*/3_place.png $@
+	$(call flow_picture,3_place,$*)
+
+runs/%_route.png: build/%/6_final.def flow/common/picture.tcl
+	$(call flow_picture,6_final,$*)
 
 $(foreach level,$(FLOW_LEVELS),picture-$(level)): picture-%: runs/%_place.png
-pictures: $(foreach level,$(FLOW_LEVELS),picture-$(level))
+pictures: $(foreach level,$(FLOW_LEVELS),picture-$(level)) runs/cst_bank_group_route.png
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(foreach level,$(FLOW_LEVELS),build/$(level)/3_place.odb)

@@ -3,15 +3,16 @@
 source [file join [file dirname [file normalize [info script]]] init.tcl]
 source $flow_dir/common/util.tcl
 
-read_db $results/4_cts.odb
+read_db $results/6_final.odb
 
-# Time the block without outside drivers, which the top supplies
+# Time the block on its extracted wires, without outside drivers, which the
+# top supplies
 set no_drivers 1
 set clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set corner_name [string tolower $corner]
 write_timing_model -library_name ${design}_$corner_name -cell_name $design $results/${design}_$corner_name.lib

@@ -143,3 +143,32 @@ proc finish_checks {stage} {
   puts "Checks of $stage failed: [llength $::flow_failures], listed in $report"
   exit 1
 }
+
+# Fail on a row with sites that no cell covers
+proc check_rows_filled {} {
+  set block [ord::get_db_block]
+  set row_width [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict incr row_width [$box yMin] [$box dx]
+  }
+  set covered [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict incr covered [$box yMin] [$box dx]
+  }
+  set open 0
+  dict for {y width} $row_width {
+    set filled [expr {[dict exists $covered $y] ? [dict get $covered $y] : 0}]
+    if {$filled != $width} {
+      incr open
+    }
+  }
+  if {$open > 0} {
+    flow_fail "$open of [dict size $row_width] row lines are not filled"
+  }
+  puts "Check: $open of [dict size $row_width] row lines not filled"
+}

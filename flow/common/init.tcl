@@ -22,16 +22,29 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# Read one corner of the cells, and the macros' views
-foreach vt $cell_vts {
-  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
-    lassign [split $group _] name date
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}VT_${corner}_nldm_${date}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+# Read the cells and the macros' views at one corner, or at each corner
+# that FLOW_CORNERS names, the first of them being the main one
+set corners [list $corner]
+if {[info exists ::env(FLOW_CORNERS)] && [llength $::env(FLOW_CORNERS)] > 0} {
+  set corners [string toupper $::env(FLOW_CORNERS)]
+  set corner [lindex $corners 0]
+  define_corners {*}$corners
 }
-foreach lib $macro_libs {
-  read_liberty $lib
+foreach library_corner $corners {
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $library_corner]
+  }
+  foreach vt $cell_vts {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] name date
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}VT_${library_corner}_nldm_${date}.lib.gz
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${library_corner}_nldm_220123.lib
+  }
+  foreach lib $macro_libs {
+    read_liberty {*}$corner_option $lib
+  }
 }
 set_dont_use $dont_use
 

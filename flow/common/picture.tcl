@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(FLOW_LEVEL)
@@ -14,7 +14,11 @@ foreach vt $cell_vts {
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $results/3_place.def
+set stage 3_place
+if {[info exists ::env(FLOW_PICTURE_STAGE)]} {
+  set stage $::env(FLOW_PICTURE_STAGE)
+}
+read_def $results/$stage.def
 
 # Show cells, macros and pins without the power grid, and where the cells
 # are too small to draw, their density
@@ -22,4 +26,4 @@ set options {-display_option {Nets/Power false} -display_option {Nets/Ground fal
 if {$picture_density} {
   lappend options -display_option {{Heat Maps/Placement Density} true}
 }
-save_image -width $picture_width {*}$options $results/3_place.png
+save_image -width $picture_width {*}$options $results/$stage.png

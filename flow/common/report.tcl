@@ -56,16 +56,37 @@ proc write_timing_report {stage {count 30}} {
     puts $file [path_line $path]
   }
   unset_case_analysis $controls
+  set figures [list setup_wns $setup setup_tns $tns hold_wns $hold func_setup_wns $func_setup func_setup_tns $func_tns]
+
+  # Give each corner its own figures where several are loaded
+  if {[llength $::corners] > 1} {
+    puts $file "\nBy corner: setup WNS, TNS, hold WNS, TNS (ps)"
+    foreach corner_name $::corners {
+      set lower [string tolower $corner_name]
+      set corner_figures [list [worst_slack -max -corner $corner_name] [total_negative_slack -max -corner $corner_name] \
+        [worst_slack -min -corner $corner_name] [total_negative_slack -min -corner $corner_name]]
+      puts $file [format "%-4s %8.1f %10.1f %8.1f %10.1f" $corner_name {*}$corner_figures]
+      foreach name {setup_wns setup_tns hold_wns hold_tns} value $corner_figures {
+        lappend figures ${name}_$lower $value
+      }
+    }
+    puts $file "\nWorst hold paths at each corner"
+    foreach corner_name $::corners {
+      foreach path [find_timing_paths -path_delay min -corner $corner_name -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+        puts $file "$corner_name [path_line $path]"
+      }
+    }
+  }
   close $file
 
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
   report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
   puts [format "Timing of %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps; functional setup WNS %.1f ps, TNS %.1f ps; paths in %s" \
     $stage $setup $tns $hold $func_setup $func_tns $report]
-  return [list setup_wns $setup setup_tns $tns hold_wns $hold func_setup_wns $func_setup func_setup_tns $func_tns]
+  return $figures
 }
 
-# Measure cells, area and utilization
+# Measure cells, area and utilization, leaving out the fillers
 proc design_figures {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -75,6 +96,9 @@ proc design_figures {} {
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
