@@ -3,22 +3,17 @@
 module cst_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
-  input  logic test_mode,
   output logic reset_n_out
 );
 
-  // Sample the pin as data, because the scan flops have no asynchronous reset.
-  logic reset_n_synced;
-
+  // Sample the pin as data, because the scan flops have no asynchronous reset. Scan
+  // controls the reset through these flops, so no mode takes the pin around them.
   cst_sync #(
     .WIDTH (1)
   ) u_sync (
     .clk (clk),
     .d   (reset_n_in),
-    .q   (reset_n_synced)
+    .q   (reset_n_out)
   );
-
-  // Take the pin straight in test mode
-  assign reset_n_out = test_mode ? reset_n_in : reset_n_synced;
 
 endmodule

@@ -65,21 +65,18 @@ module cst_top
   cst_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .reset_n_in  (core_rst_n),
-    .test_mode   (test_mode),
     .reset_n_out (core_reset_n)
   );
 
   cst_reset_sync u_core_reset_hclk_sync (
     .clk         (hclk),
     .reset_n_in  (core_reset_n),
-    .test_mode   (test_mode),
     .reset_n_out (core_reset_hclk_n)
   );
 
   cst_reset_sync u_fabric_reset_sync (
     .clk         (hclk),
     .reset_n_in  (hresetn),
-    .test_mode   (test_mode),
     .reset_n_out (fabric_reset_n)
   );
 

@@ -97,4 +97,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the partition has no reset synchronizer to bypass, and keeps the port so that its scan controls match the top's"
+reason = "every register has a synchronous reset that scan controls through the chain, so no logic reads test mode; the port is kept so that the scan controls match the top's"

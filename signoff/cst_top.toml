@@ -55,8 +55,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
-modes = ["func"]
-reason = "outside pins, each taken into its domains by a reset synchronizer"
+reason = "outside pins, each taken into its domains by a reset synchronizer in every mode"
 
 # Register handshake between the fabric and the core domain
 [[crossing]]
