@@ -26,4 +26,9 @@ set options {-display_option {Nets/Power false} -display_option {Nets/Ground fal
 if {$picture_density} {
   lappend options -display_option {{Heat Maps/Placement Density} true}
 }
-save_image -width $picture_width {*}$options $results/$stage.png
+# Draw the routed level smaller, since its wires keep the file large
+set width $picture_width
+if {$stage ne "3_place"} {
+  set width $routed_picture_width
+}
+save_image -width $width {*}$options $results/$stage.png

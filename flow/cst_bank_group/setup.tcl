@@ -49,6 +49,7 @@ foreach vt $cell_vts {
 
 # Picture
 set picture_width 600
+set routed_picture_width 360
 set picture_density 0
 
 # Scan: four chains on core_clk, each from its scan_in bit to its scan_out bit
