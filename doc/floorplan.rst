@@ -5,7 +5,7 @@ The unit is laid out as one top level around four copies of the bank group parti
 enter at the west and east edges, run along a horizontal band through the middle of the die, and
 turn north or south into the partitions' pin fields. Responses come back the same way. The flow in
 ``flow/`` derives every size below from the netlist it reads, so the figures here are those of the
-first placement of the committed netlists (see "Placement runs") and move with the RTL.
+first placement of the committed netlists (see "Layout runs") and move with the RTL.
 
 Bank group partition
 --------------------
@@ -21,16 +21,22 @@ mirrored copies, and its width up to whole sites, from an aspect of 1.38:1.
 ==========================================================  ============
 Item                                                        Value
 ==========================================================  ============
-Cells after the scan swap (25,096 cells, 8,642 registers)   4,990.2 um2
-Taps, clock tree, hold buffers and repair (5%)              249.5 um2
+Cells after the scan swap (23,801 cells, 7,995 registers)   4,661.8 um2
+Taps, clock tree, hold buffers and repair (5%)              233.1 um2
 Four fakeram_256x64 and one fakeregfile_32x46               2,911.1 um2
-Core area at 56%                                            14,555 um2
-Core, 2,614 sites by 382 rows                               141.156 x 103.140 um
-Die, with 0.432 um at the sides and 0.54 um at top and      142.020 x 104.220 um
+Core area at 56%                                            13,939 um2
+Core, 2,557 sites by 374 rows                               138.078 x 100.980 um
+Die, with 0.432 um at the sides and 0.54 um at top and      138.942 x 102.060 um
 bottom
-Aspect of the core                                          1.369:1
-Utilization after placement and repair                      56.3%
+Aspect of the core                                          1.367:1
+Utilization after placement and repair                      56.1%
+Utilization after routing, with the clock tree and hold     59.0%
+buffers
 ==========================================================  ============
+
+The tree and hold repair take more than the 5% allowed for them. Hold repair adds about 3,800
+buffers (308 um2), most of them on the scan inputs and behind the input ports, whose budgets allow
+a minimum delay of 0 (see "Clock tree").
 
 The margin between core and die keeps the rails and straps off the die edge, so that only the M6
 straps become supply pins. The die height is a whole number of row pairs, and the top relies on it.
@@ -48,9 +54,12 @@ Banks 2 and 3            east edge, stacked    R0           pins face the centre
 Table register file      north edge, centred   R0           next to the table logic
 =======================  ====================  ===========  ===============================
 
-Each stack is flush with the core's north edge, to within one M4 track, so that the 19 um below
-the banks stay free for the pin field's registers. Macro origins lie on the M4 track pitch
-(0.048 um), so the macros' pins meet the tracks. Each macro has a 2 um halo with no rows and a
+Each stack is flush with the core's north edge, to within one M4 track, so that the 17 um below
+the banks stay free for the pin field's registers. The two banks of a stack stand two M4 tracks
+(0.096 um) apart. The lowest pin of the upper bank lies 0.048 um above its edge, and a wire to it
+must keep 0.072 um from the wide M4 obstruction of the bank below, which the router could not do
+with the banks abutted (see the run record "Routing the bank group"). Macro origins lie on the M4
+track pitch (0.048 um), so the macros' pins meet the tracks. Each macro has a 2 um halo with no rows and a
 placement blockage over it, which leaves room for the hold buffers on its inputs. Taps stand every
 20 um in a checkerboard, and every cut row ends in a tap, so the short rows beside the macros are
 covered.
@@ -63,22 +72,98 @@ straps, 65 um of edge in all, centred. They are grouped along the edge in the or
 flow, from west to east:
 
 ===============================  =====================  ====================================
-Group                            Span (um from west)    Connects to
+Group                            Pins (um from west)    Connects to
 ===============================  =====================  ====================================
-``req_beat[107:0]``              38.4 to 56.3           lanes 0 and 1, west banks
-Request header and credit        56.3 to 65.1           input register, operation control
-Clock, reset, scan, ECC          65.1 to 68.5           middle of the pin field
-Responses and release            68.5 to 85.8           output sequencer
-``req_beat[215:108]``            85.8 to 103.6          lanes 2 and 3, east banks
+``req_beat[107:0]``              36.9 to 52.3           lanes 0 and 1, west banks
+Request header and credit        54.9 to 63.4           input register, operation control
+Clock, reset, scan, ECC          63.5 to 67.0           middle of the pin field
+Responses and release            67.1 to 84.1           output sequencer
+``req_beat[215:108]``            86.6 to 102.0          lanes 2 and 3, east banks
 ===============================  =====================  ====================================
 
 Power
 ~~~~~
 
 M1 and M2 rails follow the rows. M5 straps (0.12 um) and M6 straps (0.288 um) run every 5.4 um,
-and the M6 straps are the partition's supply pins. The banks' and the table's M4 supply pins are
-joined to the M5 straps over them. Signals route on M2 to M6; M1 carries the rails and the cells'
-pins only.
+and the M6 straps are the partition's supply pins. The banks' M4 supply pins are joined to the M5
+straps over them. The table's register file has M5 straps of its own every 1.08 um, joined to its
+eleven M4 supply pins and to the M6 straps, because the core's straps crossed it only once. The
+core's M5 straps are aligned so that a pair stands just outside the table's halo on each side,
+where the rows end against it. Signals route on M2 to M6; M1 carries the rails and the cells' pins
+only.
+
+The partition's share of the static IR drop is 1% (7 mV). At the workload's power of 37.5 mW
+(32.2 mW of it in the macros, from their Liberty views and the specification's macro power) the
+drop is estimated as follows, with every M6 strap fed at its full length:
+
+======================================  ==========  ==========
+Grid                                    VDD         VSS
+======================================  ==========  ==========
+Table crossed by one core strap         2.54%       2.43%
+Table straps every 1.08 um              0.89%       0.98%
+Core straps aligned to the table        0.56%       0.56%
+======================================  ==========  ==========
+
+The figures rest on the macros' typical-only views and on the power that the specification
+assumes for them, so they are estimates.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of ``core_clk`` is built after placement with buffers of drive 4 to 12 and a BUFx12 root,
+and its wires are priced as routed on M5 (M4 to M6 for clocks). The builder's skew bound comes from
+the tool settings (``PNR_CTS_FLAGS``, 25 ps). The macros' clock pins are taken off the net while
+the tree is built, so that the builder puts no separate macro tree ahead of the registers. Each pin
+then gets a buffer of its own, a copy of the leaf buffer that clocks the register nearest to it,
+driven from that buffer's input, so that it is clocked with the registers around it. Only the
+leaves that come from the same port or clock gate as the pin's net serve: the macros are clocked
+straight from ``core_clk`` in the netlist, so they may never land behind one of the bank group's
+clock gates. A macro's clock pin loads 25 fF, as much as about fifty registers, which is why it
+does not hang on the leaf itself (see the run record "Macro clocks on the register tree").
+
+After the tree the constraints are read again with the tree counted as built, so that the port
+budgets count from the registers' mean clock arrival. Setup and hold are then repaired at SS and FF
+together. Hold keeps 6 ps in hand, because flat timing reads hold inside a partition 4 to 6 ps
+worse than the partition alone.
+
+Routing and the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing runs first in its own stage. It is judged there by its crowding report and its
+timing on the routed estimates, and stops the flow on any overflow. Setup and hold are repaired
+again on its estimates. Detailed routing follows on M2 to M6, and the router cures antenna
+violations at its end (ASAP7 has no antenna rules, so the check finds none by construction). Every
+row is then filled, and the taps stay.
+
+The ECO stage reads the filled, routed database and times it on extracted wires. Where hold misses
+5 ps or setup fails, it takes the fillers out, repairs, routes the changed nets and fills again
+(``flow/cst_bank_group/eco.tcl``). It then checks the route, the antennas, the placement and the
+fill, and writes the final database (``6_final.odb`` for the flow, ``6_final.def``), the netlist,
+the extracted parasitics and the constraints as read. The GDS is the final DEF with the cells'
+own layouts merged in. The kit has no layout of ``fakeram_256x64`` or ``fakeregfile_32x46``, so
+they stay empty cells in it, and sign-off takes them as black boxes by their LEF pins.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+``make handoff-cst_bank_group`` builds what the top reads:
+
+==============================================  ==============================================
+File (in ``build/cst_bank_group``)              Content
+==============================================  ==============================================
+``6_final.gds``                                 layout, cells merged, macros empty
+``cst_bank_group.lef``                          abstract with every used layer blocked over the
+                                                die, written at SS
+``cst_bank_group_ss.lib``, ``_tt.lib``,         timing views on the extracted wires, one corner
+``_ff.lib``                                     a session
+``cst_bank_group.v``                            netlist without fillers and taps
+``cst_bank_group.spef``                         extracted parasitics
+``cst_bank_group.sdc``                          the flow's constraints as read after the tree
+==============================================  ==============================================
+
+Each timing view is written in a session with only its corner loaded, because with several
+corners loaded the fast view takes the slow clock-to-output. The views are written without the
+constraints' driving cells, which the timing model would otherwise count into every arc.
 
 Top level
 ---------

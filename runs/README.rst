@@ -1,14 +1,17 @@
-Placement runs
-==============
+Layout runs
+===========
 
 Each row is one run of the layout flow, at SS with the flow's constraints (``scan_en`` and
 ``test_mode`` left free), 5% derates and the clock uncertainty. Before the clock tree the clocks are
-ideal, so hold is only a first reading. Nothing has been routed yet, so no run has a DRC count. In
-runs 1 to 13 the overflow column comes from the router's own check of a copy of the placement: the
+ideal, so hold is only a first reading. Runs 1 to 13 were not routed and have no DRC count. In
+those runs the overflow column comes from the router's own check of a copy of the placement: the
 tracks over 115% of what detailed routing fills with ease, and the gcell edges that lack tracks.
 The flow now routes the saved placement globally instead and counts the congested gcells of its
 report (``congested_gcells`` in the stage's figures), which was 0 at both levels for runs 10 and
-12. Area is the core's
+12. From run 14 on the partition is timed at SS and FF together from the clock tree on, and
+the hold column gives the worse of the two (FF); after detailed routing the figures come from the
+flow's own extraction, and the overflow column gives the congested gcells of the global route with
+the demand of its tightest gcell in brackets. DRC counts the router's violations. Area is the core's
 outline and its utilization by cells, taps and macros. The functional WNS holds ``scan_en`` and
 ``test_mode`` low, as the functional mode does.
 
@@ -172,3 +175,124 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - not routed
      - 328.75 x 272.70 um
      - Functional timing of the scan controls
+   * - 14
+     - partition
+     - detailed route, banks of a stack abutted
+     - 36.0
+     - 0
+     - 6.2
+     - not kept
+     - 0 (93%)
+     - 2
+     - 138.08 x 100.98 um, 59.1%
+     - Routing the bank group
+   * - 15
+     - partition
+     - final, macro clocks behind clock gates
+     - 31.3
+     - 0
+     - 7.6
+     - 67.8
+     - 0 (86%)
+     - 0
+     - 138.08 x 100.98 um
+     - Macro clocks on the register tree
+   * - 16
+     - partition
+     - final, macro clocks on the nearest register's leaf
+     - 28.4
+     - 0
+     - 7.1
+     - 28.4
+     - 0 (88%)
+     - 0
+     - 138.08 x 100.98 um
+     - Macro clocks on the register tree; Static drop at the table's register file
+   * - 17
+     - partition
+     - final, table straps every 1.08 um
+     - 30.6
+     - 0
+     - 8.7
+     - 30.6
+     - 0 (88%)
+     - 0
+     - 138.08 x 100.98 um, 59.9%
+     - Static drop at the table's register file; Hold margin of the bank group
+   * - 18
+     - partition
+     - final, hold margin 6 ps
+     - 39.8
+     - 0
+     - 5.0
+     - 39.8
+     - 0 (89%)
+     - 0
+     - 138.08 x 100.98 um, 59.4%
+     - Hold margin of the bank group
+   * - 19
+     - partition
+     - final, core straps aligned to the table
+     - 23.5
+     - 0
+     - 6.4
+     - 41.8
+     - 0 (90%)
+     - 0
+     - 138.08 x 100.98 um, 59.7%
+     - Static drop at the table's register file
+   * - 20
+     - partition
+     - placement
+     - 43.1
+     - 0
+     - 15.9
+     - 47.3
+     - 0
+     - not routed
+     - 138.08 x 100.98 um, 56.1%
+     - Sign-off of the routed bank group
+   * - 21
+     - partition
+     - clock tree, a buffer for each macro clock pin
+     - 8.1
+     - 0
+     - 6.3
+     - 26.7
+     - not run
+     - not routed
+     - 138.08 x 100.98 um, 58.6%
+     - Macro clocks on the register tree
+   * - 22
+     - partition
+     - global route
+     - 10.4
+     - 0
+     - 7.6
+     - 18.4
+     - 0 (88%)
+     - not routed
+     - 138.08 x 100.98 um, 59.0%
+     - Sign-off of the routed bank group
+   * - 23
+     - partition
+     - detailed route
+     - 22.8
+     - 0
+     - 6.4
+     - 42.1
+     - 0 (88%)
+     - 0
+     - 138.08 x 100.98 um, 59.0%
+     - Sign-off of the routed bank group
+   * - 24
+     - partition
+     - final, filled, GDS and views
+     - 22.8
+     - 0
+     - 6.4
+     - 42.1
+     - 0 (88%)
+     - 0
+     - 138.08 x 100.98 um, 59.0%
+     - Sign-off of the routed bank group
