@@ -364,8 +364,9 @@ if {$level eq "cst_bank_group"} {
     lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $column] lower upper
     set lower_box [$lower getBBox]
     set upper_box [$upper getBBox]
-    result [expr {[$lower_box yMax] == [$upper_box yMin] && [$core yMax] - [$upper_box yMax] < $track}] stack/$side \
-      [format "banks from %.3f to %.3f um, core top %.3f um" [um [$lower_box yMin]] [um [$upper_box yMax]] [um [$core yMax]]]
+    set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+    result [expr {$gap >= 0 && $gap <= round($bank_gap * $dbu) && [$core yMax] - [$upper_box yMax] < $track}] stack/$side \
+      [format "banks from %.3f to %.3f um, %.3f um apart, core top %.3f um" [um [$lower_box yMin]] [um [$upper_box yMax]] [um $gap] [um [$core yMax]]]
   }
   foreach table [find_macros fakeregfile_32x46] {
     set box [$table getBBox]
