@@ -11,7 +11,7 @@ include checks/checks.mk
 
 SIGNOFF_OUT := build/signoff-ci
 
-.PHONY: all check check-function check-flow check-early signoff
+.PHONY: all check check-function check-function-ci check-flow check-early signoff signoff-cst_bank_group signoff-cst_top
 
 all: check
 
@@ -22,6 +22,13 @@ check-function:
 	signoff run signoff/cst_bank_group.toml --only lock,design,bench --out $(SIGNOFF_OUT)/cst_bank_group
 	signoff run signoff/cst_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/cst_top
 
+# The same with coverage and mutants, as continuous integration runs it
+FUNCTION_CI_CHECKS := lock,design,bench,coverage,mutants
+check-function-ci:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/cst_bank_group.toml -j $(THREADS) --only $(FUNCTION_CI_CHECKS) --out $(SIGNOFF_OUT)/cst_bank_group
+	signoff run signoff/cst_top.toml -j $(THREADS) --only $(FUNCTION_CI_CHECKS) --out $(SIGNOFF_OUT)/cst_top
+
 # The partition through global placement, its equivalence and its floorplan targets
 check-flow: flow-ci equiv-cst_bank_group-scan check-floorplan-negative
 
@@ -29,10 +36,15 @@ check-flow: flow-ci equiv-cst_bank_group-scan check-floorplan-negative
 check-early: early
 
 # Everything that continuous integration runs
-check: check-function check-flow check-early
+check: check-function-ci check-flow check-early
 	@echo "check: every step passed"
 
-# Every level from a clean checkout to layout, then the sign-off command and the own checks
-signoff: synth place-cst_bank_group place-cst_top
-	@echo "signoff: routing, GDS and the full sign-off are not part of the flow yet"
-	@exit 1
+# Every level from a clean checkout to GDS, the sign-off command on each, then the own checks
+signoff: signoff-cst_bank_group signoff-cst_top
+	$(MAKE) own-checks
+
+signoff-cst_bank_group: handoff-cst_bank_group
+	signoff run signoff/cst_bank_group.toml -j $(THREADS) --out build/signoff/cst_bank_group
+
+signoff-cst_top: signoff-cst_bank_group handoff-cst_top
+	signoff run signoff/cst_top.toml -j $(THREADS) --out build/signoff/cst_top
