@@ -10,16 +10,20 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 FLOW_LEVELS := cst_bank_group cst_top
 
-# Corners that the stages from the clock tree on time and repair together;
-# the top keeps to the slow corner until its partition views are final
+# Corners that the stages from the clock tree on time and repair together
 FLOW_TIMING_CORNERS_cst_bank_group := ss ff
+FLOW_TIMING_CORNERS_cst_top := ss ff
 
 # Layouts that the GDS of a level takes its cells from, and the macros that
 # have none and stay empty there
 FLOW_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOW_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FLOW_MACRO_LEFS_cst_bank_group := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+FLOW_MACRO_LEFS_cst_top := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(abspath build/cst_bank_group/cst_bank_group.lef)
 FLOW_GDS_ALLOW_EMPTY := fake(ram|regfile)_.*
+
+# Hardened levels whose own GDS fills their cells in a level's GDS
+FLOW_BLOCK_GDS_cst_top := $(abspath build/cst_bank_group/6_final.gds)
 
 FLOW_COMMON := flow/common/init.tcl flow/common/util.tcl flow/common/checks.tcl flow/common/report.tcl
 flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
@@ -27,7 +31,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) 
 
 FLOW_STAGES := floorplan place cts grt route fill final gds picture
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level)))
-.PHONY: abstract-cst_bank_group handoff-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
+.PHONY: abstract-cst_bank_group handoff-cst_bank_group handoff-cst_top pictures flow-ci check-floorplan check-floorplan-negative
 FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
   $(foreach level,$(FLOW_LEVELS),build/$(level)/6_final_gds.inputs build/$(level)/6_final.gds) \
   $(foreach corner,ss tt ff,build/cst_bank_group/abstract_$(corner).inputs build/cst_bank_group/cst_bank_group_$(corner).lib)
@@ -112,10 +116,13 @@ build/%/6_final.def: build/%/6_final.odb
 $(foreach view,v spef sdc,build/cst_bank_group/cst_bank_group.$(view)): build/cst_bank_group/6_final.odb
 	@test -f $@
 
+$(foreach view,v spef sdc,build/cst_top/cst_top.$(view)): build/cst_top/6_final.odb
+	@test -f $@
+
 # GDS from the final DEF and the cells' own layouts
 build/%/6_final_gds.inputs: FORCE build/%/6_final.odb flow/common/gds.py
 	@mkdir -p $(@D)
-	@{ sha256sum build/$*/6_final.def flow/common/gds.py $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS_$*) $(FLOW_CELL_GDS); \
+	@{ sha256sum build/$*/6_final.def flow/common/gds.py $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS_$*) $(FLOW_CELL_GDS) $(FLOW_BLOCK_GDS_$*); \
 	  echo '$(GDS_TOOL) $(FLOW_GDS_ALLOW_EMPTY)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -123,7 +130,7 @@ build/%/6_final.gds: build/%/6_final_gds.inputs
 	@echo "gds: $*, log in build/$*/gds.log"
 	@FLOW_DESIGN=$* FLOW_DEF=build/$*/6_final.def FLOW_GDS=$@ FLOW_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  FLOW_LEFS="$(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS_$*)" FLOW_CELL_GDS="$(FLOW_CELL_GDS)" \
-	  FLOW_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' $(GDS_TOOL) -zz -r flow/common/gds.py > build/$*/gds.log 2>&1 \
+	  FLOW_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' FLOW_BLOCK_GDS="$(FLOW_BLOCK_GDS_$*)" $(GDS_TOOL) -zz -r flow/common/gds.py > build/$*/gds.log 2>&1 \
 	  || { tail -20 build/$*/gds.log; rm -f $@; exit 1; }
 	@grep -h '^gds: wrote' build/$*/gds.log
 
@@ -137,9 +144,13 @@ build/cst_bank_group/cst_bank_group_%.lib: build/cst_bank_group/abstract_%.input
 
 build/cst_bank_group/cst_bank_group.lef: build/cst_bank_group/cst_bank_group_ss.lib
 
-# The top reads the partition as a macro
+# The top reads the partition as a macro, at both corners from the clock
+# tree on, and merges its GDS
 build/cst_top/2_floorplan.inputs: build/cst_bank_group/cst_bank_group.lef build/cst_bank_group/cst_bank_group_ss.lib
 build/cst_top/3_place.inputs: build/cst_bank_group/cst_bank_group.lef build/cst_bank_group/cst_bank_group_ss.lib
+$(foreach stage,4_cts 5_1_grt 5_2_route 6_final,build/cst_top/$(stage).inputs): \
+    build/cst_bank_group/cst_bank_group_ss.lib build/cst_bank_group/cst_bank_group_ff.lib
+build/cst_top/6_final_gds.inputs: build/cst_bank_group/6_final.gds build/cst_bank_group/cst_bank_group.lef
 
 # Stage targets
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: build/%/2_floorplan.odb
@@ -158,6 +169,11 @@ handoff-cst_bank_group: build/cst_bank_group/6_final.gds abstract-cst_bank_group
     $(foreach view,v spef sdc,build/cst_bank_group/cst_bank_group.$(view))
 	@ls -l build/cst_bank_group/6_final.gds build/cst_bank_group/cst_bank_group.*  build/cst_bank_group/cst_bank_group_*.lib
 
+# Hand-off views of the top: GDS with the partitions merged, netlist,
+# parasitics and constraints
+handoff-cst_top: build/cst_top/6_final.gds $(foreach view,v spef sdc,build/cst_top/cst_top.$(view))
+	@ls -l build/cst_top/6_final.gds build/cst_top/cst_top.*
+
 # Pictures of the placed and the routed levels
 define flow_picture
 	@echo "picture: $(1) of $(2)"
@@ -174,7 +190,7 @@ runs/%_route.png: build/%/6_final.def flow/common/picture.tcl
 	$(call flow_picture,6_final,$*)
 
 $(foreach level,$(FLOW_LEVELS),picture-$(level)): picture-%: runs/%_place.png
-pictures: $(foreach level,$(FLOW_LEVELS),picture-$(level)) runs/cst_bank_group_route.png
+pictures: $(foreach level,$(FLOW_LEVELS),picture-$(level)) $(foreach level,$(FLOW_LEVELS),runs/$(level)_route.png)
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(foreach level,$(FLOW_LEVELS),build/$(level)/3_place.odb)

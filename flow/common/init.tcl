@@ -42,8 +42,9 @@ foreach library_corner $corners {
     }
     read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${library_corner}_nldm_220123.lib
   }
+  # A view of a hardened level names its corner as @corner@
   foreach lib $macro_libs {
-    read_liberty {*}$corner_option $lib
+    read_liberty {*}$corner_option [string map [list @corner@ [string tolower $library_corner]] $lib]
   }
 }
 set_dont_use $dont_use

@@ -11,7 +11,7 @@ set partition cst_bank_group
 set partition_views [file normalize [file join $results .. $partition]]
 set macro_masters [list fakeregfile_64x64 $partition]
 set macro_lefs [list $platform/lef/fakeregfile_64x64.lef $partition_views/$partition.lef]
-set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/${partition}_[string tolower $corner].lib]
+set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/${partition}_@corner@.lib]
 set macro_orientations {R0 MY MX}
 
 # Floorplan: the band carries the request and response buses past the
@@ -40,8 +40,15 @@ set power_pin_layer M9
 # Placement
 set place_density 0.60
 
+# Fill, in every threshold voltage
+set fill_masters {}
+foreach vt $cell_vts {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Picture
 set picture_width 800
+set routed_picture_width 480
 set picture_density 1
 
 # Scan: a chain for each domain of the top's registers, and four chains that
