@@ -44,13 +44,48 @@ synchronized into the ``hclk`` domain. The minimum lengths are:
 
 A core reset clears the stack pointers, the ownership table, the reconvergence tags, the response
 queues and every pipeline, and sets the depth limits to 255. Frame contents in the banks are not
-cleared, but every stack is empty afterwards. While the core logic is in reset, every
-``scN_req_ready`` and ``scN_rsp_valid`` is low, and a register access to the AHB-Lite port ends
-with ERROR.
+cleared, but every stack is empty afterwards. No port accepts a transfer while the core logic is in
+reset.
+
+Each synchronizer has two stages. Its output changes on the second rising edge of its clock after
+the pin changes, and the registers act on it at the third. When the pin changes close to an edge,
+this can happen one edge later. Edges below are counted from the first rising edge after the pin
+changes, without that extra edge. The core reset reaches the ``hclk`` domain through the core
+domain's synchronizer, so the register slave sees the core enter reset only after the core logic
+has, and leave it only after the core logic has left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - After ``core_rst_n`` falls
+     - After ``core_rst_n`` rises
+   * - ``scN_req_ready``
+     - Low from the 3rd ``core_clk`` edge
+     - High from the 3rd ``core_clk`` edge. A flit that is already offered is
+       taken at the first edge at which ready is high, as in normal operation.
+   * - ``scN_rsp_valid``
+     - Low from the 3rd ``core_clk`` edge
+     - Low until the first descriptor of a new operation
+   * - AHB-Lite, register address
+     - ERROR for every address phase once the core logic is in reset. A transfer that is waiting
+       for its handshake when the reset arrives ends with OKAY or ERROR.
+     - ERROR for about 2 ``core_clk`` cycles plus 3 ``hclk`` cycles, then OKAY. A transfer near
+       the end of this window may end with either.
+   * - AHB-Lite, other addresses
+     - OKAY in one cycle, as always
+     - OKAY in one cycle, as always
 
 A fabric reset alone clears only the AHB-Lite slave. The depth limits, the ECC counts and all core
 state keep their values. A register handshake that is in flight when ``hresetn`` asserts still
 completes on the core side with its full address, data and direction, or does not happen at all.
+While ``hresetn`` is low the master drives IDLE, as AHB-Lite requires. From the first ``hclk`` edge
+after ``hresetn`` rises, the slave takes every address phase. One that arrives while its own
+synchronized reset is still asserted is held with ``ahb_hreadyout`` low and answered once that reset
+has ended, so no transfer in the first cycles after the reset is lost. The first register access
+after a fabric reset can also wait until the core side has dropped the acknowledge of an abandoned
+handshake.
 
 Sub-core ports
 --------------
@@ -179,7 +214,48 @@ Descriptor
      - cause
      - ERROR only, else 0: 1 NOT_OWNER, 2 OWNED, 3 RELEASING, 4 CALL, 5 RETURN
 
-Fields that the table below does not name are 0.
+Every descriptor carries the slot of its operation. The other fields depend on the kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 13 13 12
+
+   * - Kind
+     - mask
+     - pc
+     - record
+     - depth
+     - cause
+   * - CLAIMED, RELEASED
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - RESUME, PARKED
+     - lanes, see Grouping and reconvergence
+     - the group's return PC
+     - see Grouping and reconvergence
+     - the group's depth
+     - 0
+   * - ERROR, refused
+     - the header's lane mask
+     - 0
+     - 0
+     - 0
+     - NOT_OWNER, OWNED or RELEASING
+   * - ERROR after a CALL
+     - full lanes
+     - lanes over the depth limit
+     - 0
+     - 0
+     - CALL
+   * - ERROR after a RETURN
+     - empty lanes
+     - uncorrectable lanes
+     - 0
+     - 0
+     - RETURN
 
 Operations
 ----------
@@ -222,10 +298,7 @@ An operation is refused, changes nothing and returns one ERROR with its lane mas
    * - RELEASE, CALL or RETURN from a port that does not own the slot, or of a free slot
      - NOT_OWNER
 
-The beats of a refused CALL are taken from the port and dropped. When several ports send a CLAIM
-for one free slot in the same cycle, the lowest-numbered port gets it and the others receive OWNED.
-Two operations from different ports to one bank group in the same cycle are served in an order
-that is free; the operations of one port are served in the order sent.
+The beats of a refused CALL are taken from the port and dropped.
 
 Grouping and reconvergence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,9 +343,47 @@ left by every earlier group of the bank group.
 Order
 ~~~~~
 
-Every descriptor of one bank group leaves in operation order, and a RETURN's groups leave in
-order of their leaders, before its ERROR. Descriptors of different bank groups, and so of slots in
-different bank groups, may arrive in any order.
+A bank group serves one operation at a time. The operations of one port are served in the order
+sent. Among the ports whose next operation is for the bank group, it takes one from each in turn
+(round robin), so every waiting port is served once before any port is served again. The order
+between ports is otherwise free, and an operation can be served before an earlier one from another
+port. The outcome of each operation was already fixed by its ownership check.
+
+Every descriptor of one bank group leaves in the order in which the bank group served the
+operations, and a RETURN's groups leave in order of their leaders, before its ERROR. Descriptors of
+different bank groups, and so of slots in different bank groups, may arrive in any order. Whether a
+descriptor passes through its side's response queue is not visible at the ports.
+
+Ownership check
+~~~~~~~~~~~~~~~
+
+Each header is checked against the ownership table once, when it enters the ownership stage. That
+is one cycle after the port takes it, or later while the port's earlier operations wait for their
+bank groups. The outcome in the tables above is decided there, and the check also updates the table
+(a CLAIM makes the slot the port's, a RELEASE marks it releasing). Headers are checked in the order
+in which they enter the stage, which under back-pressure can differ from the order in which the
+ports took them. Headers that enter in the same cycle are all checked against the table as it stood
+before that cycle, with one exception: of several CLAIMs of one free slot, the lowest-numbered port
+gets it and the others receive OWNED. A lower port's CLAIM counts from the first cycle in which it is
+offered to the stage, even if it enters later.
+
+A RELEASE makes the slot releasing when it is checked, so every later check of the slot gives
+RELEASING until the slot is free. The slot becomes free after its bank group has sent the RELEASED
+descriptor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Operation on a released slot, from any port
+     - Outcome
+   * - Header taken before the RELEASE is checked
+     - As for the owned slot, or RELEASING if it is checked after the RELEASE
+   * - Header taken after the RELEASE is checked, and before the edge at which
+       ``scN_rsp_valid`` first shows the RELEASED descriptor
+     - RELEASING, or as for a free slot
+   * - Header taken at or after that edge
+     - As for a free slot, unless a CLAIM checked before it has taken the slot again
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -323,12 +434,13 @@ AHB-Lite register port
      - out
      - 32
 
-The slave follows AMBA AHB-Lite. Every access is treated as a 32-bit word access. A NONSEQ or SEQ
-transfer to a register address is carried to the core domain by a request and acknowledge
-handshake, with ``ahb_hreadyout`` low until it completes, and ends with OKAY. Other addresses read
-as 0, ignore writes and end with OKAY in one cycle. While the core is in reset, as seen in the
-``hclk`` domain, a transfer to a register address ends with a two-cycle ERROR response and a
-handshake in flight is abandoned. Write data of an abandoned write is not applied.
+The slave follows AMBA AHB-Lite. Every access is treated as a 32-bit word access, and
+``ahb_haddr[1:0]`` is ignored. A NONSEQ or SEQ transfer to a register address (0x000 to 0x02b) is
+carried to the core domain by a request and acknowledge handshake, with ``ahb_hreadyout`` low until
+it completes, and ends with OKAY. Other addresses read as 0, ignore writes and end with OKAY in one
+cycle. While the core is in reset, as seen in the ``hclk`` domain, a transfer to a register address
+ends with a two-cycle ERROR response and a handshake in flight is abandoned. Write data of an
+abandoned write is not applied.
 
 Registers
 ~~~~~~~~~
@@ -350,25 +462,72 @@ Registers
      - BANK_ECC[g]
      - RW
      - 0
-     - Bits 15:0 corrected and 31:16 uncorrectable frames read in bank group g, each saturating at
-       0xffff. A write of any value clears both.
+     - Bits 15:0 corrected and 31:16 uncorrectable frames of bank group g. A write of any value
+       clears both.
    * - 0x020 + 4s
      - QUEUE_ECC[s]
      - RW
      - 0
-     - The same for the response queue of side s (0 west, 1 east), counted per 64-bit word.
+     - The same for the words of the response queue of side s (0 west, 1 east).
    * - 0x028
      - ECC_INJECT
      - RW
      - 0
      - Bits 1:0 type (0 none, 1 single, 2 double), bits 4:2 target (0 to 3 bank group, 4 west
-       queue, 5 east queue). A write arms one injection. The type reads back as 0 once applied.
+       queue, 5 east queue).
 
-An armed injection flips bit 0 (single) or bits 0 and 1 (double) of one stored codeword: in a
-bank group, the frame of the lowest lane pushed by its next CALL that pushes a frame; in a queue,
-the first word of the next descriptor written to that queue. A descriptor read from a queue with
-an uncorrectable word is delivered as read. Register values live in the core domain, so a core
-reset returns them to their reset values and a fabric reset leaves them.
+Every writable field lies in bits 7:0, and only ``ahb_hwdata[7:0]`` of a write reaches the core.
+Register bits that the table does not name read as 0, and writes to them are ignored.
+
+Each count saturates at 0xffff and counts one event:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Register
+     - Counted event
+   * - BANK_ECC[g]
+     - A frame popped by a RETURN in bank group g, by an active lane with a non-empty stack, whose
+       codeword was corrected (bits 15:0) or found uncorrectable (bits 31:16). Frames of inactive
+       or empty lanes are not read.
+   * - QUEUE_ECC[s]
+     - A 64-bit word read from the queue of side s that was corrected or found uncorrectable. A
+       descriptor is two words.
+
+A write clears both counts of its register in one ``core_clk`` cycle. An event counted in that same
+cycle is not lost, but becomes the new value of its count. Whether an event that happens while the
+write is being carried across counts before or after the clear is free.
+
+A write to ECC_INJECT arms one injection of its type at its target. The type reads back as 0 once
+the injection has been applied. A write with type 3, or with target 6 or 7, stores type 0 and its
+target as written, so it arms nothing. Arm an injection only while the type reads 0, because the
+outcome of a write over an armed injection is not specified. An armed injection flips bit 0
+(single) or bits 0 and 1 (double) of one stored codeword:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Target
+     - Codeword hit
+     - Seen at the ports
+   * - Bank group
+     - The frame of the lowest lane that pushes a frame in the first CALL to that bank group which
+       pushes one and whose header reaches the bank group after the write. A CALL taken at its port
+       after the write has ended is late enough.
+     - When the frame is popped, single: the frame as pushed and one corrected count. Double: the
+       lane is uncorrectable (it joins no group and is reported in the RETURN's ERROR) and one
+       uncorrectable count.
+   * - Queue
+     - The first word (descriptor bits 47:0) of the next descriptor written to the queue of that
+       side. A descriptor is written to a queue only after its port has held a descriptor that
+       was not taken, so without a stall the injection stays armed.
+     - Single: the descriptor as sent and one corrected count. Double: the descriptor is delivered
+       with bits 1:0 inverted, and one uncorrectable count.
+
+Register values live in the core domain, so a core reset returns them to their reset values and a
+fabric reset leaves them.
 
 Scan ports
 ----------
@@ -387,7 +546,8 @@ Scan ports
    * - ``test_mode``
      - in
      - 1
-     - Scan test mode, low in functional mode
+     - Scan test mode. No logic reads it, because scan controls every reset through the reset
+       synchronizers' own scan flops.
    * - ``scan_in``
      - in
      - 6
@@ -422,7 +582,7 @@ pin field. Widths are in bits.
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - Scan controls
+     - Scan controls. ``test_mode`` is not read.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
@@ -474,7 +634,7 @@ pin field. Widths are in bits.
    * - ``rsp_valid``
      - out
      - 1
-     - A descriptor
+     - High for one cycle per descriptor
    * - ``rsp_port``
      - out
      - 2
@@ -491,7 +651,8 @@ pin field. Widths are in bits.
    * - ``release_done``
      - out
      - 1
-     - The RELEASED descriptor of ``release_slot`` has left
+     - High in the cycle in which ``rsp_valid`` carries the RELEASED descriptor of
+       ``release_slot``
    * - ``release_slot``
      - out
      - 2
@@ -499,19 +660,21 @@ pin field. Widths are in bits.
    * - ``ecc_corrected``
      - out
      - 3
-     - Frames corrected in this cycle (0 to 4)
+     - Popped frames corrected in this cycle (0 to 4), as counted in BANK_ECC
    * - ``ecc_uncorrected``
      - out
      - 3
-     - Uncorrectable frames in this cycle (0 to 4)
+     - Popped frames found uncorrectable in this cycle (0 to 4)
    * - ``ecc_inject``
      - in
      - 2
-     - Armed injection type, held until ``ecc_inject_done``
+     - Armed injection type, held until ``ecc_inject_done``. It is applied to the lowest pushed
+       lane of the first CALL whose header arrives while it is armed and that pushes a frame. After
+       the pulse the partition ignores ``ecc_inject`` until it reads 0.
    * - ``ecc_inject_done``
      - out
      - 1
-     - One pulse when the armed injection has been written
+     - One pulse when the bank has written the altered codeword
 
 Request credits
 ~~~~~~~~~~~~~~~
@@ -520,7 +683,8 @@ The top holds one operation credit per bank group after reset and spends it on e
 that it sends, refused ones included. A header may be sent only with a credit. The partition
 returns the credit with a ``req_credit`` pulse once it can take the next header from 3 cycles
 later on, and every beat of a CALL that follows it at any rate up to one per cycle, without a
-stall. A refused CALL sends only its header flit.
+stall. A refused CALL sends only its header flit. The partition ignores a flit without
+``req_first`` while no CALL is in progress.
 
 Response credits
 ~~~~~~~~~~~~~~~~
@@ -528,4 +692,6 @@ Response credits
 Each port strip holds ``RSP_CREDITS`` (4) receive slots for each bank group, and the partition
 holds one credit counter per side, 4 after reset. The partition sends a descriptor only with a
 credit for its port's side and spends it. The strip returns it with a ``rsp_credit`` pulse when the
-descriptor leaves its receive slot.
+descriptor leaves its receive slot, and the partition can spend it in the cycle after the pulse is
+registered at its pin field. A descriptor whose side has no credit holds back every later
+descriptor of the bank group, whichever side they are for.
