@@ -9,8 +9,9 @@ These are DR-1 to DR-13. A second set of cases, R2-1 to R2-4, came from a later 
 and the requirements, with nothing run. Every fix below is part of "Specification of tipperary-cst"
 and "Interface of tipperary-cst".
 
-Testbench runs are named by their plusarg. The message model and the bank group pipeline model are
-the Murphi models run by ``make model``.
+Testbench runs are named by their plusarg. The message model (``model/cst_protocol.m``) and the
+pipeline model (``model/cst_bank_group.m``) are the Murphi models that ``make model`` runs. Layout
+runs are numbered as in "Layout runs", and the floorplan check is ``make check-floorplan``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ the Murphi models run by ``make model``.
      - The ownership table has a releasing state, and every operation to a releasing slot is
        refused. The slot is freed only when the bank group reports that its RELEASED descriptor
        has left. One in-order output sequencer serves each bank group.
-     - ``+test=ownership``, message model
+     - ``+test=ownership``, ``+test=random`` (seeds 1 and 2), message model
    * - DR-2
      - A RETURN of two or more groups is followed by a RETURN to the same bank group. Quad 0 of the
        second overwrote the only frame buffer while the first was still being split, and a later
@@ -38,21 +39,22 @@ the Murphi models run by ``make model``.
      - high
      - Two frame buffers. A RETURN never writes a buffer that still holds unsplit frames, and one
        of more than 8 groups holds its buffer longer.
-     - ``+test=split``, ``+test=workload``, pipeline model
+     - ``+test=split``, ``+test=workload``, ``+test=stalls``, pipeline model
    * - DR-3
      - A RETURN with hold set whose groups hit parked entries needs a read and a write of the
        single-port table macro for every group, two accesses a cycle.
      - high
      - The table uses fakeregfile_32x46 (1R1W, write mask). Group k+1 reads while group k writes,
        with forwarding from the write to the read.
-     - ``+test=split``, pipeline model
+     - ``+test=split`` (hold RETURNs with 8 hitting groups back to back), ``+test=overwrite``,
+       pipeline model
    * - DR-4
      - RETURN A (hold set) allocates continuation Y in a late group. RETURN B (hold clear) to the
        same slot matched early, missed Y and resumed its own lanes alone, leaving A's lanes parked
        for good.
      - high
-     - The early tag match is used only when no earlier operation of the bank group is in the
-       table stage. Otherwise groups match in order, each seeing the previous group's update.
+     - No group is matched early. Every group passes the table stage in order and sees the
+       updates of every earlier group.
      - ``+test=reconverge``, pipeline model
    * - DR-5
      - Two stalled ports of one side receive descriptors in the same cycle, but the queue pair had
@@ -69,7 +71,8 @@ the Murphi models run by ``make model``.
      - high
      - ``cst_clock_gate`` opens while reset is asserted, and the minimum reset length counts the
        gate.
-     - ``+test=resets``
+     - ``+test=resets`` (core reset with a held ingress flit), four-state simulation after the
+       minimum reset
    * - DR-7
      - An AHB-Lite read of a core-domain count waits for its handshake when the core reset asserts.
        The fabric side never learned of it and held ``ahb_hreadyout`` low.
@@ -77,14 +80,16 @@ the Murphi models run by ``make model``.
      - The core reset is synchronized into ``hclk``. Register accesses then end with ERROR and the
        handshake is abandoned. The core side acts on a request only after it has seen the request
        low. The depth limits are held in the core domain.
-     - ``+test=resets``
+     - ``+test=resets`` (register accesses during a core reset, core reset in every cycle of a
+       register write and read)
    * - DR-8
      - The kit's RAM model ORs each write into the stored word, so a push, pop and push at one
        level read back the OR of two frames and gave a false ECC error.
      - high
      - The project writes its own models of all three macros, with overwrite under the write
        mask.
-     - ``+test=overwrite`` on the RTL and the netlists
+     - ``+test=overwrite`` on the RTL, and on the partition's synthesized and final netlists in its
+       whole sign-off run
    * - DR-9
      - A CALL in which some lanes are full and others exceed the depth limit gave one error
        descriptor with one cause, so the sub-core could not tell the lanes apart.
@@ -99,13 +104,14 @@ the Murphi models run by ``make model``.
      - The reserved lane bits are dropped at the port register, the band is sized by global route
        (about 56 um), and port strips at the west and east edges widen the die to about
        312 x 260 um.
-     - Global route of the first top placement, floorplan check script
+     - Layout run 12 (band of 56.16 um, no congested gcell in the global route), floorplan check
    * - DR-11
      - The queue pair (16.7 x 28 um) sat in the band and blocked M1 to M4 over most of its height,
        where the cut is tightest.
      - high
      - One queue macro for each side, in the port strips.
-     - Global route of the first top placement
+     - Floorplan check (queues in the strips), layout runs 4 and 12 (no overflow, no congested
+       gcell)
    * - DR-12
      - The partition outline was sized at 56% on the area before scan. Scan flops, the second frame
        buffer, the larger 32x46 macro, taps, the clock tree and hold buffers would take it to
@@ -113,13 +119,13 @@ the Murphi models run by ``make model``.
      - medium
      - The outline is sized on the area after the scan swap, with 5% for taps, clock tree, hold
        buffers and repair, to about 138 x 99 um.
-     - Floorplan check script, at placement and after routing
+     - Floorplan check, layout runs 20 to 24 (56.1% after placement, 59.0% after routing)
    * - DR-13
      - The bank address called the stack position "depth", which clashed with the 8-bit recursion
        depth.
      - low
      - The stack position is called its level.
-     - Specification
+     - "Interface of tipperary-cst", section Frames
    * - R2-1
      - One stall of ``rsp_ready`` under load. Bypass was allowed only with the queue empty, and the
        queue drained at one word a cycle while descriptors kept arriving, so the port stayed at a
@@ -128,7 +134,7 @@ the Murphi models run by ``make model``.
      - Once ``rsp_ready`` returns, the port's queue is no longer written. Its descriptors stay in
        the receive FIFOs, held by the credits, until the queue and its read stages are empty, and
        then the bypass resumes.
-     - ``+test=stalls``, message model
+     - ``+test=stalls`` (full rate after a stall under full load), message model
    * - R2-2
      - The FIFO that covered the registered response ready sat at the sending end. After ready
        fell, about three more descriptors arrived from each losing bank group and were lost.
@@ -143,7 +149,8 @@ the Murphi models run by ``make model``.
      - high
      - The next RETURN starts its reads before its buffer is free. Decoded quads wait in landing
        registers after the decoders, and reads stall until the buffer frees.
-     - ``+test=split``, ``+test=workload``, pipeline model
+     - ``+test=split`` (8.00 cycles per RETURN), ``+test=workload`` (500 per 1,000 cycles),
+       pipeline model
    * - R2-4
      - A fabric reset during a register write. The synchronized ``hresetn`` cleared the request's
        address and data while the core side was about to apply them, which could corrupt a depth
@@ -152,4 +159,4 @@ the Murphi models run by ``make model``.
      - The handshake's address, data and direction registers have no reset and are held until the
        acknowledge has returned low. After ``hresetn`` the fabric side starts no request until it
        sees the acknowledge low.
-     - ``+test=resets``
+     - ``+test=resets`` (fabric reset and both resets in every cycle of a register write)

@@ -1,11 +1,12 @@
 Integration of tipperary-cst
 ============================
 
-``cst_top`` is delivered as a hard macro for the shader core, about 312 x 260 um (planned), with the
-four bank group partitions and the two queue macros inside it. It routes on M1 to M7 and takes power
-on M9. The ports, the operations and the registers are specified in "Interface of tipperary-cst".
-Sizes and timing in this note are planned figures. The README's table of targets gives the measured
-ones and says whether the unit is signed off.
+``cst_top`` is delivered as a hard macro for the shader core, with the four bank group partitions
+and the two queue macros inside it. Its outline is given in "Floorplan of tipperary-cst", section
+Top level. It routes on M1 to M7 and takes power on M9. The ports, the operations and the registers
+are specified in "Interface of tipperary-cst". The README's table of targets gives the measured
+figures and says whether the unit is signed off. The top level is not signed off yet, so treat its
+outline and timing as provisional.
 
 Clocks and resets
 -----------------
@@ -17,17 +18,21 @@ is timed to ``core_clk``, and AHB-Lite to ``hclk``.
 ``core_rst_n`` and ``hresetn`` are active low and may assert and release at any time, because each
 is synchronized inside the unit. Hold each one low for at least the length given in "Interface of
 tipperary-cst", section Clocks and resets, with the clocks named there running. Either reset may be
-used alone. A fabric reset alone leaves the depth limits and the ECC counts as they were, and a core
-reset alone makes register accesses end with ERROR until it has ended. While the core is in reset,
-every ``scN_req_ready`` and ``scN_rsp_valid`` is low.
+used alone, and each is taken from its synchronizer in every mode, test included.
 
-In ``test_mode`` both synchronizers are bypassed, and the reset pins act directly on the registers
-of their domain.
+While the core is in reset, every ``scN_req_ready`` and ``scN_rsp_valid`` is low. After
+``core_rst_n`` rises, ``scN_req_ready`` comes up a few ``core_clk`` cycles later, and a sub-core may
+offer its first flit at any time, since it is taken once ready is high. Register accesses go on
+ending with ERROR for a short window after the core reset ends, because the register slave sees the
+core leave reset only through a second synchronizer in ``hclk``. Software that writes the depth
+limits after a core reset should therefore retry an access that ends with ERROR. The interface gives
+the cycle counts of both. A fabric reset alone leaves the depth limits and the ECC counts as they
+were, and the slave takes a transfer from the first ``hclk`` cycle after ``hresetn`` rises.
 
 Port timing budgets
 -------------------
 
-The unit is closed against the budgets below. They count from the mean arrival of the
+The unit is built to the budgets below. They count from the mean arrival of the
 clock at the unit's port registers, so the chip's clock tree must bring the sub-cores' port
 registers and the register fabric's to that same arrival.
 
@@ -83,17 +88,21 @@ What a sub-core must do
 
 A long stall of ``scN_rsp_ready`` first fills the port's queue of 16 descriptors, then the receive
 FIFOs, and then stops the bank groups that are sending to that side. Other ports whose work is in
-those bank groups wait too. Once ``scN_rsp_ready`` returns, the queue drains in about 32 cycles and
-full rate follows.
+those bank groups wait too. Once ``scN_rsp_ready`` returns, the port reads back one queued
+descriptor every 4 cycles, so a full queue drains in about 64 cycles, and then full rate follows.
 
 Scan
 ----
 
-Connect ``scan_in[5:0]`` and ``scan_out[5:0]`` to the chip's scan controller. Chains 0 to 3 run
-through bank groups 0 to 3, chain 4 through the top's ``core_clk`` registers and chain 5 through its
-``hclk`` registers. Shift at up to 100 MHz on both clocks with ``scan_en`` high. Hold ``test_mode``
-high for the whole test, and hold ``scan_en`` and ``test_mode`` low in functional operation. The
-kit's scan flop has only an inverted output, so every chain inverts the data at each flop.
+Connect ``scan_in[5:0]`` and ``scan_out[5:0]`` to the chip's scan controller. Chain g (0 to 3) runs
+through the four chains of bank group g in series, each of 1,998 or 1,999 registers in the
+partition's layout. Chain 4 runs through the top's ``core_clk`` registers and chain 5 through its
+``hclk`` registers. The lengths of the top chains as the layout built them are given in "Floorplan
+of tipperary-cst", section Scan chains. Shift at up to 100 MHz on both clocks with ``scan_en``
+high, and hold ``scan_en`` low in functional operation. The reset synchronizers are in the chains,
+so the resets are controlled through them during test. ``test_mode`` is read by no logic, and you
+may drive it as your test controller drives its test mode signal or tie it low. The kit's scan flop
+has only an inverted output, so every chain inverts the data at each flop.
 
 Power
 -----
@@ -107,21 +116,22 @@ of the testbench's workload run, and is an estimate.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels under ``build/handoff/``, one folder for each level
-(``cst_top`` and ``cst_bank_group``). Each view is built from the routed database of its level.
+``make handoff-cst_bank_group`` and ``make handoff-cst_top`` build the views of each level from its
+routed database, in ``build/cst_bank_group`` and ``build/cst_top``.
 
 =========  ===================================================================================
 View       Contents
 =========  ===================================================================================
-GDS        ``cst_top`` merged with the partitions and macros, and the partition alone.
-LEF        Abstract of ``cst_top`` with its pins, obstructions on M1 to M7, and the M9 supply
-           pins. Also the partition's abstract as used inside the top.
-Liberty    One view for each corner (SS, TT, FF), each written in a session of its own. Paths
-           into and out of the macros rest on typical-only views and are estimates.
+GDS        ``cst_top`` merged with the partitions' layouts (``6_final.gds``), and the partition
+           alone. The macros are empty cells, because the kit has no layout of them.
+LEF        The partition's abstract as the top uses it. No abstract of ``cst_top`` is built yet.
+Liberty    The partition at SS, TT and FF, each written in a session of its own. Paths into and
+           out of the macros rest on typical-only views and are estimates. No timing view of
+           ``cst_top`` is built yet.
 Netlist    The final Verilog netlist of each level, scan chains included.
-SPEF       Parasitics of each level at each corner, for flat timing of the partitions inside
-           the top.
-SDC        The constraints of the ``func`` and ``shift`` modes at each level.
+SPEF       The extracted parasitics of each level, for flat timing of the partitions inside the
+           top.
+SDC        The constraints of each level as the flow read them after the clock tree.
 =========  ===================================================================================
 
 The flat timing reports across both levels and the document "Partition port budgets" go with the

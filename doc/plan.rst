@@ -6,8 +6,8 @@ return to the same continuation. Four SIMD sub-cores share it. Each sends CALL a
 operations for 32-lane waves and gets back 96-bit sub-wave descriptors, one for every group of
 lanes that returns to the same place. The unit is built in ASAP7 as a top level, ``cst_top``,
 around four copies of one hardened partition, the bank group ``cst_bank_group``. It holds 22 SRAM
-macros and about 104,000 cells, and runs on a 900 MHz core clock with an AHB-Lite register port on
-a 450 MHz fabric clock.
+macros and about 119,000 synthesized cells (see Size), and runs on a 900 MHz core clock with an
+AHB-Lite register port on a 450 MHz fabric clock.
 
 What you can observe at the ports and registers, including the outcome of every operation and
 every refusal, is given in "Interface of tipperary-cst" and is not repeated here.
@@ -32,9 +32,9 @@ When the wave is done, the owner sends RELEASE. The slot is refused to every por
 work drains, and it becomes free once its RELEASED descriptor has left the bank group.
 
 For the full rate, give each sub-core its slots in a bank group of its own. Operations from
-different ports to one bank group are served one at a time, and a RETURN of more than 8 groups
-holds its frame buffer one cycle longer for each extra group, which can delay the next RETURN of
-its bank group.
+different ports to one bank group are served one at a time, round robin, and a RETURN of more than
+8 groups holds its frame buffer one cycle longer for each extra group, which can delay the next
+RETURN of its bank group.
 
 Top level
 ---------
@@ -57,20 +57,21 @@ way.
    * - Ownership stage
      - band
      - 16 entries of owner, valid and releasing. Checks the headers of all four ports and updates
-       the table in one cycle, once, as a header enters the stage. A CLAIM collision goes to the
-       lowest port. The bank group's ``release_done`` clears the entry.
+       the table in one cycle, once, as a header enters the stage's register, which holds a whole
+       flit for each port. A CLAIM collision goes to the lowest port. Drops the beats of a refused
+       CALL. The bank group's ``release_done``, registered once, clears the entry.
    * - Request crossbar (4)
      - band, at each pin field
      - Round-robin 4:1 over the ports, held on one port for the 8 flits of a CALL. Sends a header
-       only with the bank group's operation credit. Forwards the port and its depth limit, drops
-       the beats of a refused CALL and registers its output at the pin field.
+       only with the bank group's operation credit. Forwards the port and its depth limit and
+       registers its output at the pin field.
    * - Response strip (2)
      - port strips
-     - For each bank group a receive FIFO of ``RSP_CREDITS`` (4) descriptors, a round-robin arbiter
-       for each port over the FIFO heads, the port output registers and one fakeregfile_64x64
-       queue. Fills slot[1:0] of each descriptor with the bank group number.
+     - For each bank group a receive FIFO of ``RSP_CREDITS`` (4) descriptors, an arbiter stage for
+       each port over the FIFO heads, the port output registers and one fakeregfile_64x64 queue.
+       Fills slot[1:0] of each descriptor with the bank group number.
    * - Register slave
-     - band, at the south channel
+     - band, at the middle channel
      - AHB-Lite on ``hclk``. The registers themselves are in ``core_clk`` and are reached by a
        four-phase request and acknowledge handshake.
    * - Reset and clock
@@ -91,24 +92,27 @@ Every input and output of the partition is registered at its pin field.
    * - Unit
      - Function
    * - Operation control
-     - Sequences the quads and returns the operation credit (``req_credit``) early enough that
-       operations follow each other every 8 cycles.
+     - Sequences the quads, keeps a 4-entry queue of the operations in flight in order, and returns
+       the operation credit (``req_credit``).
    * - Stack pointers
      - Flops, 4 bits (0 to 8) for each of 4 local slots and 32 lanes.
    * - Banks
      - Four fakeram_256x64. Bank b holds lanes 4q+b, at address {local slot, quad, level}. A word
-       is 54 frame bits and 8 SEC-DED check bits. Read data is registered, then decoded and
-       corrected.
+       is 54 frame bits and 8 SEC-DED check bits. A bank is enabled only for the lanes that push or
+       pop. Read data is registered, then decoded and corrected.
    * - Splitter
-     - Two 32-frame buffers and the landing registers in front of them. Each cycle the lowest
-       remaining lane leads, and the group is every remaining lane with the leader's return PC and
-       depth.
+     - Two 32-frame buffers, used in turn by successive RETURNs, and three landing quads in front of
+       them. Each cycle the lowest remaining lane leads, and the group is every remaining lane with
+       the leader's return PC and depth.
    * - Reconvergence table
      - Tags (return PC, depth, valid) in flops. Lane masks and record indices in one
-       fakeregfile_32x46, row {local slot, entry}.
+       fakeregfile_32x46, row {local slot, entry}. A new entry takes the lowest free position.
    * - Output sequencer
      - One in-order stage for every descriptor of the bank group, the output FIFO, one response
        credit counter for each side, and ``release_done`` when a RELEASED descriptor leaves.
+
+The partition has 79 clock gates, on the buffer and landing quads, the tag entries, the FIFO and
+queue entries and the pipeline registers.
 
 CALL
 ~~~~
@@ -122,87 +126,170 @@ RETURN
 ~~~~~~
 
 The stack pointers of the slot are read in one cycle, and quads 0 to 7 are read in the next eight
-at level pointer - 1. Each quad is registered, decoded and corrected in two more cycles and lands
-in a free frame buffer. Once quad 7 has landed, the splitter makes one group a cycle by comparing
-the 32 frames (40 bits each) with the leader.
+at level pointer - 1. Every RETURN takes the 8 read cycles, whatever its mask. Each quad is
+registered, decoded and corrected in two more cycles and lands in the RETURN's frame buffer. Once
+quad 7 has landed, the splitter makes one group a cycle by comparing the 32 frames (40 bits each)
+with the leader. The first group is known only when all 32 frames are in, so all eight reads are in
+the latency.
 
-Each group goes through the reconvergence table in two cycles. In the first, its tag is matched
-against the slot's tags in flops, the merge is decided and the hit row is read from the macro. In
-the second, the merged mask is written back and the descriptor is formed. Group k+1 reads the macro
-while group k writes it, and a read of the row being written takes the written value. Each group
-sees the table as the previous group left it. The first group may start its tag match as soon as its
-leader is decoded only when no earlier operation of the bank group is still in the table stage.
+Every group goes through the reconvergence table in order, and none is matched early. In the first
+cycle its tag is matched against the slot's tags in flops, the merge is decided and the hit row is
+read from the macro. In the second the merged descriptor is formed and the row is written back
+whole. Group k+1 reads the macro while group k writes it. Each group sees the tag updates of every
+earlier group at once, and the two table writes still ahead of its read are forwarded to it.
+A new entry keeps the record index of the group that created it.
 
-A RETURN may start reading before a frame buffer is free. Its decoded quads then wait in the
-landing registers, and further reads stall until the buffer frees, so a long split or an output
-stall never overwrites frames that are still to be split.
+The two frame buffers alternate between successive RETURNs. A RETURN may start its reads before its
+buffer is free. Its quads 0 to 2 then wait in the three landing quads, and its reads stall at quad
+3 until the buffer frees, so a long split or an output stall never overwrites frames that are still
+to be split. Three landing quads are enough for back-to-back RETURNs of up to 8 groups to run at
+8 cycles each.
+
+Operation credit
+~~~~~~~~~~~~~~~~
+
+The top sends a header to a bank group only with its one operation credit. The partition returns
+the credit with a ``req_credit`` pulse in the cycle in which it takes a CLAIM, RELEASE or refused
+header, in the cycle in which it takes beat 4 of a CALL, and in the cycle in which it issues the
+quad 4 read of a RETURN. It holds the credit back while the operation queue has no room. This lets
+CALLs and RETURNs follow each other every 8 cycles and single-flit operations every 4.
 
 Response path
 ~~~~~~~~~~~~~
 
 A bank group sends a descriptor only with a credit for its port's side, and each side's strip has a
-receive FIFO of 4 descriptors for each bank group. The strip returns the credit on ``rsp_credit``
-when the descriptor leaves the FIFO. The credit loop (descriptor leaves the partition's output
-register, its credit is usable again) must close within 4 cycles, because 4 receive slots then carry
-one descriptor a cycle to a side that is not stalled.
+receive FIFO of 4 descriptors for each bank group. The strip returns the credit from a register as
+the descriptor leaves the FIFO, and the partition can spend it in the cycle after its input register
+has taken the pulse. The loop from sending to spending the credit again is therefore 4 cycles, so 4
+credits carry one descriptor a cycle to a side that is not stalled.
 
-Each port's arbiter takes the FIFO heads addressed to it. A descriptor goes straight to the port
-output register while the port's queue is empty and no queue read is in flight. While the port
-output register is stalled, arriving descriptors are written into the port's queue, which frees the
-FIFOs for the other port of the strip. The queue moves one 64-bit word a cycle in and one out, so a
-descriptor takes two cycles. Once ``rsp_ready`` returns, the port's new descriptors stay in the
-receive FIFOs, held back by the credits, until the queue and its read stages are empty, and then the
-bypass resumes. A full queue of 16 descriptors drains in about 32 cycles.
+Each port's arbiter stage takes the FIFO heads addressed to it round robin. A descriptor goes
+straight from the stage to the port output register while the port's queue is empty and no queue
+read is in flight. Queue writes follow the output stall seen in the previous cycle: while the port
+output register is stalled, the stage writes its descriptors into the port's queue, which frees the
+FIFOs for the other port of the strip. Once ``rsp_ready`` returns, the port's queue is no longer
+written. The queue then drains while the stage holds at most one descriptor and the port's other
+descriptors stay in the receive FIFOs, held back by the credits. When the queue and its read stages
+are empty, the bypass resumes.
+
+A descriptor takes two queue words, written in two successive cycles and read in two. The two ports
+of a side take turns on the queue's single write port and single read port, and a port reads back
+one queued descriptor every 4 cycles. A full queue of 16 descriptors therefore drains in about 64
+cycles.
 
 Return latency
 --------------
 
-The return latency is defined in "Interface of tipperary-cst", section Latency and throughput.
-Without contention it is planned at 21 cycles for every port and bank group, against a bound of 24.
+The return latency is defined in "Interface of tipperary-cst", section Latency and throughput. The
+partition's share, from the edge that loads the header into its input register (E0) to the edge
+that shows the first descriptor on ``rsp_valid`` (E15), is 15 cycles. The top adds 3 before and 3
+after, so the return latency is 21 cycles for every port and bank group, against a bound of 24.
 
-=================================================================== =========  ======
-Stage                                                               Level      Cycles
-=================================================================== =========  ======
-Port ingress register                                               top        1
-Ownership check                                                     top        1
-Request crossbar to the partition's pin field                       top        1
-Partition input register                                            partition  1
-Stack-pointer read and quad 0 address                               partition  1
-Reads of quads 0 to 7                                               partition  8
-Read data register, ECC decode                                      partition  2
-Last compare for the first group                                    partition  1
-Tag match, mask merge through the macro, partition output register  partition  2
-Receive FIFO and arbiter, queue bypass, port output register        top        3
-Total                                                                          21
-=================================================================== =========  ======
+======  =========  ================================================================================
+Edge    Level      Event
+======  =========  ================================================================================
+E-3     top        The port takes the header into its ingress register
+E-2     top        Ownership check, stage register
+E-1     top        Crossbar output register at the partition's pin field
+E0      partition  Input register
+E1      partition  Stack pointers read, quad 0 bank address registered
+E2-E9   partition  Macro reads of quads 0 to 7
+E3      partition  Quad 0 read data registered
+E4-E11  partition  Quads 0 to 7 decoded and corrected into the frame buffer
+E12     partition  Last compare, first group registered
+E13     partition  Tag match and merge decision, table macro read issued
+E14     partition  Merged descriptor registered
+E15     partition  Output register, ``rsp_valid``
+E16     top        Receive FIFO
+E17     top        Port arbiter stage
+E18     top        Port output register, ``scN_rsp_valid``
+======  =========  ================================================================================
 
-The first group is known only when all 32 frames are in, so all eight reads are in the path. The
-partition's share, from loading the header into its input register to showing the descriptor on
-``rsp_valid``, is at most 15 cycles, and the top adds 3 before and 3 after. The queue and the
-FIFOs are bypassed when empty. The 3 cycles in reserve are kept for a pipeline register on the long
+The testbench's latency run measured 21 cycles in every cell of the 4 x 4 table
+(``return_latency_max`` 21). The 3 cycles in reserve are kept for a pipeline register on the long
 buses between the strips and the far pin fields, should flat timing ask for one.
 
 Throughput
 ----------
 
-With each port on its own bank group, rsp_ready high and no RETURN of more than 8 groups, the unit
-sustains 4 full-wave operations every 8 cycles, that is 500 per 1,000 cycles. Each step holds that
-rate:
+With each port on its own bank group, ``rsp_ready`` high and no RETURN of more than 8 groups, the
+unit sustains 4 full-wave operations every 8 cycles, that is 500 per 1,000 cycles. Each step holds
+that rate:
 
 * A CALL is 8 flits, one a cycle, and each beat is written as it arrives. The operation credit
-  comes back in time for the next header to follow 8 cycles after the last.
+  comes back in time for the next header to follow right after the last beat.
 * A RETURN reads its 8 quads in 8 cycles, while the splitter forms up to 8 groups of the previous
   RETURN.
 * A frame buffer is busy for about 19 cycles, from the stack-pointer read to the last group. With
   two buffers, a RETURN that waited for a free buffer before reading would make two RETURNs take 19
-  cycles (421 operations per 1,000 cycles). The landing registers let a RETURN start reading 8
-  cycles after the previous one, and only the landing of its first quads waits for the buffer.
+  cycles (421 operations per 1,000 cycles). The landing quads let a RETURN start reading 8 cycles
+  after the previous one, and only its quad 3 may wait for the buffer.
 * Every descriptor uses one cycle of the output sequencer, the receive FIFO and the port, so 8
   groups leave in 8 cycles.
 
 Operations of different bank groups share nothing but the ownership stage, which takes all four
-ports in one cycle, and the strips, where each port takes one descriptor a cycle. The testbench
-measures the rate in its workload run.
+ports in one cycle, and the strips, where each port takes one descriptor a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Measurement
+     - Result
+     - Source
+   * - Wave operations per 1,000 cycles, four ports
+     - 500 (4,002 in 8,000 cycles)
+     - testbench, ``+test=workload``
+   * - Back-to-back 8-group RETURNs on one bank group
+     - 8.00 cycles each
+     - testbench, ``+test=split``
+   * - Every port after a stall of ports 0 and 1 under full load
+     - 8.00 cycles per RETURN
+     - testbench, ``+test=stalls``
+   * - CALL and RETURN alternating on one bank group
+     - 8.00 cycles each
+     - bank group RTL alone
+   * - Single-flit operations on one bank group
+     - 4.00 cycles each
+     - bank group RTL alone
+
+Size
+----
+
+The requirements estimate about 23,000 cells for a partition and 12,000 for the top, and accept 4
+to 8 reconvergence entries per wave slot once synthesis reports the area. The entries move the
+partition's size as follows (synthesized cells):
+
+==============  =========  ==========
+RECONV_ENTRIES  Cells      Registers
+==============  =========  ==========
+8               25,096     8,642
+7               24,721
+6               24,572
+5               24,098
+4               23,801     7,995
+==============  =========  ==========
+
+The build uses 4, the value nearest the estimate, because the entry count does not change the
+throughput. The sign-off command's own synthesis of the partition counts 23,796 cells.
+
+The top synthesizes to 23,884 cells with 9,223 registers, against the estimate of 12,000. The
+estimate predates the receive FIFOs, which the second review added, and counted neither the skid
+buffers nor the ownership stage, whose registers hold whole flits, beats included.
+
+==================================  ==========
+Unit of the top                     Registers
+==================================  ==========
+Response strips                     4,472
+of them receive FIFOs               1,520 per side
+Port ingress                        2,144
+Ownership stage                     1,140
+Request crossbars                   1,096
+Registers and handshake             375
+==================================  ==========
+
+With the four partitions the unit has about 119,000 synthesized cells, not the 104,000 of the
+requirements.
 
 Memories
 --------
@@ -217,7 +304,14 @@ fakeregfile_64x64  2      one in each port strip  ``cst_rf_64x64``     1R1W, 8.3
 
 The power column is the figure assumed for static IR drop. The register files have a write mask.
 A queue word holds 48 bits of a descriptor and their SEC-DED check bits, so a descriptor takes two
-words. The 64 rows hold 16 descriptors for each of the strip's two ports.
+words. The 64 rows hold 16 descriptors for each of the strip's two ports. The queue's ``wclk`` and
+``rclk`` each go through a clock gate of their own.
+
+A bank word has 8 check bits in bits 61:54, and bits 63:62 are written 0. Every data bit is in
+three check rows. A syndrome of weight one or equal to a data column is corrected, and any other
+non-zero syndrome is uncorrectable. A queue word uses a Hsiao (55,48) code with its 7 check bits in
+bits 54:48, and bits 63:55 are written 0. An odd syndrome is corrected, and an even non-zero one is
+uncorrectable.
 
 The kit's simulation model of fakeram_256x64 ORs each write into the stored word, and the models of
 the register files have the wrong ports. The project therefore keeps its own model of each macro,
@@ -238,9 +332,14 @@ asynchronous. Only the core reset and the register handshake cross between them,
 check.
 
 Each reset passes through its own ``cst_reset_sync`` and reaches the registers as a synchronous
-reset, because the kit's scan flops have no asynchronous reset. ``core_rst_n`` is also synchronized
-into ``hclk``. In ``test_mode`` the synchronizers are bypassed and the reset comes straight from the
-pin.
+reset, because the kit's scan flops have no asynchronous reset. ``core_rst_n`` is synchronized in
+``core_clk``, and that synchronized reset again in ``hclk``, so the register slave never sees the
+core out of reset before the core logic is. Every reset is taken from its synchronizer in every
+mode. The synchronizer's flops are ordinary scan flops, so scan controls the reset through the
+chain and needs no bypass. A test-mode bypass was built at first and removed, because synthesis
+made its multiplexer with a consensus term that left the raw reset pins on 582 clock gates and
+registers. ``test_mode`` is therefore read by no logic. The top only passes it to the partitions'
+pins, which keep it so that the scan controls of both levels match.
 
 A core reset alone clears all core state and sets the depth limits to their reset value. While it is
 seen in ``hclk``, register accesses end with ERROR and a handshake in flight is abandoned. After the
@@ -250,69 +349,107 @@ A fabric reset alone clears the AHB-Lite slave and nothing else. The depth limit
 are held in the core domain, so they keep their values. The fabric side's address, data and
 direction registers of the handshake have no reset and are held from the request until the
 acknowledge has returned low, and after ``hresetn`` the fabric side starts no request until it sees
-the acknowledge low. A write in flight therefore reaches the core whole or not at all.
+the acknowledge low. A write in flight therefore reaches the core whole or not at all. Only bits 7:0
+of the write data cross, and the core side takes them into its own registers one cycle before it
+acts on them. The slave takes an address phase even while its synchronized reset is still asserted
+after ``hresetn`` rises, and answers it once that reset has ended.
 
 The minimum reset lengths are given in "Interface of tipperary-cst", section Clocks and resets (16
-``core_clk`` and 8 ``hclk`` cycles for the core reset, 8 ``hclk`` cycles for the fabric reset). They
-are long enough for the following reasons:
+``core_clk`` and 8 ``hclk`` cycles for the core reset, 8 ``hclk`` cycles for the fabric reset). The
+logic needs less:
 
-* The core domain is clear 4 cycles after the pin falls: two synchronizer stages, the partition's
-  own reset register and the clearing edge. Clock gates open while reset is asserted, so gated
-  registers are cleared on that same edge.
-* In ``hclk`` the core reset needs two synchronizer stages and one edge to abandon the handshake,
-  and a transfer in its data phase then needs the two cycles of the ERROR response.
-* The fabric reset needs two synchronizer stages and the clearing edge. It need not wait for the
-  handshake, because the fabric side starts nothing new until the acknowledge is low.
+* The core reset must be low for 2 ``core_clk`` cycles to pass the synchronizer. The core domain is
+  then clear 4 cycles after the pin falls: two synchronizer stages, the partition's own reset
+  register and the clearing edge. Clock gates open while reset is asserted, so gated registers are
+  cleared on that same edge.
+* It must also stay asserted for about 3 ``hclk`` cycles after the core domain has it, so that the
+  ``hclk`` synchronizer sees it. A shorter reset can hang a handshake in flight, because the core
+  side then waits to see the request low while the fabric side, which never saw the reset, holds
+  the request and waits for the acknowledge.
+* The fabric reset needs 2 ``hclk`` cycles. It need not wait for the handshake, because the fabric
+  side starts nothing new until the acknowledge is low.
 
-The rest of each length is margin, which also covers a pin edge that arrives just after a clock
-edge.
+The specified lengths cover these with margin, which also covers a pin edge that arrives just after
+a clock edge.
 
 Clock gates are kit ICG cells behind ``cst_clock_gate``. Their test enable is ``scan_en``, and each
-gate opens while its reset input is asserted (enable OR reset). The top gates its ingress registers
-and its queues.
+gate opens while its reset input is asserted (enable OR reset). The top gates its ingress,
+ownership stage and strip registers and the queue macros' clocks.
 
 The unit has full scan. Plain flops are swapped for SDFH scan flops after the floorplan and stitched
 by location after the first global placement. No chain ends on the first stage of a synchronizer.
 The kit's scan flop has only an inverted output, so a chain inverts the data at each flop. Each
-partition has four chains, which run in series at the top, so top chains 0 to 3 each run through one
-bank group. Chain 4 holds the top's ``core_clk`` registers and chain 5 its ``hclk`` registers. In
-the ``shift`` mode both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are held by case
-analysis.
+partition has four chains of 1,998 or 1,999 registers, which run in series at the top, so top
+chains 0 to 3 each run through one bank group. Chain 4 holds the top's ``core_clk`` registers and
+chain 5 its ``hclk`` registers. In the ``shift`` mode both clocks run at 100 MHz, and ``scan_en``
+and ``test_mode`` are held by case analysis.
 
 Floorplan
 ---------
 
-The sizes below are planned from estimates. The first synthesis and placement replace them.
+The flow derives the outlines from the netlists that it reads, as "Floorplan of tipperary-cst"
+describes. This section gives the derivation and the result.
 
 Partition
 ~~~~~~~~~
 
-The outline is sized on the cell area after the scan swap, with 5% added for taps, the clock tree,
-hold buffers and repair, and with the macros, at 56% utilization of the core area.
+The core is sized on the cell area after the scan swap, with 5% added for taps, the clock tree,
+hold buffers and repair, and with the macros, at 56% utilization. Its height is a whole number of
+row pairs, which keeps the rows' orientation right in the mirrored copies. For the 23,801 cells
+that gives a core of 2,557 sites by 374 rows.
 
-============================================================================  ==========
-Item                                                                          Area (um2)
-============================================================================  ==========
-Standard cells after the scan swap, about 23,000 with 6,500 flops (estimate)  4,500
-Taps, clock tree, hold buffers and repair (5%)                                225
-Four fakeram_256x64                                                           2,809
-One fakeregfile_32x46                                                         102
-Total                                                                         7,636
-Core area at 56%                                                              13,636
-============================================================================  ==========
+Two banks are stacked on the west edge (MY) and two on the east edge (R0), flush with the core's
+north edge, with their pins facing the centre. The 32x46 register file is flush with the north
+edge. The space between the bank columns holds the read registers, decoders, splitter and table,
+and the 17 um below the banks holds the pin field's registers. All 394 signal pins are on the south
+edge on M5, one every third track, in 65 um of edge. The power pins are on M6. The partition
+routes on M1 to M6.
 
-An outline of 138 x 99 um holds for area (13,662 um2, 55.9%) and aspect (1.39:1). A height of 99 um
-is not a whole number of row pairs, however (183.3 pairs of 0.54 um). The outline is therefore
-138.02 x 99.36 um, 2,556 sites wide and 184 row pairs high, which gives 13,714 um2 and 55.7%. Row
-pairs keep the rows' orientation right in the mirrored copies.
+The partition's whole sign-off run on the layout of runs 20 to 24 in "Layout runs" passed 27 checks.
+Its one failure was the record check, which asks for the row of figures that this run wrote.
+Figures that rest on the macros' typical-only views are estimates.
 
-Two banks are stacked on the west edge (MY) and two on the east edge (R0), flush with the core edge,
-with their pins facing the centre. The 32x46 register file is flush with the north edge. The space
-between the bank columns (104.6 um) holds the read registers, decoders, splitter and table.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
 
-All 394 signal pins are on the south edge, centred, on M5. At one pin every fourth M5 track
-(0.192 um) they take about 76 um, which fits between the bank columns. The power pins are on M6. The
-partition routes on M1 to M6.
+   * - Figure
+     - Result
+     - Estimate
+   * - Die, core
+     - 138.94 x 102.06 um, 138.08 x 100.98 um
+     -
+   * - Utilization after placement (run 20), after routing (run 24)
+     - 56.1%, 59.0%
+     -
+   * - Cells placed, without taps
+     - 30,294
+     -
+   * - Setup slack at SS, TT, FF
+     - 62.0, 127.5, 151.9 ps
+     - yes, on macro paths
+   * - Hold slack at FF
+     - 6.3 ps
+     - yes, on macro paths
+   * - Clock skew at SS, clock-pin slew at TT
+     - 21.9 ps, 28.6 ps
+     -
+   * - Router violations, DRC violations
+     - 0, 0 (17,695 markers of rules that stock blocks break are not judged)
+     -
+   * - LVS
+     - pass
+     -
+   * - Static IR drop, of 1% allowed
+     - 0.56%
+     - yes
+   * - Power on the workload
+     - 37.5 mW, 32.2 mW of it in the macros
+     - yes
+
+Routing raised the utilization above the 56% of the placement because the clock tree and hold
+repair take more than the 5% allowed for them. Most hold buffers sit behind the input ports and on
+the scan inputs, whose budgets allow a minimum delay of 0.
 
 Top
 ~~~
@@ -325,45 +462,27 @@ tracks in both orientations. One partition implementation must hold in all four 
 The band height is set by the wires that cross its centre cut: about 1,060 request wires (four
 ports' headers, beats and controls, with the reserved bits dropped) and 400 response wires, 1,460 in
 all. They run on M4 and M6, which give 20.8 and 15.6 tracks per um of height. At 56 um the band has
-2,042 tracks, and the wires take 72% of them. At the 70% usable share assumed in the design review
-(DR-10), 56 um is about 30 tracks short, and the band needs 57 um. The global route of the first top
-placement decides between the two.
+2,042 tracks, and the wires take 72% of them. The top's floorplan gives the band 56.16 um, and the
+global route of its placement in layout run 12 found no congested gcell.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Item
-     - Plan
-   * - Die height
-     - 2 x 99.36 um of partitions and a 56 to 57 um band make 255 to 256 um. The die is about
-       260 um high, which leaves 2 to 3 um at the north and south edges.
-   * - Die width
-     - 2 x 12 um of port strips, 2 x 138.02 um of partitions and the 8 um south channel make 308 um.
-       The die is about 312 um wide (1.2:1), which leaves 2 um between each strip and the south
-       partitions.
-   * - Port strips
-     - About 12 um wide at the west and east edges. They hold the port registers, the receive
-       FIFOs, the arbiters and the queue macros.
-   * - Channels
-     - The south channel between ``u_bank_group2`` and ``u_bank_group3`` is 8 um and carries
-       AHB-Lite, scan, clocks and resets from the south edge to the band. The north channel carries
-       no signals and is about 2 um.
-   * - Top pins
-     - ``sc0_`` and ``sc1_`` on the west edge, ``sc2_`` and ``sc3_`` on the east edge, on M4 and M6.
-       AHB-Lite, scan, clocks and resets on the south edge at the south channel, on M5 and M7.
-   * - Routing
-     - M1 to M7. M8 and M9 carry power.
+The die's height stacks a south channel, a partition, the band, a partition and a north channel.
+Its width follows from the aspect of 1.2:1, and the port strips at the west and east edges take
+what the partitions and the middle channel between them leave. Each strip holds its ports'
+registers, the receive FIFOs, the arbiters and one queue macro, level with the band. The channels
+are at most 8 um. ``sc0_`` and ``sc1_`` have their pins on the west edge and ``sc2_`` and ``sc3_``
+on the east edge, on M4 and M6, north and south of the queue. AHB-Lite, scan, clocks and resets
+have theirs on the south edge under the middle channel, on M5 and M7. The top routes on M1 to M7,
+and M8 and M9 carry power. The sizes are given in "Floorplan of tipperary-cst", section Top level.
 
 Power grid
 ~~~~~~~~~~
 
 In the partition, M1 and M2 rails follow the rows, and M5 and M6 straps cover the core, macros
-included, with the supply pins on M6. At the top, rails and M5 and M6 straps cover the band, strips
-and channels, and an M8 and M9 mesh covers the whole die with the supply pins on M9. Via stacks
-join the mesh to the partitions' M6 pins. The drops of the two levels add, so the 3% static limit
-is split into 1% inside the partition and 2% at the top. The macros draw 17 mW in each partition and
-4 mW in the strips.
+included, with the supply pins on M6. The table's register file has M5 straps of its own. At the
+top, rails and M5 and M6 straps cover the band, strips and channels, M7 straps run over everything
+and join the partitions' M6 pins, and an M8 and M9 mesh covers the whole die with the supply pins on
+M9. The drops of the two levels add, so the 3% static limit is split into 1% inside the partition
+and 2% at the top. The macros draw 17 mW in each partition and 4 mW in the strips.
 
 Budgets
 -------
@@ -389,8 +508,8 @@ Verification
 A SystemVerilog reference model and a self-checking top-level testbench are written from this
 specification and "Interface of tipperary-cst" by someone other than the RTL's author. The testbench
 drives all four sub-core ports, the AHB-Lite port and both resets, and compares every descriptor and
-register read with the model. It runs on the RTL and on the netlists. Each run is chosen by its
-plusarg.
+register read with the model. It starts every run from random register contents. Each run is chosen
+by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -406,36 +525,74 @@ plusarg.
      - One RETURN from every port to every bank group, with no other traffic. Prints the 4 x 4
        table and ``FIGURE return_latency_max`` (24 allowed).
    * - ``+test=random`` (``+seed=1``, ``+seed=2``)
-     - Random operations on all ports, back-pressure on ``rsp_ready`` and gaps on ``req_valid``.
+     - Random operations on all ports, back-pressure on ``rsp_ready``, gaps on ``req_valid`` and
+       register reads in the background.
    * - ``+test=errors``
-     - Full and empty stacks, depth limits, both causes in one CALL and in one RETURN, and single
-       and double ECC errors injected into banks and queues, with the counts read back.
+     - Full and empty stacks, depth limits, both causes in one CALL and in one RETURN, single and
+       double ECC errors injected into every bank group and both queues with the counts read back,
+       unused addresses, and AHB-Lite transfers with each address phase in the previous data phase.
    * - ``+test=resets``
-     - Each reset alone in mid-traffic and both together, at the minimum lengths, from a random
-       state and in each cycle of a register handshake, with an access in the first cycle after
-       each reset ends.
+     - Each reset alone in mid-traffic and both together, at the minimum lengths, in each cycle of
+       a register write and read, with a held ingress flit and queued descriptors, and with
+       operations and register accesses from the first cycle after each reset ends.
    * - ``+test=ownership``
-     - CLAIM from every other port in every cycle after a RELEASE that follows a 32-group RETURN.
+     - CLAIMs of one free slot from several ports in one cycle, every refusal, operations to a
+       releasing slot, and CLAIMs from every other port in every cycle after a RELEASE that follows
+       a 32-group RETURN.
    * - ``+test=split``
      - Back-to-back RETURNs to one bank group with 2, 8, 9 and 32 groups, hold RETURNs with 8
        hitting groups back to back, and the cycles per operation of back-to-back 8-group RETURNs
        (8 required).
    * - ``+test=reconverge``
      - A hold RETURN and then a RETURN with hold clear on one slot, with the shared continuation in
-       every group position.
+       every group position, and more continuations than the table holds.
    * - ``+test=stalls``
-     - One port, both ports of a side and all four ports stalling in every phase of multi-group
-       RETURNs, four bank groups returning to one port with ``rsp_ready`` toggling, and the return
-       to full rate after a short stall under full load.
+     - Four ports contending for each bank group, one port, both ports of a side and all four
+       ports stalling in every phase of multi-group RETURNs, four bank groups returning to one port
+       with ``rsp_ready`` toggling, and the return to full rate after a short stall under full
+       load.
    * - ``+test=overwrite``
-     - CALL, RETURN and CALL on one lane at one level.
+     - Push, pop and push again at every level of every lane, reconvergence entries freed and
+       allocated again, and queue words written with complementary values.
 
-Two Murphi models, run by ``make model``, check the protocol and the bank group pipeline. The
-message model has two ports and two slots in one bank group, with the ownership table, both credit
-loops, the receive slots, the queue and its bypass and drain rules. A message that a state does not
-expect is an error. The bank group pipeline model follows the stack pointers, frame buffers, landing
-registers, table and output FIFO cycle by cycle at reduced sizes. Both check ownership, data, order
-and freedom from deadlock, and each must finish within five minutes.
+The 11 runs pass on the RTL. Together they take 5.3 s in Verilator after a 70 s build, and about
+12 s in the four-state simulator. The partition's whole sign-off run also passed them on its
+synthesized and final netlists. Coverage on the RTL is 100% of 538 lines and 100% of 176 branches
+in the partition, and 99.6% of lines (994 of 998) and 98.9% of branches (359 of 363) at the top,
+without exclusions. The tests catch 29 of 30 mutants and 20 of 20 control mutants in the partition,
+and 28 of 30 and 20 of 20 at the top. The sign-off command's mutant harness writes a part-select
+at a variable offset (``x[4*q +: 4] = ...``) back out with a negative base, which Verilator
+evaluates at offset 0, so the partition's RTL writes the failed lanes of a CALL through a decoded
+quad loop instead, proved equal to the previous RTL at all 990 points (a fault of the harness, not
+of the design).
+
+Two Murphi models, run by ``make model``, check the protocol and the bank group pipeline for
+ownership, data, order and freedom from deadlock. Each must finish within five minutes, so each is
+cut down:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Model
+     - Contents, and what it leaves out
+   * - Messages and ownership (``model/cst_protocol.m``)
+     - Two ports of the west side and one bank group of two wave slots, with the ownership table,
+       both credit loops, the receive slots, the queue and its bypass and drain rules. A message
+       that a state does not expect is an error. A CALL is a header flit and one beat. Lane masks
+       and frames are left out, so the bank group chooses freely whether a CALL fails, whether a
+       RETURN gives a group, an error or both, and whether a group parks. The ownership check is
+       made as the sub-core sends a header, since the skid buffer only retimes the flits. The
+       splitter sends straight to the response crossbar, and the FIFOs keep two places instead of
+       four or more.
+   * - Bank group pipeline (``model/cst_bank_group.m``)
+     - The stack pointers, frame buffers, landing quads, table and output FIFO cycle by cycle, with
+       the design's credit thresholds and three landing quads. The wave is cut to four quads with
+       one lane in quad 0 and one in quad 3, and quads 1 and 2 are still read, so the reads keep
+       their timing with two frames in play. A stack holds one frame, a slot has one reconvergence
+       entry, return PC and depth form one key of two values, and a frame's record index is its
+       lane number. The banks are not held (a decoded frame takes any value). Both ports sit on one
+       side with two response credits, and there is no depth limit or ECC injection.
 
 Short scripts of the project cover a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, flat timing across both levels, and
@@ -444,12 +601,11 @@ the floorplan targets (utilization, pin sides, macro orientation, chains and rou
 Open points
 -----------
 
-* ``RECONV_ENTRIES`` is planned at 8 and may go down to 4 once trial synthesis reports the area.
-* The band height (56 or 57 um) is set by the global route of the first top placement.
-* The receive FIFOs add about 3,100 flops to the port strips (2 strips x 4 bank groups x 4
-  descriptors x 96 bits), which the estimate of 12,000 top cells predates. The strip width is
-  derived again from the top's first synthesis.
-* The interface does not yet say what happens to an AHB-Lite transfer whose address phase falls
-  between the rise of ``hresetn`` at the pin and the end of the slave's synchronized reset.
-* The Murphi models have not run yet. Their findings, the choices made in writing them and what
-  each leaves out are added to the Verification section once they have.
+* The top level is not signed off. Its layout runs recorded in "Layout runs" end at the clock tree,
+  and flat timing across both levels has run only as a trial on the placed top.
+* Three mutants survive. At the top, the decoder column of descriptor bit 47 in the queue's SEC-DED
+  is never exercised, because an injection flips only bits 0 and 1, and bit 13 of an ECC count
+  read needs 8,192 errors. In the partition, a lost reset of the output stage's ``rsp_desc``,
+  ``rsp_port`` and ``release_slot`` cannot be seen at the top, because a receive FIFO always writes
+  an entry before it reads it.
+* The results of ``make model`` are not yet recorded here.
