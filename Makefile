@@ -26,6 +26,7 @@ check-function:
 FUNCTION_CI_CHECKS := lock,design,bench,coverage,mutants
 check-function-ci:
 	@mkdir -p $(SIGNOFF_OUT)
+	signoff lock
 	signoff run signoff/cst_bank_group.toml -j $(THREADS) --only $(FUNCTION_CI_CHECKS) --out $(SIGNOFF_OUT)/cst_bank_group
 	signoff run signoff/cst_top.toml -j $(THREADS) --only $(FUNCTION_CI_CHECKS) --out $(SIGNOFF_OUT)/cst_top
 
