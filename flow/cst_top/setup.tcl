@@ -49,7 +49,7 @@ foreach vt $cell_vts {
 # Picture
 set picture_width 800
 set routed_picture_width 480
-set picture_density 1
+set picture_density 0
 
 # Scan: a chain for each domain of the top's registers, and four chains that
 # run through the partitions' own chains in series
