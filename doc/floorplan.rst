@@ -176,19 +176,19 @@ partition, the band, a partition and the north channel. Its width then follows f
 1.2:1, and the port strips at the west and east edges take up what the partitions and the middle
 channel leave.
 
-===============================  ==========  ===========================================
-Item                             Size (um)   Set by
-===============================  ==========  ===========================================
-South channel                    7.56        AHB, scan, clock and reset pins, at most 8
-Partitions                       2 x 104.22  partition outline
-Band                             56.16       about 1,460 bus wires across its middle
-North channel                    1.62        row pairs left over, at most 8
-Die height                       273.78
-Port strips                      2 x 18.58   aspect of 1.2:1, at least 12
-Partitions                       2 x 142.02  partition outline
-Middle channel                   7.88        at most 8
-Die width                        329.62      aspect 1.204:1
-===============================  ==========  ===========================================
+===============================  ============  ===========================================
+Item                             Size (um)     Set by
+===============================  ============  ===========================================
+South channel                    7.56          AHB, scan, clock and reset pins, at most 8
+Partitions                       2 x 102.06    partition outline
+Band                             56.16         about 1,460 bus wires across its middle
+North channel                    1.62          row pairs left over, at most 8
+Die height                       269.46
+Port strips                      19.01, 18.74  aspect of 1.2:1, at least 12
+Partitions                       2 x 138.94    partition outline
+Middle channel                   7.94          at most 8
+Die width                        324.43        aspect 1.204:1
+===============================  ============  ===========================================
 
 Each partition origin lies on a grid of 0.432 um in x (whole sites and M5 tracks) and 0.54 um in
 y (row pairs), so a copy's pins stay on the top's tracks whether it is turned R0 or MX.
@@ -234,10 +234,66 @@ only M7 crosses the partitions.
 Power
 ~~~~~
 
-Rails and M5/M6 straps as in the partition cover the top's rows. M7 straps (0.544 um every 10.8 um)
-run over everything and join the partitions' M6 pins. An M8 and M9 mesh (1.6 um every 21.6 um)
-covers the die, and its M9 straps are the top's supply pins. Cuts between M6 and M7 stand 0.078 um
-apart and those between M8 and M9 0.114 um apart, as the kit's cut spacing needs.
+Rails and M5/M6 straps as in the partition cover the top's rows. M7 straps (0.544 um every 5.4 um)
+run over everything and join the partitions' M6 pins. M8 straps (1.6 um every 10.8 um) and M9
+straps (1.6 um every 21.6 um) cover the die, and the M9 straps are the top's supply pins. Cuts
+between M6 and M7 stand 0.078 um apart and those between M8 and M9 0.114 um apart, as the kit's cut
+spacing needs.
+
+The top's share of the static IR drop is 2% (14 mV). Each partition draws its own 37.5 mW, about
+54 mA a rail, through its M6 pins, against 15.6 mW for the top's cells and queues. With every M9
+strap fed at its full length, the drop at the partitions was estimated as follows:
+
+=====================================  ==========  ==========
+Grid over the partitions               VDD         VSS
+=====================================  ==========  ==========
+M7 every 10.8 um, M8 every 21.6 um     2.50%       2.50%
+M7 every 5.4 um, M8 every 10.8 um      1.44%       1.38%
+=====================================  ==========  ==========
+
+The figures rest on the macros' typical-only views and on the power that the specification
+assumes for them, so they are estimates (see the run record "Static drop of the top").
+
+Clock trees
+~~~~~~~~~~~
+
+The trees of ``core_clk`` and ``hclk`` are built after placement as in the partition (BUFx12 root,
+buffers of drive 4 to 12, wires priced on M5, skew bound from ``PNR_CTS_FLAGS``). Each partition's
+``core_clk`` pin is a sink whose insertion delay the tree builder takes from the partition's timing
+view, so the tree reaches the pin early by that delay:
+
+=============================================  ==========  ==========
+Latency from the root (ps)                     SS          FF
+=============================================  ==========  ==========
+Partition's own tree, from its view            192 to 242  114 to 148
+Registers of both levels                       378 to 482  223 to 281
+=============================================  ==========  ==========
+
+The second row counts each partition's own tree from its view and the 5% derates. The partitions
+lie at the early end of that span at both corners, and sign-off reads a skew of 10 ps among the
+top's registers and 5 ps among those at its ports. Each queue macro's
+``wclk`` and ``rclk`` are driven by a clock gate of its strip, and they stay on that gate while the
+tree is built, because moving them to a leaf of the register tree would drop the gate's enable.
+Only a queue clock pin that hangs on a clock port itself would be taken off and hung on the
+register tree through a buffer of its own. After the tree the flow checks that every queue clock
+pin is still clocked from its gate, or from a copy of it with the same enable, and from
+``core_clk``, and stops otherwise.
+
+After the trees the constraints are read again with the trees counted as built, and setup and hold
+are repaired at SS and FF together, with the partition's view of each corner. Hold keeps 10 ps in
+hand while the wires are estimates. The buffer that ``buffer_ports`` puts at each port is kept out
+of later repairs, because setup repair took out the one on ``hresetn``, whose only load is the
+first stage of its synchronizer, and sign-off wants a buffer at every port.
+
+Routing and the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top follows the partition's stages (global route with its overflow check, detailed route,
+fill, the ECO stage in ``flow/cst_top/eco.tcl``, final views). Signals route on M2 to M7, and over
+the partitions only M7 is free, since the partitions' abstracts block M1 to M6 across their
+outlines. ``make handoff-cst_top`` builds the GDS, netlist, parasitics and constraints in
+``build/cst_top``. The GDS is the final DEF with the cells' layouts and each partition copy filled
+from the partition's own GDS. The queue macros have no layout and stay empty cells.
 
 Scan chains
 -----------
@@ -252,8 +308,8 @@ synchronizer.
 Chain                 Registers                                  Length (registers)
 ====================  =========================================  ===================
 Partition 0 to 3      bank group's ``core_clk`` registers        2,160 or 2,161
-Top 0 to 3            the four chains of bank group 0 to 3       8,642
-Top 4                 top's ``core_clk`` registers               8,949
+Top 0 to 3            the four chains of bank group 0 to 3       7,995
+Top 4                 top's ``core_clk`` registers               9,161
 Top 5                 top's ``hclk`` registers                   62
 ====================  =========================================  ===================
 

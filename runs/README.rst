@@ -8,12 +8,12 @@ those runs the overflow column comes from the router's own check of a copy of th
 tracks over 115% of what detailed routing fills with ease, and the gcell edges that lack tracks.
 The flow now routes the saved placement globally instead and counts the congested gcells of its
 report (``congested_gcells`` in the stage's figures), which was 0 at both levels for runs 10 and
-12. From run 14 on the partition is timed at SS and FF together from the clock tree on, and
-the hold column gives the worse of the two (FF); after detailed routing the figures come from the
-flow's own extraction, and the overflow column gives the congested gcells of the global route with
-the demand of its tightest gcell in brackets. DRC counts the router's violations. Area is the core's
-outline and its utilization by cells, taps and macros. The functional WNS holds ``scan_en`` and
-``test_mode`` low, as the functional mode does.
+12. The partition from run 14 on and the top from run 25 on are timed at SS and FF together from
+the clock tree on, and the hold column gives the worse of the two (FF); after detailed routing the
+figures come from the flow's own extraction, and the overflow column gives the congested gcells
+of the global route with the demand of its tightest gcell in brackets. DRC counts the router's
+violations. Area is the core's outline and its utilization by cells, taps and macros. The
+functional WNS holds ``scan_en`` and ``test_mode`` low, as the functional mode does.
 
 The first four rows ran on netlists synthesized from the RTL as it stood before its first commit
 (37,207 cells in the partition), the others on the committed flow's own netlists.
@@ -296,3 +296,36 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 138.08 x 100.98 um, 59.0%
      - Sign-off of the routed bank group
+   * - 25
+     - top
+     - final and GDS, queue clocks on their gates
+     - 52.4
+     - 0
+     - 12.5
+     - 52.4
+     - 0 (117%)
+     - 0
+     - 323.57 x 268.38 um, 72.9%
+     - Clock trees and routing of the top
+   * - 26
+     - top
+     - final and GDS, port buffers kept
+     - 71.3
+     - 0
+     - 10.7
+     - 94.4
+     - 0
+     - 0
+     - 323.57 x 268.38 um
+     - Clock trees and routing of the top; Static drop of the top
+   * - 27
+     - top
+     - final and GDS, M7 every 5.4 um and M8 every 10.8 um, whole sign-off
+     - 58.2
+     - 0
+     - 10.6
+     - 67.8
+     - 0 (122%)
+     - 0
+     - 323.57 x 268.38 um, 73.1%
+     - Static drop of the top; Sign-off of the routed top
