@@ -30,7 +30,7 @@ the macros rest on the macros' typical-only views and are estimates.
 | Partition utilization | 56% | 56.1% placed, 59.0% routed | | layout runs 20 and 24 |
 | Partition outline | square to 1.4:1 | 138.94 x 102.06 um die (1.36:1) | | layout run 24 |
 | Top outline | about 1.2:1 | | 324.43 x 269.46 um die (1.20:1) | layout run 27 |
-| Plain channels between partitions | <= 8 um | | 7.88, 1.62 and 7.56 um | `doc/floorplan.rst` |
+| Plain channels between partitions | <= 8 um | | 7.94 um between the columns (south edge channel 7.56, north 1.62) | `doc/floorplan.rst`, `make targets` |
 | SLVT share | <= 35% of cells | 5.6% | 4.4%, 5.3% over all cells with four partition copies | `make targets` on the routed levels |
 | Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.44% (VDD), 1.38% (VSS) | partition sign-off; top sign-off |
 | DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | as above |
@@ -56,7 +56,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   buffers behind the partition's inputs and the clock tree take the extra three points; the
   outline is sized on the placed area and has to be sized on the routed area instead.
 - Flat timing across both levels with each copy's parasitics (`make flat-timing`): passes in both modes at SS and FF, with 55.0 ps of setup and 0.1 ps of hold slack at FF as its worst figures; 1,963 drivers carry no parasitics in that run (they are listed in its annotation report and were not examined), so the thin FF hold margin is not yet a sign-off result.
-- The Murphi models run by `make model`; their last results are in `doc/plan.rst` once recorded.
+- The Murphi models (`make model`): the message model passed (11,818,698 states in 155 s); the
+  bank group pipeline model was still being cut down and, in the last run of this session, was
+  stopped at its five-minute limit, which counts as a failure. Their findings are not yet written
+  into `doc/plan.rst`.
 - Three mutant survivors have no test within the testbench's time: a decoder column of frame bit
   47 (injection reaches bits 0 and 1 only), bit 13 of an ECC count (8,192 errors), and the lost
   reset of the partition's output register, which the top's receive FIFO hides.
