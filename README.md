@@ -57,7 +57,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   outline is sized on the placed area and has to be sized on the routed area instead.
 - Flat timing across both levels with each copy's parasitics (`make flat-timing`): passes in both modes at SS and FF, with 55.0 ps of setup and 0.1 ps of hold slack at FF as its worst figures; 1,963 drivers carry no parasitics in that run (they are listed in its annotation report and were not examined), so the thin FF hold margin is not yet a sign-off result.
 - The Murphi models (`make model`): the message model passed (11,818,698 states in 155 s); the
-  bank group pipeline model was still being cut down and, in the last run of this session, was
+  bank group pipeline model was still being cut down, and its last run in this session, on a
+  working copy of that cut, was
   stopped at its five-minute limit, which counts as a failure. Their findings are not yet written
   into `doc/plan.rst`.
 - Three mutant survivors have no test within the testbench's time: a decoder column of frame bit
