@@ -8,13 +8,16 @@
 -- one frame. The banks are not held: a decoded frame takes any value or is
 -- uncorrectable, and the reference model works from the frames as decoded.
 -- The return PC and depth form one key from two values, and the record index
--- of a frame is its lane number. One wave slot has two reconvergence entries,
--- so the table is never full. The output FIFO keeps three places instead of
--- four, which still lets three groups follow each other through the table.
+-- of a frame is its lane number. One wave slot has one reconvergence entry, so
+-- the table fills, but the row address compare of the forwarding always
+-- matches. The output FIFO keeps three places instead of four, which still
+-- lets three groups follow each other through the table, and it holds only
+-- the order of its descriptors, which are checked as they leave the table.
 -- Both ports sit on one side with two response credits. At most three
--- operations are in flight, and the beats of a CALL follow one a cycle. RELEASE
--- and refused operations are left out, since they take the path of the CLAIM
--- status without its clear, and so are the depth limit and ECC injection.
+-- operations are between the crossbar and the splitter, and the beats of a
+-- CALL follow one a cycle. RELEASE, refused operations and a RETURN of lane 1
+-- alone are left out, since they take paths that the others take, and so are
+-- the depth limit and ECC injection.
 
 const
   QUADS: 4;
@@ -23,7 +26,7 @@ const
   ORDER_DEPTH: 4;
   OUTPUT_DEPTH: 3;
   RSP_CREDITS: 2;
-  ENTRIES: 2;
+  ENTRIES: 1;
   EXPECT_DEPTH: 8;
   OPS_IN_FLIGHT: 3;
 
@@ -237,10 +240,10 @@ var
   write: write_t;
   write_word_earlier: word_t;
   desc_valid: boolean;
-  desc: descriptor_t;
+  desc_ordinal: 0..OUTPUT_DEPTH;
 
   -- output sequencer
-  fifo: array [0..OUTPUT_DEPTH-1] of descriptor_t;
+  fifo: array [0..OUTPUT_DEPTH-1] of 0..OUTPUT_DEPTH;
   fifo_count: 0..OUTPUT_DEPTH;
   side_credits: 0..RSP_CREDITS;
 
@@ -292,6 +295,9 @@ end;
 procedure expect(d: descriptor_t);
 begin
   assert expected_count < EXPECT_DEPTH "reference model overflow";
+  if d.last then
+    in_flight := in_flight - 1;
+  end;
   expected[expected_count] := d;
   expected_count := expected_count + 1;
 end;
@@ -495,7 +501,7 @@ begin
   write.valid := false;
   undefine write_word_earlier;
   desc_valid := false;
-  undefine desc;
+  undefine desc_ordinal;
 
   undefine fifo;
   fifo_count := 0;
@@ -658,10 +664,10 @@ var
   next_write: write_t;
   next_desc: descriptor_t;
 
-  head_out: descriptor_t;
+  head_out: 0..OUTPUT_DEPTH;
   sent_header: boolean;
   desc_valid_now: boolean;
-  desc_now: descriptor_t;
+  desc_now: 0..OUTPUT_DEPTH;
   fifo_was_empty: boolean;
   out_valid: boolean;
   out_send: boolean;
@@ -925,7 +931,7 @@ begin
   next_stage.write := entry_write;
   if item.valid then
     next_stage.uses_entry := read_enable;
-    if group & (hit | !slot_full) then
+    if entry_write then
       next_stage.write_slot := item.slot;
       next_stage.write_entry := hit ? hit_index : free_index;
     end;
@@ -962,23 +968,12 @@ begin
 
   ----------------------------------------------------------------
   -- output sequencer: the FIFO head, or the descriptor register while it is empty
-  desc_valid_now := desc_valid;
-  desc_now := desc;
-  fifo_was_empty := fifo_count = 0;
-  out_valid := fifo_count > 0 | desc_valid;
-  if fifo_count > 0 then
-    head_out := fifo[0];
-  elsif desc_valid then
-    head_out := desc;
-  end;
-  credit_available := side_credits > 0 | credit_return;
-  out_send := out_valid & credit_available;
-  if out_send then
+  -- Compare each descriptor with the reference as the descriptor register loads. The
+  -- output FIFO is a plain store, so the model keeps only each descriptor's place in
+  -- the order there: the number of descriptors that must leave before it.
+  if stage.valid then
     assert expected_count > 0 "descriptor that the specification does not give";
-    assert same_descriptor(head_out, expected[0]) "descriptor differs from the specification";
-    if expected[0].last then
-      in_flight := in_flight - 1;
-    end;
+    assert same_descriptor(next_desc, expected[0]) "descriptor differs from the specification";
     for i: 0..EXPECT_DEPTH-2 do
       if i + 1 < expected_count then
         expected[i] := expected[i + 1];
@@ -986,6 +981,23 @@ begin
     end;
     expected_count := expected_count - 1;
     undefine expected[expected_count];
+  end;
+
+  desc_valid_now := desc_valid;
+  if desc_valid then
+    desc_now := desc_ordinal;
+  end;
+  fifo_was_empty := fifo_count = 0;
+  out_valid := fifo_count > 0 | desc_valid;
+  if fifo_count > 0 then
+    head_out := fifo[0];
+  elsif desc_valid then
+    head_out := desc_ordinal;
+  end;
+  credit_available := side_credits > 0 | credit_return;
+  out_send := out_valid & credit_available;
+  if out_send then
+    assert head_out = 0 "descriptor leaves out of order";
   end;
 
 
@@ -1097,30 +1109,14 @@ begin
     end;
   end;
 
-  -- landing registers
-  for q: 0..LANDING_QUADS-1 do
-    if decoded.valid & !direct & decoded.quad = q then
-      assert !landing[q].valid "landing register overwritten";
-      landing[q].valid := true;
-      landing[q].pop := quad_found;
-      landing[q].entry := decoded.entry;
-      if quad_found then
-        landing[q].frame := decoded.frame;
-      else
-        undefine landing[q].frame;
-      end;
-    elsif copy[q] then
-      undefine landing[q];
-      landing[q].valid := false;
-    end;
-  end;
-
   -- frame buffers
   for b: 0..1 do
     if direct & decoded.buffer = b then
-      assert (buffer[b].busy | (fill_assign & fill_buffer = b)) & buffer[b].owner = decoded.entry
-        | (fill_assign & fill_buffer = b & fill_entry = decoded.entry)
-        "frames written into a buffer that is not theirs";
+      if fill_assign & fill_buffer = b then
+        assert fill_entry = decoded.entry "frames written into a buffer that is not theirs";
+      else
+        assert buffer[b].busy & buffer[b].owner = decoded.entry "frames written into a buffer that is not theirs";
+      end;
       if quad_has_lane(decoded.quad) then
         if quad_found then
           buffer[b].frame[quad_lane(decoded.quad)] := decoded.frame;
@@ -1173,6 +1169,24 @@ begin
     end;
   end;
 
+  -- landing registers
+  for q: 0..LANDING_QUADS-1 do
+    if decoded.valid & !direct & decoded.quad = q then
+      assert !landing[q].valid "landing register overwritten";
+      landing[q].valid := true;
+      landing[q].pop := quad_found;
+      landing[q].entry := decoded.entry;
+      if quad_found then
+        landing[q].frame := decoded.frame;
+      else
+        undefine landing[q].frame;
+      end;
+    elsif copy[q] then
+      undefine landing[q];
+      landing[q].valid := false;
+    end;
+  end;
+
   -- leader of the first group
   if decoded.valid then
     if !prior_found then
@@ -1204,6 +1218,9 @@ begin
     undefine leader_key;
   elsif group_go then
     leader_key := next_key;
+  end;
+  if group_go & split_first & !finish then
+    undefine buffer[split_buffer].first_key;
   end;
 
   -- banks
@@ -1242,8 +1259,11 @@ begin
     undefine rows[item.slot][hit_index];
   end;
   desc_valid := stage.valid;
-  desc := next_desc;
-  write_word_earlier := write.word;
+  if next_stage.valid & next_stage.forward_earlier then
+    write_word_earlier := write.word;
+  else
+    undefine write_word_earlier;
+  end;
   write := next_write;
   stage := next_stage;
   item := next_item;
@@ -1262,6 +1282,18 @@ begin
     assert fifo_count < OUTPUT_DEPTH "output FIFO overflow";
     fifo[fifo_count] := desc_now;
     fifo_count := fifo_count + 1;
+  end;
+  if out_send then
+    for i: 0..OUTPUT_DEPTH-1 do
+      if i < fifo_count then
+        fifo[i] := fifo[i] - 1;
+      end;
+    end;
+  end;
+  if desc_valid then
+    desc_ordinal := fifo_count;
+  else
+    undefine desc_ordinal;
   end;
   assert side_credits + (credit_return ? 1 : 0) - (out_send ? 1 : 0) <= RSP_CREDITS "response credit overflow";
   side_credits := side_credits + (credit_return ? 1 : 0) - (out_send ? 1 : 0);
@@ -1361,7 +1393,7 @@ end;
 
 function header_allowed(op: header_t): boolean;
 begin
-  return op != RELEASE & xbar_credit & beats_left = 0 & in_flight < OPS_IN_FLIGHT;
+  return op != RELEASE & op != RETURN_LOW & op != PARK_LOW & xbar_credit & beats_left = 0 & in_flight < OPS_IN_FLIGHT;
 end;
 
 ruleset back: boolean do
