@@ -411,15 +411,6 @@ begin
   expect(d);
 end;
 
--- Quiet pipeline, used by the drain check
-
-function quiet(): boolean;
-begin
-  return !xbar_out.valid & beats_left = 0 & !in_flit.valid & !call_active & !read_active
-    & !order_push & order_count = 0 & !issue.valid & !macro.valid & !decoded.valid
-    & !item.valid & !stage.valid & !desc_valid & fifo_count = 0;
-end;
-
 startstate
 begin
   undefine xbar_out;
