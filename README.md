@@ -56,11 +56,12 @@ Open (each miss stands in `signoff/pending` with its figure):
   buffers behind the partition's inputs and the clock tree take the extra three points; the
   outline is sized on the placed area and has to be sized on the routed area instead.
 - Flat timing across both levels with each copy's parasitics (`make flat-timing`): passes in both modes at SS and FF, with 55.0 ps of setup and 0.1 ps of hold slack at FF as its worst figures; 1,963 drivers carry no parasitics in that run (they are listed in its annotation report and were not examined), so the thin FF hold margin is not yet a sign-off result.
-- The Murphi models (`make model`): the message model passed (11,818,698 states in 155 s); the
-  bank group pipeline model was still being cut down, and its last run in this session, on a
-  working copy of that cut, was
-  stopped at its five-minute limit, which counts as a failure. Their findings are not yet written
-  into `doc/plan.rst`.
+- The Murphi models (`make model`) pass as committed: the message model with 11.8 million states in
+  155 s and the bank group pipeline model with 5.6 million states in 187 s, on 2 threads each
+  (the models' final run before commit f823f0f). Both are cut down to fit five minutes (no lane
+  masks in the message model; four quads, one table entry and no RELEASE in the pipeline model),
+  and their findings and counterexamples on deliberately broken copies are not yet written into
+  `doc/plan.rst` or turned into testbench runs.
 - Three mutant survivors have no test within the testbench's time: a decoder column of frame bit
   47 (injection reaches bits 0 and 1 only), bit 13 of an ECC count (8,192 errors), and the lost
   reset of the partition's output register, which the top's receive FIFO hides.
