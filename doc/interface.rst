@@ -1,98 +1,19 @@
 Interface of tipperary-cst
 ==========================
 
-tipperary-cst keeps the ray-tracing call stacks of one shader core. Four sub-cores send call and
-return operations for 32-lane waves, and the unit answers with 96-bit sub-wave descriptors. This
-document gives everything that you can observe at the ports and registers of ``cst_top``, and the
-port contract of the bank group partition ``cst_bank_group``. The testbench and the reference
-model are written from it.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Direction
-     - Description
-   * - ``core_clk``
-     - in
-     - Core clock, 900 MHz. Every port except AHB-Lite is sampled on its rising edge.
-   * - ``core_rst_n``
-     - in
-     - Core reset, active low, asynchronous to both clocks at the pin.
-   * - ``hclk``
-     - in
-     - Fabric clock, 450 MHz, asynchronous to ``core_clk``.
-   * - ``hresetn``
-     - in
-     - Fabric reset, active low, asynchronous at the pin.
-
-Each reset passes through a synchronizer in its own domain, and ``core_rst_n`` is also
-synchronized into the ``hclk`` domain. The minimum lengths are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum low time
-   * - ``core_rst_n``
-     - 16 ``core_clk`` cycles and 8 ``hclk`` cycles, both clocks running
-   * - ``hresetn``
-     - 8 ``hclk`` cycles, ``hclk`` running
-
-A core reset clears the stack pointers, the ownership table, the reconvergence tags, the response
-queues and every pipeline, and sets the depth limits to 255. Frame contents in the banks are not
-cleared, but every stack is empty afterwards. No port accepts a transfer while the core logic is in
-reset.
-
-Each synchronizer has two stages. Its output changes on the second rising edge of its clock after
-the pin changes, and the registers act on it at the third. When the pin changes close to an edge,
-this can happen one edge later. Edges below are counted from the first rising edge after the pin
-changes, without that extra edge. The core reset reaches the ``hclk`` domain through the core
-domain's synchronizer, so the register slave sees the core enter reset only after the core logic
-has, and leave it only after the core logic has left.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
-
-   * - Port
-     - After ``core_rst_n`` falls
-     - After ``core_rst_n`` rises
-   * - ``scN_req_ready``
-     - Low from the 3rd ``core_clk`` edge
-     - High from the 3rd ``core_clk`` edge. A flit that is already offered is
-       taken at the first edge at which ready is high, as in normal operation.
-   * - ``scN_rsp_valid``
-     - Low from the 3rd ``core_clk`` edge
-     - Low until the first descriptor of a new operation
-   * - AHB-Lite, register address
-     - ERROR for every address phase once the core logic is in reset. A transfer that is waiting
-       for its handshake when the reset arrives ends with OKAY or ERROR.
-     - ERROR for about 2 ``core_clk`` cycles plus 3 ``hclk`` cycles, then OKAY. A transfer near
-       the end of this window may end with either.
-   * - AHB-Lite, other addresses
-     - OKAY in one cycle, as always
-     - OKAY in one cycle, as always
-
-A fabric reset alone clears only the AHB-Lite slave. The depth limits, the ECC counts and all core
-state keep their values. A register handshake that is in flight when ``hresetn`` asserts still
-completes on the core side with its full address, data and direction, or does not happen at all.
-While ``hresetn`` is low the master drives IDLE, as AHB-Lite requires. From the first ``hclk`` edge
-after ``hresetn`` rises, the slave takes every address phase. One that arrives while its own
-synchronized reset is still asserted is held with ``ahb_hreadyout`` low and answered once that reset
-has ended, so no transfer in the first cycles after the reset is lost. The first register access
-after a fabric reset can also wait until the core side has dropped the acknowledge of an abandoned
-handshake.
+tipperary-cst keeps the ray-tracing call stacks of one shader core. Four sub-cores send CALL and
+RETURN operations for 32-lane waves, and the unit answers with 96-bit sub-wave descriptors. The 16
+wave slots are spread over four bank groups, and each bank group holds the stacks and the
+reconvergence entries of its four slots. An AHB-Lite slave on the fabric clock holds the depth
+limits, the ECC error counts and an error injection control. What you can observe at the ports and
+registers of ``cst_top``, and at the pins of the bank group partition ``cst_bank_group``, is
+specified here, and the testbench and the reference model are written from it.
 
 Sub-core ports
 --------------
 
 Each sub-core N (0 to 3) has one request port and one response port. Sub-cores 0 and 1 sit on the
-west edge, 2 and 3 on the east edge. Both ports use valid/ready: a transfer happens on a rising
-edge of ``core_clk`` where valid and ready are both high.
+west edge, 2 and 3 on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +29,7 @@ edge of ``core_clk`` where valid and ready are both high.
    * - ``scN_req_ready``
      - out
      - 1
-     - The unit takes the flit.
+     - The unit takes the flit. Driven from a register.
    * - ``scN_req_hdr``
      - in
      - 39
@@ -116,7 +37,7 @@ edge of ``core_clk`` where valid and ready are both high.
    * - ``scN_req_data``
      - in
      - 256
-     - One beat of four lanes' frames, read on every flit of a CALL.
+     - One beat of four lanes' frames, read on each flit of a CALL.
    * - ``scN_rsp_valid``
      - out
      - 1
@@ -130,9 +51,11 @@ edge of ``core_clk`` where valid and ready are both high.
      - 96
      - Sub-wave descriptor.
 
-Once ``scN_req_valid`` or ``scN_rsp_valid`` is high, it stays high with stable data until the
-transfer. A sub-core must never make ``scN_rsp_ready`` wait for ``scN_req_ready``, because the unit
-can hold ``scN_req_ready`` low until its responses drain.
+Both ports use valid/ready, and a transfer happens on a rising edge of ``core_clk`` at which valid
+and ready are both high. Once ``scN_req_valid`` or ``scN_rsp_valid`` is high, it stays high with
+stable data until the transfer. Your sub-core must not make ``scN_rsp_ready`` wait for
+``scN_req_ready``, because the unit can hold ``scN_req_ready`` low until its responses drain (see
+Back-pressure).
 
 Operation header
 ~~~~~~~~~~~~~~~~
@@ -156,9 +79,10 @@ Operation header
      - lane mask
      - Active lanes, bit i for lane i
 
-A CALL takes exactly 8 flits, and flit q carries quad q (lanes 4q to 4q+3). The header is read on
-flit 0 only. Every other operation takes one flit, and its data is ignored. Flits of one
-operation may have idle cycles between them.
+A CALL takes 8 flits, and flit q carries quad q (lanes 4q to 4q+3). The header is read on flit 0
+only, and the unit counts the next 7 flits of the port as the CALL's beats whatever their header
+bits hold. All other operations take one flit, and their data is ignored. Flits of one operation
+may have idle cycles between them.
 
 Frames
 ~~~~~~
@@ -214,7 +138,7 @@ Descriptor
      - cause
      - ERROR only, else 0: 1 NOT_OWNER, 2 OWNED, 3 RELEASING, 4 CALL, 5 RETURN
 
-Every descriptor carries the slot of its operation. The other fields depend on the kind:
+Every descriptor carries the slot of its operation. The other fields depend on the kind.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +184,9 @@ Every descriptor carries the slot of its operation. The other fields depend on t
 Operations
 ----------
 
+A sub-core first claims a wave slot, then pushes frames with CALL and pops them with RETURN, and
+releases the slot when the wave is done.
+
 .. list-table::
    :header-rows: 1
 
@@ -268,49 +195,53 @@ Operations
      - Descriptors
    * - CLAIM
      - A free slot becomes the port's. Its stack pointers and reconvergence entries are cleared.
-     - One CLAIMED with the slot.
+     - One CLAIMED.
    * - RELEASE
-     - The slot is marked releasing. It becomes free once the bank group has sent every
-       descriptor of the slot's earlier operations and the RELEASED descriptor.
-     - One RELEASED with the slot.
+     - The slot is marked releasing, and it becomes free once its bank group has sent the RELEASED
+       descriptor (see Release of a slot).
+     - One RELEASED.
    * - CALL
      - Each active lane pushes its frame, unless its stack holds 8 frames (full) or the frame's
-       depth exceeds the port's depth limit.
-     - None if every active lane pushed. Otherwise one ERROR, cause CALL, with the full lanes in
-       mask and the lanes over the limit in pc. A full lane is reported as full only.
+       depth is greater than the issuing port's depth limit.
+     - None if all active lanes pushed, else one ERROR, cause CALL. A full lane is reported as
+       full only.
    * - RETURN
      - Each active lane pops its top frame. A lane with an empty stack (underflow) pops nothing.
        A lane whose frame has an uncorrectable ECC error is popped and joins no group.
      - One per group (RESUME or PARKED), then one ERROR, cause RETURN, if any lane underflowed or
-       was uncorrectable, with the empty lanes in mask and the uncorrectable lanes in pc.
+       was uncorrectable.
 
-An operation is refused, changes nothing and returns one ERROR with its lane mask in mask when:
+A CALL or RETURN with an empty lane mask changes nothing and returns no descriptor, but it still
+holds its bank group for its 8 cycles. A frame with a single-bit error is corrected and returned as
+pushed.
+
+An operation is refused in the cases below. It changes nothing and returns one ERROR, whose cause
+is that of the first case that applies.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Cause
-   * - The slot is releasing (any opcode)
+   * - The slot is releasing (any opcode, any port)
      - RELEASING
    * - CLAIM of a slot that is owned, by any port
      - OWNED
    * - RELEASE, CALL or RETURN from a port that does not own the slot, or of a free slot
      - NOT_OWNER
 
-The beats of a refused CALL are taken from the port and dropped.
+The beats of a refused CALL are taken from the port without delay and dropped.
 
 Grouping and reconvergence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The popped lanes of a RETURN, less the uncorrectable ones, are split into groups. The lowest
-remaining lane leads the next group, and the group holds every remaining lane with the leader's
-return PC and depth. A group's record index is its leader's. Groups leave in the order of their
-leaders.
+remaining lane leads the next group, and the group holds each remaining lane with the leader's
+return PC and depth. A group's record index is its leader's.
 
 Each wave slot has ``RECONV_ENTRIES`` reconvergence entries (4 in this build). An entry holds a
 return PC, a depth, a lane mask and a record index. A group hits an entry of its slot when a valid
-entry has the group's return PC and depth.
+entry has the group's return PC and depth. A new entry takes the lowest free position.
 
 .. list-table::
    :header-rows: 1
@@ -337,62 +268,34 @@ entry has the group's return PC and depth.
      - no
      - RESUME with the group's own lanes and record index.
 
-The pc and depth of a RESUME or PARKED descriptor are the group's. Each group sees the table as
-left by every earlier group of the bank group.
-
 Order
-~~~~~
+-----
 
-A bank group serves one operation at a time. The operations of one port are served in the order
-sent. Among the ports whose next operation is for the bank group, it takes one from each in turn
-(round robin), so every waiting port is served once before any port is served again. The order
-between ports is otherwise free, and an operation can be served before an earlier one from another
-port. The outcome of each operation was already fixed by its ownership check.
+A bank group serves one operation at a time, and each operation sees the stacks and the
+reconvergence entries as the operations served before it left them. Within a RETURN, each group
+sees the table as left by the groups before it. The operations of one port are served in the order
+in which the port sent them.
 
-Every descriptor of one bank group leaves in the order in which the bank group served the
-operations, and a RETURN's groups leave in order of their leaders, before its ERROR. Descriptors of
-different bank groups, and so of slots in different bank groups, may arrive in any order. Whether a
-descriptor passes through its side's response queue is not visible at the ports.
+When operations of several ports wait for one bank group, the bank group serves them round robin,
+starting with the port after the one it served last. After a core reset, port 0 comes first. A CALL
+holds its bank group from its header to its last beat, so idle cycles between its beats delay the
+other ports' operations to that bank group. Operations reach the bank group a few cycles after their
+ports take them, so the order between ports is otherwise free.
 
-Ownership check
-~~~~~~~~~~~~~~~
-
-Each header is checked against the ownership table once, when it enters the ownership stage. That
-is one cycle after the port takes it, or later while the port's earlier operations wait for their
-bank groups. The outcome in the tables above is decided there, and the check also updates the table
-(a CLAIM makes the slot the port's, a RELEASE marks it releasing). Headers are checked in the order
-in which they enter the stage, which under back-pressure can differ from the order in which the
-ports took them. Headers that enter in the same cycle are all checked against the table as it stood
-before that cycle, with one exception: of several CLAIMs of one free slot, the lowest-numbered port
-gets it and the others receive OWNED. A lower port's CLAIM counts from the first cycle in which it is
-offered to the stage, even if it enters later.
-
-A RELEASE makes the slot releasing when it is checked, so every later check of the slot gives
-RELEASING until the slot is free. The slot becomes free after its bank group has sent the RELEASED
-descriptor:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 55 45
-
-   * - Operation on a released slot, from any port
-     - Outcome
-   * - Header taken before the RELEASE is checked
-     - As for the owned slot, or RELEASING if it is checked after the RELEASE
-   * - Header taken after the RELEASE is checked, and before the edge at which
-       ``scN_rsp_valid`` first shows the RELEASED descriptor
-     - RELEASING, or as for a free slot
-   * - Header taken at or after that edge
-     - As for a free slot, unless a CLAIM checked before it has taken the slot again
+The descriptors of one bank group leave in the order in which it served the operations. A RETURN's
+groups leave in the order of their leaders, at most one per cycle, and its ERROR follows them.
+Descriptors of different bank groups, and so of slots in different bank groups, may arrive at a port
+in any order. Whether a descriptor passes through its side's response queue is not visible at the
+ports.
 
 Latency and throughput
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 The return latency is counted from the rising edge that takes a RETURN header at a port to the
 rising edge at which that port's ``scN_rsp_valid`` first shows the RETURN's first descriptor. With
-no other traffic it is at most 24 cycles for every port and every bank group. With each port on
-its own bank group, back-to-back CALLs and RETURNs of at most 8 groups sustain 4 operations every
-8 cycles.
+no other traffic it is at most 24 cycles for each port and bank group. With each port on a bank
+group of its own, ``scN_rsp_ready`` high and no RETURN of more than 8 groups, back-to-back CALLs and
+RETURNs sustain 4 operations every 8 cycles.
 
 AHB-Lite register port
 ----------------------
@@ -434,13 +337,17 @@ AHB-Lite register port
      - out
      - 32
 
-The slave follows AMBA AHB-Lite. Every access is treated as a 32-bit word access, and
-``ahb_haddr[1:0]`` is ignored. A NONSEQ or SEQ transfer to a register address (0x000 to 0x02b) is
-carried to the core domain by a request and acknowledge handshake, with ``ahb_hreadyout`` low until
-it completes, and ends with OKAY. Other addresses read as 0, ignore writes and end with OKAY in one
-cycle. While the core is in reset, as seen in the ``hclk`` domain, a transfer to a register address
-ends with a two-cycle ERROR response and a handshake in flight is abandoned. Write data of an
-abandoned write is not applied.
+The slave follows AMBA AHB-Lite. Each access is treated as a 32-bit word access, so ``ahb_hsize``
+and ``ahb_haddr[1:0]`` are ignored. A NONSEQ or SEQ transfer to a register address (0x000 to 0x02b)
+is carried to the core domain by a four-phase request and acknowledge handshake, with
+``ahb_hreadyout`` low until it completes, and ends with OKAY. A write has taken effect in the core
+domain when its transfer ends. A read returns the register as it stood in one ``core_clk`` cycle
+during the transfer, and a write returns 0 on ``ahb_hrdata``. Transfers to other addresses read as
+0, ignore the write data and end with OKAY without wait states, whatever the state of the core.
+
+The slave carries one register transfer at a time. A new handshake starts only after the previous
+one has returned to idle on both sides, so a register transfer that follows another one closely
+gets extra wait states and then ends as usual.
 
 Registers
 ~~~~~~~~~
@@ -476,10 +383,15 @@ Registers
      - Bits 1:0 type (0 none, 1 single, 2 double), bits 4:2 target (0 to 3 bank group, 4 west
        queue, 5 east queue).
 
-Every writable field lies in bits 7:0, and only ``ahb_hwdata[7:0]`` of a write reaches the core.
-Register bits that the table does not name read as 0, and writes to them are ignored.
+All writable fields lie in bits 7:0, and only ``ahb_hwdata[7:0]`` of a write reaches the core.
+Register bits that the table does not name read as 0, and writes to them are ignored. The registers
+are held in the core domain.
 
-Each count saturates at 0xffff and counts one event:
+ECC counts
+~~~~~~~~~~
+
+Each count is 16 bits wide, counts one event and saturates at 0xffff. It does not wrap, and it
+stays at 0xffff until it is cleared by a write or a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -490,20 +402,18 @@ Each count saturates at 0xffff and counts one event:
    * - BANK_ECC[g]
      - A frame popped by a RETURN in bank group g, by an active lane with a non-empty stack, whose
        codeword was corrected (bits 15:0) or found uncorrectable (bits 31:16). Frames of inactive
-       or empty lanes are not read.
+       or empty lanes are not read. A bank group can count up to 4 frames in one cycle.
    * - QUEUE_ECC[s]
      - A 64-bit word read from the queue of side s that was corrected or found uncorrectable. A
        descriptor is two words.
 
-A write clears both counts of its register in one ``core_clk`` cycle. An event counted in that same
-cycle is not lost, but becomes the new value of its count. Whether an event that happens while the
-write is being carried across counts before or after the clear is free.
+ECC error injection
+~~~~~~~~~~~~~~~~~~~
 
-A write to ECC_INJECT arms one injection of its type at its target. The type reads back as 0 once
-the injection has been applied. A write with type 3, or with target 6 or 7, stores type 0 and its
-target as written, so it arms nothing. Arm an injection only while the type reads 0, because the
-outcome of a write over an armed injection is not specified. An armed injection flips bit 0
-(single) or bits 0 and 1 (double) of one stored codeword:
+A write to ECC_INJECT with type 1 or 2 arms one injection of that type at its target. The type reads
+back as 0 a few cycles after the injection has been applied. A write with type 3, or with target 6
+or 7, stores type 0 and its target as written, so it arms nothing. An injection flips bit 0
+(single) or bits 0 and 1 (double) of one stored codeword.
 
 .. list-table::
    :header-rows: 1
@@ -513,21 +423,290 @@ outcome of a write over an armed injection is not specified. An armed injection 
      - Codeword hit
      - Seen at the ports
    * - Bank group
-     - The frame of the lowest lane that pushes a frame in the first CALL to that bank group which
-       pushes one and whose header reaches the bank group after the write. A CALL taken at its port
-       after the write has ended is late enough.
+     - The frame of the lowest pushed lane in the first CALL to that bank group that pushes a frame
+       once the injection is armed there (see Registers and traffic).
      - When the frame is popped, single: the frame as pushed and one corrected count. Double: the
        lane is uncorrectable (it joins no group and is reported in the RETURN's ERROR) and one
        uncorrectable count.
    * - Queue
      - The first word (descriptor bits 47:0) of the next descriptor written to the queue of that
-       side. A descriptor is written to a queue only after its port has held a descriptor that
-       was not taken, so without a stall the injection stays armed.
+       side, for either port of the side (see Registers and traffic).
      - Single: the descriptor as sent and one corrected count. Double: the descriptor is delivered
        with bits 1:0 inverted, and one uncorrectable count.
 
-Register values live in the core domain, so a core reset returns them to their reset values and a
-fabric reset leaves them.
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 900 MHz. The sub-core ports are sampled on its rising edge.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low, asynchronous to both clocks at the pin.
+   * - ``hclk``
+     - in
+     - Fabric clock, 450 MHz, asynchronous to ``core_clk``.
+   * - ``hresetn``
+     - in
+     - Fabric reset, active low, asynchronous when it asserts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles and 8 ``hclk`` cycles, both clocks running
+   * - ``hresetn``
+     - 8 ``hclk`` cycles, ``hclk`` running
+
+These lengths cover the synchronizers, the partitions' own reset register and the clock gates,
+which open during reset. The core reset must also last until the fabric side has seen it and
+abandoned a register handshake in flight, because a shorter one can hang that transfer.
+
+Each reset passes through a two-stage synchronizer in its own domain, and the synchronized core
+reset passes through a second one in ``hclk``. A synchronizer output changes on the second rising
+edge of its clock after its input changes, and the registers act on it at the third. When the pin
+changes close to an edge, this can happen one edge later. Edges below are counted from the first
+rising edge after the pin changes, without that extra edge. Because of the second synchronizer, the
+register slave sees the core enter reset only after the core logic has, and leave it only after the
+core logic has left.
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears the stack pointers, the ownership table, the reconvergence entries, the
+response queues and all pipelines. It returns all registers to their reset values, and the
+round-robin order of each bank group to port 0 first. Frame contents in the banks are not cleared,
+but all stacks are empty afterwards. Flits and descriptors inside the unit are lost. The fabric side
+of the register slave keeps running. From the edge at which the reset takes effect until the logic
+behind it has left reset, no port accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - After ``core_rst_n`` falls
+     - After ``core_rst_n`` rises
+   * - ``scN_req_ready``
+     - Low from the 3rd ``core_clk`` edge. A flit offered with ready still high at that edge
+       completes its handshake and is lost with the rest of the core state.
+     - High from the 3rd ``core_clk`` edge, so the first flit is taken at the 4th. The first
+       operation sees the state after reset.
+   * - ``scN_rsp_valid``
+     - Low from the 3rd ``core_clk`` edge
+     - Low until the first descriptor of a new operation
+   * - AHB-Lite, register address
+     - A transfer whose address phase comes after the 3rd ``core_clk`` edge ends with ERROR. A
+       transfer in progress at that edge ends with OKAY or ERROR.
+     - An address phase sampled up to the 2nd ``hclk`` edge after the core domain leaves reset
+       (the 2nd ``core_clk`` edge) ends with ERROR, and one from the 3rd ``hclk`` edge on is served.
+
+An ERROR is the two-cycle AHB-Lite response with ``ahb_hrdata`` at 0.
+
+Fabric reset
+~~~~~~~~~~~~
+
+A fabric reset alone clears only the AHB-Lite slave. The depth limits, the ECC counts, the armed
+injection and all core state keep their values, and the sub-core ports keep running. From the 3rd
+``hclk`` edge after ``hresetn`` falls until the reset ends, the slave drives ``ahb_hreadyout`` high
+and OKAY, while the master drives IDLE as AHB-Lite requires.
+
+Release ``hresetn`` just after a rising edge of ``hclk``, as AHB-Lite requires. The first address
+phase of a master held in reset by it is then sampled at the 2nd ``hclk`` edge at the earliest. The slave
+takes that address phase while its own synchronized reset is still asserted, holds it with
+``ahb_hreadyout`` low and serves it once that reset has ended, so no transfer after the reset is
+lost. Note that an address phase sampled at the 1st edge, or at the 2nd when the synchronizer takes
+its extra edge because ``hresetn`` rose close to an edge, is ended with OKAY and has no effect. The
+first register access after a fabric reset can also wait until the core side has dropped the
+acknowledge of a handshake that the reset abandoned.
+
+Register transfers that meet a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Reset
+     - Response of a transfer that meets it
+     - Register value afterwards
+   * - Core reset
+     - OKAY or ERROR, as given under Core reset
+     - The reset value, whatever the outcome of a write
+   * - Fabric reset
+     - None, because the master is reset too
+     - A write in flight takes effect whole, with its address, data and direction, or not at all.
+       A read has no effect.
+   * - Both, in any order and overlap
+     - OKAY, ERROR or none
+     - The reset value
+
+Requests that meet
+------------------
+
+This section gives the outcome wherever two requests meet on one wave slot, bank group, response
+path or register. Where an order or outcome is called free, the testbench must accept each of the
+ones listed.
+
+Ownership check
+~~~~~~~~~~~~~~~
+
+Each header is checked against the ownership table once, when it enters the ownership stage. That
+is one cycle after the port takes it, or later while the port's previous flit still waits for its
+bank group. The outcome in the Operations tables is decided there, and the check also updates the
+table (a CLAIM makes the slot the port's, a RELEASE marks it releasing). Headers are checked in the
+order in which they enter the stage, which under back-pressure can differ from the order in which
+the ports took them. Headers that enter in the same cycle are all checked against the table as it
+stood before that cycle, except for CLAIMs of one free slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Headers for one slot in the same cycle
+     - Outcome
+   * - CLAIMs of a free slot from several ports
+     - The lowest-numbered port's CLAIM wins, and the others receive OWNED. A lower port's CLAIM
+       counts from the first cycle in which it is offered to the stage, even while it cannot enter,
+       and it wins itself when it enters unless a still lower port has taken the slot.
+   * - CLAIM of a free slot, and a RELEASE, CALL or RETURN from another port
+     - CLAIMED, and NOT_OWNER for the other operation
+   * - The owner's RELEASE, CALL or RETURN, and operations from other ports
+     - The owner's operation is accepted. The others receive OWNED for a CLAIM and NOT_OWNER
+       otherwise, also when the owner's operation is a RELEASE.
+   * - Any operations on a releasing slot
+     - RELEASING for each
+
+Release of a slot
+~~~~~~~~~~~~~~~~~
+
+The operations that the owner sent before the RELEASE are checked and served before it, so all
+their descriptors, those of a 32-group RETURN included, leave before RELEASED. A RELEASE makes the
+slot releasing when it is checked, so each later check of the slot gives RELEASING until the slot is
+free. The slot becomes free after its bank group has sent the RELEASED descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Operation on a released slot, from any port
+     - Outcome
+   * - Header taken before the RELEASE is checked
+     - As for the owned slot, or RELEASING if it is checked after the RELEASE
+   * - Header taken after the RELEASE is checked, and before the edge at which the owner's
+       ``scN_rsp_valid`` first shows the RELEASED descriptor
+     - RELEASING, or as for a free slot
+   * - Header taken at or after that edge
+     - As for a free slot, unless a CLAIM checked before it has taken the slot again
+
+CALL and RETURN on one bank group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CALL and a RETURN to one bank group are served one after the other, as given in Order. On one
+slot both come from its owner, so they are served in the order sent, and a RETURN pops the frames
+that the CALLs before it pushed. On different slots of the bank group their results do not depend
+on each other, and only the order of their descriptors is free.
+
+A RETURN of more than 8 groups holds its bank group's split one cycle longer for each group over 8.
+The next RETURN reads its frames into the bank group's second frame buffer meanwhile, and the
+RETURN after that waits for the first buffer. The descriptors keep their contents and their order,
+so the later RETURN's first group follows the long RETURN's last group and ERROR and sees the
+reconvergence table as they left it. Only the timing changes, and the 24-cycle bound of Latency and
+throughput does not apply to a RETURN that waits behind another operation.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The places below hold flits and descriptors between the ports. None of them drops a flit or a
+descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Place
+     - Holds
+   * - Ingress of each port
+     - 2 flits
+   * - Ownership stage, for each port
+     - 1 flit
+   * - Each bank group, operations accepted and not yet answered
+     - 4 operations
+   * - Each bank group, descriptors on their way out
+     - 4 descriptors
+   * - Receive places of each side, for each bank group (``RSP_CREDITS``), shared by the side's
+       two ports
+     - 4 descriptors
+   * - Arbiter stage of each port
+     - 1 descriptor
+   * - Output register of each port
+     - 1 descriptor
+   * - Response queue of each port (``QUEUE_DEPTH``)
+     - 16 descriptors
+
+``scN_req_ready`` is low while the port's ingress holds 2 flits. It falls in the cycle after the
+port takes a flit while the flit before it still waits for the ownership stage, and it rises in the
+cycle after the stage takes that earlier flit. While it is high, the port takes the offered flit.
+The stage passes a header on when its bank group's round-robin turn and operation credit allow, and
+a beat of an accepted CALL at once.
+
+A descriptor goes into its port's queue only after the port has left a descriptor untaken for a
+cycle. With ``scN_rsp_ready`` held low, a port's descriptors fill its output register, its arbiter
+stage and its queue, and then the receive places of the bank groups that send to it. A bank group
+whose oldest descriptor cannot move holds each later descriptor, for any port, because its
+descriptors leave in order. Once it holds 4 operations that are not yet answered, it takes no
+operation from any port, and each port whose next operation is for that bank group sees
+``scN_req_ready`` fall as described above. The other port of the same side can also wait behind
+the stalled port's descriptors in a shared receive place. When ``scN_rsp_ready`` rises, the held
+descriptors leave in order and the ports take flits again.
+
+Registers and traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - DEPTH_LIMIT[p] written while CALLs from port p are in flight
+     - A CALL uses the limit held in the core domain in the cycle in which its header is passed to
+       its bank group, for all its lanes and beats. A CALL taken at its port after the write has
+       ended uses the new value. A CALL that meets the write may use either.
+   * - ECC_INJECT written with a bank group target while CALLs are in flight
+     - The injection is armed at the bank group 2 ``core_clk`` cycles after the write takes effect,
+       and a CALL can take it only if its header reaches the bank group while it is armed. A CALL
+       taken at its port after the write has ended is late enough. A CALL whose header arrived
+       earlier, or a CALL to another bank group, does not take it.
+   * - ECC_INJECT written with a queue target while descriptors flow
+     - A descriptor is written to a queue only after a port of that side has stalled (see
+       Back-pressure), so the injection stays armed until then.
+   * - ECC_INJECT written while its type reads non-zero
+     - The stored type and target are replaced at once. A CALL that has already taken the old
+       injection still applies it, as a double error if the type now stored is 2 and as a single
+       error otherwise, and if the target is unchanged its completion clears the new type. A new
+       injection at the same bank group can also stay armed without being applied, because the
+       bank group takes no second injection until it has seen the type at 0. Write ECC_INJECT only
+       while its type reads 0 if you need a predictable result.
+   * - A count written (cleared) while it counts
+     - Both counts of the register are cleared in one ``core_clk`` cycle. An event counted in that
+       same cycle becomes the new value of its count. Whether an event that happens while the write
+       is carried across counts before or after the clear is free.
+   * - A count read while it counts
+     - No event is lost or counted twice, and both counts are read in one cycle. An event that
+       happens during the transfer may or may not be included. A read whose address
+       phase follows the arrival at its port of the first descriptor of a RETURN, or of a queued
+       descriptor, includes that RETURN's or that descriptor's events.
+   * - A register transfer while the previous handshake is still returning to idle
+     - Wait states until the handshake is idle, then the transfer is served as usual.
 
 Scan ports
 ----------
@@ -546,7 +725,7 @@ Scan ports
    * - ``test_mode``
      - in
      - 1
-     - Scan test mode. No logic reads it, because scan controls every reset through the reset
+     - Scan test mode. No logic reads it, because scan controls the resets through the reset
        synchronizers' own scan flops.
    * - ``scan_in``
      - in
@@ -561,7 +740,7 @@ Scan ports
 Bank group partition
 --------------------
 
-``cst_bank_group`` is placed four times. Every input and output is registered at the partition's
+``cst_bank_group`` is placed four times. Each input and output is registered at the partition's
 pin field. Widths are in bits.
 
 .. list-table::
@@ -618,7 +797,7 @@ pin field. Widths are in bits.
    * - ``req_limit``
      - in
      - 8
-     - The issuing port's depth limit
+     - The issuing port's depth limit, read with the header of a CALL
    * - ``req_refuse``
      - in
      - 3
@@ -646,7 +825,7 @@ pin field. Widths are in bits.
    * - ``rsp_credit``
      - in
      - 2
-     - One pulse per freed receive slot: bit 0 for the west side (ports 0 and 1), bit 1 for the
+     - One pulse per freed receive place: bit 0 for the west side (ports 0 and 1), bit 1 for the
        east side
    * - ``release_done``
      - out
@@ -668,9 +847,9 @@ pin field. Widths are in bits.
    * - ``ecc_inject``
      - in
      - 2
-     - Armed injection type, held until ``ecc_inject_done``. It is applied to the lowest pushed
-       lane of the first CALL whose header arrives while it is armed and that pushes a frame. After
-       the pulse the partition ignores ``ecc_inject`` until it reads 0.
+     - Armed injection type, held until ``ecc_inject_done``. A CALL whose header arrives while it
+       reads 1 or 2 takes it and applies it to its lowest pushed lane. A CALL that pushes no frame
+       leaves it armed. After the pulse the partition ignores ``ecc_inject`` until it reads 0.
    * - ``ecc_inject_done``
      - out
      - 1
@@ -680,18 +859,18 @@ Request credits
 ~~~~~~~~~~~~~~~
 
 The top holds one operation credit per bank group after reset and spends it on each operation
-that it sends, refused ones included. A header may be sent only with a credit. The partition
-returns the credit with a ``req_credit`` pulse once it can take the next header from 3 cycles
-later on, and every beat of a CALL that follows it at any rate up to one per cycle, without a
-stall. A refused CALL sends only its header flit. The partition ignores a flit without
-``req_first`` while no CALL is in progress.
+that it sends, refused ones included. A header may be sent only with a credit. When ``req_credit``
+is high in cycle C, the partition can take the next header on ``req_valid`` from cycle C+2 on, and
+each beat of a CALL that follows it at any rate up to one per cycle, without a stall. A refused CALL
+sends only its header flit. The partition ignores a flit without ``req_first`` while no CALL is in
+progress.
 
 Response credits
 ~~~~~~~~~~~~~~~~
 
-Each port strip holds ``RSP_CREDITS`` (4) receive slots for each bank group, and the partition
-holds one credit counter per side, 4 after reset. The partition sends a descriptor only with a
-credit for its port's side and spends it. The strip returns it with a ``rsp_credit`` pulse when the
-descriptor leaves its receive slot, and the partition can spend it in the cycle after the pulse is
-registered at its pin field. A descriptor whose side has no credit holds back every later
-descriptor of the bank group, whichever side they are for.
+Each side's strip holds ``RSP_CREDITS`` receive places for each bank group, and the partition holds
+one credit counter per side, at ``RSP_CREDITS`` after reset. The partition sends a descriptor only
+with a credit for its port's side and spends it. The strip returns the credit with a ``rsp_credit``
+pulse when the descriptor leaves its receive place, and the partition can spend it in the cycle
+after the pulse is registered at its pin field. A descriptor whose side has no credit holds back
+each later descriptor of the bank group, whichever side it is for.
