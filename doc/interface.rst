@@ -520,8 +520,8 @@ injection and all core state keep their values, and the sub-core ports keep runn
 and OKAY, while the master drives IDLE as AHB-Lite requires.
 
 Release ``hresetn`` just after a rising edge of ``hclk``, as AHB-Lite requires. The first address
-phase of a master held in reset by it is then sampled at the 2nd ``hclk`` edge at the earliest. The slave
-takes that address phase while its own synchronized reset is still asserted, holds it with
+phase of a master held in reset by it is then sampled at the 2nd ``hclk`` edge at the earliest. The
+slave takes that address phase while its own synchronized reset is still asserted, holds it with
 ``ahb_hreadyout`` low and serves it once that reset has ended, so no transfer after the reset is
 lost. Note that an address phase sampled at the 1st edge, or at the 2nd when the synchronizer takes
 its extra edge because ``hresetn`` rose close to an edge, is ended with OKAY and has no effect. The
