@@ -15,7 +15,14 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Scan controls are held low in functional mode; the flow leaves them free so that shift paths get hold repair
+# The flow leaves the scan controls free, so that it repairs the functional
+# and the shift paths together. Both modes hold them constant, so no path
+# starts at them.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
+
+# Scan controls are held low in functional mode
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -33,14 +40,15 @@ if {![info exists no_drivers]} {
 }
 set_load 10 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers. The minimum
+# delays are the top's earliest launch at FF, as the budgets document derives them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Request bus from the crossbar register beside the pin field
 set request_inputs [get_ports {req_valid req_first req_opcode req_hold req_slot req_mask req_port req_limit req_refuse req_beat}]
 set_input_delay {*}$outside -max 200 $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
+set_input_delay {*}$outside -min 20 $request_inputs
 set_output_delay {*}$outside -max 100 [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
@@ -49,7 +57,7 @@ set response_outputs [get_ports {rsp_valid rsp_port rsp_desc}]
 set_output_delay {*}$outside -max 350 $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 set_input_delay {*}$outside -max 450 [get_ports rsp_credit]
-set_input_delay {*}$outside -min 0 [get_ports rsp_credit]
+set_input_delay {*}$outside -min 20 [get_ports rsp_credit]
 
 # Release report to the ownership table in the band
 set release_outputs [get_ports {release_done release_slot}]
@@ -61,11 +69,11 @@ set ecc_outputs [get_ports {ecc_corrected ecc_uncorrected ecc_inject_done}]
 set_output_delay {*}$outside -max 225 $ecc_outputs
 set_output_delay {*}$outside -min 0 $ecc_outputs
 set_input_delay {*}$outside -max 325 [get_ports ecc_inject]
-set_input_delay {*}$outside -min 0 [get_ports ecc_inject]
+set_input_delay {*}$outside -min 20 [get_ports ecc_inject]
 
 # Synchronized reset from the band
 set_input_delay {*}$outside -max 325 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 40 [get_ports rst_n]
 
 # Scan ports, wired to the top's south pins
 set scan_inputs [get_ports {scan_en test_mode scan_in}]

@@ -22,7 +22,14 @@ create_clock -name hclk -period $fabric_period [get_ports hclk]
 set_clock_uncertainty -setup 67 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Scan controls are held low in functional mode; the flow leaves them free so that shift paths get hold repair
+# The flow leaves the scan controls free, so that it repairs the functional
+# and the shift paths together. Both modes hold them constant, so no path
+# starts at them.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
+
+# Scan controls are held low in functional mode
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]

@@ -25,12 +25,12 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["req_*"]
-input_ns = [0.0, 0.200]
+input_ns = [0.020, 0.200]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["rsp_credit"]
-input_ns = [0.0, 0.450]
+input_ns = [0.020, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -45,7 +45,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["ecc_inject"]
-input_ns = [0.0, 0.325]
+input_ns = [0.020, 0.325]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -55,7 +55,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.325]
+input_ns = [0.040, 0.325]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

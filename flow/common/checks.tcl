@@ -25,6 +25,13 @@ proc check_endpoints_constrained {report} {
   close $file
   set open {}
   set passed 0
+
+  # Pins fed by the scan controls alone are held constant in both modes
+  set held_names {}
+  foreach port [get_ports -quiet {scan_en test_mode}] {
+    lappend held_names [get_full_name $port]
+  }
+  set held 0
   foreach line $lines {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
       continue
@@ -41,13 +48,20 @@ proc check_endpoints_constrained {report} {
         incr passed
         continue
       }
+      if {[llength $pin] == 1 && [llength $held_names] > 0} {
+        set sources [lsort -unique [lmap start [get_fanin -to $pin -flat -startpoints_only] {get_full_name $start}]]
+        if {[llength $sources] > 0 && [llength [lmap source $sources {expr {$source in $held_names ? [continue] : $source}}]] == 0} {
+          incr held
+          continue
+        }
+      }
     }
     lappend open $name
   }
   if {[llength $open] > 0} {
     flow_fail "[llength $open] unconstrained endpoints, such as [lrange $open 0 2], listed in $report"
   }
-  puts "Check: [llength $open] unconstrained endpoints, $passed more bounded by set_max_delay alone or driving nothing"
+  puts "Check: [llength $open] unconstrained endpoints, $passed more bounded by set_max_delay alone or driving nothing, $held fed by the scan controls alone"
 }
 
 # Fail on a macro that is unplaced, outside the core, turned so that its

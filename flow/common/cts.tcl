@@ -11,6 +11,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $flow_dir/$level/clock.tcl
+source $flow_dir/common/scan_reorder.tcl
 detailed_placement
 
 # Count port budgets from the built tree, then repair and legalize

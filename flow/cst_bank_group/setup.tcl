@@ -20,7 +20,10 @@ set table_strap_pitch 1.08
 
 # Floorplan
 set target_utilization 0.56
-set cell_growth 0.05
+# Size the core on the routed area. Taps, the clock tree and repair added 14%
+# to the swapped cells in routed run 24, and about 5 points of that were hold
+# and scan-enable buffers that the flow no longer needs.
+set cell_growth 0.08
 set target_aspect 1.38
 set macro_halo 2.0
 set core_margin_x 0.432
