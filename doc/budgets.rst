@@ -61,10 +61,38 @@ The last column is what the partition has for its own part of the path: the cycl
 setup uncertainty and the budget. Every port but the scan ports leaves it over 600 ps for a port
 buffer, the wire to its register and that register's setup or clock to output. The scan ports
 toggle only while the chains shift at 100 MHz. Their budgets matter only in the flow's constraints,
-which time the scan controls at the functional clock so that the shift paths get hold repair.
+which time the scan inputs at the functional clock. Both modes hold ``scan_en`` and ``test_mode``
+constant, so the flow times no path from them.
 
-Every minimum delay is 0, so the partition meets hold for an input that changes right at the clock
-edge, and holds its outputs for at least the hold uncertainty after it.
+Minimum delays
+--------------
+
+A minimum input delay is the earliest that the top can change an input after the mean clock arrival
+at the partition's registers. With a minimum of 0, every input register of every copy needs hold
+buffers of its own, so each picosecond that the top is known to give saves cells four times over.
+The figures come from the routed layouts of layout runs 24 (partition) and 27 (top), timed flat at
+FF in functional mode on their extracted wires:
+
+- The fastest register that the top uses, SDFHx1_ASAP7_75t_SL, switches its output 26 ps after its
+  clock at FF with a light load.
+- Scan flops have an inverted output only, so a register that drives a partition pin directly does
+  so through an inverter, at least 9 ps at FF.
+- The top's tree clocks its crossbar and strip registers up to 18 ps before the mean arrival at the
+  partition's registers (a strip's credit register against ``u_bank_group1``).
+- The shortest wire adds nothing that is counted.
+
+The top's floor is therefore 26 + 9 - 18 = 17 ps, and the earliest input that the routed top
+actually gave was 30.7 ps after the mean arrival (``rsp_credit`` of ``u_bank_group1``), or 31.9 ps
+on the request bus. The budget is 20 ps for the request bus, ``rsp_credit`` and ``ecc_inject``.
+The reset leaves the band's reset synchronizer through a buffer tree of at least two buffers of
+about 12 ps each, so ``rst_n`` gets 40 ps. The top holds to these figures by its own hold repair,
+which reads the partition's views, and the flat timing check compares every copy's pins with them.
+
+The scan inputs keep a minimum of 0, because a chain can enter a partition straight from the
+previous partition's ``scan_out`` with no gate between, and the few buffers that this costs stand
+in four chains only. Outputs keep a minimum of 0: every output comes from a register, which holds
+its value for its clock to output after the edge, and the top's repair covers its own capture
+registers.
 
 Drivers and loads
 -----------------
