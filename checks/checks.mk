@@ -22,11 +22,13 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 .PHONY: scan-shift scan-shift-cst_bank_group scan-shift-cst_top scan-shift-placed scan-shift-negative
 .PHONY: four-state four-state-negative targets targets-negative latency-run
 .PHONY: flat-timing flat-timing-trial flat-trial-netlist flat-timing-negative clock-slew-limit
+.PHONY: flat-parasitics-negative
 
 own-checks: scan-shift four-state targets flat-timing clock-slew-limit
 	@echo "own checks: every one passed"
 
-own-checks-negative: scan-shift-negative four-state-negative targets-negative flat-timing-negative
+own-checks-negative: scan-shift-negative four-state-negative targets-negative flat-timing-negative \
+  flat-parasitics-negative
 	@echo "own checks: every one failed on its bad input, as it must"
 
 # Scan shift through every chain of a netlist: $(1) level, $(2) folder,
@@ -157,12 +159,13 @@ targets-negative:
 # $(6) partition netlist, $(7) partition parasitics, $(8) more settings
 define flat_timing_run
 mkdir -p $(3); \
+echo "flat timing $(1) $(2): log in $(3).log"; \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(3) PLATFORM_DIR=$(KIT) \
   FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(5) FLAT_PARTITION_NETLIST=$(6) FLAT_PARTITION_SPEF=$(7) $(8) \
   $(CHECKS_PNR) checks/flat_timing.tcl > $(3).log 2>&1; status=$$?; \
-grep -E '^(TRIAL )?(PASS|FAIL) flat|^(FAIL|TRIAL) flat timing|drivers without parasitics' $(3).log \
+grep -E '^(TRIAL )?(PASS|FAIL) flat|^(FAIL|TRIAL) flat timing' $(3).log \
   || { echo "FAIL flat timing $(1) $(2): no result, log in $(3).log"; tail -5 $(3).log; }; \
-test $$status -eq 0
+test $$status -eq 0 && grep -q '^\(TRIAL \)\?PASS flat hold' $(3).log
 endef
 
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
@@ -215,6 +218,20 @@ flat-timing-negative: flat-trial-netlist
 	@grep -q '^TRIAL FAIL flat setup func SS' $(CHECKS_BUILD)/flat_negative/func_SS.log \
 	  || { echo "flat timing failed, but not on setup"; exit 1; }
 	@echo "flat timing failed on setup, as it must"
+
+# The check must fail when a loaded net of the partition has no parasitics
+FLAT_CUT := $(CHECKS_BUILD)/flat_negative/parasitics
+
+flat-parasitics-negative:
+	@echo "flat timing with a partition SPEF cut by tests/cases/spef_net_removed.tcl, which must fail"
+	@mkdir -p $(FLAT_CUT)
+	@tclsh tests/cases/spef_net_removed.tcl $(FLAT_SIGNOFF_cst_bank_group)/parasitics/SS.spef $(FLAT_CUT)/SS.spef
+	@if ( $(call flat_timing_run,func,SS,$(FLAT_CUT)/func_SS,$(FLAT_TOP),$(FLAT_SIGNOFF_cst_top)/parasitics/SS.spef,$(FLAT_PARTITION),$(FLAT_CUT)/SS.spef) ); then \
+	  echo "flat timing passed a loaded net without parasitics"; exit 1; \
+	fi
+	@grep -q '^FAIL flat parasitics func SS: 4 loaded drivers without parasitics' $(FLAT_CUT)/func_SS.log \
+	  || { echo "flat timing failed, but not on the net without parasitics"; exit 1; }
+	@echo "flat timing failed on the net without parasitics in each copy, as it must"
 
 # No clock-path slew is limited in the constraints, so none is measured on
 # the layout; stop here once a limit appears without its measurement

@@ -10,6 +10,7 @@ set partition_netlist $::env(FLAT_PARTITION_NETLIST)
 set partition_spef $::env(FLAT_PARTITION_SPEF)
 set trial [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL) eq "1"}]
 set session "$mode $corner"
+set prefix [expr {$trial ? "TRIAL " : ""}]
 file mkdir $report_dir
 
 # Stop plainly on any missing view; a trial may leave the top unextracted
@@ -65,7 +66,9 @@ if {[llength $partitions] != 4} {
   exit 1
 }
 
-# Read the extracted wires, each partition copy's under its instance
+# Read the extracted wires, each partition copy's under its instance. A net
+# that crosses a partition pin is in both files, and the timer adds the two
+# parts at the pin.
 if {$top_spef ne ""} {
   read_spef $top_spef
 }
@@ -90,28 +93,125 @@ set typical_only [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
 set_timing_derate -cell_delay -early 0.90 $typical_only
 set_timing_derate -cell_delay -late 1.10 $typical_only
 
-# Report
-report_parasitic_annotation > $report_dir/annotation.rpt
-set channel [open $report_dir/annotation.rpt]
-set annotation [read $channel]
-close $channel
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  puts "flat timing $session: $unannotated drivers without parasitics, listed by report_parasitic_annotation in $report_dir/annotation.rpt"
+set failed 0
+
+# Find a pin or port by the name that a report printed
+proc terminal {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  return $object
 }
+
+# Split a net report into its driver and load pins or ports
+proc net_ends {net} {
+  with_output_to_variable text { report_net $net }
+  set ends [dict create drivers {} loads {}]
+  set section ""
+  foreach line [split $text \n] {
+    switch -glob -- $line {
+      "Driver pins*" { set section drivers }
+      "Load pins*" { set section loads }
+      "Hierarchical pins*" { set section "" }
+      " *" {
+        if {$section ne ""} {
+          set name [lindex [string trim $line] 0]
+          set object [terminal $name]
+          if {$object eq ""} {
+            error "report_net of $net names $name, which is not in the design"
+          }
+          dict lappend ends $section $object
+        }
+      }
+      default { set section "" }
+    }
+  }
+  return $ends
+}
+
+# List the driver pins that have no parasitics
+report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
+set channel [open $report_dir/annotation.rpt]
+set annotation [split [read $channel] \n]
+close $channel
+set counts {}
+set listed [dict create unannotated {} partial {}]
+set section ""
+foreach line $annotation {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    dict set counts unannotated $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    dict set counts partial $count
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    dict lappend listed $section $name
+  } elseif {[string trim $line] ne ""} {
+    puts "FAIL flat parasitics $session: unread line '$line' in $report_dir/annotation.rpt"
+    exit 1
+  }
+}
+foreach section {unannotated partial} {
+  if {![dict exists $counts $section] || [dict get $counts $section] != [llength [dict get $listed $section]]} {
+    puts "FAIL flat parasitics $session: the $section drivers in $report_dir/annotation.rpt do not match their count"
+    exit 1
+  }
+}
+
+# Sort them by whether they drive a load. A driver pin with no net, such as
+# a buffer whose output was left open, drives none.
+set loaded {}
+set unloaded {}
+foreach name [dict get $listed unannotated] {
+  set object [terminal $name]
+  if {$object eq ""} {
+    puts "FAIL flat parasitics $session: driver $name of $report_dir/annotation.rpt is not in the design"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $object]
+  set loads 0
+  if {$net ne ""} {
+    set loads [llength [dict get [net_ends [get_full_name $net]] loads]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads > 0} {
+    lappend loaded "$name $loads"
+  } else {
+    lappend unloaded $name
+  }
+}
+set channel [open $report_dir/unannotated_loaded.rpt w]
+puts $channel [join $loaded \n]
+close $channel
+set channel [open $report_dir/unannotated_unloaded.rpt w]
+puts $channel [join $unloaded \n]
+close $channel
+set partial [dict get $listed partial]
+if {[llength $loaded] > 0 || [llength $partial] > 0} {
+  if {!$trial} {
+    set failed 1
+  }
+  set examples [lrange [concat [lmap item $loaded {lindex $item 0}] $partial] 0 3]
+  puts "${prefix}FAIL flat parasitics $session: [llength $loaded] loaded drivers without parasitics and [llength $partial] with them in part, in $report_dir/unannotated_loaded.rpt and annotation.rpt ([join $examples {, }])"
+} else {
+  puts "${prefix}PASS flat parasitics $session: every loaded driver has parasitics; [llength $unloaded] drivers without them drive no load, listed in $report_dir/unannotated_unloaded.rpt"
+}
+
+# Report the paths
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/hold.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report_dir/hold.rpt
 
-set failed 0
 foreach {kind slack tns} [list setup $setup $setup_tns hold $hold $hold_tns] {
   set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
   if {$slack < 0} {
     set failed 1
   }
   puts [format "%s%s flat %s %s: worst slack %.1f ps, total negative %.1f ps, paths in %s/%s.rpt" \
-    [expr {$trial ? "TRIAL " : ""}] $verdict $kind $session $slack $tns $report_dir $kind]
+    $prefix $verdict $kind $session $slack $tns $report_dir $kind]
 }
 exit $failed
