@@ -77,9 +77,30 @@ foreach instance $partitions {
 }
 puts "flat timing $session: parasitics of the top[expr {$top_spef eq "" ? " missing" : ""}] and of [join $partitions {, }]"
 
+# Cut each copy's clock tree at its root while the top's constraints are
+# read. The top's port delays then count from the mean clock arrival at the
+# top's own registers, as in the top's sign-off, where every partition is a
+# macro and none of its registers count.
+set clock_roots {}
+foreach instance $partitions {
+  set found 0
+  foreach root [get_pins -quiet -of_objects [get_nets -quiet $instance/core_clk] -filter "direction == input"] {
+    if {![get_property $root is_hierarchical]} {
+      lappend clock_roots $root
+      incr found
+    }
+  }
+  if {$found == 0} {
+    puts "FAIL flat timing $session: no clock tree root inside $instance"
+    exit 1
+  }
+}
+set_disable_timing $clock_roots
+
 # Constraints of the mode, counted from the built trees
 set clock_tree_built 1
 read_sdc constraints/cst_top_$mode.sdc
+unset_disable_timing $clock_roots
 set_propagated_clock [all_clocks]
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
   puts "flat timing $session: adding constraints from $::env(FLAT_EXTRA_SDC)"
