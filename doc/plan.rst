@@ -163,6 +163,16 @@ the descriptor leaves the FIFO, and the partition can spend it in the cycle afte
 has taken the pulse. The loop from sending to spending the credit again is therefore 4 cycles, so 4
 credits carry one descriptor a cycle to a side that is not stalled.
 
+The credit register's input depends on ``rsp_ready`` in the same cycle, through the port's output
+register and arbiter stage, so a credit for a far bank group can start at a port pin on one die
+edge. The register is kept in the strip and not followed by a second one. A second register would
+make the loop 5 cycles, and 4 credits would then carry 4 descriptors in 5 cycles, so a RETURN of 8
+groups would take 10 cycles at a port instead of 8. Keeping the rate would need a fifth FIFO entry
+for each bank group in both strips, 8 entries of about 100 flops, which the top's ceiling of 24,000
+cells does not allow (23,840 after synthesis). In layout run 29 the worst path from a
+``rsp_ready`` pin (``sc1_rsp_ready`` to a receive FIFO pointer) has 142 ps of slack at SS, and the
+credit register to ``u_bank_group1`` 682 ps.
+
 Each port's arbiter stage takes the FIFO heads addressed to it round robin. A descriptor goes
 straight from the stage to the port output register while the port's queue is empty and no queue
 read is in flight. Queue writes follow the output stall seen in the previous cycle: while the port
