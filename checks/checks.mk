@@ -22,13 +22,13 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 .PHONY: scan-shift scan-shift-cst_bank_group scan-shift-cst_top scan-shift-placed scan-shift-negative
 .PHONY: four-state four-state-negative targets targets-negative latency-run
 .PHONY: flat-timing flat-timing-trial flat-trial-netlist flat-timing-negative clock-slew-limit
-.PHONY: flat-parasitics-negative
+.PHONY: flat-parasitics-negative flat-budget-negative
 
 own-checks: scan-shift four-state targets flat-timing clock-slew-limit
 	@echo "own checks: every one passed"
 
 own-checks-negative: scan-shift-negative four-state-negative targets-negative flat-timing-negative \
-  flat-parasitics-negative
+  flat-parasitics-negative flat-budget-negative
 	@echo "own checks: every one failed on its bad input, as it must"
 
 # Scan shift through every chain of a netlist: $(1) level, $(2) folder,
@@ -161,7 +161,8 @@ define flat_timing_run
 mkdir -p $(3); \
 echo "flat timing $(1) $(2): log in $(3).log"; \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(3) PLATFORM_DIR=$(KIT) \
-  FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(5) FLAT_PARTITION_NETLIST=$(6) FLAT_PARTITION_SPEF=$(7) $(8) \
+  FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(5) FLAT_PARTITION_NETLIST=$(6) FLAT_PARTITION_SPEF=$(7) \
+  FLAT_PARTITION_CONFIG=$(FLAT_PARTITION_CONFIG) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) $(8) \
   $(CHECKS_PNR) checks/flat_timing.tcl > $(3).log 2>&1; status=$$?; \
 grep -E '^(TRIAL )?(PASS|FAIL) flat|^(FAIL|TRIAL) flat timing' $(3).log \
   || { echo "FAIL flat timing $(1) $(2): no result, log in $(3).log"; tail -5 $(3).log; }; \
@@ -169,6 +170,8 @@ test $$status -eq 0 && grep -q '^\(TRIAL \)\?PASS flat hold' $(3).log
 endef
 
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_PARTITION_CONFIG ?= signoff/cst_bank_group.toml
+FLAT_PARTITION_SDC ?= constraints/cst_bank_group.sdc
 FLAT_SIGNOFF_cst_bank_group ?= build/signoff/cst_bank_group
 FLAT_SIGNOFF_cst_top ?= build/signoff/cst_top
 FLAT_TOP = $(FLAT_SIGNOFF_cst_top)/layout/final.v
@@ -232,6 +235,22 @@ flat-parasitics-negative:
 	@grep -q '^FAIL flat parasitics func SS: 4 loaded drivers without parasitics' $(FLAT_CUT)/func_SS.log \
 	  || { echo "flat timing failed, but not on the net without parasitics"; exit 1; }
 	@echo "flat timing failed on the net without parasitics in each copy, as it must"
+
+# The check must fail on budgets that the top cannot meet, at SS on the
+# maximum of one group and at FF on the minimum of another
+FLAT_TIGHT := $(CHECKS_BUILD)/flat_negative/budgets
+
+flat-budget-negative:
+	@echo "flat timing against the budgets of tests/cases/flat_budget_tight.toml, which must fail"
+	@for corner in SS FF; do \
+	  if ( $(call flat_timing_run,func,$$corner,$(FLAT_TIGHT)/func_$$corner,$(FLAT_TOP),$(FLAT_TOP_SPEF),$(FLAT_PARTITION),$(FLAT_PARTITION_SPEF),FLAT_PARTITION_CONFIG=tests/cases/flat_budget_tight.toml) ); then \
+	    echo "flat timing passed the budgets at $$corner"; exit 1; \
+	  fi; \
+	done
+	@grep -q '^FAIL flat budget func SS u_bank_group0 ecc_\* output max: .* budget 50.0 ps' $(FLAT_TIGHT)/func_SS.log \
+	  && grep -q '^FAIL flat budget func FF u_bank_group0 req_\* input min: .* budget 500.0 ps' $(FLAT_TIGHT)/func_FF.log \
+	  || { echo "flat timing failed, but not on the tight budgets"; exit 1; }
+	@echo "flat timing failed on the output maximum at SS and the input minimum at FF, as it must"
 
 # No clock-path slew is limited in the constraints, so none is measured on
 # the layout; stop here once a limit appears without its measurement

@@ -8,13 +8,15 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set partition_netlist $::env(FLAT_PARTITION_NETLIST)
 set partition_spef $::env(FLAT_PARTITION_SPEF)
+set partition_config $::env(FLAT_PARTITION_CONFIG)
+set partition_sdc $::env(FLAT_PARTITION_SDC)
 set trial [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL) eq "1"}]
 set session "$mode $corner"
 set prefix [expr {$trial ? "TRIAL " : ""}]
 file mkdir $report_dir
 
 # Stop plainly on any missing view; a trial may leave the top unextracted
-set inputs [list $top_netlist $partition_netlist $partition_spef]
+set inputs [list $top_netlist $partition_netlist $partition_spef $partition_config $partition_sdc]
 if {!$trial || $top_spef ne ""} {
   lappend inputs $top_spef
 }
@@ -30,6 +32,57 @@ if {[llength $missing] > 0} {
 }
 if {$trial} {
   puts "TRIAL flat timing $session: not a sign-off result[expr {$top_spef eq "" ? "; the top's wires are not extracted" : ""}]"
+}
+
+# Read the partition's port budgets, included files after the file's own
+# entries. The first entry whose name matches a port binds it.
+set budget_reader {
+import sys, tomllib
+def entries(path):
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    found = data.get("timing", {}).get("port", [])
+    included = data.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        found += entries(name)
+    return found
+def pair(entry, key):
+    value = entry.get(key)
+    if value is None:
+        return "- -"
+    if len(value) != 2:
+        sys.exit(f"{key} of {entry['name']} holds {len(value)} values, 2 expected")
+    return f"{value[0] * 1000:.3f} {value[1] * 1000:.3f}"
+for entry in entries(sys.argv[1]):
+    names = entry["name"]
+    names = [names] if isinstance(names, str) else names
+    print(",".join(names), pair(entry, "input_ns"), pair(entry, "output_ns"))
+}
+if {[catch {exec python3 -c $budget_reader $partition_config} text]} {
+  puts "FAIL flat timing $session: the port budgets of $partition_config cannot be read: $text"
+  exit 1
+}
+set budgets {}
+foreach line [split [string trim $text] \n] {
+  if {[llength $line] != 5} {
+    puts "FAIL flat timing $session: unread budget line '$line' from $partition_config"
+    exit 1
+  }
+  lappend budgets $line
+}
+puts "flat timing $session: [llength $budgets] port budget entries from $partition_config"
+
+# Take the partition's own uncertainties, which its output budgets sit beside
+set channel [open $partition_sdc]
+set sdc_text [read $channel]
+close $channel
+foreach kind {setup hold} {
+  set values [regexp -all -inline -line "^\\s*set_clock_uncertainty\\s+-$kind\\s+(\[0-9.\]+)\\s" $sdc_text]
+  if {[llength $values] != 2} {
+    puts "FAIL flat timing $session: [expr {[llength $values] / 2}] $kind uncertainties in $partition_sdc, 1 expected"
+    exit 1
+  }
+  set uncertainty($kind) [lindex $values 1]
 }
 
 # Read the cells and macros at this corner
@@ -217,6 +270,229 @@ if {[llength $loaded] > 0 || [llength $partial] > 0} {
   puts "${prefix}FAIL flat parasitics $session: [llength $loaded] loaded drivers without parasitics and [llength $partial] with them in part, in $report_dir/unannotated_loaded.rpt and annotation.rpt ([join $examples {, }])"
 } else {
   puts "${prefix}PASS flat parasitics $session: every loaded driver has parasitics; [llength $unloaded] drivers without them drive no load, listed in $report_dir/unannotated_unloaded.rpt"
+}
+
+# Read the early and late times that a timing report gives a pin for the
+# core clock's rising edge, rise and fall together
+proc edge_times {command pin} {
+  with_output_to_variable text { $command -digits 3 $pin }
+  set early {}
+  set late {}
+  set others {}
+  foreach {whole clock edge rise_early rise_late fall_early fall_late} \
+      [regexp -all -inline {\((\S+) (\S)\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
+    if {$clock eq "core_clk" && $edge eq "^"} {
+      lappend early $rise_early $fall_early
+      lappend late $rise_late $fall_late
+    } else {
+      lappend others "$clock $edge"
+    }
+  }
+  return [list $early $late $others]
+}
+
+# Pick the worst finite time of a list
+proc worst {side values} {
+  set finite [lsearch -all -inline -regexp $values {^-?[0-9.]+$}]
+  if {[llength $finite] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$finite]
+}
+
+# Mean clock arrival at each copy's registers, midway between early and
+# late, with macros and clock gates left out as the budgets count it
+set core_clock [get_clocks core_clk]
+set period [get_property $core_clock period]
+set arrivals [dict create]
+foreach pin [all_registers -rise_clock $core_clock -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  set instance [lindex [split $name /] 0]
+  if {$instance ni $partitions} continue
+  set cell [get_property $pin instance]
+  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    puts "FAIL flat budgets $session: no clock arrival at $name"
+    exit 1
+  }
+  dict lappend arrivals $instance [expr {($early + $late) / 2}]
+}
+foreach instance $partitions {
+  if {![dict exists $arrivals $instance]} {
+    puts "FAIL flat budgets $session: no registers of core_clk in $instance"
+    exit 1
+  }
+  set values [dict get $arrivals $instance]
+  set mean($instance) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "flat budgets %s: mean clock arrival %.1f ps over %d registers of %s" \
+    $session $mean($instance) [llength $values] $instance]
+}
+
+# SS holds the latest arrivals to the maximum budgets and FF the earliest to
+# the minimum ones. Each figure counts from the copy's mean clock arrival.
+# The timer has times only at a net's driver and loads, so each figure takes
+# the end of the pin's net that is worse for the budget, and the wire of
+# that net counts against it.
+set side [expr {$corner eq "FF" ? "min" : "max"}]
+set channel [open $report_dir/budgets.rpt w]
+puts $channel [format "%-14s %-28s %-6s %-4s %9s %9s  %s" copy port way side figure budget "timed at"]
+set results [dict create]
+set budget_failures 0
+foreach instance $partitions {
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    set port [string range $name [string length $instance/] end]
+    set base [regsub {\[\d+\]$} $port ""]
+    set way [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
+
+    # Bind the port to its first matching budget entry
+    set group ""
+    foreach entry $budgets {
+      lassign $entry names input_min input_max output_min output_max
+      foreach pattern [split $names ,] {
+        if {[string match $pattern $base] || [string match $pattern $port]} {
+          set group $names
+          break
+        }
+      }
+      if {$group ne ""} break
+    }
+    if {$group eq ""} continue
+    set limit [expr {$way eq "input" ? [set input_$side] : [set output_$side]}]
+    if {$limit eq "-"} continue
+
+    # Find the net's far ends across the pin
+    set inner [get_nets -quiet $name]
+    if {$inner eq ""} {
+      puts "FAIL flat budgets $session: no net inside $instance for its pin $port"
+      exit 1
+    }
+    set inside_loads {}
+    set inside_drivers {}
+    foreach leaf [get_pins -of_objects $inner] {
+      if {[get_property $leaf is_hierarchical]} continue
+      if {[get_property $leaf direction] eq "input"} {
+        lappend inside_loads $leaf
+      } else {
+        lappend inside_drivers $leaf
+      }
+    }
+    set inside_names [lmap leaf $inside_loads {get_full_name $leaf}]
+    set ends [net_ends [get_full_name $inner]]
+    set outside_loads {}
+    foreach load [dict get $ends loads] {
+      if {[get_full_name $load] ni $inside_names} {
+        lappend outside_loads $load
+      }
+    }
+    with_output_to_variable text { report_constant $pin }
+    set constant [lindex $text end]
+
+    # Choose the pins and times that the figure comes from
+    switch "$way $side" {
+      "input max" { set timed_pins $inside_loads }
+      "input min" { set timed_pins [dict get $ends drivers] }
+      "output max" { set timed_pins $inside_drivers }
+      "output min" { set timed_pins $outside_loads }
+    }
+    set command [expr {$way eq "input" ? "report_arrival" : "report_required"}]
+    if {$constant in {0 1}} {
+      set status "constant $constant"
+    } elseif {$way eq "input" && [llength $inside_loads] == 0} {
+      set status "read nowhere in the partition"
+    } elseif {$way eq "output" && [llength $outside_loads] == 0} {
+      set status "read nowhere outside the partition"
+    } else {
+      set status ""
+    }
+
+    # Take the worst time over those pins
+    set figure ""
+    set at ""
+    foreach timed $timed_pins {
+      lassign [edge_times $command $timed] early late others
+      if {[llength $others] > 0} {
+        puts "${prefix}FAIL flat budget $session $instance $port: reached from [join $others {, }], while the budget counts from core_clk"
+        incr budget_failures
+      }
+      switch "$way $side" {
+        "input max" { set value [worst max $late] }
+        "input min" { set value [worst min $early] }
+        "output max" { set value [worst min $late] }
+        "output min" { set value [worst max $early] }
+      }
+      if {$value eq ""} continue
+      switch "$way $side" {
+        "input max" { set value [expr {$value - $mean($instance)}] }
+        "input min" { set value [expr {$value - $mean($instance)}] }
+        "output max" { set value [expr {$mean($instance) + $period - $uncertainty(setup) - $value}] }
+        "output min" { set value [expr {$mean($instance) + $uncertainty(hold) - $value}] }
+      }
+      if {$figure eq "" || ($side eq "max" && $value > $figure) || ($side eq "min" && $value < $figure)} {
+        set figure $value
+        set at [get_full_name $timed]
+      }
+    }
+    if {$figure eq ""} {
+      if {$status eq ""} {
+        puts "${prefix}FAIL flat budget $session $instance $port: no $side time at [join [lmap timed $timed_pins {get_full_name $timed}] {, }]"
+        incr budget_failures
+        set status "untimed"
+      }
+      puts $channel [format "%-14s %-28s %-6s %-4s %9s %9.1f  %s" $instance $port $way $side - $limit $status]
+      dict lappend results [list $instance $group $way] [list "" "" $status]
+      continue
+    }
+    puts $channel [format "%-14s %-28s %-6s %-4s %9.1f %9.1f  %s" $instance $port $way $side $figure $limit $at]
+    dict lappend results [list $instance $group $way] [list $figure $port $limit]
+  }
+}
+close $channel
+
+# Judge the worst figure of each port group and copy
+set groups 0
+set untimed 0
+set quiet_bits 0
+dict for {key items} $results {
+  lassign $key instance group way
+  set figures {}
+  foreach item $items {
+    if {[lindex $item 0] ne ""} {
+      lappend figures $item
+    } else {
+      incr quiet_bits
+    }
+  }
+  set label "$instance [string map {, {, }} $group] $way $side"
+  if {[llength $figures] == 0} {
+    set reasons [lsort -unique [lmap item $items {lindex $item 2}]]
+    puts "flat budget $session $label: not timed, [join $reasons {; }]"
+    incr untimed
+    continue
+  }
+  set order [expr {$side eq "max" ? "-decreasing" : "-increasing"}]
+  lassign [lindex [lsort -real -index 0 $order $figures] 0] figure port limit
+  set within [expr {$side eq "max" ? $figure <= $limit : $figure >= $limit}]
+  set line [format "flat budget %s %s: %.1f ps at %s, budget %.1f ps" $session $label $figure $port $limit]
+  if {$within} {
+    puts $line
+  } else {
+    puts "${prefix}FAIL $line"
+    incr budget_failures
+  }
+  incr groups
+}
+if {$groups == 0} {
+  puts "${prefix}FAIL flat budgets $session: no port group was timed"
+  incr budget_failures
+}
+if {$budget_failures > 0} {
+  set failed 1
+  puts "${prefix}FAIL flat budgets $session: $budget_failures failures over $groups port groups of the copies, $untimed groups and $quiet_bits port bits not timed, figures in $report_dir/budgets.rpt"
+} else {
+  puts "${prefix}PASS flat budgets $session: $groups port groups of the copies within their $side budgets, $untimed groups and $quiet_bits port bits not timed, figures in $report_dir/budgets.rpt"
 }
 
 # Report the paths
