@@ -30,6 +30,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) 
   FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).sdc FLOW_CTS_FLAGS="$(PNR_CTS_FLAGS)"
 
 FLOW_STAGES := floorplan place cts grt route fill final gds picture
+.PHONY: buffers
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level)))
 .PHONY: abstract-cst_bank_group handoff-cst_bank_group handoff-cst_top pictures flow-ci check-floorplan check-floorplan-negative
 FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
@@ -73,7 +74,7 @@ build/%/3_place.odb: build/%/3_place.inputs
 
 # Clock trees, then repair of setup and hold against them
 build/%/4_cts.inputs: FORCE build/%/3_place.odb constraints/%.sdc $(FLOW_COMMON) \
-    flow/common/cts.tcl flow/%/setup.tcl flow/%/clock.tcl flow/%/eco.tcl
+    flow/common/cts.tcl flow/common/scan_reorder.tcl flow/%/setup.tcl flow/%/clock.tcl flow/%/eco.tcl
 	$(flow_record_inputs)
 
 build/%/4_cts.odb: build/%/4_cts.inputs
@@ -173,6 +174,14 @@ handoff-cst_bank_group: build/cst_bank_group/6_final.gds abstract-cst_bank_group
 # parasitics and constraints
 handoff-cst_top: build/cst_top/6_final.gds $(foreach view,v spef sdc,build/cst_top/cst_top.$(view))
 	@ls -l build/cst_top/6_final.gds build/cst_top/cst_top.*
+
+# Repair and hold buffers of a final layout, counted by kind and cause
+build/%/buffers.rpt: build/%/6_final.odb flow/common/buffer_census.tcl
+	@FLOW_CENSUS_DB=build/$*/6_final.odb FLOW_CENSUS_REPORT=$@ $(PNR) $(PNR_FLAGS) flow/common/buffer_census.tcl > build/$*/buffers.log 2>&1 \
+	  || { tail -20 build/$*/buffers.log; exit 1; }
+	@cat $@
+
+buffers: $(foreach level,$(FLOW_LEVELS),build/$(level)/buffers.rpt)
 
 # Pictures of the placed and the routed levels
 define flow_picture

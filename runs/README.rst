@@ -2,7 +2,8 @@ Layout runs
 ===========
 
 Each row is one run of the layout flow, at SS with the flow's constraints (``scan_en`` and
-``test_mode`` left free), 5% derates and the clock uncertainty. Before the clock tree the clocks are
+``test_mode`` left free, and from run 28 on no path timed from them), 5% derates and the clock
+uncertainty. Before the clock tree the clocks are
 ideal, so hold is only a first reading. Runs 1 to 13 were not routed and have no DRC count. In
 those runs the overflow column comes from the router's own check of a copy of the placement: the
 tracks over 115% of what detailed routing fills with ease, and the gcell edges that lack tracks.
@@ -329,3 +330,25 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 323.57 x 268.38 um, 73.1%
      - Static drop of the top; Sign-off of the routed top
+   * - 28
+     - partition
+     - final, GDS and views: chains by clock leaf, minimum input budgets, outline on the routed area
+     - 54.9
+     - 0
+     - 6.3
+     - 54.9
+     - 0 (103%)
+     - 0
+     - 139.81 x 101.52 um, 56.7%
+     - Hold buffers and the partition outline
+   * - 29
+     - top
+     - final and GDS around the views of run 28, chains by clock leaf
+     - 61.5
+     - 0
+     - 12.7
+     - 61.5
+     - 0 (125%)
+     - 0
+     - 324.86 x 269.46 um, 73.5%
+     - Hold buffers and the partition outline
