@@ -6,6 +6,7 @@ export TMPDIR ?= /tmp
 include tools/tools.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include model/model.mk
 include checks/checks.mk
 

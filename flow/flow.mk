@@ -32,7 +32,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) 
 FLOW_STAGES := floorplan place cts grt route fill final gds picture
 .PHONY: buffers
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level)))
-.PHONY: abstract-cst_bank_group handoff-cst_bank_group handoff-cst_top pictures flow-ci check-floorplan check-floorplan-negative
+.PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
 FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
   $(foreach level,$(FLOW_LEVELS),build/$(level)/6_final_gds.inputs build/$(level)/6_final.gds) \
   $(foreach corner,ss tt ff,build/cst_bank_group/abstract_$(corner).inputs build/cst_bank_group/cst_bank_group_$(corner).lib)
@@ -163,17 +163,6 @@ $(foreach level,$(FLOW_LEVELS),fill-$(level)): fill-%: build/%/5_3_fill.odb
 $(foreach level,$(FLOW_LEVELS),final-$(level)): final-%: build/%/6_final.odb
 $(foreach level,$(FLOW_LEVELS),gds-$(level)): gds-%: build/%/6_final.gds
 abstract-cst_bank_group: $(foreach corner,ss tt ff,build/cst_bank_group/cst_bank_group_$(corner).lib)
-
-# Hand-off views of the partition: GDS, LEF, Liberty at three corners,
-# netlist, parasitics and constraints
-handoff-cst_bank_group: build/cst_bank_group/6_final.gds abstract-cst_bank_group \
-    $(foreach view,v spef sdc,build/cst_bank_group/cst_bank_group.$(view))
-	@ls -l build/cst_bank_group/6_final.gds build/cst_bank_group/cst_bank_group.*  build/cst_bank_group/cst_bank_group_*.lib
-
-# Hand-off views of the top: GDS with the partitions merged, netlist,
-# parasitics and constraints
-handoff-cst_top: build/cst_top/6_final.gds $(foreach view,v spef sdc,build/cst_top/cst_top.$(view))
-	@ls -l build/cst_top/6_final.gds build/cst_top/cst_top.*
 
 # Repair and hold buffers of a final layout, counted by kind and cause
 build/%/buffers.rpt: build/%/6_final.odb flow/common/buffer_census.tcl
