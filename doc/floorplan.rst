@@ -1,325 +1,212 @@
 Floorplan of tipperary-cst
 ==========================
 
-The unit is laid out as one top level around four copies of the bank group partition. Requests
-enter at the west and east edges, run along a horizontal band through the middle of the die, and
-turn north or south into the partitions' pin fields. Responses come back the same way. The flow in
-``flow/`` derives every size below from the netlist it reads, so the figures here are those of the
-first placement of the committed netlists (see "Layout runs") and move with the RTL.
+The top level ``cst_top`` holds four copies of the bank group partition ``cst_bank_group``, two
+north and two south of a horizontal band through the middle of the die. Sub-core requests enter on
+the west and east edges, are registered, run along the band and turn north or south into the pin
+field of their bank group, which faces the band. Descriptors come back through the band to the
+receive FIFOs of both port strips and leave by the pins of their port.
+
+Every figure in this note was measured on the final layouts of layout run 28 (partition) and layout
+run 29 (top) in "Layout runs". ``flow/common/floorplan_figures.py`` prints them all from the final
+DEFs and the log of the top's global route, so after a new layout you can refresh the note from
+its output::
+
+   $PYTHON_EXE flow/common/floorplan_figures.py build
 
 Bank group partition
 --------------------
 
-Outline
-~~~~~~~
-
-The core is sized on the cell area that the netlist will have after the scan swap, with 5% added
-for taps, the clock tree, hold buffers and repair, and with the macros, at 56% utilization. Its
-height is rounded up to whole row pairs (0.54 um), which keeps the rails' order right in the
-mirrored copies, and its width up to whole sites, from an aspect of 1.38:1.
-
-==========================================================  ============
-Item                                                        Value
-==========================================================  ============
-Cells after the scan swap (23,801 cells, 7,995 registers)   4,661.8 um2
-Taps, clock tree, hold buffers and repair (5%)              233.1 um2
-Four fakeram_256x64 and one fakeregfile_32x46               2,911.1 um2
-Core area at 56%                                            13,939 um2
-Core, 2,557 sites by 374 rows                               138.078 x 100.980 um
-Die, with 0.432 um at the sides and 0.54 um at top and      138.942 x 102.060 um
-bottom
-Aspect of the core                                          1.367:1
-Utilization after placement and repair                      56.1%
-Utilization after routing, with the clock tree and hold     59.0%
-buffers
-==========================================================  ============
-
-The tree and hold repair take more than the 5% allowed for them. Hold repair adds about 3,800
-buffers (308 um2), most of them on the scan inputs and behind the input ports, whose budgets allow
-a minimum delay of 0 (see "Clock tree").
-
-The margin between core and die keeps the rails and straps off the die edge, so that only the M6
-straps become supply pins. The die height is a whole number of row pairs, and the top relies on it.
-
-Macros
-~~~~~~
-
-The macros are found by their cell names and placed in name order.
-
-=======================  ====================  ===========  ===============================
-Macro                    Place                 Orientation  Reason
-=======================  ====================  ===========  ===============================
-Banks 0 and 1            west edge, stacked    MY           pins face the centre
-Banks 2 and 3            east edge, stacked    R0           pins face the centre
-Table register file      north edge, centred   R0           next to the table logic
-=======================  ====================  ===========  ===============================
-
-Each stack is flush with the core's north edge, to within one M4 track, so that the 17 um below
-the banks stay free for the pin field's registers. The two banks of a stack stand two M4 tracks
-(0.096 um) apart. The lowest pin of the upper bank lies 0.048 um above its edge, and a wire to it
-must keep 0.072 um from the wide M4 obstruction of the bank below, which the router could not do
-with the banks abutted (see the run record "Routing the bank group"). Macro origins lie on the M4
-track pitch (0.048 um), so the macros' pins meet the tracks. Each macro has a 2 um halo with no rows and a
-placement blockage over it, which leaves room for the hold buffers on its inputs. Taps stand every
-20 um in a checkerboard, and every cut row ends in a tap, so the short rows beside the macros are
-covered.
+The partition's die is 140.670 x 102.600 um, and its core is 139.806 x 101.520 um (376 rows).
 
 Pins
 ~~~~
 
-All 394 signal pins are on the south edge, on M5, one every third track with room left for the M5
-straps, 65 um of edge in all, centred. They are grouped along the edge in the order of the data
-flow, from west to east:
+All 394 signal pins are on the south edge, on M5, at a pitch of 0.144 um (three tracks) with a few
+wider gaps. They take the middle 65.1 um of the edge and are grouped in the order of the data flow:
 
-===============================  =====================  ====================================
-Group                            Pins (um from west)    Connects to
-===============================  =====================  ====================================
-``req_beat[107:0]``              36.9 to 52.3           lanes 0 and 1, west banks
-Request header and credit        54.9 to 63.4           input register, operation control
-Clock, reset, scan, ECC          63.5 to 67.0           middle of the pin field
-Responses and release            67.1 to 84.1           output sequencer
-``req_beat[215:108]``            86.6 to 102.0          lanes 2 and 3, east banks
-===============================  =====================  ====================================
+==============================  ====  =======================  ==================================
+Group                           Pins  From the west edge (um)  Serves
+==============================  ====  =======================  ==================================
+``req_beat[107:0]``             108   37.740 to 53.148         lanes 0 and 1, west banks
+Request header, ``req_credit``  53    55.740 to 64.236         input register, operation control
+Clock, reset, scan, ECC         21    64.380 to 67.836         clock tree, scan chains, ECC
+Responses and release           104   67.980 to 84.972         output sequencer
+``req_beat[215:108]``           108   87.420 to 102.828        lanes 2 and 3, east banks
+==============================  ====  =======================  ==================================
 
-Power
-~~~~~
+The supply pins are the M6 straps of the grid, 19 for VDD and 19 for VSS, each 0.288 um wide and
+as long as the core is wide.
 
-M1 and M2 rails follow the rows. M5 straps (0.12 um) and M6 straps (0.288 um) run every 5.4 um,
-and the M6 straps are the partition's supply pins. The banks' M4 supply pins are joined to the M5
-straps over them. The table's register file has M5 straps of its own every 1.08 um, joined to its
-eleven M4 supply pins and to the M6 straps, because the core's straps crossed it only once. The
-core's M5 straps are aligned so that a pair stands just outside the table's halo on each side,
-where the rows end against it. Signals route on M2 to M6; M1 carries the rails and the cells' pins
-only.
-
-The partition's share of the static IR drop is 1% (7 mV). At the workload's power of 37.5 mW
-(32.2 mW of it in the macros, from their Liberty views and the specification's macro power) the
-drop is estimated as follows, with every M6 strap fed at its full length:
-
-======================================  ==========  ==========
-Grid                                    VDD         VSS
-======================================  ==========  ==========
-Table crossed by one core strap         2.54%       2.43%
-Table straps every 1.08 um              0.89%       0.98%
-Core straps aligned to the table        0.56%       0.56%
-======================================  ==========  ==========
-
-The figures rest on the macros' typical-only views and on the power that the specification
-assumes for them, so they are estimates.
-
-Clock tree
+Power grid
 ~~~~~~~~~~
 
-The tree of ``core_clk`` is built after placement with buffers of drive 4 to 12 and a BUFx12 root,
-and its wires are priced as routed on M5 (M4 to M6 for clocks). The builder's skew bound comes from
-the tool settings (``PNR_CTS_FLAGS``, 25 ps). The macros' clock pins are taken off the net while
-the tree is built, so that the builder puts no separate macro tree ahead of the registers. Each pin
-then gets a buffer of its own, a copy of the leaf buffer that clocks the register nearest to it,
-driven from that buffer's input, so that it is clocked with the registers around it. Only the
-leaves that come from the same port or clock gate as the pin's net serve: the macros are clocked
-straight from ``core_clk`` in the netlist, so they may never land behind one of the bank group's
-clock gates. A macro's clock pin loads 25 fF, as much as about fifty registers, which is why it
-does not hang on the leaf itself (see the run record "Macro clocks on the register tree").
+=======  ==========  ==========  ==============  ================================================
+Layer    Width (um)  Pitch (um)  Straps a net    Where
+=======  ==========  ==========  ==============  ================================================
+M1, M2   0.018       0.54        188 or 189      rails along the rows
+M5       0.120       5.4         25              vertical, over the whole core, banks included
+M5       0.120       1.08        6               vertical, over the table's register file only
+M6       0.288       5.4         19              horizontal, across the core, supply pins
+=======  ==========  ==========  ==============  ================================================
 
-After the tree the constraints are read again with the tree counted as built, so that the port
-budgets count from the registers' mean clock arrival. Setup and hold are then repaired at SS and FF
-together. Hold keeps 6 ps in hand, because flat timing reads hold inside a partition 4 to 6 ps
-worse than the partition alone.
-
-Routing and the final database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Global routing runs first in its own stage. It is judged there by its crowding report and its
-timing on the routed estimates, and stops the flow on any overflow. Setup and hold are repaired
-again on its estimates. Detailed routing follows on M2 to M6, and the router cures antenna
-violations at its end (ASAP7 has no antenna rules, so the check finds none by construction). Every
-row is then filled, and the taps stay.
-
-The ECO stage reads the filled, routed database and times it on extracted wires. Where hold misses
-5 ps or setup fails, it takes the fillers out, repairs, routes the changed nets and fills again
-(``flow/cst_bank_group/eco.tcl``). It then checks the route, the antennas, the placement and the
-fill, and writes the final database (``6_final.odb`` for the flow, ``6_final.def``), the netlist,
-the extracted parasitics and the constraints as read. The GDS is the final DEF with the cells'
-own layouts merged in. The kit has no layout of ``fakeram_256x64`` or ``fakeregfile_32x46``, so
-they stay empty cells in it, and sign-off takes them as black boxes by their LEF pins.
-
-Views for the top
-~~~~~~~~~~~~~~~~~
-
-``make handoff-cst_bank_group`` builds what the top reads:
-
-==============================================  ==============================================
-File (in ``build/cst_bank_group``)              Content
-==============================================  ==============================================
-``6_final.gds``                                 layout, cells merged, macros empty
-``cst_bank_group.lef``                          abstract with every used layer blocked over the
-                                                die, written at SS
-``cst_bank_group_ss.lib``, ``_tt.lib``,         timing views on the extracted wires, one corner
-``_ff.lib``                                     a session
-``cst_bank_group.v``                            netlist without fillers and taps
-``cst_bank_group.spef``                         extracted parasitics
-``cst_bank_group.sdc``                          the flow's constraints as read after the tree
-==============================================  ==============================================
-
-Each timing view is written in a session with only its corner loaded, because with several
-corners loaded the fast view takes the slow clock-to-output. The views are written without the
-constraints' driving cells, which the timing model would otherwise count into every arc.
+The pitch is that of one net, and the VDD and VSS straps of a layer stand side by side.
 
 Top level
 ---------
 
-Outline
-~~~~~~~
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
 
-The die is built around the partition's outline. Its height stacks the south channel, a
-partition, the band, a partition and the north channel. Its width then follows from the aspect of
-1.2:1, and the port strips at the west and east edges take up what the partitions and the middle
-channel leave.
+The top's die is 325.728 x 270.540 um (1.204:1), with a core of 324.864 x 269.460 um. Widths are
+measured from the die edge or between the copies' boxes:
 
-===============================  ============  ===========================================
-Item                             Size (um)     Set by
-===============================  ============  ===========================================
-South channel                    7.56          AHB, scan, clock and reset pins, at most 8
-Partitions                       2 x 102.06    partition outline
-Band                             56.16         about 1,460 bus wires across its middle
-North channel                    1.62          row pairs left over, at most 8
-Die height                       269.46
-Port strips                      19.01, 18.74  aspect of 1.2:1, at least 12
-Partitions                       2 x 138.94    partition outline
-Middle channel                   7.94          at most 8
-Die width                        324.43        aspect 1.204:1
-===============================  ============  ===========================================
+=====================================  ==========  =================================================
+Channel                                Width (um)  Contents
+=====================================  ==========  =================================================
+South channel, die edge to south row   7.560       AHB-Lite, scan, clock and reset pins, part of
+                                                   the register slave
+Band, y = 110.160 to 166.320 um        56.160      ingress registers, ownership table, crossbars,
+                                                   receive FIFOs, request and response buses
+North channel, north row to die edge   1.620       rows only, no signal wire
+Middle channel, between the columns    7.938       register slave, AHB-Lite, scan, clock and reset
+                                                   wires
+West strip, die edge to the copies     18.144      ``sc0_`` and ``sc1_`` pins, west queue macro
+East strip, copies to the die edge     18.306      ``sc2_`` and ``sc3_`` pins, east queue macro
+=====================================  ==========  =================================================
 
-Each partition origin lies on a grid of 0.432 um in x (whole sites and M5 tracks) and 0.54 um in
-y (row pairs), so a copy's pins stay on the top's tracks whether it is turned R0 or MX.
+The south, north and middle channels must stay at most 8 um wide.
 
-Placement
-~~~~~~~~~
+Copies of the partition
+~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_bank_group0`` is north-west and ``u_bank_group1`` north-east in R0, ``u_bank_group2``
-south-west and ``u_bank_group3`` south-east in MX, so every pin field faces the band. One queue
-macro stands in each port strip, level with the middle of the band, flush with the die edge, its
-pins facing the centre (MY in the west strip, R0 in the east). The strip that comes first by name
-serves the west ports. Partitions keep a 1 um halo and the queues 2 um.
+=================  ==================  ===========  ======================  ========================
+Instance           Origin (um)         Orientation  Pin field, x (um)       Faces the band at y (um)
+=================  ==================  ===========  ======================  ========================
+``u_bank_group0``  18.144, 166.320     R0           55.872 to 120.984       166.320, south edge
+``u_bank_group1``  166.752, 166.320    R0           204.480 to 269.592      166.320, south edge
+``u_bank_group2``  18.144, 7.560       MX           55.872 to 120.984       110.160, north edge
+``u_bank_group3``  166.752, 7.560      MX           204.480 to 269.592      110.160, north edge
+=================  ==================  ===========  ======================  ========================
+
+The origin is the lower left corner of the copy's box. Its offset from the core corner must be a
+whole multiple of 0.432 um in x (sites and M5 tracks) and of 0.54 um in y (row pairs), so that the
+copy's pins stay on the top's tracks in both orientations. The offsets are 41 or 385 such steps in
+x and 13 or 307 row pairs in y.
+
+One queue macro stands in each strip, flush with the die edge and level with the band, from
+y = 124.224 to 152.224 um. It is turned MY in the west strip and R0 in the east strip.
 
 Pins
 ~~~~
 
-=======================================  ============  =========  ===============================
-Ports                                    Edge          Layers     Place
-=======================================  ============  =========  ===============================
-``sc0_*``                                west          M4, M6     44 um north of the west queue
-``sc1_*``                                west          M4, M6     44 um south of the west queue
-``sc2_*``                                east          M4, M6     44 um north of the east queue
-``sc3_*``                                east          M4, M6     44 um south of the east queue
-AHB-Lite, scan, clocks and resets        south         M5, M7     16 um under the middle channel
-Supplies                                 over the die  M9         the mesh's straps
-=======================================  ============  =========  ===============================
+======================  ====  ============  ==============  ====================  ==================
+Ports                   Pins  Edge          Layers (pins)   Span (um)             Pitch (um)
+======================  ====  ============  ==============  ====================  ==================
+``sc0_req_*``           297   west          M4 170, M6 127  y 154.256 to 198.160  M4 0.096, M6 0.128
+``sc0_rsp_*``           98    west          M4 56, M6 42    y 160.016 to 173.676  M4 0.096, M6 0.128
+``sc1_req_*``           297   west          M4 169, M6 128  y 78.252 to 121.872   M4 0.096, M6 0.128
+``sc1_rsp_*``           98    west          M4 57, M6 41    y 102.800 to 122.220  M4 0.096, M6 0.128
+``sc2_req_*``           297   east          M4 170, M6 127  y 154.256 to 198.160  M4 0.096, M6 0.128
+``sc2_rsp_*``           98    east          M4 56, M6 42    y 168.336 to 173.676  M4 0.096, M6 0.128
+``sc3_req_*``           297   east          M4 170, M6 127  y 78.224 to 122.220   M4 0.096, M6 0.128
+``sc3_rsp_*``           98    east          M4 56, M6 42    y 102.800 to 108.108  M4 0.096, M6 0.128
+AHB-Lite                86    south         M5 48, M7 38    x 155.024 to 169.452  M5 0.096, M7 0.128
+Scan and ``test_mode``  14    south         M5 9, M7 5      x 154.896 to 170.796
+Clocks and resets       4     south         M5 2, M7 2      x 160.812 to 164.112
+Supplies                30    over the die  M9              15 straps a net       21.6 a net
+======================  ====  ============  ==============  ====================  ==================
 
-The sub-core pins keep clear of the queues, whose obstructions would block their M4 wires (see
-the run record "Top sub-core pins beside the queue macros").
+The usual pitch is two tracks of the layer, and the response pins of a port lie among its request
+pins. The ports north of the queue macros (``sc0_``, ``sc2_``) start just above its 2 um halo and
+those south of it (``sc1_``, ``sc3_``) end just below it, so that no pin wire has to pass the
+macro. The south pins take 16 um of the south edge, centred under the middle channel.
 
 Bus routes
 ~~~~~~~~~~
 
-A request flit enters at a strip's pins and is registered in the strip. Its header and beats then
-run along the band on M4 and M6 to the ownership stage in the middle and to the request crossbar of
-each bank group, whose output registers sit in the band at that partition's pin field, and turn
-north or south into the field on M5. A descriptor leaves a partition's pin field into the band,
-runs to both strips' receive FIFOs, and passes the port's arbiter, the queue or its bypass, and the
-port output register in the strip next to its pins. The AHB-Lite, scan, clock and reset wires come
-up from the south edge through the middle channel to the band. The top routes on M2 to M7, and
-only M7 crosses the partitions.
+Each sub-core input pin feeds its port's ingress registers (``g_ingress[N]``), which the placer put
+in the band. Those of ``sc0_`` and ``sc1_`` lie about 45 um from the west edge. Those of ``sc2_``
+centre on x = 200.6 um, and those of ``sc3_`` are spread over both halves of the band around the die
+centre, so the east ports have the long input wires. The table gives the routed length of each
+pin's wire, buffers included:
 
-Power
-~~~~~
+==========  ===============================  ===============================
+Ports       Request pins (um)                Response pins (um)
+==========  ===============================  ===============================
+``sc0_``    51.0 median, 166.9 longest       36.9 median, 60.6 longest
+``sc1_``    45.4 median, 98.2 longest        22.1 median, 137.0 longest
+``sc2_``    127.4 median, 176.7 longest      32.2 median, 107.6 longest
+``sc3_``    137.4 median, 200.9 longest      20.7 median, 264.0 longest
+==========  ===============================  ===============================
 
-Rails and M5/M6 straps as in the partition cover the top's rows. M7 straps (0.544 um every 5.4 um)
-run over everything and join the partitions' M6 pins. M8 straps (1.6 um every 10.8 um) and M9
-straps (1.6 um every 21.6 um) cover the die, and the M9 straps are the top's supply pins. Cuts
-between M6 and M7 stand 0.078 um apart and those between M8 and M9 0.114 um apart, as the kit's cut
-spacing needs.
+From the ingress registers the headers and beats run along the band to the ownership table, whose
+registers centre on (122.6, 139.6) um, and to the four request crossbars. Each crossbar's output
+registers (``g_xbar[N]``) drive the 268 request pins of one copy, 216 beat bits and 52 header and
+control bits, and every wire reaches its pin on M5. Each copy returns 102 response wires
+(``rsp_valid``, ``rsp_port``, ``rsp_desc``, ``release_*``). Of these, 95 reach the receive FIFO
+registers of both strips (``g_strip[0]`` and ``g_strip[1]``). ``rsp_valid``, ``rsp_port[1]`` and
+the three release wires end in other logic, and ``rsp_desc[87:86]`` have no load. The lengths below
+are routed from register to pin, buffers included:
 
-The top's share of the static IR drop is 2% (14 mV). Each partition draws its own 37.5 mW, about
-54 mA a rail, through its M6 pins, against 15.6 mW for the top's cells and queues. With every M9
-strap fed at its full length, the drop at the partitions was estimated as follows:
+=================  =============  ===============================  ===============================
+Copy               Request wires  Crossbar register to pin (um)    Pin to receive FIFOs (um)
+=================  =============  ===============================  ===============================
+``u_bank_group0``  268            37.5 median, 70.5 longest        163.7 median, 180.6 longest
+``u_bank_group1``  268            112.8 median, 173.1 longest      73.2 median, 100.0 longest
+``u_bank_group2``  268            41.8 median, 100.6 longest       161.4 median, 184.8 longest
+``u_bank_group3``  268            106.0 median, 189.7 longest      74.6 median, 98.9 longest
+=================  =============  ===============================  ===============================
 
-=====================================  ==========  ==========
-Grid over the partitions               VDD         VSS
-=====================================  ==========  ==========
-M7 every 10.8 um, M8 every 21.6 um     2.50%       2.50%
-M7 every 5.4 um, M8 every 10.8 um      1.44%       1.38%
-=====================================  ==========  ==========
+The crossbar registers of ``u_bank_group0`` and ``u_bank_group2`` sit in the band at their pin
+fields. Those of ``u_bank_group1`` and ``u_bank_group3`` were placed near the die centre (median
+x = 145.5 and 144.7 um), about 100 um west of their pin fields. Note also that the receive FIFOs of
+both strips were placed mostly in the east half of the band (median x = 172.2 and 240.4 um) and
+not in the strips, so the west copies have the long response wires. Each copy also has three
+credit wires, ``rsp_credit[1:0]`` from the two strips' registers and ``req_credit`` back into the
+band's logic, from 25 to 165 um long.
 
-The figures rest on the macros' typical-only views and on the power that the specification
-assumes for them, so they are estimates (see the run record "Static drop of the top").
+The next table counts the horizontal wires that cross vertical cuts of the band, and the logical
+request and response wires (followed through buffers and inverters) that they belong to. The band
+has 1,170 tracks on M4 and 878 on M6.
 
-Clock trees
-~~~~~~~~~~~
+===========================  ======  ======  ======  ===============  ================
+Cut at x (um)                M2      M4      M6      Request wires    Response wires
+===========================  ======  ======  ======  ===============  ================
+18.145, west end of copies   203     449     270     509              310
+88.428, west pin field       255     487     405     854              230
+162.864, die centre          546     603     595     1,068            359
+237.036, east pin field      375     585     428     729              310
+307.421, east end of copies  244     378     331     512              289
+===========================  ======  ======  ======  ===============  ================
 
-The trees of ``core_clk`` and ``hclk`` are built after placement as in the partition (BUFx12 root,
-buffers of drive 4 to 12, wires priced on M5, skew bound from ``PNR_CTS_FLAGS``). Each partition's
-``core_clk`` pin is a sink whose insertion delay the tree builder takes from the partition's timing
-view, so the tree reaches the pin early by that delay:
+The buses cross the band mostly on M4 and M6, which carry 1,198 wires at the die centre (58% of
+their tracks), and M2 carries another 546 there. The AHB-Lite, scan, clock and reset wires come up
+from the south pins through the middle channel, where 68 wires (M3 19, M5 24, M7 25) cross beside
+the south copies and none beside the north copies.
 
-=============================================  ==========  ==========
-Latency from the root (ps)                     SS          FF
-=============================================  ==========  ==========
-Partition's own tree, from its view            192 to 242  114 to 148
-Registers of both levels                       378 to 482  223 to 281
-=============================================  ==========  ==========
+The global route of run 29 found no overflow. Its log gives the tightest area as (126.5, 137.9) to
+(128.8, 140.2) um, at 125% of what detailed routing fills with ease, in the middle of the band
+6.7 um east of the west pin field and next to the ownership table. Of the die, 2% asks for over
+100%, and the demand above 115% adds up to 259 tracks. Of the global route's wire length, M4
+carries 31%, M2 22%, M6 19%, M3 15%, M5 7% and M7 3%. The stage's crowding report
+(``5_1_grt.crowding.rpt``) was empty in that run, so these figures come from its log.
 
-The second row counts each partition's own tree from its view and the 5% derates. The partitions
-lie at the early end of that span at both corners, and sign-off reads a skew of 10 ps among the
-top's registers and 5 ps among those at its ports. Each queue macro's
-``wclk`` and ``rclk`` are driven by a clock gate of its strip, and they stay on that gate while the
-tree is built, because moving them to a leaf of the register tree would drop the gate's enable.
-Only a queue clock pin that hangs on a clock port itself would be taken off and hung on the
-register tree through a buffer of its own. After the tree the flow checks that every queue clock
-pin is still clocked from its gate, or from a copy of it with the same enable, and from
-``core_clk``, and stops otherwise.
+Power grid
+~~~~~~~~~~
 
-After the trees the constraints are read again with the trees counted as built, and setup and hold
-are repaired at SS and FF together, with the partition's view of each corner. Hold keeps 10 ps in
-hand while the wires are estimates. The buffer that ``buffer_ports`` puts at each port is kept out
-of later repairs, because setup repair took out the one on ``hresetn``, whose only load is the
-first stage of its synchronizer, and sign-off wants a buffer at every port.
+=======  ==========  ==========  ============================================================
+Layer    Width (um)  Pitch (um)  Where
+=======  ==========  ==========  ============================================================
+M1, M2   0.018       0.54        rails along the top's rows in the band, strips and channels
+M5       0.120       5.4         vertical, in the band, the south channel, the strips and the
+                                 middle channel
+M6       0.288       5.4         horizontal, across the band and the south channel, and in
+                                 the strips and middle channel beside the copies
+M7       0.544       5.4         vertical, over the whole die, 26 a net over each copy
+M8       1.600       10.8        horizontal, across the whole die
+M9       1.600       21.6        vertical, the whole height, 15 a net, supply pins
+=======  ==========  ==========  ============================================================
 
-Routing and the final database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The top follows the partition's stages (global route with its overflow check, detailed route,
-fill, the ECO stage in ``flow/cst_top/eco.tcl``, final views). Signals route on M2 to M7, and over
-the partitions only M7 is free, since the partitions' abstracts block M1 to M6 across their
-outlines. ``make handoff-cst_top`` builds the GDS, netlist, parasitics and constraints in
-``build/cst_top``. The GDS is the final DEF with the cells' layouts and each partition copy filled
-from the partition's own GDS. The queue macros have no layout and stay empty cells.
-
-Scan chains
------------
-
-Plain flops are swapped for SDFH scan flops after the floorplan, with the enable on ``scan_en``.
-After the first global placement each clock domain's registers are split by x into stripes, one a
-chain, and each chain runs north through the west half of its stripe and back south through the
-east half, so that it starts and ends near the pins. No chain ends on the first stage of a
-synchronizer.
-
-====================  =========================================  ===================
-Chain                 Registers                                  Length (registers)
-====================  =========================================  ===================
-Partition 0 to 3      bank group's ``core_clk`` registers        2,160 or 2,161
-Top 0 to 3            the four chains of bank group 0 to 3       7,995
-Top 4                 top's ``core_clk`` registers               9,161
-Top 5                 top's ``hclk`` registers                   62
-====================  =========================================  ===================
-
-Checks
-------
-
-``make check-floorplan`` holds the placed levels and the flow's settings to the targets above:
-utilization 56% within 2 points at placement, aspect, row pairs, macro orientation, halos, taps
-within 30 um, pin edges and layers, supply pin layers, channels of at most 8 um, partition origins
-on the grid, queues in the strips, routing layers, and every chain traced from its input to its
-output through every scan register exactly once. ``make check-floorplan-negative`` runs it on
-``tests/cases/bank_turned.def``, in which one bank is turned R180, and passes only if the check
-fails there on the orientation.
+The pitch is that of one net. Each copy's M6 pins are joined to the M7 straps over it by 494 via
+arrays of 4 x 7 cuts for each net, one at every crossing.
