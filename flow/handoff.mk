@@ -223,3 +223,9 @@ handoff-check-negative: handoff-cst_bank_group
 	@tclsh tests/cases/views_sdc_delay.tcl $(HANDOFF_PARTITION)_func.sdc $(VIEWS_NEGATIVE)/cst_bank_group_func.sdc
 	$(call views_negative_run,sdc check,$(call views_sdc_run,cst_bank_group,func,$(VIEWS_NEGATIVE)/cst_bank_group_func.sdc,$(VIEWS_NEGATIVE)/sdc.figures),$(VIEWS_NEGATIVE)/sdc.log,^FAIL sdc cst_bank_group func: setup of .* the view tighter)
 	@echo "view checks: every one failed on its bad view, as it must"
+
+# Sizes and checksums of the views as a reStructuredText table, for the
+# integration notes
+.PHONY: handoff-table
+handoff-table:
+	@python3 flow/common/views_table.py $(HANDOFF) $(FLOW_LEVELS)

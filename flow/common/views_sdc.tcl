@@ -62,11 +62,11 @@ foreach reference [dict keys $references] {
   set pin [get_pins $reference]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set port [net_clock_source [[$inst findITerm CLK] getNet]]
+  set target [rising_arrival $pin]
   if {[ungated_port $pin] ne ""} {
-    puts "views: budgets count from $reference, which no clock gate drives"
+    puts [format "views: budgets on %s count from %s at %.1f ps, which no clock gate drives" $port $reference $target]
     continue
   }
-  set target [rising_arrival $pin]
   if {$target eq "" || ![dict exists $candidates $port]} {
     flow_fail "no ungated register of $port to count the budgets on $reference from"
     continue
@@ -84,7 +84,8 @@ foreach reference [dict keys $references] {
     continue
   }
   set text [string map [list "\{$reference\}" "\{$best\}"] $text]
-  puts [format "views: budgets count from %s instead of the gated %s, %.2f ps apart" $best $reference [expr {$best_arrival - $target}]]
+  puts [format "views: budgets on %s count from %s at %.1f ps instead of the gated %s, %.2f ps apart" \
+    $port $best $best_arrival $reference [expr {$best_arrival - $target}]]
 }
 finish_checks views_sdc
 
