@@ -75,6 +75,7 @@ proc read_slacks {file} {
 proc compare_slacks {prefix reference slacks labels tolerance skipped} {
   lassign $labels first second
   set faults 0
+  set tighter 0
   set apart_max 0.0
   set apart_row none
   set worst {}
@@ -109,6 +110,9 @@ proc compare_slacks {prefix reference slacks labels tolerance skipped} {
       }
       if {abs($apart) > $tolerance} {
         incr faults
+        if {$apart < 0} {
+          incr tighter
+        }
         if {$faults <= 10} {
           puts [format "FAIL %s: %s of %s is %.1f ps in the %s and %.1f ps in the %s, the %s %s" \
             $prefix $side $name $second_slack $second $first_slack $first $second [expr {$apart < 0 ? "tighter" : "looser"}]]
@@ -127,6 +131,7 @@ proc compare_slacks {prefix reference slacks labels tolerance skipped} {
     lassign [dict get $worst $key] first_slack second_slack name
     puts [format "%s: %-12s %9.1f %9.1f  %s" $prefix $key $first_slack $second_slack $name]
   }
-  puts [format "%s: %d rows, largest difference %.1f ps (%s)" $prefix [dict size $slacks] $apart_max $apart_row]
+  puts [format "%s: %d rows, largest difference %.1f ps (%s), %d figures tighter and %d looser by more than %.1f ps in the %s" \
+    $prefix [dict size $slacks] $apart_max $apart_row $tighter [expr {$faults - $tighter}] $tolerance $second]
   return $faults
 }
