@@ -331,7 +331,8 @@ foreach instance $partitions {
 }
 
 # SS holds the latest arrivals to the maximum budgets and FF the earliest to
-# the minimum ones. Each figure counts from the copy's mean clock arrival.
+# the minimum ones. The maximum budgets are shares of the functional cycle,
+# so shift mode, with its 10 ns cycle, is held to the minimum ones only. Each figure counts from the copy's mean clock arrival.
 # The timer has times only at a net's driver and loads, so each figure takes
 # the end of the pin's net that is worse for the budget, and the wire of
 # that net counts against it.
@@ -478,6 +479,8 @@ dict for {key items} $results {
   set line [format "flat budget %s %s: %.1f ps at %s, budget %.1f ps" $session $label $figure $port $limit]
   if {$within} {
     puts $line
+  } elseif {$mode eq "shift" && $side eq "max"} {
+    puts "$line, not judged in shift mode"
   } else {
     puts "${prefix}FAIL $line"
     incr budget_failures

@@ -40,47 +40,48 @@ if {![info exists no_drivers]} {
 }
 set_load 10 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers. The minimum
-# delays are the top's earliest launch at FF, as the budgets document derives them.
+# Budgets count from the mean clock arrival at the registers, as the budgets
+# document derives them from the built top. A negative minimum output delay
+# is the time that the top's capture registers need the output held.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Request bus from the crossbar register beside the pin field
 set request_inputs [get_ports {req_valid req_first req_opcode req_hold req_slot req_mask req_port req_limit req_refuse req_beat}]
-set_input_delay {*}$outside -max 200 $request_inputs
+set_input_delay {*}$outside -max 600 $request_inputs
 set_input_delay {*}$outside -min 20 $request_inputs
-set_output_delay {*}$outside -max 100 [get_ports req_credit]
-set_output_delay {*}$outside -min 0 [get_ports req_credit]
+set_output_delay {*}$outside -max 300 [get_ports req_credit]
+set_output_delay {*}$outside -min -45 [get_ports req_credit]
 
 # Responses to and credits from the port strips at both die edges
 set response_outputs [get_ports {rsp_valid rsp_port rsp_desc}]
-set_output_delay {*}$outside -max 350 $response_outputs
-set_output_delay {*}$outside -min 0 $response_outputs
-set_input_delay {*}$outside -max 450 [get_ports rsp_credit]
+set_output_delay {*}$outside -max 625 $response_outputs
+set_output_delay {*}$outside -min -45 $response_outputs
+set_input_delay {*}$outside -max 525 [get_ports rsp_credit]
 set_input_delay {*}$outside -min 20 [get_ports rsp_credit]
 
 # Release report to the ownership table in the band
 set release_outputs [get_ports {release_done release_slot}]
 set_output_delay {*}$outside -max 200 $release_outputs
-set_output_delay {*}$outside -min 0 $release_outputs
+set_output_delay {*}$outside -min -45 $release_outputs
 
 # Error counts and injection with the register core
 set ecc_outputs [get_ports {ecc_corrected ecc_uncorrected ecc_inject_done}]
-set_output_delay {*}$outside -max 225 $ecc_outputs
-set_output_delay {*}$outside -min 0 $ecc_outputs
-set_input_delay {*}$outside -max 325 [get_ports ecc_inject]
+set_output_delay {*}$outside -max 300 $ecc_outputs
+set_output_delay {*}$outside -min -45 $ecc_outputs
+set_input_delay {*}$outside -max 475 [get_ports ecc_inject]
 set_input_delay {*}$outside -min 20 [get_ports ecc_inject]
 
 # Synchronized reset from the band
-set_input_delay {*}$outside -max 325 [get_ports rst_n]
+set_input_delay {*}$outside -max 850 [get_ports rst_n]
 set_input_delay {*}$outside -min 40 [get_ports rst_n]
 
 # Scan ports, wired to the top's south pins
 set scan_inputs [get_ports {scan_en test_mode scan_in}]
-set_input_delay {*}$outside -max 725 $scan_inputs
+set_input_delay {*}$outside -max 825 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 850 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+set_output_delay {*}$outside -max 875 [get_ports scan_out]
+set_output_delay {*}$outside -min -30 [get_ports scan_out]
 
 # On-chip variation
 set_timing_derate -early 0.95

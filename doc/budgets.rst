@@ -3,66 +3,58 @@ Partition port budgets
 
 Every input and output of ``cst_bank_group`` is registered at its pin field, on the south edge of
 the partition. A path across the partition boundary therefore runs from a register at the top,
-over a wire of the top, to a register just inside the pin field, or the other way round. The
-budgets below give the top its share of such a path, taken from the wire lengths of the planned
-floorplan, and leave the rest of the 1,111 ps cycle to the partition. The partition's constraints
-(``constraints/cst_bank_group.sdc``) and its sign-off configuration hold these figures, counted
-from the mean clock arrival at the partition's registers.
+over a wire of the top, to a register just inside the pin field, or the other way round. Each
+budget gives the top its share of such a path and leaves the rest of the 1,111 ps cycle to the
+partition, counted from the mean clock arrival at the partition's registers. The partition's
+constraints (``constraints/cst_bank_group.sdc``) and its sign-off configuration hold the figures,
+and the flat timing check (``make flat-timing``) holds every copy of the built top to them.
 
-Floorplan figures
------------------
+Planned budgets
+---------------
 
-The lengths are Manhattan distances in the planned die of about 312 x 260 um, from the centre of a
-partition's pin field to the unit at the other end, plus 38 um, half the width of the pin field,
-because one budget must hold for every pin of a bus. The worst of the four placements is taken,
-since one partition implementation serves all four.
+The first budgets came from the wire lengths of the planned floorplan: Manhattan distances from the
+centre of a partition's pin field to the unit at the other end, plus 38 um for half the pin field,
+at 0.75 ps per um of repeated M4 or M5 route at SS, plus 110 ps of clock to output of the top's
+register (25 ps of setup for an output), 5% late derate, 30 ps for the skew between the levels and
+about 15% on top. They assumed the request crossbar's output register beside each pin field
+(25 um away) and the reset synchronizers in the south channel.
 
-===============================================  ====================  ===========
-Far end at the top                               Placed at             Length (um)
-===============================================  ====================  ===========
-Request crossbar output register                 band, at the field    25
-Receive FIFOs of the far port strip              opposite die edge     289
-Ownership table                                  band, centre          139
-Register core and reset synchronizers            band, south channel   164
-Scan and test pins                               south edge            269
-===============================================  ====================  ===========
+Budgets from the built top
+--------------------------
 
-A wire at the top is taken at 0.75 ps per um at SS. That is an M4 or M5 route repeated every
-150 um or so with BUFx4f_ASAP7_75t_R, from the kit's figures of 20 ohm and 0.18 fF per um and the
-buffer's delay of 30 ps plus 1.6 ps per fF. The top's register adds 110 ps of clock to output
-(DFFHQNx1 at SS) to an input, and 25 ps of setup to an output.
+The built top does not place its registers where the plan put them. The crossbar registers of the
+east copies stand near the die centre, about 100 um from their pin fields, the strips' receive
+FIFO registers gather in the band, and the core reset reaches ``u_bank_group0`` through the band's
+reset tree. The top's repair works against the partition's timing views, not against the budgets,
+so its share of a path moves from one layout to the next. The flat timing at SS read that share at
+every partition pin in three built tops (layout runs 29, 30 and 31), and the budgets take the worst
+copy of the three with 30% on top, rounded up to 25 ps and never below the planned budget. The
+reset and the scan ports get 15% only, so that the partition keeps over 200 ps for them.
 
-Derivation
-----------
-
-The top's share is 1.05 times its delay (the late derate), plus 30 ps for the skew between the top's
-clock tree and the partition's at the pins. The budget adds about 15% and is rounded up to 25 ps.
-The scan ports start or end at the top's own pins, so their share begins with the top's port budget
-(445 ps in, 555 ps out), and only their wire gets the 15%.
-
-=================================================  ====  ======  =========  ======  =========
-Ports                                              Way   Wire    Top share  Budget  Partition
-                                                         (ps)    (ps)       (ps)    keeps (ps)
-=================================================  ====  ======  =========  ======  =========
-``req_*`` but ``req_credit``                       in    19      165        200     878
-``req_credit``                                     out   19      76         100     978
-``rsp_valid``, ``rsp_port``, ``rsp_desc``          out   217     284        350     728
-``rsp_credit``                                     in    217     373        450     628
-``release_done``, ``release_slot``                 out   104     165        200     878
-``ecc_corrected``, ``ecc_uncorrected``,            out   123     185        225     853
+=================================================  ====  =======  =========  ======  =========
+Ports                                              Way   Planned  Top share  Budget  Partition
+                                                         (ps)     (ps)       (ps)    keeps (ps)
+=================================================  ====  =======  =========  ======  =========
+``req_*`` but ``req_credit``                       in    200      460        600     478
+``req_credit``                                     out   100      229        300     778
+``rsp_valid``, ``rsp_port``, ``rsp_desc``          out   350      481        625     453
+``rsp_credit``                                     in    450      399        525     553
+``release_done``, ``release_slot``                 out   200      149        200     878
+``ecc_corrected``, ``ecc_uncorrected``,            out   225      219        300     778
 ``ecc_inject_done``
-``ecc_inject``                                     in    123     275        325     753
-``rst_n``                                          in    123     275        325     753
-``scan_en``, ``test_mode``, ``scan_in``            in    202     687        725     353
-``scan_out``                                       out   202     797        850     228
-=================================================  ====  ======  =========  ======  =========
+``ecc_inject``                                     in    325      348        475     603
+``rst_n``                                          in    325      733        850     228
+``scan_en``, ``test_mode``, ``scan_in``            in    725      769        825     253
+``scan_out``                                       out   850      786        875     203
+=================================================  ====  =======  =========  ======  =========
 
-The last column is what the partition has for its own part of the path: the cycle less the 33 ps of
-setup uncertainty and the budget. Every port but the scan ports leaves it over 600 ps for a port
-buffer, the wire to its register and that register's setup or clock to output. The scan ports
-toggle only while the chains shift at 100 MHz. Their budgets matter only in the flow's constraints,
-which time the scan inputs at the functional clock. Both modes hold ``scan_en`` and ``test_mode``
-constant, so the flow times no path from them.
+The last column is what the partition has for its own part: the cycle less the 33 ps of setup
+uncertainty and the budget. The partition needs little of it, because each port meets its register
+a buffer or two inside the pin field. With the planned budgets, layout run 28 had at least 480 ps
+of setup slack on every functional port path and 658 ps from ``rst_n``, whose synchronous reset
+reaches every register. The scan ports toggle only while the chains shift at 100 MHz. Their
+budgets matter only in the flow's constraints, which time the scan inputs at the functional clock.
+Both modes hold ``scan_en`` and ``test_mode`` constant, so the flow times no path from them.
 
 Minimum delays
 --------------
@@ -81,18 +73,24 @@ FF in functional mode on their extracted wires:
   partition's registers (a strip's credit register against ``u_bank_group1``).
 - The shortest wire adds nothing that is counted.
 
-The top's floor is therefore 26 + 9 - 18 = 17 ps, and the earliest input that the routed top
-actually gave was 30.7 ps after the mean arrival (``rsp_credit`` of ``u_bank_group1``), or 31.9 ps
-on the request bus. The budget is 20 ps for the request bus, ``rsp_credit`` and ``ecc_inject``.
-The reset leaves the band's reset synchronizer through a buffer tree of at least two buffers of
-about 12 ps each, so ``rst_n`` gets 40 ps. The top holds to these figures by its own hold repair,
-which reads the partition's views, and the flat timing check compares every copy's pins with them.
+The top's floor is therefore 26 + 9 - 18 = 17 ps. The budget is 20 ps for the request bus,
+``rsp_credit`` and ``ecc_inject``. The reset leaves the band's reset synchronizer through a buffer
+tree of at least two buffers of about 12 ps each, so ``rst_n`` gets 40 ps. The top holds to these
+figures by its own hold repair, which reads the partition's views. In the flat timing of layout
+runs 28 and 29 the earliest inputs came 42.1 ps after the mean arrival on the request bus, 46.9 ps
+on ``rsp_credit``, 48.4 ps on ``ecc_inject`` and 100.7 ps on ``rst_n``.
 
 The scan inputs keep a minimum of 0, because a chain can enter a partition straight from the
 previous partition's ``scan_out`` with no gate between, and the few buffers that this costs stand
-in four chains only. Outputs keep a minimum of 0: every output comes from a register, which holds
-its value for its clock to output after the edge, and the top's repair covers its own capture
-registers.
+in four chains only.
+
+For an output, the minimum is the time that the top's capture registers need the value held after
+the mean arrival, given as a negative output delay. The top's tree clocks some of its strip and
+register-core registers later than the partition's registers, so the built tops needed the
+outputs held beyond the hold uncertainty by 13.4 ps (layout run 29), 34.4 ps (run 30) and 42.8 ps
+(run 32, ``rsp_desc`` of ``u_bank_group3``). The functional outputs therefore have a minimum of
+-45 ps, and ``scan_out`` -30 ps. The partition of run 32 holds its functional outputs 63 ps past
+its mean arrival and the hold uncertainty, so this costs no buffers.
 
 Drivers and loads
 -----------------

@@ -16,56 +16,56 @@ sdc = ["constraints/cst_bank_group_func.sdc"]
 name = "shift"
 sdc = ["constraints/cst_bank_group_shift.sdc"]
 
-# Port budgets from the top's wire lengths, as derived in "Partition port budgets"
+# Port budgets from the built top, as derived in "Partition port budgets"
 [[timing.port]]
 name = ["req_credit"]
-output_ns = [0.0, 0.100]
+output_ns = [-0.045, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
 name = ["req_*"]
-input_ns = [0.020, 0.200]
+input_ns = [0.020, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["rsp_credit"]
-input_ns = [0.020, 0.450]
+input_ns = [0.020, 0.525]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["rsp_*"]
-output_ns = [0.0, 0.350]
+output_ns = [-0.045, 0.625]
 load_ff = 10.0
 
 [[timing.port]]
 name = ["release_*"]
-output_ns = [0.0, 0.200]
+output_ns = [-0.045, 0.200]
 load_ff = 10.0
 
 [[timing.port]]
 name = ["ecc_inject"]
-input_ns = [0.020, 0.325]
+input_ns = [0.020, 0.475]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ecc_*"]
-output_ns = [0.0, 0.225]
+output_ns = [-0.045, 0.300]
 load_ff = 10.0
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.040, 0.325]
+input_ns = [0.040, 0.850]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out"]
-output_ns = [0.0, 0.850]
+output_ns = [-0.030, 0.875]
 load_ff = 10.0
 
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in"]
-input_ns = [0.0, 0.725]
+input_ns = [0.0, 0.825]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
