@@ -89,8 +89,11 @@ the mean arrival, given as a negative output delay. The top's tree clocks some o
 register-core registers later than the partition's registers, so the built tops needed the
 outputs held beyond the hold uncertainty by 13.4 ps (layout run 29), 34.4 ps (run 30) and 42.8 ps
 (run 32, ``rsp_desc`` of ``u_bank_group3``). The functional outputs therefore have a minimum of
--45 ps, and ``scan_out`` -30 ps. The partition of run 32 holds its functional outputs 63 ps past
-its mean arrival and the hold uncertainty, so this costs no buffers.
+-45 ps, and ``scan_out`` -30 ps. The partition's output registers sit close to the pin field and
+hold their outputs about 30 ps on their own, so the partition of run 32 carries 359 hold buffers
+at its outputs for this budget, and then holds them 63 ps past its mean arrival and the hold
+uncertainty. The top could instead buffer its own capture registers, for about as many cells in
+all, but the budget keeps one partition implementation valid in every placement of the top.
 
 Drivers and loads
 -----------------
