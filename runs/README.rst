@@ -352,3 +352,36 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 324.86 x 269.46 um, 73.5%
      - Hold buffers and the partition outline
+   * - 30
+     - both
+     - final and GDS, port budgets from the top of run 29, minimum output -30 ps
+     - 8.7 (partition), 85.9 (top)
+     - 0
+     - 10.7, 12.3
+     - 8.7, 85.9
+     - not kept
+     - 0
+     - 139.91 x 101.52 um, 57.0%
+     - Hold buffers and the partition outline
+   * - 31
+     - both
+     - final and GDS, minimum output -45 ps
+     - 9.8, 67.7
+     - 0
+     - 9.7, 12.7
+     - 9.8, 67.7
+     - not kept
+     - 0
+     - not kept
+     - Hold buffers and the partition outline
+   * - 32
+     - both
+     - final and GDS, port budgets from the worst of runs 29 to 31 with 30% on top
+     - 7.7, 71.3
+     - 0
+     - 10.1, 13.4
+     - 7.7, 71.3
+     - not kept
+     - 0
+     - 139.70 x 101.52 um, 57.2%; top 324.86 x 269.46 um, 73.4%
+     - Hold buffers and the partition outline

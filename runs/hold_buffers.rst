@@ -172,3 +172,32 @@ layout read setup +67.0 ps at SS and hold +8.6 ps at FF.
 Placed cells for the whole unit are 43,692 at the top and 4 x 29,997 in the partitions, 163,680
 in all, against the requirements' estimate of about 104,000. Synthesis gives 23,840 and 4 x 23,801
 (119,044), and the rest are taps, the clock trees and the repair buffers above.
+
+Budgets from the built top
+--------------------------
+
+The flat timing check then held every copy to its port budgets, and the planned budgets failed on
+the built top (see the budgets document). Runs 30 to 32 took the budgets from the built tops and
+gave the functional outputs a minimum of -45 ps. In the final layouts of run 32 the partition has
+2,549 hold buffers, 359 of them at its outputs for the new minimum, 191 behind its inputs, 174 on
+scan links and 36 at macro inputs. The rest (1,789) sit on register-to-register paths, more than
+in run 28 because synthesis and placement moved with the new constraints. The top has 2,827,
+1,741 of them behind the sub-core inputs and 73 on scan links. Run 32 fills 57.2% of the
+partition's core (die 140.56 x 102.60 um, 14,422 um2) and places 30,822 cells in the partition
+and 42,043 at the top, 165,331 for the whole unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers, run 32
+     - Partition
+     - Top
+   * - Hold, all
+     - 2,549 (201.4 um2)
+     - 2,827 (251.6 um2)
+   * - Setup, all
+     - 1,969 (161.5 um2)
+     - 4,405 (352.8 um2)
+   * - Setup, scan enable tree
+     - 422 (40.1 um2)
+     - 260 (21.0 um2)
