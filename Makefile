@@ -41,12 +41,16 @@ check-early: early
 check: check-function-ci check-flow check-early
 	@echo "check: every step passed"
 
-# Every level from a clean checkout to GDS, the sign-off command on each, then the own checks
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# then the own checks and the checks of the hand-off views. A release run
+# sets SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: signoff-cst_bank_group signoff-cst_top
 	$(MAKE) own-checks
+	$(MAKE) handoff-check
 
 signoff-cst_bank_group: handoff-cst_bank_group
-	signoff run signoff/cst_bank_group.toml -j $(THREADS) --out build/signoff/cst_bank_group
+	signoff run signoff/cst_bank_group.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cst_bank_group
 
 signoff-cst_top: signoff-cst_bank_group handoff-cst_top
-	signoff run signoff/cst_top.toml -j $(THREADS) --out build/signoff/cst_top
+	signoff run signoff/cst_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cst_top
