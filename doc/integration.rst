@@ -1,40 +1,56 @@
 Integration of tipperary-cst
 ============================
 
-``cst_top`` is delivered as a hard macro for the shader core, with the four bank group partitions
-and the two queue macros inside it. Its outline is given in "Floorplan of tipperary-cst", section
-Top level. It routes on M1 to M7 and takes power on M9. The ports, the operations and the registers
-are specified in "Interface of tipperary-cst". The README's table of targets gives the measured
-figures and says whether the unit is signed off. The top level is not signed off yet, so treat its
-outline and timing as provisional.
+``cst_top`` is delivered as a hard macro for the shader core. It holds the four bank group
+partitions ``cst_bank_group`` and the two queue macros, routes on M1 to M7 and takes power on M9.
+The ports, operations and registers are specified in "Interface of tipperary-cst", and the pin
+sides and bus routes in "Floorplan of tipperary-cst". The README's table of targets gives the
+measured figures and the sign-off state of each level.
+
+You place ``cst_top`` from its hand-off views, which ``make handoff`` builds from the routed
+databases. The same views of ``cst_bank_group`` are delivered too, for flat timing of the
+partitions inside the top and for a rebuild of the top.
 
 Clocks and resets
 -----------------
 
 Drive ``core_clk`` at up to 900 MHz and ``hclk`` at up to 450 MHz. The unit assumes no phase or
-frequency relation between them, so they may come from unrelated sources. Every port except AHB-Lite
-is timed to ``core_clk``, and AHB-Lite to ``hclk``.
+frequency relation between them, so they may come from unrelated sources. Every port except
+AHB-Lite is timed to ``core_clk``, and AHB-Lite to ``hclk``.
+
+The port budgets below count from the mean clock arrival at the unit's registers. Your clock tree
+must therefore bring the sub-cores' port registers and the register fabric's to the arrival that
+the macro's registers see. The timing views give the insertion delay from each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the constraints name the register
+whose arrival is the mean. The figures below are read from the views of the run given under Checks,
+at zero input transition for the rising edge.
+
+=================================  ==========  ==========  ==========  =======================
+Clock pin                          SS (ps)     TT (ps)     FF (ps)     Mean register arrival
+                                                                       at SS (ps)
+=================================  ==========  ==========  ==========  =======================
+``cst_top`` ``core_clk``           327 to 415  245 to 307  198 to 246  416.6
+``cst_top`` ``hclk``               49 to 53    37 to 39    30 to 32    63.3
+``cst_bank_group`` ``core_clk``    183 to 257  136 to 190  109 to 153  212.2
+=================================  ==========  ==========  ==========  =======================
 
 ``core_rst_n`` and ``hresetn`` are active low and may assert and release at any time, because each
 is synchronized inside the unit. Hold each one low for at least the length given in "Interface of
 tipperary-cst", section Clocks and resets, with the clocks named there running. Either reset may be
-used alone, and each is taken from its synchronizer in every mode, test included.
+used alone, and each is taken from its synchronizer in every mode, test included. Treat both as
+asynchronous inputs in your constraints. Inside the macro their wires to the synchronizers are
+bounded at 1,111 ps without a hold check.
 
 While the core is in reset, every ``scN_req_ready`` and ``scN_rsp_valid`` is low. After
 ``core_rst_n`` rises, ``scN_req_ready`` comes up a few ``core_clk`` cycles later, and a sub-core may
-offer its first flit at any time, since it is taken once ready is high. Register accesses go on
-ending with ERROR for a short window after the core reset ends, because the register slave sees the
-core leave reset only through a second synchronizer in ``hclk``. Software that writes the depth
-limits after a core reset should therefore retry an access that ends with ERROR. The interface gives
-the cycle counts of both. A fabric reset alone leaves the depth limits and the ECC counts as they
-were, and the slave takes a transfer from the first ``hclk`` cycle after ``hresetn`` rises.
+offer its first flit at any time. Register accesses go on ending with ERROR for a short window after
+the core reset ends, because the register slave sees the core leave reset only through a second
+synchronizer in ``hclk``. Software that writes the depth limits after a core reset should retry an
+access that ends with ERROR. A fabric reset alone leaves the depth limits and the ECC counts as
+they were.
 
 Port timing budgets
 -------------------
-
-The unit is built to the budgets below. They count from the mean arrival of the
-clock at the unit's port registers, so the chip's clock tree must bring the sub-cores' port
-registers and the register fabric's to that same arrival.
 
 =============  ========  ================  =================  =================  ====
 Ports          Clock     Input delay (ps)  Output delay (ps)  Driver assumed     Load
@@ -51,13 +67,13 @@ For a sub-core this means:
 * It has 555 ps from the unit's pin to the setup of its own registers for ``scN_req_ready``,
   ``scN_rsp_valid`` and ``scN_rsp_desc``.
 * With minimum delays of 0, the unit meets hold for inputs that change right at the clock edge,
-  and the sub-core's registers must meet hold on the unit's clock-to-output alone.
+  and the sub-core's registers must meet hold on the unit's clock to output alone.
 
-The AHB-Lite fabric has 1,220 ps of the 2,222 ps cycle on each side in the same way. The partitions'
-own port budgets are internal to the unit and are given in "Partition port budgets".
+The AHB-Lite fabric has 1,220 ps of the 2,222 ps cycle on each side in the same way. The
+partitions' own budgets are internal to the unit and are derived in "Partition port budgets".
 
-Pins
-----
+Pins and placement
+------------------
 
 =====================================================  =========  ======
 Pins                                                   Edge       Layers
@@ -69,10 +85,11 @@ Pins                                                   Edge       Layers
 ``VDD``, ``VSS``                                       whole die  M9
 =====================================================  =========  ======
 
-Each sub-core has 395 pins, so each of the west and east edges carries 790. Sub-cores 0 and 1 must
-sit to the west of the unit and 2 and 3 to the east, because the buses run straight from those pins
-to the port strips. Bits 63:54 of every lane in ``scN_req_data`` are reserved and dropped at the
-port register, and may be driven with any value.
+Place the macro with sub-cores 0 and 1 to its west and 2 and 3 to its east, because the buses run
+straight from those pins to the port strips. Each sub-core has 395 pins. Bits 63:54 of every lane
+in ``scN_req_data`` are reserved, connect to nothing inside the macro, and may be driven with any
+value. The abstract blocks every layer from M1 to M9 over the whole outline, so nothing of yours
+may route across the macro, and you reach it only at its pins.
 
 What a sub-core must do
 -----------------------
@@ -88,51 +105,210 @@ What a sub-core must do
 
 A long stall of ``scN_rsp_ready`` first fills the port's queue of 16 descriptors, then the receive
 FIFOs, and then stops the bank groups that are sending to that side. Other ports whose work is in
-those bank groups wait too. Once ``scN_rsp_ready`` returns, the port reads back one queued
-descriptor every 4 cycles, so a full queue drains in about 64 cycles, and then full rate follows.
+those bank groups wait too. Once ``scN_rsp_ready`` returns, a full queue drains in about 64 cycles,
+and then full rate follows.
 
 Scan
 ----
 
 Connect ``scan_in[5:0]`` and ``scan_out[5:0]`` to the chip's scan controller. Chain g (0 to 3) runs
-through the four chains of bank group g in series, each of 1,998 or 1,999 registers in the
-partition's layout. Chain 4 runs through the top's ``core_clk`` registers and chain 5 through its
-``hclk`` registers. The lengths of the top chains as the layout built them are given in "Floorplan
-of tipperary-cst", section Scan chains. Shift at up to 100 MHz on both clocks with ``scan_en``
-high, and hold ``scan_en`` low in functional operation. The reset synchronizers are in the chains,
-so the resets are controlled through them during test. ``test_mode`` is read by no logic, and you
-may drive it as your test controller drives its test mode signal or tie it low. The kit's scan flop
-has only an inverted output, so every chain inverts the data at each flop.
+through the four chains of bank group g in series, chain 4 through the top's ``core_clk`` registers
+and chain 5 through its ``hclk`` registers. Their lengths are given in "Specification of
+tipperary-cst", section Clocks, resets and test. Shift at up to 100 MHz on both clocks with
+``scan_en`` high, and hold ``scan_en`` low in functional operation. The reset synchronizers are in
+the chains, so the resets are controlled through them during test. ``test_mode`` is read by no
+logic, and you may drive it from your test controller or tie it low. The kit's scan flop has only
+an inverted output, so every chain inverts the data at each flop.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are an M8 and M9 mesh over the whole die, with pins on M9. Connect the chip's
-grid to these pins. The unit's static IR drop budget is 3% below these pins (1% in the partitions
-and 2% at the top), so the chip's own drop down to M9 comes on top of it. The drop is computed from
-the macro power assumed in "Specification of tipperary-cst", section Memories, and the cell activity
-of the testbench's workload run, and is an estimate.
+``VDD`` and ``VSS`` are vertical M9 straps 1.6 um wide, 21.6 um apart for each net, over the whole
+height of the die. Connect the chip's grid to them. The unit's static IR drop budget is 3% below
+these pins (1% in the partitions and 2% at the top), so the chip's own drop down to M9 comes on top
+of it. The drop is computed from the macro power assumed in "Specification of tipperary-cst",
+section Memories, and the workload's cell activity, and is an estimate.
 
 Hand-off views
 --------------
 
-``make handoff-cst_bank_group`` and ``make handoff-cst_top`` build the views of each level from its
-routed database, in ``build/cst_bank_group`` and ``build/cst_top``.
+``make handoff`` writes the views of each level into ``build/handoff/cst_top`` and
+``build/handoff/cst_bank_group``, with a ``SHA256SUMS`` file in each. A view is rebuilt when the
+content of the routed database, the scripts or the constraints it comes from changes.
 
-=========  ===================================================================================
-View       Contents
-=========  ===================================================================================
-GDS        ``cst_top`` merged with the partitions' layouts (``6_final.gds``), and the partition
-           alone. The macros are empty cells, because the kit has no layout of them.
-LEF        The partition's abstract as the top uses it. No abstract of ``cst_top`` is built yet.
-Liberty    The partition at SS, TT and FF, each written in a session of its own. Paths into and
-           out of the macros rest on typical-only views and are estimates. No timing view of
-           ``cst_top`` is built yet.
-Netlist    The final Verilog netlist of each level, scan chains included.
-SPEF       The extracted parasitics of each level, for flat timing of the partitions inside the
-           top.
-SDC        The constraints of each level as the flow read them after the clock tree.
-=========  ===================================================================================
+=======  ========================  ====================================================  ===============================
+View     Files                     Made by                                               Checked by
+=======  ========================  ====================================================  ===============================
+GDS      ``LEVEL.gds``             the final DEF with the cells' layouts, and at the     KLayout, against the LEF
+                                   top each partition copy filled from the partition's
+                                   GDS
+LEF      ``LEVEL.lef``             the router's abstract of the final database           KLayout, against the GDS and
+                                                                                         the final DEF
+Liberty  ``LEVEL_ss.lib``,         the router's timing model on the extracted wires,     OpenSTA, against the netlist on
+         ``_tt.lib``, ``_ff.lib``  one corner a session                                  its parasitics
+Netlist  ``LEVEL.v``               the final netlist, scan chains included, without      equivalence with the RTL
+                                   fillers and taps
+SPEF     ``LEVEL_ss.spef``,        the final stage's extraction                          OpenSTA, read back onto the
+         ``_tt.spef``,                                                                   netlist
+         ``_ff.spef``
+SDC      ``LEVEL_func.sdc``,       the mode's constraints as the router reads them on    OpenSTA, against the project's
+         ``LEVEL_shift.sdc``       the routed tree                                       constraints of that mode
+=======  ========================  ====================================================  ===============================
 
-The flat timing reports across both levels and the document "Partition port budgets" go with the
-views.
+Each timing model is written in a session with only its corner loaded, because with several
+corners loaded the fast view takes the slow delays. The constraints are read without their input
+drivers there, since the model would count a driver into every arc. The LEF is written at SS and
+blocks every layer that the level uses over its whole outline, leaving only the pins open.
+
+In the SDC views the port budgets count from a register that no clock gate drives, the one whose
+clock arrival lies nearest the mean that the constraints take. OpenSTA passes no clock edge through
+a gate whose test enable is held at 1, so in the shift mode a budget counted from a gated register
+would time nothing there. In the run below the register taken instead lay within 0.01 ps of the
+arrival of the one that the constraints chose, at both levels. The written constraints keep no
+comments, and the reasons for their exceptions are given in ``constraints/``.
+
+Checks
+~~~~~~
+
+``make handoff-check`` checks every view with a tool other than the one that wrote it, and lists
+each check's result. A check that cannot read its input or finds no result fails. The logs and
+reports are kept in ``build/checks/views/LEVEL``.
+
+* The LEF check reads the LEF, the final DEF and the GDS in KLayout. It compares the outlines and
+  every pin's shapes by name, finds each GDS pin label on a shape of its own pin in the LEF, and
+  fails where the LEF leaves open a metal layer that the GDS uses.
+* The Liberty check times the netlist on its parasitics in one OpenSTA session and the model alone
+  in a wrapper with the netlist's ports in another, at the same corner and with the constraints the
+  model was written from. Port delays count from the clock edge at the clock pin in both, because
+  the model has no registers to take a mean arrival from. Every port's worst setup and hold slack
+  must agree within 5 ps. The models' clock to output arcs hold no derate of their own, so read
+  the models with the constraints' 5% OCV derate, as the checks do.
+* The netlist check proves the final netlist equal to the RTL with ``scan_en`` held at 0 and
+  ``scan_out`` taken off both designs. At the top, the partitions and the queue macros are compared
+  at their pins, and glitches and crossings are not checked.
+* The SPEF check reads each corner's file onto the netlist. Every driver of a net with a load must
+  be annotated, and the reader must not complain.
+* The SDC check times the netlist at SS with the view and, in another session, with the project's
+  constraints of the mode. The clocks and the case analysis must be the same, and every port's
+  slack and the level's worst slack must agree within 5 ps. Both sessions time with the scan
+  controls free, because of the clock gate behaviour above.
+
+``make handoff-check-negative`` runs each check once on a bad copy of a partition view, made by a
+script in ``tests/cases``, and passes only where the check fails on the expected line.
+
+The following results come from one run of the ``handoff-check`` and ``handoff-check-negative``
+targets started at commit 460619a, on the views whose checksums are listed below.
+
+==================  ==============================================  ==============================================
+Check               ``cst_bank_group``                              ``cst_top``
+==================  ==============================================  ==============================================
+LEF                 pass, 396 pins, 140.562 x 102.600 um            pass, 1,686 pins, 325.728 x 270.540 um
+Liberty, SS         pass, largest difference 0.5 ps                 fail, 20 figures tighter by up to 10.8 ps
+Liberty, TT         pass, largest difference 0.3 ps                 fail, 13 figures tighter by up to 7.4 ps
+Liberty, FF         pass, largest difference 0.2 ps                 fail, 3 figures tighter by up to 5.5 ps
+Netlist             pass, equivalent                                pass, equivalent
+SPEF, each corner   pass, 382 drivers of unloaded nets left out     pass, 197 drivers of unloaded nets left out
+SDC, func           pass, largest difference 1.1 ps                 pass, largest difference 0.4 ps
+SDC, shift          pass, largest difference 1.1 ps                 pass, largest difference 0.4 ps
+==================  ==============================================  ==============================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Bad copy
+     - Line on which the check failed
+   * - LEF 0.432 um wider, with ``core_clk`` moved 0.144 um
+     - ``FAIL lef cst_bank_group: outline (0.000, 0.000) to (140.994, 102.600) um in the LEF,
+       (0.000, 0.000) to (140.562, 102.600) um in the DEF``, and the pin against the DEF and the GDS
+   * - SS Liberty with every setup constraint 20 ps longer
+     - ``FAIL liberty cst_bank_group SS: 277 port figures differ by more than 5.0 ps or are
+       missing``
+   * - Netlist with one inverter before a register turned into a buffer
+     - ``FAIL netlist cst_bank_group: exit 1 of the equivalence check``
+   * - SS SPEF without one loaded net
+     - ``FAIL spef cst_bank_group SS: 1 drivers of loaded nets have no parasitics``
+   * - func SDC with the input delay of ``ecc_inject[0]`` 100 ps longer
+     - ``FAIL sdc cst_bank_group func: setup of ecc_inject[0] is 381.8 ps in the view and 480.8 ps
+       in the constraints``
+
+The top's timing model fails its check. Its arcs are tighter than OpenSTA's timing of the netlist
+on some AHB-Lite inputs and on the header, valid and ``rsp_ready`` inputs of the sub-core ports,
+and never looser. The router's own timing of the same netlist, parasitics and constraints gives
+the model's figures exactly (hold of ``ahb_haddr[6]`` at SS, 39.3 ps, where OpenSTA reads
+45.6 ps). On that path the two timers take different arcs of one AO32x1 cell, 24.8 ps in the router
+and 30.5 ps in OpenSTA, with the same input transition and load. The model is therefore
+pessimistic by up to 10.8 ps on those ports when you time with OpenSTA. The partition's model,
+whose port paths end at registers next to the pins, agrees within 0.5 ps at every corner.
+
+Sizes and checksums
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-table`` prints this table for the current views. It is refreshed at release.
+
+.. Generated by flow/common/views_table.py (make handoff-table) from build/handoff,
+   commit 460619afab67, working tree with local changes. Do not edit by hand.
+
+===========================================  ===========  ====================================================================
+File                                         Bytes        SHA-256
+===========================================  ===========  ====================================================================
+``cst_bank_group/cst_bank_group.gds``         52,537,964  ``2242b3c243f06719cdcb39e25c461daa80ff0c31984d6a83a1880367f56af06d``
+``cst_bank_group/cst_bank_group.lef``             61,490  ``e596b45ff3b2fe10f7047d22390791f98d3dd159a82e8b8df48d51cacd0604e7``
+``cst_bank_group/cst_bank_group.v``            3,793,404  ``9f159bd64b97df9bc551bd39895083e18be71fc633ad2802c85c343cd640f1f9``
+``cst_bank_group/cst_bank_group_ff.lib``       1,094,313  ``2d1844023115f501c48b34584f18e6dc6113dae3dd30f84f588024f1ff4f33df``
+``cst_bank_group/cst_bank_group_ff.spef``     33,375,969  ``d5121c18c07f28eacc4ca5f94e68d34c2d887da51685322e57321595ce97e8e4``
+``cst_bank_group/cst_bank_group_func.sdc``       182,471  ``5e07abfc4061cb99de39e3c812d177eb09b1104da0d4cccda09c848b30fcd450``
+``cst_bank_group/cst_bank_group_shift.sdc``      182,472  ``69670d547fd583458d9b2dda7b90e831e486e96ea9328772bd8c817805e20be9``
+``cst_bank_group/cst_bank_group_ss.lib``       1,118,013  ``9521255a84e0093c70c69af7d51a7baa68da6fd4298ab57b1608de9442a5cd0b``
+``cst_bank_group/cst_bank_group_ss.spef``     33,375,969  ``d5121c18c07f28eacc4ca5f94e68d34c2d887da51685322e57321595ce97e8e4``
+``cst_bank_group/cst_bank_group_tt.lib``       1,096,215  ``21aa32640e70e63fdf12acbbbf7d86634066b58debcc8fff846b57d4c1ddb12e``
+``cst_bank_group/cst_bank_group_tt.spef``     33,375,969  ``d5121c18c07f28eacc4ca5f94e68d34c2d887da51685322e57321595ce97e8e4``
+``cst_top/cst_top.gds``                      155,920,254  ``1218dc4ae1f4a86972c69490d032e5bfadfd87870b8c097623988378ca5bb137``
+``cst_top/cst_top.lef``                          275,882  ``975e1a6cc399889f6d8eef745880acaf6006189c57d549fd367fc143c931809a``
+``cst_top/cst_top.v``                          4,445,762  ``6546beaa394a3c95e73de0cc61f869eed082765681de77614d260f5a0bb5826c``
+``cst_top/cst_top_ff.lib``                     4,248,382  ``9a4538cc4012c9c2cf6c5bac761a488bddab3f06a71bffc56b6f54ce136cc370``
+``cst_top/cst_top_ff.spef``                   73,746,153  ``0714cfecef7a2a14f2bf25f90b3675d2bf04884571b7aef341334efc226f791e``
+``cst_top/cst_top_func.sdc``                     762,591  ``26e378cc45443e0b587dc7f1b64bae4c0824e50c8f863534bac7cc6e1da0fed3``
+``cst_top/cst_top_shift.sdc``                    762,593  ``9756fa0e51c2168ea50ca6963c2211618119af44eda8d420c3aa1177164f9195``
+``cst_top/cst_top_ss.lib``                     4,183,184  ``70fe03b574d4d3bd8b448a1ea4e816a9e55a3319f9a23c1b1bbca78ce63bdd86``
+``cst_top/cst_top_ss.spef``                   73,746,153  ``0714cfecef7a2a14f2bf25f90b3675d2bf04884571b7aef341334efc226f791e``
+``cst_top/cst_top_tt.lib``                     4,230,525  ``f94b7a0e132ca17cef521b99295f0ba2e68ec43d6796d1c4958fc0b78e9c5035``
+``cst_top/cst_top_tt.spef``                   73,746,153  ``0714cfecef7a2a14f2bf25f90b3675d2bf04884571b7aef341334efc226f791e``
+===========================================  ===========  ====================================================================
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+* The SRAM macros have typical-only Liberty views, derated by 10% in the constraints at every
+  corner. Arcs into and out of the macros, and every figure that rests on them, are estimates.
+* The kit has no layout of the macros, so they are empty cells in the GDS, and DRC and LVS take
+  them as black boxes at their LEF pins.
+* The kit's extraction rules hold one RC corner. The SS, TT and FF parasitics are therefore the same
+  extraction, and their checksums are equal.
+* The top's timing model fails its check, as described above. It also leaves out the
+  constraints' exceptions with ``-to``, the bounds on the crossings between ``core_clk`` and
+  ``hclk``, so a port that is timed to both clocks (``scan_en``, ``test_mode``) may read tighter
+  through the model than it is.
+* The model cannot hold the bound on ``core_rst_n`` and ``hresetn``, a ``set_max_delay
+  -ignore_clock_latency`` to their synchronizers, because its arcs count from the clock pin. Their
+  arcs are not compared in the check. Treat both resets as asynchronous inputs.
+* The views describe the layouts of the run above. After a new layout, run ``make handoff`` and
+  ``make handoff-check`` again and refresh the table.
+
+Partition copies
+----------------
+
+For flat timing across both levels, or a rebuild of the top, the partition's views serve all four
+copies. ``u_bank_group0`` (north-west) and ``u_bank_group1`` (north-east) are placed R0, and
+``u_bank_group2`` (south-west) and ``u_bank_group3`` (south-east) MX, so that every pin field faces
+the band. A copy's origin must lie a whole multiple of 0.432 um from the top's core corner in x
+(sites and M5 tracks) and of 0.54 um in y (row pairs), so that its pins stay on the top's tracks in
+both orientations. The origins of the current layout are given in "Floorplan of tipperary-cst",
+section Copies of the partition.
+
+Read the partition's netlist once and its parasitics for each copy under the copy's instance name
+(``read_spef -path u_bank_group0``). The partition's supply pins are horizontal M6 straps, 0.288 um
+wide and 5.4 um apart, which the top's M7 straps cross. Its ``rst_n`` is the core reset that the
+top has already synchronized, registered once more inside. Its four chains run from
+``scan_in[3:0]`` to ``scan_out[3:0]`` on ``core_clk``, and the top strings them in series. The
+budgets of the partition's ports are derived in "Partition port budgets".
