@@ -34,8 +34,10 @@ Clock pin                          SS (ps)     TT (ps)     FF (ps)     Mean regi
 ``cst_bank_group`` ``core_clk``    183 to 257  136 to 190  109 to 153  212.2
 =================================  ==========  ==========  ==========  =======================
 
-``core_rst_n`` and ``hresetn`` are active low and may assert and release at any time, because each
-is synchronized inside the unit. Hold each one low for at least the length given in "Interface of
+``core_rst_n`` and ``hresetn`` are active low and may assert at any time, because each is
+synchronized inside the unit. ``core_rst_n`` may also release at any time. Release ``hresetn`` just
+after a rising edge of ``hclk``, as AHB-Lite requires, because an address phase in the first edges
+after a release near an edge ends with OKAY and has no effect. Hold each one low for at least the length given in "Interface of
 tipperary-cst", section Clocks and resets, with the clocks named there running. Either reset may be
 used alone, and each is taken from its synchronizer in every mode, test included. Treat both as
 asynchronous inputs in your constraints. Inside the macro their wires to the synchronizers are
