@@ -46,8 +46,9 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
      - high
      - The table uses fakeregfile_32x46 (1R1W, write mask). Group k+1 reads while group k writes,
        with forwarding from the write to the read.
-     - ``+test=split`` (hold RETURNs with 8 hitting groups back to back), ``+test=overwrite``,
-       pipeline model
+     - ``+test=split`` (hold RETURNs with 8 hitting groups back to back), ``+test=reconverge``
+       (one continuation in adjacent groups of back-to-back RETURNs), ``+test=overwrite``, pipeline
+       model
    * - DR-4
      - RETURN A (hold set) allocates continuation Y in a late group. RETURN B (hold clear) to the
        same slot matched early, missed Y and resumed its own lanes alone, leaving A's lanes parked
@@ -55,7 +56,8 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
      - high
      - No group is matched early. Every group passes the table stage in order and sees the
        updates of every earlier group.
-     - ``+test=reconverge``, pipeline model
+     - ``+test=reconverge`` (including a tag freed by one group and missed by the next), pipeline
+       model
    * - DR-5
      - Two stalled ports of one side receive descriptors in the same cycle, but the queue pair had
        one write port and the bank groups could not be stopped. A bypassing descriptor could also
@@ -71,8 +73,9 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
      - high
      - ``cst_clock_gate`` opens while reset is asserted, and the minimum reset length counts the
        gate.
-     - ``+test=resets`` (core reset with a held ingress flit), four-state simulation after the
-       minimum reset
+     - ``+test=resets`` (core reset with a held ingress flit), the ports checked quiet from the
+       third edge of every core reset to the third after it, the partition pin monitor of
+       ``make sim``, four-state simulation after the minimum reset
    * - DR-7
      - An AHB-Lite read of a core-domain count waits for its handshake when the core reset asserts.
        The fabric side never learned of it and held ``ahb_hreadyout`` low.
@@ -89,7 +92,8 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
      - The project writes its own models of all three macros, with overwrite under the write
        mask.
      - ``+test=overwrite`` on the RTL, and on the partition's synthesized and final netlists in its
-       whole sign-off run
+       whole sign-off run, ``+test=ecc`` of ``make sim`` (every stored bit inverted after its
+       write and read back corrected)
    * - DR-9
      - A CALL in which some lanes are full and others exceed the depth limit gave one error
        descriptor with one cause, so the sub-core could not tell the lanes apart.
@@ -141,7 +145,8 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
      - high
      - A receive FIFO of 4 descriptors for each bank group in each port strip, and response
        credits. A bank group sends only with a credit for the side.
-     - ``+test=stalls``, message model
+     - ``+test=stalls`` (including 48 refused operations to one bank group while their port is
+       stalled), message model
    * - R2-3
      - Back-to-back 8-group RETURNs on one bank group. With two frame buffers, a RETURN waited for
        a free buffer before reading, so two RETURNs took 19 cycles, and the workload reached 421

@@ -519,7 +519,8 @@ A SystemVerilog reference model and a self-checking top-level testbench are writ
 specification and "Interface of tipperary-cst" by someone other than the RTL's author. The testbench
 drives all four sub-core ports, the AHB-Lite port and both resets, and compares every descriptor and
 register read with the model. It starts every run from random register contents. Each run is chosen
-by its plusarg.
+by its plusarg. ``make sim`` runs them all in Verilator and ``make sim-poppy`` in the four-state
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -532,15 +533,19 @@ by its plusarg.
        groups. Prints ``FIGURE wave_ops_per_kcycle`` (500 required) and gives the activity for
        power.
    * - ``+test=latency``
-     - One RETURN from every port to every bank group, with no other traffic. Prints the 4 x 4
-       table and ``FIGURE return_latency_max`` (24 allowed).
+     - One RETURN from every port to every bank group, each with every other port and bank group
+       idle, which the run checks. Prints the 4 x 4 table as reStructuredText and
+       ``FIGURE return_latency_max`` (24 allowed). The last result is in "Return latency from every
+       port to every bank group".
    * - ``+test=random`` (``+seed=1``, ``+seed=2``)
      - Random operations on all ports, back-pressure on ``rsp_ready``, gaps on ``req_valid`` and
        register reads in the background.
    * - ``+test=errors``
      - Full and empty stacks, depth limits, both causes in one CALL and in one RETURN, single and
        double ECC errors injected into every bank group and both queues with the counts read back,
-       unused addresses, and AHB-Lite transfers with each address phase in the previous data phase.
+       ECC_INJECT writes that arm nothing, unused addresses, and AHB-Lite transfers with each
+       address phase in the previous data phase. A double queue error must deliver exactly one
+       descriptor, with bits 1:0 inverted.
    * - ``+test=resets``
      - Each reset alone in mid-traffic and both together, at the minimum lengths, in each cycle of
        a register write and read, with a held ingress flit and queued descriptors, and with
@@ -555,26 +560,116 @@ by its plusarg.
        (8 required).
    * - ``+test=reconverge``
      - A hold RETURN and then a RETURN with hold clear on one slot, with the shared continuation in
-       every group position, and more continuations than the table holds.
+       every group position, more continuations than the table holds, and one continuation in the
+       last or second-to-last group of an 8-group RETURN and the first group of the next, whose
+       descriptors must leave back to back.
    * - ``+test=stalls``
-     - Four ports contending for each bank group, one port, both ports of a side and all four
-       ports stalling in every phase of multi-group RETURNs, four bank groups returning to one port
-       with ``rsp_ready`` toggling, and the return to full rate after a short stall under full
-       load.
+     - Four ports contending for each bank group with RETURNs and with CALLs that pause between
+       beats, one port, both ports of a side and all four ports stalling in every phase of
+       multi-group RETURNs, four bank groups returning to one port with ``rsp_ready`` toggling,
+       the return to full rate after a short stall under full load, and 48 refused operations to
+       one bank group while their port is stalled.
    * - ``+test=overwrite``
      - Push, pop and push again at every level of every lane, reconvergence entries freed and
        allocated again, and queue words written with complementary values.
+   * - ``+test=ecc``
+     - Each of bits 0 to 63 in turn inverted in every word of every bank after all 1,024 frames of
+       each bank group are pushed, and three pairs of bits, so that every decoder column of every
+       bank corrects a single error. The corrected counts pass 0x2000 and then 0xffff, where they
+       must saturate. Needs the bank backdoor, so the sign-off command's main bench leaves it out.
 
-The 11 runs pass on the RTL. Together they take 5.3 s in Verilator after a 70 s build, and about
-12 s in the four-state simulator. The partition's whole sign-off run also passed them on its
-synthesized and final netlists. Coverage on the RTL is 100% of 538 lines and 100% of 176 branches
-in the partition, and 99.6% of lines (994 of 998) and 98.9% of branches (359 of 363) at the top,
-without exclusions. The tests catch 29 of 30 mutants and 20 of 20 control mutants in the partition,
-and 28 of 30 and 20 of 20 at the top. The sign-off command's mutant harness writes a part-select
-at a variable offset (``x[4*q +: 4] = ...``) back out with a negative base, which Verilator
-evaluates at offset 0, so the partition's RTL writes the failed lanes of a CALL through a decoded
-quad loop instead, proved equal to the previous RTL at all 990 points (a fault of the harness, not
-of the design).
+In every run the sub-core ports must be quiet while the core logic is in reset. ``scN_req_ready``
+and ``scN_rsp_valid`` must be low from the third ``core_clk`` edge after ``core_rst_n`` falls until
+the third edge after it rises, where ``scN_req_ready`` must be high again. An unknown value counts
+as high.
+
+Probes inside the design
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks need to see inside the design. The sign-off command refuses a bench that reaches inside
+the design, so these probes are built only when you define ``CST_TB_BANKS`` and
+``CST_TB_PARTITION``, which ``make sim`` and ``make sim-poppy`` do. The two probes are these:
+
+* ``CST_TB_BANKS`` binds a backdoor into every ``fakeram_256x64``. Between clock edges it inverts
+  chosen bits of every word of all 16 banks, and the reference model inverts the same bits of every
+  frame that it holds. The ``+test=ecc`` run fails unless all 16 banks answer.
+* ``CST_TB_PARTITION`` binds a monitor to the pins of every ``cst_bank_group``. From the clearing
+  edge of a core reset (the second edge at which the partition's ``rst_n`` is low) every output
+  must be 0 until the reset has ended and a request flit has arrived, and ``rsp_port``,
+  ``rsp_desc`` and ``release_slot`` must stay 0 until the first descriptor. Every run then fails
+  unless all four partitions are watched. "Interface of tipperary-cst" gives no reset value for
+  the partition's outputs, so this check follows the RTL's reset, which clears them.
+
+For the sign-off command the probes must run as an extra bench of each configuration, built with
+the defines and running ``+test=ecc`` (and ``+test=resets`` for the partition). Such a bench counts
+for coverage and mutants on the RTL, not for the netlist runs or a release. The configurations in
+``signoff/`` do not name it yet, so the sign-off figures below give both.
+
+Results
+~~~~~~~
+
+The 12 runs of ``make sim`` pass on the RTL at commit 75a6c24. Together they took 7 to 10 s in Verilator after a
+64 s build (``make sim``), depending on the load of the machine, and 18.7 s in the four-state
+simulator (``make sim-poppy``). ``+test=ecc`` alone takes 2.3 s, since it runs 37,000 cycles to carry
+the counts past 0xffff. The partition's last whole sign-off run passed the main bench on its
+synthesized and final netlists, before the changes of this section. The netlist runs were not
+repeated since.
+
+The sign-off command's ``bench``, ``coverage`` and ``mutants`` checks gave these figures. The
+first column is the run before this work (the testbench at commit 8ff4bec), the second the
+configurations as committed at 75a6c24, and the third the same with the extra bench of the probes
+(a configuration outside the repository that includes the committed one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Before
+     - Main bench
+     - With the probes
+   * - Partition lines, branches
+     - 538 of 538, 176 of 176
+     - 538 of 538, 176 of 176
+     - 538 of 538, 176 of 176
+   * - Partition mutants, control mutants
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Top lines, branches
+     - 994 of 998, 359 of 363
+     - 996 of 998, 360 of 363
+     - 998 of 998, 363 of 363
+   * - Top mutants, control mutants
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The survivors of the main bench are these, each caught by the probes:
+
+* In the partition, the output stage's ``rsp_desc``, ``rsp_port`` and ``release_slot`` without
+  their reset. At the top the receive FIFO writes an entry before it reads it, so the stale value
+  never shows, and the partition pin monitor catches it in ``+test=resets``.
+* The frame decoder's column of bit 47 in one bank, with one bit of the compared column inverted.
+  An injection through ECC_INJECT inverts only codeword bits 0 and 1, so only the backdoor reaches
+  the other columns (``+test=ecc``).
+* Bit 13 of the register read data, which only a count of 8,192 or more sets. The backdoor makes
+  1,024 corrected frames a round in each bank group, so ``+test=ecc`` reads a count past 0x2000
+  after eight rounds.
+
+The top's two uncovered lines in the main bench are the saturation of an ECC count, which only
+``+test=ecc`` reaches. The sign-off command's mutant harness writes a part-select at a variable
+offset (``x[4*q +: 4] = ...``) back out with a negative base, which Verilator evaluates at offset
+0, so the partition's RTL writes the failed lanes of a CALL through a decoded quad loop instead,
+proved equal to the previous RTL at all 990 points (a fault of the harness, not of the design).
+
+Verilator 5.046 also dropped the uncorrectable lanes from the reference model's test for a
+RETURN's error descriptor when no lane of the RETURN was empty, so such a RETURN was predicted
+without its error descriptor. The four-state simulator predicted it. No run before ``+test=ecc``
+had such a RETURN, and the model now packs those lanes after its pop loop.
+
+Murphi models
+~~~~~~~~~~~~~
 
 Two Murphi models, run by ``make model``, check the protocol and the bank group pipeline for
 ownership, data, order and freedom from deadlock. Each must finish within five minutes, so each is
@@ -602,7 +697,67 @@ cut down:
        their timing with two frames in play. A stack holds one frame, a slot has one reconvergence
        entry, return PC and depth form one key of two values, and a frame's record index is its
        lane number. The banks are not held (a decoded frame takes any value). Both ports sit on one
-       side with two response credits, and there is no depth limit or ECC injection.
+       side with two response credits, and there is no depth limit or ECC injection. RELEASE,
+       refused operations and a RETURN of lane 1 alone are left out.
+
+Both pass. Their last run (``make model`` at commit 75a6c24, model files as of commit f823f0f, on 2
+threads each) found no error in 11,818,698 states in 159 s for the message model and 5,625,390
+states in 209 s for the pipeline model.
+
+The models' writer checked that each model fails on deliberately broken copies of the design.
+The testbench reaches all but one of those situations, and a run checks each of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Broken copy
+     - Model
+     - Run and the check that fails on it
+   * - A slot is freed when its RELEASE is checked
+     - messages
+     - ``+test=ownership``, CLAIMs from every other port in every cycle after a RELEASE behind a
+       32-group hold RETURN. The new owner's first RETURN must find empty stacks and no parked
+       lanes, the RELEASED descriptor must follow the RETURN's groups, and a slot claimed twice in
+       one release fails.
+   * - A descriptor bypasses a non-empty queue
+     - messages
+     - ``+test=stalls``, stalls in every phase of multi-group RETURNs. Each port's descriptors of
+       one bank group must arrive in operation order, and a descriptor that passes a queued one of
+       its bank group breaks it.
+   * - The operation credit returns without room
+     - messages
+     - ``+test=stalls``, 48 refused operations to bank group 1 while port 0 is stalled. The port
+       must stop taking headers during the stall (34 were taken), and all 48 descriptors must
+       arrive in order afterwards.
+   * - The beats of a refused CALL are forwarded
+     - messages
+     - Model only. ``+test=ownership`` and ``+test=random`` send refused CALLs with beats, but the
+       partition ignores a flit without ``req_first`` while no CALL is in progress, and the lock
+       keeps such a beat out of another port's CALL, so a forwarded beat changes nothing at the
+       ports.
+   * - The crossbar does not hold a CALL's port
+     - messages
+     - ``+test=stalls``, CALLs from four ports to each bank group at once with idle cycles between
+       beats (967 cycles in which a CALL paused while another port offered a flit for its bank
+       group). Every frame must come back as pushed in the RETURNs that follow.
+   * - A RETURN overwrites a frame buffer that is still being split
+     - pipeline
+     - ``+test=split``, back-to-back RETURNs whose first has 9 or 32 groups. Every group of both
+       RETURNs must match the model.
+   * - The table's read misses the last or the previous write
+     - pipeline
+     - ``+test=reconverge``, one continuation in group 8 or 7 of a hold RETURN and group 1 of the
+       next RETURN, whose descriptors must leave back to back. The second one's merged mask must
+       hold the lanes that the first added.
+   * - Reads go on while the frame buffer is busy
+     - pipeline
+     - ``+test=split``, as for the overwritten buffer. The second RETURN's reads must wait at quad
+       3, and its frames must come back as pushed.
+   * - A tag is written a cycle late
+     - pipeline
+     - ``+test=reconverge``, the same pair with hold clear first. The second RETURN's first group
+       must miss the entry that the group before it freed, and park its own lanes alone.
 
 Short scripts of the project cover a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, flat timing across both levels, and
@@ -613,9 +768,6 @@ Open points
 
 * The top level is not signed off. Its layout runs recorded in "Layout runs" end at the clock tree,
   and flat timing across both levels has run only as a trial on the placed top.
-* Three mutants survive. At the top, the decoder column of descriptor bit 47 in the queue's SEC-DED
-  is never exercised, because an injection flips only bits 0 and 1, and bit 13 of an ECC count
-  read needs 8,192 errors. In the partition, a lost reset of the output stage's ``rsp_desc``,
-  ``rsp_port`` and ``release_slot`` cannot be seen at the top, because a receive FIFO always writes
-  an entry before it reads it.
-* The results of ``make model`` are not yet recorded here.
+* The sign-off configurations do not name the extra bench of the testbench's probes yet, so the
+  sign-off command's mutant check still finds the three survivors given under Verification,
+  Results, which that bench catches.
