@@ -1,7 +1,7 @@
 # Physical design flow
 
 PNR ?= openroad
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 PNR_FLAGS ?= -exit -no_splash -threads $(FLOW_THREADS)
 PNR_CTS_FLAGS ?=
 PICTURE_TOOL ?= openroad
