@@ -98,3 +98,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "every register has a synchronous reset that scan controls through the chain, so no logic reads test mode; the port is kept so that the scan controls match the top's"
+
+# Backdoor and partition-output runs. They reach inside the design through
+# bind statements, which the main bench must not, so they stand apart: every
+# stored bit of every bank turned once (+test=ecc), and the partition's
+# outputs held at zero across a core reset (+test=resets).
+[[extra_bench]]
+top = "cst_tb"
+files = ["rtl/cst_ownership.sv", "rtl/cst_port_ingress.sv", "rtl/cst_reg_core.sv", "rtl/cst_reg_slave.sv", "rtl/cst_req_xbar.sv", "rtl/cst_reset_sync.sv", "rtl/cst_rf_64x64.sv", "rtl/cst_rsp_fifo.sv", "rtl/cst_rsp_strip.sv", "rtl/cst_secded48_dec.sv", "rtl/cst_secded48_enc.sv", "rtl/cst_sync.sv", "rtl/cst_top.sv", "tb/cst_ref_model.sv", "tb/cst_tb_pkg.sv", "tb/cst_tb_probes.sv", "tb/cst_tb.sv"]
+defines = ["CST_TB_BANKS", "CST_TB_PARTITION"]
+plusargs = ["+test=ecc", "+test=resets"]
+timescale = "1ns/1ps"

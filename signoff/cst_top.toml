@@ -95,3 +95,13 @@ reason = "bits 63:54 of every lane of a beat are reserved and dropped at the por
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "every access is a word access, HTRANS[1] alone marks a NONSEQ or SEQ transfer, and no register holds more than 8 writable bits"
+
+# Backdoor run. It reaches the banks through bind statements, which the main
+# bench must not, so it stands apart: every stored bit of every bank turned
+# once, and the ECC counts carried past 0x2000 to their top (+test=ecc).
+[[extra_bench]]
+top = "cst_tb"
+files = ["tb/cst_ref_model.sv", "tb/cst_tb_pkg.sv", "tb/cst_tb_probes.sv", "tb/cst_tb.sv"]
+defines = ["CST_TB_BANKS"]
+plusargs = ["+test=ecc"]
+timescale = "1ns/1ps"
