@@ -205,7 +205,7 @@ if {![file exists $latency_log]} {
   set figure ""
   set verdict ""
   foreach line $lines {
-    if {[regexp {^\s*port (\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s*$} $line -> port g0 g1 g2 g3]} {
+    if {[regexp {^\s*(?:port |sc)(\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s*$} $line -> port g0 g1 g2 g3]} {
       dict set table $port [list $g0 $g1 $g2 $g3]
     }
     regexp {^FIGURE return_latency_max (\d+)} $line -> figure
