@@ -397,16 +397,19 @@ and ``test_mode`` are held by case analysis.
 Floorplan
 ---------
 
-The flow derives the outlines from the netlists that it reads, as "Floorplan of tipperary-cst"
-describes. This section gives the derivation and the result.
+The flow derives the outlines from the netlists that it reads. This section gives the derivation
+and the result, and "Floorplan of tipperary-cst" gives the pins, bus routes and grid as built.
 
 Partition
 ~~~~~~~~~
 
-The core is sized on the cell area after the scan swap, with 5% added for taps, the clock tree,
-hold buffers and repair, and with the macros, at 56% utilization. Its height is a whole number of
-row pairs, which keeps the rows' orientation right in the mirrored copies. For the 23,801 cells
-that gives a core of 2,557 sites by 374 rows.
+The core is sized on the cell area after the scan swap, with the macros, at 56% utilization. The
+cells are grown by 8% for taps, the clock tree, hold buffers and repair, the growth measured on the
+routed layouts once the hold buffers were cut (see "Layout runs", record Hold buffers and the
+partition outline). Its height is a whole number of row pairs, which keeps the rows' orientation
+right in the mirrored copies. For the 23,714 cells that synthesis gives in the release, that makes a
+core of 139.698 x 101.520 um (376 rows) and a die of 140.562 x 102.600 um, 14,422 um2, within the
+goal of 14,950 um2.
 
 Two banks are stacked on the west edge (MY) and two on the east edge (R0), flush with the core's
 north edge, with their pins facing the centre. The 32x46 register file is flush with the north
@@ -415,9 +418,8 @@ and the 17 um below the banks holds the pin field's registers. All 394 signal pi
 edge on M5, one every third track, in 65 um of edge. The power pins are on M6. The partition
 routes on M1 to M6.
 
-The partition's whole sign-off run on the layout of runs 20 to 24 in "Layout runs" passed 27 checks.
-Its one failure was the record check, which asks for the row of figures that this run wrote.
-Figures that rest on the macros' typical-only views are estimates.
+The partition's whole sign-off run in the release run (layout run 32) passed 27 checks and ended
+SIGNOFF PASS. Figures that rest on the macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -427,25 +429,25 @@ Figures that rest on the macros' typical-only views are estimates.
      - Result
      - Estimate
    * - Die, core
-     - 138.94 x 102.06 um, 138.08 x 100.98 um
+     - 140.56 x 102.60 um, 139.70 x 101.52 um
      -
-   * - Utilization after placement (run 20), after routing (run 24)
-     - 56.1%, 59.0%
+   * - Utilization after routing
+     - 57.2%
      -
    * - Cells placed, without taps
-     - 30,294
+     - 28,986
      -
    * - Setup slack at SS, TT, FF
-     - 62.0, 127.5, 151.9 ps
+     - 26.3, 85.3, 115.7 ps
      - yes, on macro paths
    * - Hold slack at FF
-     - 6.3 ps
+     - 5.8 ps
      - yes, on macro paths
-   * - Clock skew at SS, clock-pin slew at TT
-     - 21.9 ps, 28.6 ps
+   * - Clock skew, clock-pin slew
+     - 26.6 ps, 31.0 ps
      -
    * - Router violations, DRC violations
-     - 0, 0 (17,695 markers of rules that stock blocks break are not judged)
+     - 0, 0 (17,358 markers of rules that stock blocks break are not judged)
      -
    * - LVS
      - pass
@@ -457,9 +459,9 @@ Figures that rest on the macros' typical-only views are estimates.
      - 37.5 mW, 32.2 mW of it in the macros
      - yes
 
-Routing raised the utilization above the 56% of the placement because the clock tree and hold
-repair take more than the 5% allowed for them. Most hold buffers sit behind the input ports and on
-the scan inputs, whose budgets allow a minimum delay of 0.
+The worst setup path at SS runs from the last register of a scan chain to its ``scan_out`` pin,
+which the functional mode times against the scan port budget. The partition carries 2,549 hold
+buffers, 359 of them at its outputs for the minimum output budget.
 
 Top
 ~~~

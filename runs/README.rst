@@ -385,3 +385,14 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 139.70 x 101.52 um, 57.2%; top 324.86 x 269.46 um, 73.4%
      - Hold buffers and the partition outline
+   * - 33
+     - both
+     - release run: make signoff from a clean checkout of 245ca0a, the layouts of run 32 again, whole sign-off of both levels
+     - 7.7, 71.3 (sign-off 26.3, 78.5)
+     - 0
+     - 10.1, 13.4 (sign-off 5.8, 12.9)
+     - 7.7, 71.3
+     - 0 (101%), 0 (121%)
+     - 0
+     - 139.70 x 101.52 um, 57.2%; top 324.86 x 269.46 um, 73.4%
+     - Hold buffers and the partition outline; Flat timing

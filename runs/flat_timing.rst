@@ -307,3 +307,39 @@ The sign-off run writes one extraction for all corners (ASAP7 has one rule set),
 sessions use the same wires as SS. TT was not timed. The top and partition runs above do not
 belong together, so the budget misses must be read again on the next pair of whole sign-off runs.
 The flat check of a trial (``make flat-timing-trial``) was not rerun, only its negative case.
+
+Budgets from the built top and the release run
+-----------------------------------------------
+
+The budget misses above were read again on the layouts of runs 29 to 31, and the partition's
+budgets were taken from the built tops (budgets document, section Budgets from the built top).
+Shift mode is now held to the minimum budgets only, since its maximum budgets are shares of the
+functional cycle. On the release run, a clean ``make signoff`` at commit 245ca0a whose two whole
+sign-off runs passed, every session passes with every loaded net extracted and all 40 port groups
+of the four copies within their budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup (ps)
+     - Hold (ps)
+     - Drivers without parasitics, loaded
+   * - func SS
+     - 33.3
+     - 28.3
+     - 1,907, 0
+   * - func FF
+     - 318.3
+     - 9.9
+     - 1,907, 0
+   * - shift SS
+     - 583.2
+     - 28.3
+     - 1,907, 0
+   * - shift FF
+     - 840.5
+     - 9.9
+     - 1,907, 0
+
+The worst paths of each session are excerpted in ``runs/flat_timing_paths.txt``.

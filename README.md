@@ -14,61 +14,63 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 
 ## Targets and results
 
-Figures come from the commits named in each row. "Partition sign-off" is the whole run of the
-sign-off command on `cst_bank_group` started at commit 6263280 (excerpt in
-`runs/cst_bank_group_signoff.txt`, figures in `runs/signoff.csv`), and "top sign-off" the whole
-run on `cst_top` started at commit 703d92a (excerpt in `runs/cst_top_signoff.txt`). The RTL has not
-changed since either run. Layout runs are numbered as in `runs/README.rst`. Power, IR drop and paths through
-the macros rest on the macros' typical-only views and are estimates.
+Release 1.0 (tag `v1.0`, notes in `RELEASE_NOTES.rst`). The figures come from one run of `make signoff SIGNOFF_FLAGS=--record THREADS=6` from
+a clean checkout of commit 245ca0a with an empty build folder (the release run). It rebuilt both
+levels to GDS (layout run 32 in `runs/README.rst`), ran the sign-off command on each level, the
+project's own checks and the checks of the hand-off views. Excerpts are in
+`runs/cst_bank_group_signoff.txt` and `runs/cst_top_signoff.txt`, and the recorded figures in
+`runs/signoff.csv`. Power, IR drop and paths through the macros rest on the macros' typical-only
+views and are estimates.
 
 | Target | Required | Partition | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 1,111 ps | slack >= 0 | +62.0 ps | +80.6 ps | partition sign-off; top sign-off |
-| Hold at FF | slack >= 0 | +6.3 ps | +10.6 ps (SS +28.2 ps) | as above |
-| Throughput, workload run | >= 500 per 1,000 cycles | 500 | 500 | testbench `+test=workload` in both sign-off runs |
-| Return latency, every port to every bank group | <= 24 cycles | 21 | 21 (all 16 pairs) | testbench `+test=latency` |
-| Partition utilization | 56% | 56.1% placed, 59.0% routed | | layout runs 20 and 24 |
-| Partition outline | square to 1.4:1 | 138.94 x 102.06 um die (1.36:1) | | layout run 24 |
-| Top outline | about 1.2:1 | | 324.43 x 269.46 um die (1.20:1) | layout run 27 |
-| Plain channels between partitions | <= 8 um | | 7.94 um between the columns (south edge channel 7.56, north 1.62) | `doc/floorplan.rst`, `make targets` |
-| SLVT share | <= 35% of cells | 5.6% | 4.4%, 5.3% over all cells with four partition copies | `make targets` on the routed levels |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.44% (VDD), 1.38% (VSS) | partition sign-off; top sign-off |
-| DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | as above |
-| Cells | about 23,000 and 12,000 | 23,801 synthesized (`RECONV_ENTRIES` = 4) | 23,884 synthesized | synthesis at commit 4a3ecee |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | every check passed; the verdict was SIGNOFF FAIL only on two stale open-items rows (see below) | as above |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks, `levels` against the partition's run | release run |
+| Setup at SS, 1,111 ps | slack >= 0 | +26.3 ps | +78.5 ps | release run |
+| Hold at FF | slack >= 0 | +5.8 ps | +12.9 ps | release run |
+| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every loaded net extracted, every copy within its port budgets | | setup +33.3 ps (func SS), hold +9.9 ps (FF), no loaded net without parasitics, 40 of 40 port groups within their budgets in every session (`runs/flat_timing_paths.txt`) | `make flat-timing` in the release run |
+| Throughput, workload run | 500 per 1,000 cycles | 500 | 500 | testbench `+test=workload` |
+| Return latency, every port to every bank group | <= 24 cycles | 21 | 21, all 16 pairs (`runs/latency.rst`) | testbench `+test=latency` |
+| Partition utilization | 56% (own check: within 2 points) | 57.2% routed | | release run |
+| Partition die area | goal <= 14,950 um2 | 140.56 x 102.60 um = 14,422 um2 (1.38:1) | | release run |
+| Top die area and outline | goal <= 91,500 um2, about 1.2:1 | | 325.73 x 270.54 um = 88,122 um2 (1.20:1) | release run |
+| Plain channels between partitions | <= 8 um | | 7.61 um between the columns, 7.56 um south, 1.62 um north | `doc/floorplan.rst` |
+| SLVT share | <= 35% of cells | 0.9% | 2.8%, 1.3% over all cells with four partition copies | `make targets` in the release run |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.44% (VDD), 1.31% (VSS); 2.00% through both levels | release run |
+| DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | release run |
+| Power (workload, TT) | | 37.5 mW | 165.2 mW | release run |
+| Mutants, coverage | 85% of mutants, 90% of lines and branches | 30 of 30, 100% and 100% | 30 of 30, 100% and 100% | release run, extra benches included |
+| Cells | about 23,000 and 12,000, 104,000 placed in all | 23,709 synthesized (`RECONV_ENTRIES` = 4), 28,986 placed | 23,834 synthesized, 35,227 placed; 151,171 placed in all | release run (placed cells without taps and fillers) |
 
 ## What is closed and what is open
 
-Closed at the figures above: the partition's whole sign-off run passes every check, and the top's
-passes every check of its own layout, logic, timing, power, decks and levels. Both levels meet timing at
-SS and FF in both modes, route without violations, stay within their static drop shares, and the
-testbench shows 500 operations per 1,000 cycles and a return latency of 21 cycles from every port
-to every bank group. The RTL was frozen at commit 513501a; later RTL changes need a reason from a
-report, a review or a failing test.
+Closed: both levels end SIGNOFF PASS in whole runs with the locked limits and their die-area goals,
+the flat timing across both levels passes in both modes at SS and FF with every loaded net
+extracted and every partition copy within its port budgets, and the routed partition fills 57.2%
+of its core. The testbench measures 500 operations per 1,000 cycles and 21 cycles of return
+latency from every port to every bank group, and every mutant of both levels is caught. The RTL was
+frozen at commit 513501a and has not changed since.
 
-Open (each miss stands in `signoff/pending` with its figure):
+Open, each listed in `signoff/pending` or below:
 
-- The top is not signed off yet. Its last whole run passed all 28 checks, including `levels`
-  against the partition's SIGNOFF PASS run, and wrote its record; its verdict was SIGNOFF FAIL
-  only because the open-items rows for `levels` and `record` were still listed. The rows are
-  removed, and the next whole run of the top has to show SIGNOFF PASS.
-- Routed partition utilization is 59.0% against the 56% target (placed 56.1%). About 2,000 hold
-  buffers behind the partition's inputs and the clock tree take the extra three points; the
-  outline is sized on the placed area and has to be sized on the routed area instead.
-- Flat timing across both levels with each copy's parasitics (`make flat-timing`): passes in both modes at SS and FF, with 55.0 ps of setup and 0.1 ps of hold slack at FF as its worst figures; 1,963 drivers carry no parasitics in that run (they are listed in its annotation report and were not examined), so the thin FF hold margin is not yet a sign-off result.
-- The Murphi models (`make model`) pass as committed: the message model with 11.8 million states in
-  155 s and the bank group pipeline model with 5.6 million states in 187 s, on 2 threads each
-  (the models' final run before commit f823f0f). Both are cut down to fit five minutes (no lane
-  masks in the message model; four quads, one table entry and no RELEASE in the pipeline model),
-  and their findings and counterexamples on deliberately broken copies are not yet written into
-  `doc/plan.rst` or turned into testbench runs.
-- Three mutant survivors have no test within the testbench's time: a decoder column of frame bit
-  47 (injection reaches bits 0 and 1 only), bit 13 of an ECC count (8,192 errors), and the lost
-  reset of the partition's output register, which the top's receive FIFO hides.
-
-The sign-off command's mutant harness writes a part-select at a variable offset back with a negative
-base, which Verilator evaluates at offset 0. The partition's RTL was rewritten with a decoded loop,
-proved equal to the earlier RTL, so that mutants can be judged.
+- The top's Liberty views are up to 10.8 ps tighter than OpenSTA's timing of the top's own netlist
+  and parasitics at SS (`make handoff-check` fails on them, row `top_liberty_view`). The router's
+  timer, which writes the views, gives exactly the views' figures. The partition's views agree
+  within 0.5 ps.
+- The whole unit places 151,171 cells (165,331 with taps) against the requirements' estimate of
+  about 104,000. Synthesis alone gives 4 x 23,709 + 23,834 = 118,670, and the clock trees and
+  repair add the rest (`runs/hold_buffers.rst`). The top alone synthesizes to twice its estimate
+  of 12,000.
+- The backdoor runs that kill the last three mutants reach inside the design and stand as extra
+  benches, which do not count at a release (`signoff run --release`); by the main bench alone the
+  partition catches 29 of 30 mutants and the top 28 of 30.
+- The built top places the crossbar registers of the east copies near the die centre and the
+  receive FIFO registers in the band, unlike the plan. The port budgets were taken from the built
+  top instead (budgets document), and timing closes.
+- Both Murphi models are cut down to run within five minutes (no lane masks in the message model;
+  four quads, one table entry and no RELEASE in the pipeline model). One deliberately broken copy
+  (a refused CALL's beats forwarded) is caught only by the models.
+- The sub-core request inputs keep a minimum delay of 0, because the requirements give none, so the
+  top carries 1,741 hold buffers behind them.
 
 ## Building
 
@@ -79,22 +81,25 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command. Lock, design, testbench, coverage and mutants of both levels, the partition through placement with its floorplan check and equivalence, the negative floorplan case, and the early constraint checks. `.ci/run` runs the same steps one by one, in about 13 minutes. |
-| `make sim`, `make sim-poppy` | The eleven testbench runs in Verilator and in the simulator |
+| `make check` | The test command. Lock, design, testbench, coverage and mutants of both levels, the partition through placement with its floorplan check and equivalence, the negative floorplan case, and the early constraint checks. `.ci/run` runs the same steps one by one, in about 15 minutes. |
+| `make sim`, `make sim-poppy` | The twelve testbench runs in Verilator and in the simulator |
 | `make model` | The two Murphi models (installs the `rumur` package if needed) |
 | `make synth` | Synthesis of both levels |
-| `make place-cst_bank_group`, `make handoff-cst_bank_group` | The partition's layout through placement, and through GDS and its hand-off views |
-| `make handoff-cst_top` | The top's layout through GDS and its hand-off views |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the own checks (`make own-checks`) |
+| `make place-cst_bank_group`, `make gds-cst_top` | A level's layout through placement, or through GDS |
+| `make handoff`, `make handoff-check` | The hand-off views of both levels, and their checks (`doc/integration.rst`) |
+| `make own-checks`, `make own-checks-negative` | Scan shift, four-state reset, targets, flat timing and clock slew, and each on a bad input |
+| `make buffers` | Repair and hold buffers of the final layouts by kind and cause |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, the own checks and the view checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the pipelines, floorplan, clocking and budgets
+- `doc/plan.rst`: the specification, with the pipelines, floorplan, clocking and verification
 - `doc/interface.rst`: ports, registers and the outcome of every operation
 - `doc/design_review.rst`: review findings and the runs that cover them
-- `doc/budgets.rst`: the partition's port budgets, derived from the floorplan
-- `doc/floorplan.rst`: pin sides, bus routes, sizes and the power grid
-- `doc/integration.rst`: notes for chip integration
+- `doc/budgets.rst`: the partition's port budgets, derived from the floorplan and the built top
+- `doc/floorplan.rst`: pin sides, bus routes, channels and the power grid
+- `doc/integration.rst`: the hand-off views and notes for chip integration
 - `runs/README.rst`: every layout run that decided something, with its record
+- `RELEASE_NOTES.rst`: what release 1.0 contains and the runs it rests on
