@@ -16,8 +16,10 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 
 Release 1.0 (tag `v1.0`, notes in `RELEASE_NOTES.rst`). The figures come from one run of `make signoff SIGNOFF_FLAGS=--record THREADS=6` from
 a clean checkout of commit 245ca0a with an empty build folder (the release run). It rebuilt both
-levels to GDS (layout run 32 in `runs/README.rst`), ran the sign-off command on each level, the
-project's own checks and the checks of the hand-off views. Excerpts are in
+levels to GDS (layout run 32 in `runs/README.rst`) and ran the sign-off command on each level.
+Its own checks then stopped at the target check, which could not read the latency table in the
+form that the testbench now prints. After that fix (commit cc8841f) the own checks and the checks
+of the hand-off views ran again in the same checkout, on the same build. Excerpts are in
 `runs/cst_bank_group_signoff.txt` and `runs/cst_top_signoff.txt`, and the recorded figures in
 `runs/signoff.csv`. Power, IR drop and paths through the macros rest on the macros' typical-only
 views and are estimates.
