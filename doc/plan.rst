@@ -521,7 +521,7 @@ A SystemVerilog reference model and a self-checking top-level testbench are writ
 specification and "Interface of tipperary-cst" by someone other than the RTL's author. The testbench
 drives all four sub-core ports, the AHB-Lite port and both resets, and compares every descriptor and
 register read with the model. It starts every run from random register contents. Each run is chosen
-by its plusarg. ``make sim`` runs them all in Verilator and ``make sim-poppy`` in the four-state
+by its plusarg. ``make sim`` runs them all in Verilator and ``make sim-four-state`` in the four-state
 simulator.
 
 .. list-table::
@@ -590,7 +590,7 @@ Probes inside the design
 
 Two checks need to see inside the design. The sign-off command refuses a bench that reaches inside
 the design, so these probes are built only when you define ``CST_TB_BANKS`` and
-``CST_TB_PARTITION``, which ``make sim`` and ``make sim-poppy`` do. The two probes are these:
+``CST_TB_PARTITION``, which ``make sim`` and ``make sim-four-state`` do. The two probes are these:
 
 * ``CST_TB_BANKS`` binds a backdoor into every ``fakeram_256x64``. Between clock edges it inverts
   chosen bits of every word of all 16 banks, and the reference model inverts the same bits of every
@@ -612,7 +612,7 @@ Results
 
 The 12 runs of ``make sim`` pass on the RTL at commit 75a6c24. Together they took 7 to 10 s in Verilator after a
 64 s build (``make sim``), depending on the load of the machine, and 18.7 s in the four-state
-simulator (``make sim-poppy``). ``+test=ecc`` alone takes 2.3 s, since it runs 37,000 cycles to carry
+simulator (``make sim-four-state``). ``+test=ecc`` alone takes 2.3 s, since it runs 37,000 cycles to carry
 the counts past 0xffff. The partition's last whole sign-off run passed the main bench on its
 synthesized and final netlists, before the changes of this section. The netlist runs were not
 repeated since.

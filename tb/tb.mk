@@ -32,7 +32,7 @@ else \
 fi
 endef
 
-.PHONY: sim sim-build sim-poppy
+.PHONY: sim sim-build sim-four-state
 
 sim-build: $(TB_BUILD)/verilator/Vcst_tb
 
@@ -56,7 +56,7 @@ sim: $(TB_BUILD)/verilator/Vcst_tb
 	echo "all runs: $$(echo "$$(date +%s.%N) - $$total_start" | bc) s"; \
 	exit $$failed
 
-sim-poppy:
+sim-four-state:
 	@mkdir -p $(TB_BUILD)/four_state
 	@failed=0; \
 	for run in $(TB_RUNS); do \

@@ -84,7 +84,7 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make check` | The test command. Lock, design, testbench, coverage and mutants of both levels, the partition through placement with its floorplan check and equivalence, the negative floorplan case, and the early constraint checks. `.ci/run` runs the same steps one by one, in about 15 minutes. |
-| `make sim`, `make sim-poppy` | The twelve testbench runs in Verilator and in the simulator |
+| `make sim`, `make sim-four-state` | The twelve testbench runs in Verilator and in the simulator |
 | `make model` | The two Murphi models (installs the `rumur` package if needed) |
 | `make synth` | Synthesis of both levels |
 | `make place-cst_bank_group`, `make gds-cst_top` | A level's layout through placement, or through GDS |
