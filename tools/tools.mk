@@ -15,6 +15,10 @@ PNR_CTS_FLAGS := -max_skew 25
 SIM_FLAGS := sim
 EQUIV_BUDGET_S := 3600
 
+# Steps of the layout flow that use the router's own commands
+PNR_HOOKS := tools/hooks
+PNR_HOOK_FILES := $(PNR_HOOKS)/routability.tcl $(PNR_HOOKS)/routed_repair.tcl $(PNR_HOOKS)/view_timing.tcl
+
 KIT := $(FLOW_HOME)/platforms/asap7
 SYN_DIR := build/syn
 RTL := rtl/cst_pkg.sv $(filter-out rtl/cst_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -32,7 +36,7 @@ EARLY_cst_top ?= $(firstword $(wildcard build/cst_top/3_place.def) build/cst_top
 
 .PHONY: synth synth-cst_bank_group synth-cst_top FORCE
 .PHONY: equiv-cst_bank_group equiv-cst_bank_group-scan
-.PHONY: validate early early-cst_bank_group early-cst_top
+.PHONY: validate early early-cst_bank_group early-cst_top tools-present
 
 # Synthesis
 synth: synth-cst_bank_group synth-cst_top
@@ -62,6 +66,10 @@ build/cst_top/synth.v: $(SYN_DIR)/cst_top/inputs.sha
 	@grep -h "FLOW-040" $(SYN_DIR)/cst_top/synth.log || true
 
 FORCE:
+
+# Every command that the checks and the flow run
+tools-present:
+	@tools/required.sh
 
 # Equivalence of the partition's netlists with its RTL
 equiv-cst_bank_group: build/cst_bank_group/synth.v
