@@ -25,8 +25,8 @@ FLOW_GDS_ALLOW_EMPTY := fake(ram|regfile)_.*
 # Hardened levels whose own GDS fills their cells in a level's GDS
 FLOW_BLOCK_GDS_cst_top := $(abspath build/cst_bank_group/6_final.gds)
 
-FLOW_COMMON := flow/common/init.tcl flow/common/util.tcl flow/common/checks.tcl flow/common/report.tcl
-flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+FLOW_COMMON := flow/common/init.tcl flow/common/util.tcl flow/common/checks.tcl flow/common/report.tcl $(PNR_HOOK_FILES)
+flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
   FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).sdc FLOW_CTS_FLAGS="$(PNR_CTS_FLAGS)"
 
 FLOW_STAGES := floorplan place cts grt route fill final gds picture

@@ -14,6 +14,8 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+# Time the views as the sign-off timer does
+source $::env(FLOW_HOOKS)/view_timing.tcl
 set corner_name [string tolower $corner]
 write_timing_model -library_name ${design}_$corner_name -cell_name $design $results/${design}_$corner_name.lib
 if {$corner eq "SS"} {

@@ -13,7 +13,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Judge a routed copy first, for the tightest places and their demand
-check_routability -report_file $results/5_1_grt.crowding.rpt
+source $::env(FLOW_HOOKS)/routability.tcl
 
 # Route on the gcell grid and keep the report of crowded places, which the
 # stage check reads; an overflow there stops the flow before detailed routing

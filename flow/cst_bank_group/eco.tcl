@@ -4,8 +4,7 @@
 # changed nets again and fill the rows anew around the changed cells
 if {[info exists ::flow_routed] && $::flow_routed} {
   remove_fillers
-  repair_routed_timing -hold_margin 5 \
-    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+  source $::env(FLOW_HOOKS)/routed_repair.tcl
   filler_placement $::fill_masters
   global_connect
   return
