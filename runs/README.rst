@@ -396,3 +396,14 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 139.70 x 101.52 um, 57.2%; top 324.86 x 269.46 um, 73.4%
      - Hold buffers and the partition outline; Flat timing
+   * - 34
+     - both
+     - release run of 1.0.1: make signoff SIGNOFF_FLAGS=--release from a clean clone of a2ae7f8 beside the project's checkout, whole sign-off of both levels under the release bars, own checks and view checks
+     - 7.7, 71.3 (sign-off 26.3, 78.5)
+     - 0
+     - 10.1, 13.4 (sign-off 5.8, 12.9)
+     - 7.7, 71.3
+     - 0 (101%), 0 (121%)
+     - 0
+     - 139.70 x 101.52 um, 57.2%; top 324.86 x 269.46 um, 73.4%
+     - Top timing views against the sign-off timer
