@@ -147,7 +147,7 @@ GDS      ``LEVEL.gds``             the final DEF with the cells' layouts, and at
 LEF      ``LEVEL.lef``             the router's abstract of the final database           KLayout, against the GDS and
                                                                                          the final DEF
 Liberty  ``LEVEL_ss.lib``,         the router's timing model on the extracted wires,     OpenSTA, against the netlist on
-         ``_tt.lib``, ``_ff.lib``  one corner a session                                  its parasitics
+         ``_tt.lib``, ``_ff.lib``  one corner a session, each gate input timed alone     its parasitics
 Netlist  ``LEVEL.v``               the final netlist, scan chains included, without      equivalence with the RTL
                                    fillers and taps
 SPEF     ``LEVEL_ss.spef``,        the final stage's extraction                          OpenSTA, read back onto the
@@ -159,7 +159,9 @@ SDC      ``LEVEL_func.sdc``,       the mode's constraints as the router reads th
 
 Each timing model is written in a session with only its corner loaded, because with several
 corners loaded the fast view takes the slow delays. The constraints are read without their input
-drivers there, since the model would count a driver into every arc. The LEF is written at SS and
+drivers there, since the model would count a driver into every arc. The router's timer would
+count gate inputs that one net drives as switching together, which no arc of the kit's Liberty
+describes and OpenSTA does not do, so the views are written with each input timed alone. The LEF is written at SS and
 blocks every layer that the level uses over its whole outline, leaving only the pins open.
 
 In the SDC views the port budgets count from a register that no clock gate drives, the one whose
@@ -198,17 +200,18 @@ reports are kept in ``build/checks/views/LEVEL``.
 ``make handoff-check-negative`` runs each check once on a bad copy of a partition view, made by a
 script in ``tests/cases``, and passes only where the check fails on the expected line.
 
-The following results come from the release run, ``make signoff`` from a clean checkout of commit
-245ca0a (layout run 32), on the views whose checksums are listed below. The negative cases come
+The following results come from the release run of 1.0.1, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit a2ae7f8 (layout run 34, the same layouts
+as run 32), on the views whose checksums are listed below. The negative cases come
 from a run of ``handoff-check-negative`` at commit 460619a.
 
 ==================  ==============================================  ==============================================
 Check               ``cst_bank_group``                              ``cst_top``
 ==================  ==============================================  ==============================================
 LEF                 pass, 396 pins, 140.562 x 102.600 um            pass, 1,686 pins, 325.728 x 270.540 um
-Liberty, SS         pass, largest difference 0.5 ps                 fail, 20 figures tighter by up to 10.8 ps
-Liberty, TT         pass, largest difference 0.3 ps                 fail, 13 figures tighter by up to 7.4 ps
-Liberty, FF         pass, largest difference 0.2 ps                 fail, 3 figures tighter by up to 5.5 ps
+Liberty, SS         pass, largest difference 0.5 ps                 pass, largest difference 0.8 ps
+Liberty, TT         pass, largest difference 0.3 ps                 pass, largest difference 0.9 ps
+Liberty, FF         pass, largest difference 0.2 ps                 pass, largest difference 0.5 ps
 Netlist             pass, equivalent                                pass, equivalent
 SPEF, each corner   pass, 382 drivers of unloaded nets left out     pass, 197 drivers of unloaded nets left out
 SDC, func           pass, largest difference 1.1 ps                 pass, largest difference 0.4 ps
@@ -235,50 +238,45 @@ SDC, shift          pass, largest difference 1.1 ps                 pass, larges
      - ``FAIL sdc cst_bank_group func: setup of ecc_inject[0] is 381.8 ps in the view and 480.8 ps
        in the constraints``
 
-The top's timing model fails its check. Its arcs are tighter than OpenSTA's timing of the netlist
-on some AHB-Lite inputs and on the header, valid and ``rsp_ready`` inputs of the sub-core ports,
-and never looser. The router's own timing of the same netlist, parasitics and constraints gives
-the model's figures exactly (hold of ``ahb_haddr[6]`` at SS, 39.3 ps, where OpenSTA reads
-45.6 ps). On that path the two timers take different arcs of one AO32x1 cell, 24.8 ps in the router
-and 30.5 ps in OpenSTA, with the same input transition and load. The model is therefore
-pessimistic by up to 10.8 ps on those ports when you time with OpenSTA. The partition's model,
-whose port paths end at registers next to the pins, agrees within 0.5 ps at every corner.
+In release 1.0 the top's models were up to 10.8 ps tighter than OpenSTA at SS, because the
+router's timer took an ``AO32x1`` whose ``A2`` and ``A3`` share one net as switching both inputs at
+once (run record ``top_liberty_view.rst``). Written with each input timed alone, the models agree
+within 0.9 ps at every corner.
 
 Sizes and checksums
 ~~~~~~~~~~~~~~~~~~~
 
-``make handoff-table`` prints this table for the current views. It was printed in the release
-run's checkout after the run, whose only local change was the renewed ``runs/signoff.csv``. Every
-view but the GDS files, which carry the time they were written, has the same checksum as in the
-build of the same layout at commit 460619a.
+``make handoff-table`` prints this table for the current views. It was printed in the checkout of
+the release run of 1.0.1 after the run. Against release 1.0 only the Liberty views of both levels
+and the GDS files, which carry the time they were written, have new checksums.
 
 .. Generated by flow/common/views_table.py (make handoff-table) from build/handoff,
-   commit cc8841f95cfd, working tree with local changes. Do not edit by hand.
+   commit a2ae7f8df2e7, working tree clean. Do not edit by hand.
 
 ===========================================  ===========  ====================================================================
 File                                         Bytes        SHA-256
 ===========================================  ===========  ====================================================================
-``cst_bank_group/cst_bank_group.gds``         52,537,964  ``4b2a112b3ab8e2f8acd5ae148fe4c82ca68a44bfac78738c32ddb6e3780e0a25``
+``cst_bank_group/cst_bank_group.gds``         52,537,964  ``dedd4fca51617071c7e66f88eaa31dd33f784a42b3c214d84654eb0deb433fd6``
 ``cst_bank_group/cst_bank_group.lef``             61,490  ``e596b45ff3b2fe10f7047d22390791f98d3dd159a82e8b8df48d51cacd0604e7``
 ``cst_bank_group/cst_bank_group.v``            3,793,404  ``9f159bd64b97df9bc551bd39895083e18be71fc633ad2802c85c343cd640f1f9``
-``cst_bank_group/cst_bank_group_ff.lib``       1,094,313  ``2d1844023115f501c48b34584f18e6dc6113dae3dd30f84f588024f1ff4f33df``
+``cst_bank_group/cst_bank_group_ff.lib``       1,094,313  ``109434b7ebf45495a3c17f063d91f5a2e50a5e655f5df5699361dd83548a563d``
 ``cst_bank_group/cst_bank_group_ff.spef``     33,375,969  ``d5121c18c07f28eacc4ca5f94e68d34c2d887da51685322e57321595ce97e8e4``
 ``cst_bank_group/cst_bank_group_func.sdc``       182,471  ``5e07abfc4061cb99de39e3c812d177eb09b1104da0d4cccda09c848b30fcd450``
 ``cst_bank_group/cst_bank_group_shift.sdc``      182,472  ``69670d547fd583458d9b2dda7b90e831e486e96ea9328772bd8c817805e20be9``
-``cst_bank_group/cst_bank_group_ss.lib``       1,118,013  ``9521255a84e0093c70c69af7d51a7baa68da6fd4298ab57b1608de9442a5cd0b``
+``cst_bank_group/cst_bank_group_ss.lib``       1,118,013  ``1d471aad5f886f5510a67c60ee15c87159903800989e27722194bb4e7f02258f``
 ``cst_bank_group/cst_bank_group_ss.spef``     33,375,969  ``d5121c18c07f28eacc4ca5f94e68d34c2d887da51685322e57321595ce97e8e4``
-``cst_bank_group/cst_bank_group_tt.lib``       1,096,215  ``21aa32640e70e63fdf12acbbbf7d86634066b58debcc8fff846b57d4c1ddb12e``
+``cst_bank_group/cst_bank_group_tt.lib``       1,096,215  ``2b29ee115c89fa7a1c4e81e0d7a484f1c9fded97f3017e517bc93dad37e0b855``
 ``cst_bank_group/cst_bank_group_tt.spef``     33,375,969  ``d5121c18c07f28eacc4ca5f94e68d34c2d887da51685322e57321595ce97e8e4``
-``cst_top/cst_top.gds``                      155,920,254  ``3d0525a248e5d9d27cb09327251d4990d53b6983ee4e10de1befdfc61bf721fb``
+``cst_top/cst_top.gds``                      155,920,254  ``afbbe1b04b5124a77d0134d6e5718579251b9ba58c0d353e1417dae61fd6c32d``
 ``cst_top/cst_top.lef``                          275,882  ``975e1a6cc399889f6d8eef745880acaf6006189c57d549fd367fc143c931809a``
 ``cst_top/cst_top.v``                          4,445,762  ``6546beaa394a3c95e73de0cc61f869eed082765681de77614d260f5a0bb5826c``
-``cst_top/cst_top_ff.lib``                     4,248,382  ``9a4538cc4012c9c2cf6c5bac761a488bddab3f06a71bffc56b6f54ce136cc370``
+``cst_top/cst_top_ff.lib``                     4,248,479  ``afc2494c763ca960e37b28f0299b9962d11a9b72eba3d4944a06a4f341c03414``
 ``cst_top/cst_top_ff.spef``                   73,746,153  ``0714cfecef7a2a14f2bf25f90b3675d2bf04884571b7aef341334efc226f791e``
 ``cst_top/cst_top_func.sdc``                     762,591  ``26e378cc45443e0b587dc7f1b64bae4c0824e50c8f863534bac7cc6e1da0fed3``
 ``cst_top/cst_top_shift.sdc``                    762,593  ``9756fa0e51c2168ea50ca6963c2211618119af44eda8d420c3aa1177164f9195``
-``cst_top/cst_top_ss.lib``                     4,183,184  ``70fe03b574d4d3bd8b448a1ea4e816a9e55a3319f9a23c1b1bbca78ce63bdd86``
+``cst_top/cst_top_ss.lib``                     4,183,416  ``5e5275c839a8157a7146f84c333e4c3c20ea533438525324a99863327ebc337b``
 ``cst_top/cst_top_ss.spef``                   73,746,153  ``0714cfecef7a2a14f2bf25f90b3675d2bf04884571b7aef341334efc226f791e``
-``cst_top/cst_top_tt.lib``                     4,230,525  ``f94b7a0e132ca17cef521b99295f0ba2e68ec43d6796d1c4958fc0b78e9c5035``
+``cst_top/cst_top_tt.lib``                     4,230,620  ``de434a623750c368b8f22c7d1eb63772b773e88d84c739428293d0bfeca7104b``
 ``cst_top/cst_top_tt.spef``                   73,746,153  ``0714cfecef7a2a14f2bf25f90b3675d2bf04884571b7aef341334efc226f791e``
 ===========================================  ===========  ====================================================================
 
@@ -291,8 +289,7 @@ Limits of the views
   them as black boxes at their LEF pins.
 * The kit's extraction rules hold one RC corner. The SS, TT and FF parasitics are therefore the same
   extraction, and their checksums are equal.
-* The top's timing model fails its check, as described above. It also leaves out the
-  constraints' exceptions with ``-to``, the bounds on the crossings between ``core_clk`` and
+* The top's timing model leaves out the constraints' exceptions with ``-to``, the bounds on the crossings between ``core_clk`` and
   ``hclk``, so a port that is timed to both clocks (``scan_en``, ``test_mode``) may read tighter
   through the model than it is.
 * The model cannot hold the bound on ``core_rst_n`` and ``hresetn``, a ``set_max_delay

@@ -604,8 +604,9 @@ the design, so these probes are built only when you define ``CST_TB_BANKS`` and
 
 For the sign-off command the probes must run as an extra bench of each configuration, built with
 the defines and running ``+test=ecc`` (and ``+test=resets`` for the partition). Such a bench counts
-for coverage and mutants on the RTL, not for the netlist runs or a release. The configurations in
-``signoff/`` do not name it yet, so the sign-off figures below give both.
+for coverage and mutants on the RTL, not for the netlist runs or a release. Both configurations in
+``signoff/`` name it, so a run with ``--release`` counts the main bench alone, and the sign-off
+figures below give both.
 
 Results
 ~~~~~~~
@@ -768,8 +769,26 @@ the floorplan targets (utilization, pin sides, macro orientation, chains and rou
 Open points
 -----------
 
-* The top level is not signed off. Its layout runs recorded in "Layout runs" end at the clock tree,
-  and flat timing across both levels has run only as a trial on the placed top.
-* The sign-off configurations do not name the extra bench of the testbench's probes yet, so the
-  sign-off command's mutant check still finds the three survivors given under Verification,
-  Results, which that bench catches.
+* The main bench alone leaves three mutants alive, which a release run counts (``signoff run
+  --release``). The probes catch each of them, but they reach inside the design, and a release
+  counts only the main bench:
+
+  * ``rtl/cst_bg_output.sv`` line 133, the reset of the partition's output register. Its value
+    shows at the partition's pins only, because ``rsp_valid`` is low until the first descriptor
+    and the top's receive FIFO writes an entry before it reads it.
+  * ``rtl/cst_secded54_dec.sv`` line 41, a constant of the frame decoder's column of bit 47. An
+    injection through ECC_INJECT inverts only codeword bits 0 and 1, so no port reaches the other
+    columns.
+  * ``rtl/cst_reg_core.sv`` line 243, bit 13 of the register read data. Only a count of 8,192 or
+    more sets it, and the main bench's injections make far fewer.
+
+* The testbench does not reach the windows in which the reference model and the RTL differ. The
+  model takes operations in the order in which the ports accept them, and the RTL checks ownership
+  in the order in which headers reach the ownership stage, which back-pressure can change. For a
+  slot whose CLAIM or RELEASE is still in flight the model accepts either outcome (99 operations in
+  ``+test=ownership``, none in the random runs). The model also applies a register write when its
+  transfer ends, while the request crossbar samples the depth limit a few cycles after the port
+  takes the header, and no run places a write in that window.
+* The partition's minimum output budget of -45 ps leaves 2.2 ps at the top of layout run 32. The
+  top's need moved from 13.4 ps (run 29) to 42.8 ps (run 32) between layouts of the same RTL
+  ("Partition port budgets", Minimum delays).
