@@ -14,22 +14,27 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 
 ## Targets and results
 
-Release 1.0 (tag `v1.0`, notes in `RELEASE_NOTES.rst`). The figures come from one run of `make signoff SIGNOFF_FLAGS=--record THREADS=6` from
-a clean checkout of commit 245ca0a with an empty build folder (the release run). It rebuilt both
-levels to GDS (layout run 32 in `runs/README.rst`) and ran the sign-off command on each level.
-Its own checks then stopped at the target check, which could not read the latency table in the
-form that the testbench now prints. After that fix (commit cc8841f) the own checks and the checks
-of the hand-off views ran again in the same checkout, on the same build. Excerpts are in
-`runs/cst_bank_group_signoff.txt` and `runs/cst_top_signoff.txt`, and the recorded figures in
-`runs/signoff.csv`. Power, IR drop and paths through the macros rest on the macros' typical-only
-views and are estimates.
+Release 1.0.1 (notes in `RELEASE_NOTES.rst`). The figures come from one run of
+`make signoff SIGNOFF_FLAGS=--release THREADS=6` from a clean clone of commit a2ae7f8, placed beside
+the project's checkout so that the sign-off command compared the locked files, with an empty build
+folder (the release run, 62 minutes). It rebuilt both levels to GDS (layout run 34 in
+`runs/README.rst`, the same layouts as release 1.0), ran the sign-off command on each level under
+the release bars, then the own checks and the checks of the hand-off views, and ended with exit 0.
+Excerpts are in `runs/cst_bank_group_signoff.txt` and `runs/cst_top_signoff.txt`, and the record
+that the run compared its figures with in `runs/signoff.csv`. Power, IR drop and paths through the
+macros rest on the macros' typical-only views and are estimates.
+
+The release commits are tagged `v1.0` and `v1.0.1` where they were made, but the tag of release 1.0
+did not survive its landing, so the hashes stand in their place: release 1.0 is commit a9d3caf
+(its run at 245ca0a), and release 1.0.1 ran at commit a2ae7f8, with its records in the commits
+that follow it.
 
 | Target | Required | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks, `levels` against the partition's run | release run |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars, `levels` against the partition's run | release run |
 | Setup at SS, 1,111 ps | slack >= 0 | +26.3 ps | +78.5 ps | release run |
 | Hold at FF | slack >= 0 | +5.8 ps | +12.9 ps | release run |
-| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every loaded net extracted, every copy within its port budgets | | setup +33.3 ps (func SS), hold +9.9 ps (FF), no loaded net without parasitics, 40 of 40 port groups within their budgets in every session (`runs/flat_timing_paths.txt`) | `make flat-timing` in the release run |
+| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every loaded net extracted, every copy within its port budgets | | setup +33.3 ps (func SS), hold +9.9 ps (FF), no loaded net without parasitics, 40 of 40 port groups within their budgets in every session (`runs/flat_timing_paths.txt`) | own checks in the release run |
 | Throughput, workload run | 500 per 1,000 cycles | 500 | 500 | testbench `+test=workload` |
 | Return latency, every port to every bank group | <= 24 cycles | 21 | 21, all 16 pairs (`runs/latency.rst`) | testbench `+test=latency` |
 | Partition utilization | 56% (own check: within 2 points) | 57.2% routed | | release run |
@@ -40,31 +45,47 @@ views and are estimates.
 | Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.44% (VDD), 1.31% (VSS); 2.00% through both levels | release run |
 | DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | release run |
 | Power (workload, TT) | | 37.5 mW | 165.2 mW | release run |
-| Mutants, coverage | 85% of mutants, 90% of lines and branches | 30 of 30, 100% and 100% | 30 of 30, 100% and 100% | release run, extra benches included |
+| Mutants, coverage | 85% of mutants, 90% of lines and branches | 29 of 30, 100% and 100% | 28 of 30, 99.8% and 99.2% | release run, main bench alone (30 of 30 and 100% at both levels with the extra benches, at release 1.0) |
+| Hand-off views | each checked by another tool, Liberty within 5 ps of OpenSTA | 10 of 10 checks, Liberty within 0.5 ps | 10 of 10 checks, Liberty within 0.9 ps | `make handoff-check` in the release run |
 | Cells | about 23,000 and 12,000, 104,000 placed in all | 23,709 synthesized (`RECONV_ENTRIES` = 4), 28,986 placed | 23,834 synthesized, 35,227 placed; 151,171 placed in all | release run (placed cells without taps and fillers) |
 
 ## What is closed and what is open
 
-Closed: both levels end SIGNOFF PASS in whole runs with the locked limits and their die-area goals,
-the flat timing across both levels passes in both modes at SS and FF with every loaded net
-extracted and every partition copy within its port budgets, and the routed partition fills 57.2%
-of its core. The testbench measures 500 operations per 1,000 cycles and 21 cycles of return
-latency from every port to every bank group, and every mutant of both levels is caught. The RTL was
-frozen at commit 513501a and has not changed since.
+Closed: both levels end SIGNOFF PASS in whole runs under the release bars, with the locked limits,
+their die-area goals and the locked testbench, and `make signoff` passes end to end. The flat
+timing across both levels passes in both modes at SS and FF with every loaded net extracted and
+every partition copy within its port budgets, the routed partition fills 57.2% of its core, and the
+hand-off views of both levels pass their checks, the top's timing models within 0.9 ps of OpenSTA
+(`runs/top_liberty_view.rst`). The testbench measures 500 operations per 1,000 cycles and 21 cycles
+of return latency from every port to every bank group. The RTL was frozen at commit 513501a and
+has not changed since.
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's Liberty views are up to 10.8 ps tighter than OpenSTA's timing of the top's own netlist
-  and parasitics at SS (`make handoff-check` fails on them, row `top_liberty_view`). The router's
-  timer, which writes the views, gives exactly the views' figures. The partition's views agree
-  within 0.5 ps.
+- The main testbench alone leaves three mutants alive, which a release counts. The extra benches
+  catch them, but they reach inside the design and do not count at a release:
+  - `rtl/cst_bg_output.sv:133`, the reset of the partition's output register. Its value shows only
+    at the partition's pins, because `rsp_valid` stays low until the first descriptor and the top's
+    receive FIFO writes an entry before it reads it.
+  - `rtl/cst_secded54_dec.sv:41`, a constant of the frame decoder's column of bit 47. An injection
+    through ECC_INJECT inverts only codeword bits 0 and 1, so no port reaches the other columns.
+  - `rtl/cst_reg_core.sv:243`, bit 13 of the register read data. Only an ECC count of 8,192 or
+    more sets it, and the main bench's injections make far fewer.
+- The testbench does not reach the windows in which the reference model and the RTL differ. The
+  model takes operations in the order in which the ports accept them, and the RTL checks ownership
+  in the order in which headers reach the ownership stage, which back-pressure can change. For a
+  slot whose CLAIM or RELEASE is still in flight the model accepts either outcome (99 operations in
+  `+test=ownership`, none in the random runs, `make sim` at commit a2ae7f8's RTL). The model also
+  applies a register write when its transfer ends, while the request crossbar samples the depth
+  limit a few cycles after the port takes the header, and no run places a write in that window.
+- The partition's minimum output budget of -45 ps leaves 2.2 ps at the top of layout run 32 (and
+  its repeats 33 and 34). The top's need moved from 13.4 ps (run 29) to 42.8 ps (run 32) between
+  layouts of the same RTL, so another top layout may need more than the budget gives (budgets
+  document, Minimum delays).
 - The whole unit places 151,171 cells (165,331 with taps) against the requirements' estimate of
   about 104,000. Synthesis alone gives 4 x 23,709 + 23,834 = 118,670, and the clock trees and
   repair add the rest (`runs/hold_buffers.rst`). The top alone synthesizes to twice its estimate
   of 12,000.
-- The backdoor runs that kill the last three mutants reach inside the design and stand as extra
-  benches, which do not count at a release (`signoff run --release`); by the main bench alone the
-  partition catches 29 of 30 mutants and the top 28 of 30.
 - The built top places the crossbar registers of the east copies near the die centre and the
   receive FIFO registers in the band, unlike the plan. The port budgets were taken from the built
   top instead (budgets document), and timing closes.
