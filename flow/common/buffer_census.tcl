@@ -2,13 +2,14 @@
 
 # The repair names its cells by purpose: hold, rebuffer and split for timing,
 # input and output for the port buffers, max_length, fanout and wire for the
-# electrical repair. Each is classed by where its chain of buffers starts
-# and by the pins that it finally feeds.
+# electrical repair, and load_slew for the routed repair's slew buffers in
+# front of hardened blocks. Each is classed by where its chain of buffers
+# starts and by the pins that it finally feeds.
 
 read_db $::env(FLOW_CENSUS_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_names {^(hold|rebuffer|split|input|output|wire|max_length|fanout)}
+set buffer_names {^(hold|rebuffer|split|input|output|wire|max_length|fanout|load_slew)}
 
 proc is_repair_buffer {inst} {
   return [expr {[regexp $::buffer_names [$inst getName]] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]}]
@@ -70,6 +71,16 @@ proc chain_loads {inst} {
   return $loads
 }
 
+# Hardened blocks other than the memories
+set partition_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      lappend partition_masters [$master getName]
+    }
+  }
+}
+
 # Class every repair buffer
 array set count {}
 array set area {}
@@ -82,10 +93,20 @@ foreach inst [$block getInsts] {
   set loads [chain_loads $inst]
   set scan_loads [llength [lsearch -all -regexp $loads {^SDFH.*/SI$}]]
   set enable_loads [llength [lsearch -all -regexp $loads {(/SE|/SE[A-Z]*)$}]]
+  set partition_loads 0
+  foreach load $loads {
+    if {[lindex [split $load /] 0] in $partition_masters} {
+      incr partition_loads
+    }
+  }
   if {[string match "port *" $source]} {
     set class "from $source"
   } elseif {[llength [lsearch -all -regexp $loads {^fake}]] > 0} {
     set class "macro inputs"
+  } elseif {$partition_loads > 0} {
+    set class "partition inputs"
+  } elseif {[lsearch -exact $loads port] >= 0} {
+    set class "output ports"
   } elseif {[llength $loads] > 0 && $scan_loads == [llength $loads]} {
     set class "scan links"
   } elseif {[llength $loads] > 0 && $enable_loads == [llength $loads]} {
