@@ -30,7 +30,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) 
   FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).sdc FLOW_CTS_FLAGS="$(PNR_CTS_FLAGS)"
 
 FLOW_STAGES := floorplan place cts grt route fill final gds picture
-.PHONY: buffers
+.PHONY: buffers census
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level)))
 .PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
 FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
@@ -171,6 +171,44 @@ build/%/buffers.rpt: build/%/6_final.odb flow/common/buffer_census.tcl
 	@cat $@
 
 buffers: $(foreach level,$(FLOW_LEVELS),build/$(level)/buffers.rpt)
+
+# Area census of both levels: cells by unit and kind as synthesized and as
+# routed, the partition's rows beside its banks, the top's die by region,
+# the band's tracks and wires, the die that each candidate saving gives, and
+# the buffer census. CENSUS_BUILD takes the layouts from another build
+# folder, such as a release's, CENSUS_CUTS adds cuts across the band at the
+# x positions it lists (um), and the reports go to build/census.
+CENSUS_BUILD ?= build
+CENSUS_CUTS ?=
+CENSUS_STAGES := 2_floorplan 6_final
+
+# Run the census on one level's database of one stage
+define census_run
+	@mkdir -p $(@D)
+	@test -f $(CENSUS_BUILD)/$(1)/$(2).odb || { echo "census: no $(CENSUS_BUILD)/$(1)/$(2).odb"; exit 1; }
+	@echo "census: $(CENSUS_BUILD)/$(1)/$(2).odb, log in build/census/$(1)_$(2).log"
+	@FLOW_CENSUS_DB=$(CENSUS_BUILD)/$(1)/$(2).odb FLOW_CENSUS_REPORT=$@ $(3) $(PNR) $(PNR_FLAGS) flow/common/area_census.tcl \
+	  > build/census/$(1)_$(2).log 2>&1 || { tail -20 build/census/$(1)_$(2).log; exit 1; }
+endef
+
+build/census/%_2_floorplan.rpt: FORCE
+	$(call census_run,$*,2_floorplan,)
+
+build/census/cst_bank_group_6_final.rpt: FORCE
+	$(call census_run,cst_bank_group,6_final,)
+
+# The top's candidates size the partition from its synthesized cells
+build/census/cst_top_6_final.rpt: build/census/cst_bank_group_2_floorplan.rpt FORCE
+	$(call census_run,cst_top,6_final,FLOW_CENSUS_PARTITION=$< FLOW_CENSUS_CUTS="$(CENSUS_CUTS)")
+
+build/census/%_buffers.rpt: FORCE
+	@mkdir -p $(@D)
+	@test -f $(CENSUS_BUILD)/$*/6_final.odb || { echo "census: no $(CENSUS_BUILD)/$*/6_final.odb"; exit 1; }
+	@FLOW_CENSUS_DB=$(CENSUS_BUILD)/$*/6_final.odb FLOW_CENSUS_REPORT=$@ $(PNR) $(PNR_FLAGS) flow/common/buffer_census.tcl \
+	  > build/census/$*_buffers.log 2>&1 || { tail -20 build/census/$*_buffers.log; exit 1; }
+
+census: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(CENSUS_STAGES),build/census/$(level)_$(stage).rpt) build/census/$(level)_buffers.rpt)
+	@cat $^
 
 # Pictures of the placed and the routed levels
 define flow_picture

@@ -395,7 +395,7 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0 (101%), 0 (121%)
      - 0
      - 139.70 x 101.52 um, 57.2%; top 324.86 x 269.46 um, 73.4%
-     - Hold buffers and the partition outline; Flat timing
+     - Hold buffers and the partition outline; Flat timing; Area census of release 1.0
    * - 34
      - both
      - release run of 1.0.1: make signoff SIGNOFF_FLAGS=--release from a clean clone of a2ae7f8 beside the project's checkout, whole sign-off of both levels under the release bars, own checks and view checks
@@ -407,3 +407,36 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 139.70 x 101.52 um, 57.2%; top 324.86 x 269.46 um, 73.4%
      - Top timing views against the sign-off timer
+   * - 35
+     - top
+     - final, trial around the partition of run 33: south channel 1.62 um, south pins in the middle channel, settings not committed
+     - 86.0
+     - 0
+     - 9.8
+     - 86.0
+     - 0 (115%)
+     - 0
+     - 317.52 x 263.52 um, 76.9%
+     - Area census of release 1.0
+   * - 36
+     - partition
+     - final and views, trial at 1.40:1, settings not committed
+     - 19.4
+     - 0
+     - 10.8
+     - 19.4
+     - 0 (121%)
+     - 0
+     - 140.45 x 100.98 um, 57.1%
+     - Area census of release 1.0
+   * - 37
+     - top
+     - final, trial around the partition of run 36: south channel 1.62 um, south pins in the middle channel, settings not committed
+     - 75.1
+     - 0
+     - 12.2
+     - 75.1
+     - 0 (117%)
+     - 0
+     - 316.22 x 262.44 um, 77.6%
+     - Area census of release 1.0

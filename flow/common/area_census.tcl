@@ -1,0 +1,618 @@
+# Area census of one level
+
+read_db $::env(FLOW_CENSUS_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(FLOW_CENSUS_REPORT) w]
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+puts "Census of $::env(FLOW_CENSUS_DB)"
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc cell_area {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
+
+# Add a cell to a count and an area under a key of an array
+proc tally {table key area} {
+  upvar 1 $table counts
+  if {![info exists counts($key)]} {
+    set counts($key) {0 0.0}
+  }
+  lassign $counts($key) count sum
+  set counts($key) [list [incr count] [expr {$sum + $area}]]
+}
+
+proc figure {table key} {
+  upvar 1 $table counts
+  if {![info exists counts($key)]} {
+    return {0 0.0}
+  }
+  return $counts($key)
+}
+
+# Read one value of a settings file
+proc setting {file name} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^set $name (\[0-9.\]+)\$" $text -> value]} {
+    error "no setting $name in $file"
+  }
+  return $value
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set row_pair [expr {2 * $row_height}]
+
+# Sort the cells by kind, and by the unit that their names give. Repair
+# buffers are known by the names that the repair gives them.
+set kinds {registers {clock gates} {combinational logic} {clock tree buffers} {hold buffers}
+  {setup buffers} {port buffers} {electrical repair buffers} taps}
+set repair_kinds {hold {hold buffers} rebuffer {setup buffers} split {setup buffers} input {port buffers}
+  output {port buffers} max_length {electrical repair buffers} fanout {electrical repair buffers}
+  wire {electrical repair buffers} load_slew {electrical repair buffers}}
+array set by_kind {}
+array set by_unit {}
+array set cell_kind {}
+array set cell_unit {}
+set macros {}
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  set master_name [$master getName]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[string match FILLER* $master_name]} {
+    continue
+  }
+  if {[string match TAPCELL* $master_name]} {
+    set kind taps
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+    set kind registers
+  } elseif {[string match ICG* $master_name]} {
+    set kind {clock gates}
+  } elseif {[string match clkbuf_* $name]} {
+    set kind {clock tree buffers}
+  } elseif {[regexp {^(hold|rebuffer|split|input|output|max_length|fanout|wire|load_slew)[0-9]+$} $name -> prefix]
+            && [regexp {^(BUF|HB|INV)} $master_name]} {
+    set kind [dict get $repair_kinds $prefix]
+  } else {
+    set kind {combinational logic}
+  }
+  set unit "no module path"
+  if {[regexp {^([A-Za-z][A-Za-z0-9_]*)(\\?\[[0-9]+\\?\])*\.} $name -> module]} {
+    set unit $module
+  } elseif {[string first {$_} $name] >= 0} {
+    set unit "level's own module"
+  }
+  set area [cell_area $master]
+  tally by_kind $kind $area
+  tally by_unit [list $unit $kind] $area
+  set cell_kind($inst) $kind
+  set cell_unit($inst) $unit
+  if {$kind ne "taps" && ![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+set placed [expr {$unplaced == 0}]
+
+# Report the cells by kind
+puts $report "Census of $::env(FLOW_CENSUS_DB), block [$block getName]"
+puts $report [expr {$placed ? "Placed cells" : "Cells not yet placed, as synthesized with the scan flops swapped in"}]
+puts $report ""
+puts $report [format "%-28s %8s %10s" kind cells "area um2"]
+set total_count 0
+set total_area 0.0
+foreach kind $kinds {
+  lassign [figure by_kind $kind] count area
+  puts $report [format "%-28s %8d %10.1f" $kind $count $area]
+  if {$kind ne "taps"} {
+    incr total_count $count
+    set total_area [expr {$total_area + $area}]
+  }
+}
+lassign [figure by_kind taps] tap_count tap_area
+puts $report [format "%-28s %8d %10.1f" "all but taps" $total_count $total_area]
+puts $report [format "%-28s %8d %10.1f" "all with taps" [expr {$total_count + $tap_count}] [expr {$total_area + $tap_area}]]
+foreach inst $macros {
+  puts $report [format "macro %-22s %s, %.1f um2" [$inst getName] [[$inst getMaster] getName] [cell_area [$inst getMaster]]]
+}
+
+# Report the cells by unit, registers and clock gates apart
+set units {}
+foreach key [array names by_unit] {
+  lassign $key unit
+  if {[lsearch -exact $units $unit] < 0} {
+    lappend units $unit
+  }
+}
+puts $report ""
+puts $report [format "%-22s %18s %18s %18s %18s" unit registers "clock gates" "other cells" all]
+foreach unit [lsort -dictionary $units] {
+  set row {}
+  set others {0 0.0}
+  set all {0 0.0}
+  foreach kind $kinds {
+    lassign [figure by_unit [list $unit $kind]] count area
+    if {$kind eq "taps"} {
+      continue
+    }
+    lassign $all all_count all_area
+    set all [list [expr {$all_count + $count}] [expr {$all_area + $area}]]
+    if {$kind ni {registers {clock gates}}} {
+      lassign $others other_count other_area
+      set others [list [expr {$other_count + $count}] [expr {$other_area + $area}]]
+    }
+  }
+  foreach pair [list [figure by_unit [list $unit registers]] [figure by_unit [list $unit {clock gates}]] $others $all] {
+    lappend row [format "%7d %9.1f" {*}$pair]
+  }
+  puts $report [format "%-22s %18s %18s %18s %18s" $unit {*}$row]
+}
+puts $report ""
+puts $report "Cells without a module path in their names, by kind"
+foreach kind $kinds {
+  lassign [figure by_unit [list "no module path" $kind]] count area
+  if {$count > 0} {
+    puts $report [format "  %-26s %8d %10.1f" $kind $count $area]
+  }
+}
+puts "Cells: $total_count and $tap_count taps, in [llength $units] units"
+
+# Check that the partition's outline follows from its unplaced cells, as the
+# floorplan sizes it, and report its bank stacks and the rows south of them
+set partition_setup $flow_dir/cst_bank_group/setup.tcl
+set core [$block getCoreArea]
+set banks {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend banks $inst
+  }
+}
+if {[llength $banks] > 0 && !$placed} {
+  set growth [setting $partition_setup cell_growth]
+  set utilization [setting $partition_setup target_utilization]
+  set aspect [setting $partition_setup target_aspect]
+  set macro_area 0.0
+  foreach inst $macros {
+    set macro_area [expr {$macro_area + [cell_area [$inst getMaster]]}]
+  }
+  set area [expr {($total_area * (1.0 + $growth) + $macro_area) / $utilization}]
+  set height [expr {2 * ceil(sqrt($area / $aspect) / $row_pair - 1e-9) * $row_height}]
+  set width [expr {ceil($area / $height / $site_width - 1e-9) * $site_width}]
+  if {abs($width - [um [$core dx]]) > 1e-3 || abs($height - [um [$core dy]]) > 1e-3} {
+    error [format "sizing gives a core of %.3f x %.3f um, the database has %.3f x %.3f" \
+      $width $height [um [$core dx]] [um [$core dy]]]
+  }
+  puts $report ""
+  puts $report [format "sizing cells %.3f macros %.3f core %.3f %.3f" $total_area $macro_area $width $height]
+  puts "Sizing: cells of $total_area um2 give the core of the database"
+}
+if {[llength $banks] > 0 && $placed} {
+  set stack_low [$core yMax]
+  set stack_high [$core yMin]
+  set west_edge [$core xMin]
+  set east_edge [$core xMax]
+  foreach inst $banks {
+    set box [$inst getBBox]
+    set stack_low [expr {min($stack_low, [$box yMin])}]
+    set stack_high [expr {max($stack_high, [$box yMax])}]
+    if {[$box xMin] == [$core xMin]} {
+      set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+      set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+  }
+
+  # Measure how full the rows are south of the stacks and between them
+  array set zone {}
+  foreach inst [array names cell_kind] {
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$y < $stack_low} {
+      tally zone south [cell_area [$inst getMaster]]
+    } elseif {$x > $west_edge && $x < $east_edge} {
+      tally zone middle [cell_area [$inst getMaster]]
+    }
+  }
+  set south_area [expr {[um [$core dx]] * [um [expr {$stack_low - [$core yMin]}]]}]
+  set middle_area [expr {[um [expr {$east_edge - $west_edge}]] * [um [expr {[$core yMax] - $stack_low}]]}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $west_edge && [$box xMax] <= $east_edge} {
+      set middle_area [expr {$middle_area - [cell_area [$inst getMaster]]}]
+    }
+  }
+  puts $report ""
+  puts $report [format "Core %.3f x %.3f um; bank stacks from y %.3f to %.3f um (%.3f um), between x %.3f and %.3f um" \
+    [um [$core dx]] [um [$core dy]] [um [expr {$stack_low - [$core yMin]}]] [um [expr {$stack_high - [$core yMin]}]] \
+    [um [expr {$stack_high - $stack_low}]] [um [expr {$west_edge - [$core xMin]}]] [um [expr {$east_edge - [$core xMin]}]]]
+  foreach {label key free} [list "rows south of the stacks" south $south_area "rows between the stacks" middle $middle_area] {
+    lassign [figure zone $key] count area
+    puts $report [format "%-26s %9.1f um2 of rows and halos, %6d cells and taps, %7.1f um2, %4.1f%% full" \
+      $label $free $count $area [expr {100.0 * $area / $free}]]
+  }
+}
+
+# Find the top's partitions, the band between their rows and the columns
+set partitions {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "cst_bank_group"} {
+    lappend partitions $inst
+  }
+}
+if {[llength $partitions] == 4 && $placed} {
+  set die [$block getDieArea]
+  set west [$die xMax]
+  set east [$die xMin]
+  set band_low [$die yMin]
+  set band_high [$die yMax]
+  set south [$die yMax]
+  set north [$die yMin]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+    if {[$inst getOrient] eq "MX"} {
+      set south [expr {min($south, [$box yMin])}]
+      set band_low [expr {max($band_low, [$box yMax])}]
+    } else {
+      set north [expr {max($north, [$box yMax])}]
+      set band_high [expr {min($band_high, [$box yMin])}]
+    }
+  }
+  set west_column_end $east
+  set east_column_start $west
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box xMin] == $west} {
+      set west_column_end [expr {min($west_column_end, [$box xMax])}]
+    } else {
+      set east_column_start [expr {max($east_column_start, [$box xMin])}]
+    }
+  }
+  set partition_width [um [[[lindex $partitions 0] getMaster] getWidth]]
+  set partition_height [um [[[lindex $partitions 0] getMaster] getHeight]]
+
+  # Tile the die, with the channels and the band across its whole width and
+  # the strips and the middle channel beside the rows of partitions
+  set rows_height [expr {2 * [um [expr {$band_low - $south}]]}]
+  set regions [list \
+    partitions [expr {4 * $partition_width * $partition_height}] \
+    band [expr {[um [$die dx]] * [um [expr {$band_high - $band_low}]]}] \
+    "strips, south row" [expr {([um [expr {$west - [$die xMin]}]] + [um [expr {[$die xMax] - $east}]]) * $rows_height / 2}] \
+    "strips, north row" [expr {([um [expr {$west - [$die xMin]}]] + [um [expr {[$die xMax] - $east}]]) * $rows_height / 2}] \
+    "south channel" [expr {[um [$die dx]] * [um [expr {$south - [$die yMin]}]]}] \
+    "middle channel" [expr {[um [expr {$east_column_start - $west_column_end}]] * $rows_height}] \
+    "north channel" [expr {[um [$die dx]] * [um [expr {[$die yMax] - $north}]]}]]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  array set in_region {}
+  foreach inst [array names cell_kind] {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $south} {
+      set region "south channel"
+    } elseif {$y > $north} {
+      set region "north channel"
+    } elseif {$y >= $band_low && $y <= $band_high} {
+      set region band
+    } elseif {$x > $west_column_end && $x < $east_column_start} {
+      set region "middle channel"
+    } elseif {$x < $west || $x > $east} {
+      set region [expr {$y < $band_low ? "strips, south row" : "strips, north row"}]
+    } else {
+      set region partitions
+    }
+    set area [cell_area [$inst getMaster]]
+    tally in_region $region $area
+    if {$cell_kind($inst) ne "taps"} {
+      tally in_region [list $region $cell_unit($inst)] $area
+    }
+  }
+  puts $report ""
+  puts $report [format "Die %.3f x %.3f um, %.1f um2, %.3f:1" [um [$die dx]] [um [$die dy]] $die_area [expr {double([$die dx]) / [$die dy]}]]
+  puts $report [format "South channel %.3f um, band %.3f um, north channel %.3f um, middle channel %.3f um, strips %.3f and %.3f um" \
+    [um [expr {$south - [$die yMin]}]] [um [expr {$band_high - $band_low}]] [um [expr {[$die yMax] - $north}]] \
+    [um [expr {$east_column_start - $west_column_end}]] [um [expr {$west - [$die xMin]}]] [um [expr {[$die xMax] - $east}]]]
+  puts $report ""
+  puts $report [format "%-20s %10s %7s %8s %10s  %s" region "area um2" share cells "cell um2" "cells by unit, taps left out"]
+  set sum 0.0
+  foreach {region area} $regions {
+    set sum [expr {$sum + $area}]
+    set named {}
+    foreach key [lsort [array names in_region [list $region *]]] {
+      lappend named "[lindex $key 1] [lindex $in_region($key) 0]"
+    }
+    lassign [figure in_region $region] count cells
+    puts $report [format "%-20s %10.1f %6.2f%% %8d %10.1f  %s" $region $area [expr {100.0 * $area / $die_area}] $count $cells [join $named ", "]]
+  }
+  if {abs($sum - $die_area) > 0.5} {
+    error [format "regions add up to %.1f um2, the die is %.1f" $sum $die_area]
+  }
+
+  # Gather the horizontal wire segments in the band on M2, M4 and M6, each
+  # as its centre line, so that a wire that ends on a cut does not cross it
+  puts "Band: reading the routed wires"
+  set layers {M2 M4 M6}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  array set segments {}
+  array set pieces {}
+  foreach layer $layers {
+    set segments($layer) {}
+    set pieces($layer) {}
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni $layers || [$shape getDX] <= [$shape getDY]} {
+        continue
+      }
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$y > $band_low && $y < $band_high} {
+        set half [expr {[$shape getDY] / 2}]
+        dict lappend pieces($layer) "[$net getId] $y" [list [expr {[$shape xMin] + $half}] [expr {[$shape xMax] - $half}]]
+      }
+    }
+  }
+
+  # Join the pieces of one net on one track, which overlap at vias and
+  # would otherwise count twice
+  foreach layer $layers {
+    dict for {key spans} $pieces($layer) {
+      set joined {}
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x1 x2
+        if {[llength $joined] > 0 && $x1 <= [lindex $joined end 1]} {
+          lset joined end 1 [expr {max($x2, [lindex $joined end 1])}]
+        } else {
+          lappend joined $span
+        }
+      }
+      lappend segments($layer) {*}$joined
+    }
+  }
+
+  # Find the tracks of each layer in the band, and the supply straps and
+  # rails on the same layers
+  array set band_tracks {}
+  array set straps {}
+  foreach layer $layers {
+    set band_tracks($layer) {}
+    set straps($layer) {}
+  }
+  foreach grid [$block getTrackGrids] {
+    set layer [[$grid getTechLayer] getName]
+    if {$layer ni $layers} {
+      continue
+    }
+    foreach y [$grid getGridY] {
+      if {$y > $band_low && $y < $band_high} {
+        lappend band_tracks($layer) $y
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in $layers} {
+          lappend straps([[$box getTechLayer] getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  # Count the tracks of a layer that a strap or rail takes at a given x
+  proc taken_tracks {layer x} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set reach [expr {[$tech_layer getWidth] / 2 + [$tech_layer getSpacing]}]
+    set crossing {}
+    foreach box $::straps($layer) {
+      lassign $box x1 y1 x2 y2
+      if {$x1 < $x && $x2 > $x && $y2 > $::band_low - $reach && $y1 < $::band_high + $reach} {
+        lappend crossing $box
+      }
+    }
+    set taken 0
+    foreach y $::band_tracks($layer) {
+      foreach box $crossing {
+        lassign $box x1 y1 x2 y2
+        if {$y + $reach > $y1 && $y - $reach < $y2} {
+          incr taken
+          break
+        }
+      }
+    }
+    return $taken
+  }
+
+  # Count the wires across the die centre, any cut asked for and the busiest
+  # cut of each layer, found on a micron grid between the outer edges of the
+  # columns
+  set cuts [list "die centre" [expr {([$die xMin] + [$die xMax]) / 2}]]
+  if {[info exists ::env(FLOW_CENSUS_CUTS)]} {
+    foreach x $::env(FLOW_CENSUS_CUTS) {
+      lappend cuts "cut asked for" [expr {round($x * $dbu)}]
+    }
+  }
+  set bins [expr {int([um [$die dx]]) + 2}]
+  foreach layer $layers {
+    set steps [lrepeat $bins 0]
+    foreach segment $segments($layer) {
+      lassign $segment x1 x2
+      set first [expr {int(ceil(($x1 - $dbu / 2 + 1) / double($dbu)))}]
+      set last [expr {int(floor(($x2 - $dbu / 2 - 1) / double($dbu)))}]
+      if {$last >= $first} {
+        lset steps $first [expr {[lindex $steps $first] + 1}]
+        lset steps [expr {$last + 1}] [expr {[lindex $steps [expr {$last + 1}]] - 1}]
+      }
+    }
+    set wires 0
+    set peak 0
+    set peak_x 0
+    for {set bin 0} {$bin < $bins} {incr bin} {
+      incr wires [lindex $steps $bin]
+      set x [expr {$bin * $dbu + $dbu / 2}]
+      if {$x > $west && $x < $east && $wires > $peak} {
+        set peak $wires
+        set peak_x $x
+      }
+    }
+    lappend cuts "busiest on $layer" $peak_x
+  }
+  puts $report ""
+  puts $report [format "Band from y %.3f to %.3f um: tracks, tracks free of supply straps and rails, wires across, wires x pitch (um)" \
+    [um $band_low] [um $band_high]]
+  puts $report [format "%-22s %9s  %-26s %-26s %-26s" cut "x um" M2 M4 M6]
+  foreach {label x} $cuts {
+    set row {}
+    foreach layer $layers {
+      set wires 0
+      foreach segment $segments($layer) {
+        if {[lindex $segment 0] < $x && [lindex $segment 1] > $x} {
+          incr wires
+        }
+      }
+      set tracks [llength $band_tracks($layer)]
+      set free [expr {$tracks - [taken_tracks $layer $x]}]
+      set pitch [um [[[ord::get_db_tech] findLayer $layer] getPitch]]
+      lappend row [format "%4d %4d %4d %5.1f%% %5.1f" $tracks $free $wires [expr {100.0 * $wires / $free}] [expr {$wires * $pitch}]]
+      if {$label eq "busiest on $layer"} {
+        set busiest($layer) [list $wires $free]
+      }
+    }
+    puts $report [format "%-22s %9.3f  %-26s %-26s %-26s" $label [um $x] {*}$row]
+  }
+  puts "Band: [llength $cuts] cuts counted"
+
+  # Work out the die that each candidate saving gives, as the top's
+  # floorplan sizes it from its settings and the partition's outline
+  set top_setup $flow_dir/cst_top/setup.tcl
+  set top_floorplan $flow_dir/cst_top/floorplan.tcl
+  proc top_die {south band north partition_width partition_height} {
+    set aspect [setting $::top_setup target_aspect]
+    set strip_min [setting $::top_setup strip_width_min]
+    set middle [setting $::top_setup middle_channel]
+    set margin_x [setting $::top_setup core_margin_x]
+    set margin_y [setting $::top_setup core_margin_y]
+    set grid_x [setting $::top_floorplan origin_grid_x]
+    set south_y [snap_down $south $::row_pair]
+    set north_y [snap_up [expr {$south_y + $partition_height + $band}] $::row_pair]
+    set height [snap_down [expr {$north_y + $partition_height + $north}] $::row_pair]
+    set strip [expr {max($strip_min, ($aspect * $height - 2 * $partition_width - $middle) / 2.0)}]
+    set west_x [snap_up [expr {$margin_x + $strip}] $grid_x]
+    set east_x [snap_down [expr {$west_x + $partition_width + $middle}] $grid_x]
+    set core_width [snap_up [expr {$east_x + $partition_width + $strip - $margin_x}] $grid_x]
+    set width [expr {round($core_width / $::site_width) * $::site_width + 2 * $margin_x}]
+    return [list $width $height $south_y [expr {$north_y - $south_y - $partition_height}] \
+      [expr {$height - $north_y - $partition_height}] [expr {$east_x - $west_x - $partition_width}] $west_x]
+  }
+
+  # Size the partition as its floorplan does, at an aspect, and give the
+  # synthesized cell area that it must lose (or may gain, for negative
+  # pairs) to end a given number of row pairs lower
+  set partition_sizing [open $::env(FLOW_CENSUS_PARTITION)]
+  set sizing_text [read $partition_sizing]
+  close $partition_sizing
+  if {![regexp -line {^sizing cells ([0-9.]+) macros ([0-9.]+) core} $sizing_text -> partition_cells partition_macros]} {
+    error "no sizing line in $::env(FLOW_CENSUS_PARTITION)"
+  }
+  proc partition_die {aspect pairs} {
+    set growth [setting $::partition_setup cell_growth]
+    set utilization [setting $::partition_setup target_utilization]
+    set margin_x [setting $::partition_setup core_margin_x]
+    set margin_y [setting $::partition_setup core_margin_y]
+    set area [expr {($::partition_cells * (1.0 + $growth) + $::partition_macros) / $utilization}]
+    set height [expr {2 * ceil(sqrt($area / $aspect) / $::row_pair - 1e-9) * $::row_height - $pairs * $::row_pair}]
+    if {$pairs != 0} {
+      set area [expr {$aspect * $height * $height}]
+    }
+    set cells [expr {($area * $utilization - $::partition_macros) / (1.0 + $growth)}]
+    set width [expr {ceil($area / $height / $::site_width - 1e-9) * $::site_width}]
+    return [list [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}] [expr {$::partition_cells - $cells}] [expr {$width / $height}]]
+  }
+  set south_setting [setting $top_setup south_channel]
+  set band_setting [setting $top_setup band_height]
+  set north_setting [setting $top_setup north_channel]
+  set partition_aspect [setting $partition_setup target_aspect]
+  lassign [partition_die $partition_aspect 0] width height
+  if {abs($width - $partition_width) > 1e-3 || abs($height - $partition_height) > 1e-3} {
+    error [format "partition sizing gives %.3f x %.3f um, the top holds %.3f x %.3f" $width $height $partition_width $partition_height]
+  }
+  lassign [top_die $south_setting $band_setting $north_setting $partition_width $partition_height] width height
+  if {abs($width - [um [$die dx]]) > 1e-3 || abs($height - [um [$die dy]]) > 1e-3} {
+    error [format "top sizing gives %.3f x %.3f um, the database has %.3f x %.3f" $width $height [um [$die dx]] [um [$die dy]]]
+  }
+
+  # List the candidates, each as south channel setting, band setting,
+  # partition aspect and row pairs of partition content taken out. The
+  # specification allows the partition an aspect up to 1.4:1.
+  set candidates [list \
+    "as built" $south_setting $band_setting $partition_aspect 0 \
+    "south channel as the north" $north_setting $band_setting $partition_aspect 0 \
+    "partition aspect 1.40" $south_setting $band_setting 1.40 0 \
+    "partition, 1 pair less content" $south_setting $band_setting 1.40 1 \
+    "partition, 2 pairs less content" $south_setting $band_setting 1.40 2 \
+    "band 2.16 um lower" $south_setting [expr {$band_setting - 2.16}] $partition_aspect 0 \
+    "band 5.40 um lower" $south_setting [expr {$band_setting - 5.40}] $partition_aspect 0 \
+    "south channel, aspect 1.40" $north_setting $band_setting 1.40 0 \
+    "south channel, aspect, 1 pair" $north_setting $band_setting 1.40 1 \
+    "south channel, band 2.16" $north_setting [expr {$band_setting - 2.16}] $partition_aspect 0 \
+    "south channel, 1 pair more" $north_setting $band_setting $partition_aspect -1 \
+    "south channel, aspect, 1 more" $north_setting $band_setting 1.40 -1 \
+    "south channel, aspect, 2 more" $north_setting $band_setting 1.40 -2]
+  puts $report ""
+  puts $report "Candidates, each sized as the floorplans size the partition and the top; content is the synthesized cell area after the scan swap"
+  puts $report "that the partition must lose (negative: may gain) for its outline, the last row pair counted in full,"
+  puts $report "and the use of the free M4 and M6 tracks at their busiest cuts, the tracks taken in proportion to the band's height"
+  puts $report [format "%-32s %16s %7s %8s %17s %7s %6s %6s %6s %6s %6s %6s %6s %10s %8s" \
+    candidate partition aspect content die ratio south band north middle strips M4 M6 "area um2" saving]
+  set release_area $die_area
+  set release_band [um [expr {$band_high - $band_low}]]
+  foreach {label south_value band_value aspect pairs} $candidates {
+    lassign [partition_die $aspect $pairs] width height content core_aspect
+    lassign [top_die $south_value $band_value $north_setting $width $height] die_width die_height south_y band north_gap middle strip
+    set area [expr {$die_width * $die_height}]
+    set uses {}
+    foreach layer {M4 M6} {
+      lassign $busiest($layer) wires free
+      lappend uses [expr {100.0 * $wires / ($free * $band / $release_band)}]
+    }
+    puts $report [format "%-32s %7.3f x %7.3f %6.3f %8.1f %7.3f x %7.3f %7.3f %6.2f %6.2f %6.2f %6.3f %6.2f %5.1f%% %5.1f%% %10.1f %8.1f" \
+      $label $width $height $core_aspect $content $die_width $die_height [expr {$die_width / $die_height}] \
+      $south_y $band $north_gap $middle $strip {*}$uses $area [expr {$release_area - $area}]]
+  }
+  puts "Candidates: [expr {[llength $candidates] / 5}] sized"
+}
+
+close $report
+puts "Census written to $::env(FLOW_CENSUS_REPORT)"
