@@ -236,10 +236,10 @@ Layout                     Die (um)             Area (um2)  Setup WNS  Hold WNS 
                                                             (ps)       (ps)      gcell           cells   buffers
 =========================  ===================  ==========  =========  ========  ========  ====  ======  ======
 Partition, release         140.562 x 102.600    14,421.7    +7.7       +10.1     101%      0     28,986  2,549
-Partition at 1.40:1 (35)   141.318 x 102.060    14,422.9    +19.4      +10.8     121%      0     28,665  2,378
+Partition at 1.40:1 (36)   141.318 x 102.060    14,422.9    +19.4      +10.8     121%      0     28,665  2,378
 Top, release               325.728 x 270.540    88,122.5    +71.3      +13.4     121%      0     35,227  2,827
-Top, candidate 1 (34)      318.384 x 264.600    84,244.4    +86.0      +9.8      115%      0     37,124  4,781
-Top, candidates 1, 2 (36)  317.088 x 263.520    83,559.0    +75.1      +12.2     117%      0     36,916  4,446
+Top, candidate 1 (35)      318.384 x 264.600    84,244.4    +86.0      +9.8      115%      0     37,124  4,781
+Top, candidates 1, 2 (37)  317.088 x 263.520    83,559.0    +75.1      +12.2     117%      0     36,916  4,446
 =========================  ===================  ==========  =========  ========  ========  ====  ======  ======
 
 Setup and hold are the flow's own figures at SS and FF on its extracted wires. The partition at
