@@ -179,13 +179,15 @@ read is in flight. Queue writes follow the output stall seen in the previous cyc
 output register is stalled, the stage writes its descriptors into the port's queue, which frees the
 FIFOs for the other port of the strip. Once ``rsp_ready`` returns, the port's queue is no longer
 written. The queue then drains while the stage holds at most one descriptor and the port's other
-descriptors stay in the receive FIFOs, held back by the credits. When the queue and its read stages
-are empty, the bypass resumes.
+descriptors stay in the receive FIFOs, held back by the credits. When the queue is empty and no
+read is in flight, the bypass resumes.
 
-A descriptor takes two queue words, written in two successive cycles and read in two. The two ports
-of a side take turns on the queue's single write port and single read port, and a port reads back
-one queued descriptor every 4 cycles. A full queue of 16 descriptors therefore drains in about 64
-cycles.
+A descriptor takes two queue words, written in two successive cycles and read in two. A read starts
+only while the port output register is empty, and the register takes the two decoded words into its
+two halves as they arrive. The bypass waits while the read is in flight, so nothing else can load
+the register in between. The two ports of a side take turns on the queue's single write port and
+single read port, and a port reads back one queued descriptor every 4 cycles. A full queue of 16
+descriptors therefore drains in about 64 cycles.
 
 Return latency
 --------------
@@ -283,20 +285,86 @@ RECONV_ENTRIES  Cells      Registers
 The build uses 4, the value nearest the estimate, because the entry count does not change the
 throughput. The sign-off command's own synthesis of the partition counts 23,796 cells.
 
-The top synthesizes to 23,884 cells with 9,223 registers, against the estimate of 12,000. The
-estimate predates the receive FIFOs, which the second review added, and counted neither the skid
-buffers nor the ownership stage, whose registers hold whole flits, beats included.
+The top synthesized to 23,840 cells with 9,223 registers in release 1.0, against the estimate of
+12,000. The estimate predates the receive FIFOs, which the second review added, and counted neither
+the skid buffers nor the ownership stage, whose registers hold whole flits, beats included. Release
+1.1 takes the top to 23,553 cells (see Area recovery) without changing what the ports show, to
+leave room under the top's ceiling of 24,000 cells for later functions.
 
-==================================  ==========
-Unit of the top                     Registers
-==================================  ==========
-Response strips                     4,472
-of them receive FIFOs               1,520 per side
-Port ingress                        2,144
-Ownership stage                     1,140
-Request crossbars                   1,096
-Registers and handshake             375
-==================================  ==========
+==================================  ============  ============
+Unit of the top                     Registers     Registers
+                                    release 1.0   release 1.1
+==================================  ============  ============
+Response strips                     4,472         4,084
+of them receive FIFOs               1,520 a side  1,520 a side
+Port ingress                        2,144         2,144
+Ownership stage                     1,140         1,140
+Request crossbars                   1,096         1,096
+Registers and handshake             375           375
+==================================  ============  ============
+
+With the four partitions the unit has about 118,000 synthesized cells, not the 104,000 of the
+requirements.
+
+Area recovery
+~~~~~~~~~~~~~
+
+A register of the top costs more than its flop. The kit's flops have an inverted output only, and
+synthesis keeps every register at the polarity of the RTL, so about 5,600 of the top's cells in
+release 1.0 were inverters, most of them just behind a register. The table gives each group of top
+registers that holds a flit, a beat or a descriptor that another register holds before or after
+it, and why it stays. Cell counts come from ``make synth-cst_top`` with the partition's release 1.0
+timing view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Registers
+     - Bits
+     - Decision and reason
+   * - Ingress main and skid
+     - 2 x 257 a port
+     - Kept. The two-flit ingress behind the registered ``scN_req_ready``.
+   * - Ownership stage
+     - 262 a port
+     - Kept. It holds a port's third flit while that flit waits for its crossbar, which the
+       back-pressure behaviour in "Interface of tipperary-cst" counts on, and the check needs a
+       cycle of its own.
+   * - Crossbar output
+     - 267 a bank group
+     - Kept. It sits just before the partition's input register, but without it the path from the
+       ownership stage through the grant and the data select reaches the partition pins about
+       740 ps after the clock before any wire (synthesis estimate), against an input budget of
+       600 ps.
+   * - Receive FIFOs
+     - 4 x 95 a bank group and side
+     - Kept. As many entries as the credit loop has cycles.
+   * - Arbiter stage
+     - 96 a port
+     - Kept. The round-robin selection over the FIFO heads ends here, on the top's deepest path
+       before repair, the queue writes read it over two cycles, and it is one of the places of
+       the back-pressure table.
+   * - Port output register
+     - 96 a port
+     - Kept. It drives ``scN_rsp_desc``.
+   * - Queue read buffer
+     - 96 a port
+     - Removed in release 1.1, 287 cells.
+   * - Queue write inputs
+     - 61 a side
+     - Kept. The encoder ends at a flop.
+   * - Slot and bank group selects
+     - 16 + 4 a port
+     - Kept. One-hot copies that shorten the ownership check and the crossbar request.
+
+The queue read buffer held the two decoded words of a queued descriptor until the port output
+register was free, although the queue keeps the descriptor until it is read. A read now starts only
+while the output register is empty, and the words land in it directly (see Response path). That
+removes 384 data registers, 4 valid bits and 4 clock gates. The output register's input select grew
+by about 100 cells, because the decoder's output meets the arbiter stage's inverted output there,
+so the top went from 23,840 to 23,553 cells and 8,835 registers. The latency, the drain rate and the
+back-pressure places are unchanged.
 
 With the four partitions the unit has about 119,000 synthesized cells, not the 104,000 of the
 requirements.

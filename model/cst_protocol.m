@@ -110,8 +110,6 @@ var
   -- west response strip
   receive: fifo_t;
   queue: array [port_t] of fifo_t;
-  queue_read: array [port_t] of descriptor_t;
-  queue_read_valid: array [port_t] of boolean;
   port_out: array [port_t] of descriptor_t;
   port_out_valid: array [port_t] of boolean;
 
@@ -346,7 +344,7 @@ end;
 function quiet(): boolean;
 begin
   for p: port_t do
-    if beat_pending[p] | checked_valid[p] | queue[p].count > 0 | queue_read_valid[p] | port_out_valid[p] then
+    if beat_pending[p] | checked_valid[p] | queue[p].count > 0 | port_out_valid[p] then
       return false;
     end;
   end;
@@ -363,7 +361,6 @@ begin
   undefine sequence;
   undefine receive;
   undefine queue;
-  undefine queue_read;
   undefine port_out;
   undefine spec_ownership;
   for p: port_t do
@@ -374,7 +371,6 @@ begin
     checked_valid[p] := false;
     call_refused[p] := false;
     queue[p].count := 0;
-    queue_read_valid[p] := false;
     port_out_valid[p] := false;
   end;
   for s: slot_t do
@@ -575,7 +571,6 @@ end;
 rule "bypass"
   receive.count > 0
   & queue[receive.item[0].port].count = 0
-  & !queue_read_valid[receive.item[0].port]
   & !port_out_valid[receive.item[0].port]
 ==>
 var p: port_t;
@@ -605,26 +600,16 @@ begin
   rsp_credit := rsp_credit + 1;
 end;
 
--- Strip reads a port queue
+-- Strip reads a port queue into the empty port output
 
 ruleset p: port_t do
   rule "queue read"
-    queue[p].count > 0 & !queue_read_valid[p]
+    queue[p].count > 0 & !port_out_valid[p]
   ==>
   begin
-    queue_read[p] := queue[p].item[0];
-    queue_read_valid[p] := true;
-    pop(queue[p]);
-  end;
-
-  rule "queue out"
-    queue_read_valid[p] & !port_out_valid[p]
-  ==>
-  begin
-    port_out[p] := queue_read[p];
+    port_out[p] := queue[p].item[0];
     port_out_valid[p] := true;
-    queue_read_valid[p] := false;
-    undefine queue_read[p];
+    pop(queue[p]);
   end;
 end;
 

@@ -65,7 +65,8 @@ module cst_rsp_strip
   logic [1:0]                 stalled;
   logic [1:0]                 queue_busy;
   logic [1:0]                 bypass;
-  logic [1:0]                 load_queued;
+  logic [1:0]                 low_lands;
+  logic [1:0]                 high_lands;
   logic [1:0]                 stage_valid;
   logic [1:0][DESC_BITS-1:0]  stage_desc;
   logic [1:0]                 stage_leave;
@@ -75,8 +76,6 @@ module cst_rsp_strip
   logic [1:0][3:0]            write_pointer;
   logic [1:0][3:0]            read_pointer;
   logic [1:0]                 read_inflight;
-  logic [1:0]                 read_valid;
-  logic [1:0][DESC_BITS-1:0]  read_desc;
 
   // Queue write and read state of the side
   logic       write_active;
@@ -133,17 +132,14 @@ module cst_rsp_strip
     logic [1:0]        candidate;
     logic [GROUPS-1:0] want;
     logic              stage_clk;
-    logic              out_clk;
-    logic              low_clk;
-    logic              high_clk;
+    logic              out_low_clk;
+    logic              out_high_clk;
     logic [DESC_BITS-1:0] stage_value;
-    logic [DESC_BITS-1:0] out_value;
-    logic [HALF_BITS-1:0] low_value;
-    logic [HALF_BITS-1:0] high_value;
+    logic [HALF_BITS-1:0] out_low;
+    logic [HALF_BITS-1:0] out_high;
 
     // Queue busy until the queue and its read stages are empty
-    assign queue_busy[i] = (used[i] != 5'd0) | (write_active & (write_port == 1'(i))) | read_inflight[i]
-                           | read_valid[i];
+    assign queue_busy[i] = (used[i] != 5'd0) | (write_active & (write_port == 1'(i))) | read_inflight[i];
 
     // Round-robin over the FIFO heads addressed to this port
     always_comb begin
@@ -209,29 +205,42 @@ module cst_rsp_strip
       end
     end
 
-    // Port output register, fed by the queue or by the bypass
-    assign load_queued[i] = out_ready[i] & read_valid[i];
+    // Port output register, fed by the bypass or by the queue one word at a time
     assign bypass[i] = out_ready[i] & ~queue_busy[i] & stage_valid[i] & ~write_request[i];
+    assign low_lands[i] = low_arrives & (read_port == 1'(i));
+    assign high_lands[i] = high_arrives & (read_port == 1'(i));
 
-    cst_clock_gate u_out_gate (
+    cst_clock_gate u_out_low_gate (
       .clk       (clk),
-      .enable    (load_queued[i] | bypass[i]),
+      .enable    (bypass[i] | low_lands[i]),
       .scan_en   (scan_en),
       .reset     (~rst_n),
-      .gated_clk (out_clk)
+      .gated_clk (out_low_clk)
     );
 
-    always_ff @(posedge out_clk) begin
-      out_value <= read_valid[i] ? read_desc[i] : stage_desc[i];
+    cst_clock_gate u_out_high_gate (
+      .clk       (clk),
+      .enable    (bypass[i] | high_lands[i]),
+      .scan_en   (scan_en),
+      .reset     (~rst_n),
+      .gated_clk (out_high_clk)
+    );
+
+    always_ff @(posedge out_low_clk) begin
+      out_low <= low_lands[i] ? decoded : stage_desc[i][HALF_BITS-1:0];
     end
 
-    assign rsp_desc[i] = out_value;
+    always_ff @(posedge out_high_clk) begin
+      out_high <= high_lands[i] ? decoded : stage_desc[i][DESC_BITS-1:HALF_BITS];
+    end
+
+    assign rsp_desc[i] = {out_high, out_low};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         rsp_valid[i] <= 1'b0;
       end else begin
-        rsp_valid[i] <= ~out_ready[i] | read_valid[i] | bypass[i];
+        rsp_valid[i] <= ~out_ready[i] | high_lands[i] | bypass[i];
       end
     end
 
@@ -260,50 +269,17 @@ module cst_rsp_strip
 
     assign write_request[i] = stage_valid[i] & stalled[i] & rsp_valid[i] & ~write_active
                               & (used[i] != 5'(QUEUE_DEPTH));
-    assign read_request[i] = (used[i] != 5'd0) & ~read_inflight[i] & ~read_valid[i] & ~read_second;
-
-    // Read buffer, filled one word at a time
-    cst_clock_gate u_low_gate (
-      .clk       (clk),
-      .enable    (low_arrives & (read_port == 1'(i))),
-      .scan_en   (scan_en),
-      .reset     (~rst_n),
-      .gated_clk (low_clk)
-    );
-
-    cst_clock_gate u_high_gate (
-      .clk       (clk),
-      .enable    (high_arrives & (read_port == 1'(i))),
-      .scan_en   (scan_en),
-      .reset     (~rst_n),
-      .gated_clk (high_clk)
-    );
-
-    always_ff @(posedge low_clk) begin
-      low_value <= decoded;
-    end
-
-    always_ff @(posedge high_clk) begin
-      high_value <= decoded;
-    end
-
-    assign read_desc[i] = {high_value, low_value};
+    // Read only into an empty output register. The bypass waits while the read is in flight, so
+    // the register stays free until both words have landed.
+    assign read_request[i] = (used[i] != 5'd0) & ~rsp_valid[i] & ~read_inflight[i] & ~read_second;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_inflight[i] <= 1'b0;
-        read_valid[i] <= 1'b0;
-      end else begin
-        if (read_start && issue_port == 1'(i)) begin
-          read_inflight[i] <= 1'b1;
-        end else if (high_arrives && read_port == 1'(i)) begin
-          read_inflight[i] <= 1'b0;
-        end
-        if (high_arrives && read_port == 1'(i)) begin
-          read_valid[i] <= 1'b1;
-        end else if (load_queued[i]) begin
-          read_valid[i] <= 1'b0;
-        end
+      end else if (read_start && issue_port == 1'(i)) begin
+        read_inflight[i] <= 1'b1;
+      end else if (high_lands[i]) begin
+        read_inflight[i] <= 1'b0;
       end
     end
   end
