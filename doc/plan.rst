@@ -6,7 +6,7 @@ return to the same continuation. Four SIMD sub-cores share it. Each sends CALL a
 operations for 32-lane waves and gets back 96-bit sub-wave descriptors, one for every group of
 lanes that returns to the same place. The unit is built in ASAP7 as a top level, ``cst_top``,
 around four copies of one hardened partition, the bank group ``cst_bank_group``. It holds 22 SRAM
-macros and about 119,000 synthesized cells (see Size), and runs on a 900 MHz core clock with an
+macros and about 116,000 synthesized cells (see Size), and runs on a 900 MHz core clock with an
 AHB-Lite register port on a 450 MHz fabric clock.
 
 What you can observe at the ports and registers, including the outcome of every operation and
@@ -168,8 +168,9 @@ register and arbiter stage, so a credit for a far bank group can start at a port
 edge. The register is kept in the strip and not followed by a second one. A second register would
 make the loop 5 cycles, and 4 credits would then carry 4 descriptors in 5 cycles, so a RETURN of 8
 groups would take 10 cycles at a port instead of 8. Keeping the rate would need a fifth FIFO entry
-for each bank group in both strips, 8 entries of about 100 flops, which the top's ceiling of 24,000
-cells does not allow (23,840 after synthesis). In layout run 29 the worst path from a
+for each bank group in both strips, 8 entries of about 100 flops, which would take about half of the
+room under the top's ceiling of 24,000 cells (21,426 after synthesis). The single register has the
+slack for its path. In layout run 29 the worst path from a
 ``rsp_ready`` pin (``sc1_rsp_ready`` to a receive FIFO pointer) has 142 ps of slack at SS, and the
 credit register to ``u_bank_group1`` 682 ps.
 
@@ -288,7 +289,7 @@ throughput. The sign-off command's own synthesis of the partition counts 23,796 
 The top synthesized to 23,840 cells with 9,223 registers in release 1.0, against the estimate of
 12,000. The estimate predates the receive FIFOs, which the second review added, and counted neither
 the skid buffers nor the ownership stage, whose registers hold whole flits, beats included. Release
-1.1 takes the top to 23,553 cells (see Area recovery) without changing what the ports show, to
+1.1 takes the top to 21,426 cells (see Area recovery) without changing what the ports show, to
 leave room under the top's ceiling of 24,000 cells for later functions.
 
 ==================================  ============  ============
@@ -303,14 +304,14 @@ Request crossbars                   1,096         1,096
 Registers and handshake             375           375
 ==================================  ============  ============
 
-With the four partitions the unit has about 118,000 synthesized cells, not the 104,000 of the
+With the four partitions the unit has about 116,000 synthesized cells, not the 104,000 of the
 requirements.
 
 Area recovery
 ~~~~~~~~~~~~~
 
 A register of the top costs more than its flop. The kit's flops have an inverted output only, and
-synthesis keeps every register at the polarity of the RTL, so about 5,600 of the top's cells in
+synthesis keeps every register at the polarity of the RTL, so 5,735 of the top's 23,840 cells in
 release 1.0 were inverters, most of them just behind a register. The table gives each group of top
 registers that holds a flit, a beat or a descriptor that another register holds before or after
 it, and why it stays. Cell counts come from ``make synth-cst_top`` with the partition's release 1.0
@@ -328,9 +329,9 @@ timing view.
      - Kept. The two-flit ingress behind the registered ``scN_req_ready``.
    * - Ownership stage
      - 262 a port
-     - Kept. It holds a port's third flit while that flit waits for its crossbar, which the
-       back-pressure behaviour in "Interface of tipperary-cst" counts on, and the check needs a
-       cycle of its own.
+     - Kept, and held inverted since release 1.1, 2,127 cells. It holds a port's third flit while
+       that flit waits for its crossbar, which the back-pressure behaviour in "Interface of
+       tipperary-cst" counts on, and the check needs a cycle of its own.
    * - Crossbar output
      - 267 a bank group
      - Kept. It sits just before the partition's input register, but without it the path from the
@@ -366,8 +367,18 @@ by about 100 cells, because the decoder's output meets the arbiter stage's inver
 so the top went from 23,840 to 23,553 cells and 8,835 registers. The latency, the drain rate and the
 back-pressure places are unchanged.
 
-With the four partitions the unit has about 119,000 synthesized cells, not the 104,000 of the
-requirements.
+The ownership stage now holds its flit inverted. Every bit of a flit passed from the ingress main
+register through the stage to a crossbar register, and synthesis kept an inverter behind each
+ingress bit (1,028) and one in front of each crossbar bit (1,004), only to undo the inverted flop
+outputs on either side of the stage. With the stage holding the complement, the ingress register's
+inverted output loads the stage directly and the stage's inverted output is the true value that
+the crossbars select. These inverters go, and the crossbars' selects change form at about the same
+size. The top went from 23,553 to 21,426 cells with the same 8,835 registers, and from 5,847 to
+3,718 inverters. Note that this is a choice of polarity and not a removal of storage. The RTL
+states the inverted value (``op_inverted``), so synthesis and the equivalence check still keep
+every register at the RTL's polarity. The crossbar registers still drive the partition pins
+through an inverter, as the minimum input budget assumes (see "Partition port budgets"), and no
+other register of the top changes polarity.
 
 Memories
 --------

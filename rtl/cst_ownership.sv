@@ -188,7 +188,7 @@ module cst_ownership
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic op_clk;
     logic [OP_BITS-1:0] op_next;
-    logic [OP_BITS-1:0] op_data;
+    logic [OP_BITS-1:0] op_inverted;
     logic [GROUPS-1:0]  target;
 
     // Decode the bank group of a header ahead, to keep the crossbar's request shallow
@@ -210,12 +210,14 @@ module cst_ownership
     assign op_next = {flit_first[p], flit_last[p], in_opcode[p], flit_hdr[p][HDR_HOLD], in_slot[p],
                       target, flit_hdr[p][HDR_MASK +: LANES], cause[p], flit_beat[p]};
 
+    // Hold the flit inverted. The kit's flops have an inverted output only, so the ingress register
+    // then drives this one, and this one the crossbars, without an inverter on every bit.
     always_ff @(posedge op_clk) begin
-      op_data <= op_next;
+      op_inverted <= ~op_next;
     end
 
     assign {op_first[p], op_last[p], op_opcode[p], op_hold[p], op_slot[p], op_target[p], op_mask[p],
-            op_refuse[p], op_beat[p]} = op_data;
+            op_refuse[p], op_beat[p]} = ~op_inverted;
   end
 
 endmodule
