@@ -440,3 +440,6 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 316.22 x 262.44 um, 77.6%
      - Area census of release 1.0
+
+The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
+Their record is Area recovery of the top.

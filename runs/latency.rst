@@ -18,7 +18,9 @@ The table below is the run's own output, pasted as printed, from ``make sim`` (t
 ``+test=latency`` run in Verilator) at commit 75a6c24. You can print it again with
 ``build/tb/verilator/Vcst_tb +test=latency +period_ns=1.111`` after ``make sim-build``. The largest of each shape was 21 cycles,
 and the run printed ``FIGURE return_latency_max 21``. The sign-off command's bench check on the
-RTL of both levels printed the same figure (``bench_return_latency_max`` 21) on that commit.
+RTL of both levels printed the same figure (``bench_return_latency_max`` 21) on that commit. After
+the top's area recovery of release 1.1 the run printed the same table again at commit 2717d43, and
+so did the sign-off command's bench check on the top.
 
 ====  ============  ============  ============  ============
 Port  Bank group 0  Bank group 1  Bank group 2  Bank group 3
