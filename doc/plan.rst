@@ -364,8 +364,10 @@ register was free, although the queue keeps the descriptor until it is read. A r
 while the output register is empty, and the words land in it directly (see Response path). That
 removes 384 data registers, 4 valid bits and 4 clock gates. The output register's input select grew
 by about 100 cells, because the decoder's output meets the arbiter stage's inverted output there,
-so the top went from 23,840 to 23,553 cells and 8,835 registers. The latency, the drain rate and the
-back-pressure places are unchanged.
+so the top went from 23,840 to 23,553 cells and 8,835 registers. The latency and the drain rate are
+unchanged. A stalled port now holds one descriptor fewer, because no read moves a descriptor out of
+the queue while the port stalls. The places that hold descriptors are now exactly those of the
+back-pressure table in "Interface of tipperary-cst", which never listed the read buffer.
 
 The ownership stage now holds its flit inverted. Every bit of a flit passed from the ingress main
 register through the stage to a crossbar register, and synthesis kept an inverter behind each
@@ -816,8 +818,8 @@ The testbench reaches all but one of those situations, and a run checks each of 
    * - The operation credit returns without room
      - messages
      - ``+test=stalls``, 48 refused operations to bank group 1 while port 0 is stalled. The port
-       must stop taking headers during the stall (34 were taken), and all 48 descriptors must
-       arrive in order afterwards.
+       must stop taking headers during the stall (33 were taken, 34 while the strips had read
+       buffers), and all 48 descriptors must arrive in order afterwards.
    * - The beats of a refused CALL are forwarded
      - messages
      - Model only. ``+test=ownership`` and ``+test=random`` send refused CALLs with beats, but the

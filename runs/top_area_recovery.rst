@@ -81,6 +81,11 @@ complement of its flit. The ingress register's inverted output then loads the st
 the stage's inverted output is the true value that the crossbars select, so the inverters behind
 the ingress main flits and in front of the crossbar outputs go.
 
+The read buffer was also a place that the interface's back-pressure table did not list. The old
+strip read a queued descriptor into it even while the port stalled, so a stalled port held one
+descriptor more than the table says. The stalls run now takes 33 operations while port 0 is
+stalled, against 34 before, and every check of the run passes.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 24
