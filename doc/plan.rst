@@ -289,8 +289,9 @@ throughput. The sign-off command's own synthesis of the partition counts 23,796 
 The top synthesized to 23,840 cells with 9,223 registers in release 1.0, against the estimate of
 12,000. The estimate predates the receive FIFOs, which the second review added, and counted neither
 the skid buffers nor the ownership stage, whose registers hold whole flits, beats included. Release
-1.1 takes the top to 21,426 cells (see Area recovery) without changing what the ports show, to
-leave room under the top's ceiling of 24,000 cells for later functions.
+1.1 takes the top to 21,426 cells (see Area recovery) without changing the port behaviour that
+"Interface of tipperary-cst" specifies, to leave room under the top's ceiling of 24,000 cells for
+later functions.
 
 ==================================  ============  ============
 Unit of the top                     Registers     Registers
@@ -314,7 +315,7 @@ A register of the top costs more than its flop. The kit's flops have an inverted
 synthesis keeps every register at the polarity of the RTL, so 5,735 of the top's 23,840 cells in
 release 1.0 were inverters, most of them just behind a register. The table gives each group of top
 registers that holds a flit, a beat or a descriptor that another register holds before or after
-it, and why it stays. Cell counts come from ``make synth-cst_top`` with the partition's release 1.0
+it, and whether it stays. Cell counts come from ``make synth-cst_top`` with the partition's release 1.0
 timing view.
 
 .. list-table::
