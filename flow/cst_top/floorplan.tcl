@@ -144,9 +144,12 @@ foreach {edge upper lower} {left sc0_* sc1_* right sc2_* sc3_*} {
   set_io_pin_constraint -pin_names [get_ports $lower] \
     -region $edge:[format %.3f [expr {$south_end - $port_span}]]-[format %.3f $south_end]
 }
+# Place the south pins across the mouth of the middle channel, whose
+# tracks carry their wires up to the band, so that no channel runs along
+# the south edge
 set south_ports [get_ports {core_clk core_rst_n hclk hresetn ahb_* scan_* test_mode}]
-set middle_x [expr {$die_width / 2.0}]
-set south_span 16.0
+set south_pins_start [expr {$west_x + $partition_width}]
+set south_pins_end $east_x
 set_io_pin_constraint -pin_names $south_ports \
-  -region bottom:[format %.3f [expr {$middle_x - $south_span / 2}]]-[format %.3f [expr {$middle_x + $south_span / 2}]]
+  -region bottom:[format %.3f $south_pins_start]-[format %.3f $south_pins_end]
 place_pins -hor_layers $port_layers_west_east -ver_layers $port_layers_south

@@ -16,13 +16,15 @@ set macro_orientations {R0 MY MX}
 
 # Floorplan: the band carries the request and response buses past the
 # partitions' pin fields, the strips hold the ports' registers and queues
-# and take up what the outline's aspect leaves over
+# and take up what the outline's aspect leaves over. The south pins enter
+# through the middle channel, so the south channel is only as high as the
+# north one; at 8 um it took 3,878 um2 of die in release 1.0.
 set target_aspect 1.2
 set band_height 56.0
 set strip_width_min 12.0
 set middle_channel 8.0
 set north_channel 2.0
-set south_channel 8.0
+set south_channel 2.0
 set macro_halo 2.0
 set partition_halo 1.0
 set core_margin_x 0.432
