@@ -24,7 +24,10 @@ set target_utilization 0.56
 # to the swapped cells in routed run 24, and about 5 points of that were hold
 # and scan-enable buffers that the flow no longer needs.
 set cell_growth 0.08
-set target_aspect 1.38
+# Take the widest outline the floorplan allows, since the top's die follows
+# the partition's height. The banks stack 84 um high at the west and east
+# edges, which leaves 16 um of rows below them at this aspect.
+set target_aspect 1.40
 set macro_halo 2.0
 set core_margin_x 0.432
 set core_margin_y 0.54
