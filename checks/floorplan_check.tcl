@@ -22,7 +22,7 @@ set targets {
     tap_reach 30.0
   }
   cst_top {
-    aspect {1.15 1.25}
+    aspect {1.19 1.21}
     signal_layers M2-M7
     channel 8.0
     power_pin_layers {M9}
