@@ -62,6 +62,46 @@ foreach inst $partitions partition_site $partition_sites {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
+# Fence each copy's crossbar registers into the band just in front of its
+# pin field. Left free, the placer drew the east copies' crossbars towards
+# the ownership stage near the die centre, and their request wires then
+# took up to 630 ps of the 600 ps that the partition's input budget leaves
+# to the top.
+foreach inst $partitions {
+  regexp {u_bank_group(\d+)} [$inst getName] -> copy
+  set pin_xs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      set box [$iterm getBBox]
+      lappend pin_xs [$box xMin] [$box xMax]
+    }
+  }
+  set pin_xs [lsort -integer $pin_xs]
+  set fence_x1 [snap_down [um [lindex $pin_xs 0]] $site_width]
+  set fence_x2 [snap_up [um [lindex $pin_xs end]] $site_width]
+  if {[$inst getOrient] eq "R0"} {
+    set fence_y2 [snap_down [expr {$north_y - $partition_halo}] $row_height]
+    set fence_y1 [expr {$fence_y2 - $crossbar_fence_depth}]
+  } else {
+    set fence_y1 [snap_up [expr {$south_y + $partition_height + $partition_halo}] $row_height]
+    set fence_y2 [expr {$fence_y1 + $crossbar_fence_depth}]
+  }
+  set region [odb::dbRegion_create $block crossbar_$copy]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}] \
+    [expr {round($fence_x2 * $dbu)}] [expr {round($fence_y2 * $dbu)}]
+  set group [odb::dbGroup_create $region crossbar_$copy]
+  set members 0
+  foreach cell [$block getInsts] {
+    if {[string match "g_xbar\\\\\\\[$copy\\\\\\\]*" [$cell getName]]} {
+      $group addInst $cell
+      incr members
+    }
+  }
+  puts [format "Fence crossbar_%s: %d cells in x %.3f to %.3f, y %.3f to %.3f um" \
+    $copy $members $fence_x1 $fence_x2 $fence_y1 $fence_y2]
+}
+
 # Place a queue macro in each port strip, level with the band, pins facing
 # the centre; the first strip by name serves the west ports
 set track_pitch 0.048
