@@ -62,7 +62,7 @@ set_input_delay {*}$outside -min 20 [get_ports rsp_credit]
 
 # Release report to the ownership table in the band
 set release_outputs [get_ports {release_done release_slot}]
-set_output_delay {*}$outside -max 200 $release_outputs
+set_output_delay {*}$outside -max 275 $release_outputs
 set_output_delay {*}$outside -min -45 $release_outputs
 
 # Error counts and injection with the register core

@@ -40,7 +40,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["release_*"]
-output_ns = [-0.045, 0.200]
+output_ns = [-0.045, 0.275]
 load_ff = 10.0
 
 [[timing.port]]
