@@ -22,8 +22,10 @@ set table_strap_pitch 1.08
 set target_utilization 0.56
 # Size the core on the routed area. Taps, the clock tree and repair added 14%
 # to the swapped cells in routed run 24, and about 5 points of that were hold
-# and scan-enable buffers that the flow no longer needs.
-set cell_growth 0.08
+# and scan-enable buffers that the flow no longer needs. The layouts at
+# 1.40:1 grew the swapped cells by 11.2% and 12.0%, so 9% keeps the routed
+# core under 57.2% and leaves the height where 8% put it.
+set cell_growth 0.09
 # Take the widest outline the floorplan allows, since the top's die follows
 # the partition's height. The banks stack 84 um high at the west and east
 # edges, which leaves 16 um of rows below them at this aspect.
