@@ -62,11 +62,13 @@ foreach inst $partitions partition_site $partition_sites {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-# Fence each copy's crossbar registers into the band just in front of its
-# pin field. Left free, the placer drew the east copies' crossbars towards
-# the ownership stage near the die centre, and their request wires then
-# took up to 630 ps of the 600 ps that the partition's input budget leaves
-# to the top.
+# Fence the registers that meet each copy's pins into the band just in
+# front of its pin field: its crossbar, its receive FIFOs in both strips
+# and their credit registers. Left free, the placer drew them towards the
+# ownership stage and the strips, and the flat timing found the top taking
+# more of the partition's paths than its budgets give (630.5 ps of the
+# 600 ps request budget in layout run 38, 632.1 ps of the 625 ps response
+# budget in run 42).
 foreach inst $partitions {
   regexp {u_bank_group(\d+)} [$inst getName] -> copy
   set pin_xs {}
@@ -81,24 +83,26 @@ foreach inst $partitions {
   set fence_x2 [snap_up [um [lindex $pin_xs end]] $site_width]
   if {[$inst getOrient] eq "R0"} {
     set fence_y2 [snap_down [expr {$north_y - $partition_halo}] $row_height]
-    set fence_y1 [expr {$fence_y2 - $crossbar_fence_depth}]
+    set fence_y1 [expr {$fence_y2 - $pin_fence_depth}]
   } else {
     set fence_y1 [snap_up [expr {$south_y + $partition_height + $partition_halo}] $row_height]
-    set fence_y2 [expr {$fence_y1 + $crossbar_fence_depth}]
+    set fence_y2 [expr {$fence_y1 + $pin_fence_depth}]
   }
-  set region [odb::dbRegion_create $block crossbar_$copy]
+  set region [odb::dbRegion_create $block pin_field_$copy]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}] \
     [expr {round($fence_x2 * $dbu)}] [expr {round($fence_y2 * $dbu)}]
-  set group [odb::dbGroup_create $region crossbar_$copy]
+  set group [odb::dbGroup_create $region pin_field_$copy]
+  set members_pattern [string map [list @ $copy] \
+    {^(g_xbar\[@\]|g_strip\[\d\]\.u_strip\.(g_group\[@\]|bank_rsp_credit\[@\]))}]
   set members 0
   foreach cell [$block getInsts] {
-    if {[string match "g_xbar\\\\\\\[$copy\\\\\\\]*" [$cell getName]]} {
+    if {[regexp $members_pattern [string map {\\ {}} [$cell getName]]]} {
       $group addInst $cell
       incr members
     }
   }
-  puts [format "Fence crossbar_%s: %d cells in x %.3f to %.3f, y %.3f to %.3f um" \
+  puts [format "Fence pin_field_%s: %d cells in x %.3f to %.3f, y %.3f to %.3f um" \
     $copy $members $fence_x1 $fence_x2 $fence_y1 $fence_y2]
 }
 

@@ -27,7 +27,7 @@ set north_channel 2.0
 set south_channel 2.0
 set macro_halo 2.0
 set partition_halo 1.0
-set crossbar_fence_depth 5.4
+set pin_fence_depth 10.8
 set core_margin_x 0.432
 set core_margin_y 0.54
 
