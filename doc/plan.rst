@@ -748,7 +748,7 @@ offset (``x[4*q +: 4] = ...``) back out with a negative base, which Verilator ev
 0, so the partition's RTL writes the failed lanes of a CALL through a decoded quad loop instead,
 proved equal to the previous RTL at all 990 points (a fault of the harness, not of the design).
 
-Release 1.1 changed the top's RTL (see Size, Area recovery). At commit 2717d43 the 12 runs pass in
+Release 1.1 changed the top's RTL (see Size, Area recovery). At commit 31ae866 the 12 runs pass in
 both simulators. The sign-off command's main bench alone then covers 988 of 990 of the top's lines
 and 358 of 361 branches and catches 28 of 30 mutants and 20 of 20 control mutants, with the same two
 survivors. The extra benches and the partition's checks were not run again.
@@ -793,7 +793,7 @@ cut down:
 Both pass. Their last run (``make model`` at commit 75a6c24, model files as of commit f823f0f, on 2
 threads each) found no error in 11,818,698 states in 159 s for the message model and 5,625,390
 states in 209 s for the pipeline model. Release 1.1 changed the queue read, and the message model,
-run again alone at commit 2717d43, found no error in 6,823,058 states in 93 s.
+run again alone at commit 31ae866, found no error in 6,823,058 states in 93 s.
 
 The models' writer checked that each model fails on deliberately broken copies of the design.
 The testbench reaches all but one of those situations, and a run checks each of them:

@@ -19,7 +19,7 @@ The table below is the run's own output, pasted as printed, from ``make sim`` (t
 ``build/tb/verilator/Vcst_tb +test=latency +period_ns=1.111`` after ``make sim-build``. The largest of each shape was 21 cycles,
 and the run printed ``FIGURE return_latency_max 21``. The sign-off command's bench check on the
 RTL of both levels printed the same figure (``bench_return_latency_max`` 21) on that commit. After
-the top's area recovery of release 1.1 the run printed the same table again at commit 2717d43, and
+the top's area recovery of release 1.1 the run printed the same table again at commit 31ae866, and
 so did the sign-off command's bench check on the top.
 
 ====  ============  ============  ============  ============

@@ -75,8 +75,8 @@ the source of the two queue writes.
 Changes
 -------
 
-Commit 0260505 lets a queue read start only while the port output register is empty and lands
-both decoded words in it, so the read buffers go. Commit 2717d43 has the ownership stage hold the
+Commit d99c727 lets a queue read start only while the port output register is empty and lands
+both decoded words in it, so the read buffers go. Commit 31ae866 has the ownership stage hold the
 complement of its flit. The ingress register's inverted output then loads the stage directly, and
 the stage's inverted output is the true value that the crossbars select, so the inverters behind
 the ingress main flits and in front of the crossbar outputs go.
@@ -102,13 +102,13 @@ stalled, against 34 before, and every check of the run passes.
      - 5,735
      - 5 ps
      - ownership stage valid to a crossbar's lock port
-   * - Read buffers removed, 0260505
+   * - Read buffers removed, d99c727
      - 23,553
      - 8,835
      - 5,847
      - 4 ps
      - west strip arbiter stage valid to the queue write data
-   * - Ownership stage inverted, 2717d43
+   * - Ownership stage inverted, 31ae866
      - 21,426
      - 8,835
      - 3,718
@@ -127,7 +127,7 @@ the inverted stage, the read buffers alone do not reach the target.
 Checks
 ------
 
-On commit 2717d43 the 12 runs of ``make sim`` and of ``make sim-four-state`` pass, and so does
+On commit 31ae866 the 12 runs of ``make sim`` and of ``make sim-four-state`` pass, and so does
 ``make four-state``. The latency run prints 21 cycles for all 16 pairs and the workload run 500
 operations per 1,000 cycles. ``make model MODELS=cst_protocol`` passed after the model's
 queue read was changed to match (6,823,058 states in 93 s). The sign-off command's lock, design,
