@@ -39,7 +39,7 @@ Ports                                              Way   Planned  Top share  Bud
 ``req_credit``                                     out   100      229        300     778
 ``rsp_valid``, ``rsp_port``, ``rsp_desc``          out   350      481        625     453
 ``rsp_credit``                                     in    450      399        525     553
-``release_done``, ``release_slot``                 out   200      149        200     878
+``release_done``, ``release_slot``                 out   200      211        275     803
 ``ecc_corrected``, ``ecc_uncorrected``,            out   225      219        300     778
 ``ecc_inject_done``
 ``ecc_inject``                                     in    325      348        475     603
@@ -48,13 +48,32 @@ Ports                                              Way   Planned  Top share  Bud
 ``scan_out``                                       out   850      786        875     203
 =================================================  ====  =======  =========  ======  =========
 
-The last column is what the partition has for its own part: the cycle less the 33 ps of setup
+The release report's row was taken again for release 1.1, as given below. The last column is what
+the partition has for its own part: the cycle less the 33 ps of setup
 uncertainty and the budget. The partition needs little of it, because each port meets its register
 a buffer or two inside the pin field. With the planned budgets, layout run 28 had at least 480 ps
 of setup slack on every functional port path and 658 ps from ``rst_n``, whose synchronous reset
 reaches every register. The scan ports toggle only while the chains shift at 100 MHz. Their
 budgets matter only in the flow's constraints, which time the scan inputs at the functional clock.
 Both modes hold ``scan_en`` and ``test_mode`` constant, so the flow times no path from them.
+
+Release 1.1
+-----------
+
+Release 1.1 narrows the die, brings the south pins in through the middle channel and widens the
+partition to 1.40:1, so the paths across the band were timed again on its first tops. The flat
+timing at SS of layout run 38 failed two port groups. The request wires of ``u_bank_group3`` took
+630.5 ps of the 600 ps input budget, because the placer had drawn the east copies' crossbar
+registers to the ownership stage, about 100 um from their pin fields, and ``release_slot`` of
+``u_bank_group1`` took 269.4 ps of 200 ps. The top now fences each crossbar's registers into a
+5.4 um deep region in front of its copy's pin field, as the plan had them, and the request wires of every copy
+came within their budget (run 40). The ownership table then settles near
+the die centre, which every copy's release report must reach across about half the band, and
+``release_done`` of ``u_bank_group2`` took 211.4 ps. That path ends at the table from all four
+copies, so no fence brings it back to where release 1.0's tops had it (at most 149 ps). Its budget
+is now that figure with 30% on top, 275 ps, and the partition keeps 803 ps for its registered
+outputs. The other budgets hold with the fences and stay. In layout run 42 the worst copy used
+190.1 ps of the release budget and 278.3 ps of the request budget.
 
 Minimum delays
 --------------

@@ -6,8 +6,9 @@ were given only the requirements and the plan. They worked concrete cases throug
 first in ordinary operation, then at the limits, on errors and mode changes, and last against the
 area, pin counts and budgets, and reported only faults that they could show with a failing case.
 These are DR-1 to DR-13. A second set of cases, R2-1 to R2-4, came from a later reading of the plan
-and the requirements, with nothing run. Every fix below is part of "Specification of tipperary-cst"
-and "Interface of tipperary-cst".
+and the requirements, with nothing run. The area recovery of release 1.1 was reviewed once more,
+against the budgets and the floorplan arithmetic of the 1.0 layouts, which gave AR-1 to AR-5. Every
+fix below is part of "Specification of tipperary-cst" and "Interface of tipperary-cst".
 
 Testbench runs are named by their plusarg. The message model (``model/cst_protocol.m``) and the
 pipeline model (``model/cst_bank_group.m``) are the Murphi models that ``make model`` runs. Layout
@@ -165,3 +166,39 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
        acknowledge has returned low. After ``hresetn`` the fabric side starts no request until it
        sees the acknowledge low.
      - ``+test=resets`` (fabric reset and both resets in every cycle of a register write)
+   * - AR-1
+     - The die's height stacks the channels, two partitions and the band, and its width is 1.2
+       times its height. None of these depends on the top's cells, so removing top registers saves
+       no die area.
+     - high
+     - Die area is counted only through the partition's height, the band's height and the
+       channels. The top's cells are a target of their own, for room under its cell ceiling.
+     - Area census of release 1.0 (candidates), layout runs 38 and 43
+   * - AR-2
+     - An outline turned to 1.16:1, or a partition routed at 58%, reaches the die target without
+       any change of content.
+     - high
+     - The top's outline is held at 1.19 to 1.21:1, and the partition is sized at 56% and routes
+       at no more than 1.0's 57.2%.
+     - floorplan check (top outline 1.19 to 1.21:1), layout runs 41 to 43 (partition routed at
+       57.31%, then 56.6%)
+   * - AR-3
+     - The partition's outline is sized from its synthesized cells with growth, so fewer hold or
+       repair buffers only lower its routed utilization.
+     - medium
+     - Partition savings are counted in whole row pairs of synthesized area.
+     - Area census of release 1.0 (partition rows)
+   * - AR-4
+     - Fewer receive FIFO entries than the 4-cycle credit loop, dropping the landing quads, or a
+       one-entry ingress would each break the rate of 4 operations every 8 cycles or the
+       registered ready.
+     - high
+     - These structures stay in release 1.1.
+     - ``+test=workload`` (500 per 1,000 cycles), ``+test=stalls``, ``+test=split``
+   * - AR-5
+     - The partition's aspect acts on the die through its height, and the 7.56 um south channel
+       over the whole width, about 3,500 um2 of die through the height, was not named.
+     - medium
+     - The partition is sized at 1.40:1, and the south channel is cut to 1.62 um with its pins
+       moved to the middle channel.
+     - Area census of release 1.0, layout run 43
