@@ -485,23 +485,25 @@ and the result, and "Floorplan of tipperary-cst" gives the pins, bus routes and 
 Partition
 ~~~~~~~~~
 
-The core is sized on the cell area after the scan swap, with the macros, at 56% utilization. The
-cells are grown by 8% for taps, the clock tree, hold buffers and repair, the growth measured on the
-routed layouts once the hold buffers were cut (see "Layout runs", record Hold buffers and the
-partition outline). Its height is a whole number of row pairs, which keeps the rows' orientation
-right in the mirrored copies. For the 23,714 cells that synthesis gives in the release, that makes a
-core of 139.698 x 101.520 um (376 rows) and a die of 140.562 x 102.600 um, 14,422 um2, within the
-goal of 14,950 um2.
+The core is sized on the cell area after the scan swap, with the macros, at 56% utilization and an
+aspect of 1.40:1, the widest that the requirements allow, because the top's die grows with the
+partition's height and not with its width. The cells are grown by 9% for taps, the clock tree, hold
+buffers and repair. The layouts at 1.40:1 grew them by 11.2% and 12.0%, and 9% keeps the routed
+core under 57.2% without adding a row pair (see "Layout runs", record Layout of release 1.1). Its
+height is a whole number of row pairs, which keeps the rows' orientation right in the mirrored
+copies. For the 23,714 cells that synthesis gives in the release, that makes a core of
+141.264 x 100.980 um (374 rows) and a die of 142.128 x 102.060 um, 14,506 um2, within the goal of
+14,950 um2.
 
 Two banks are stacked on the west edge (MY) and two on the east edge (R0), flush with the core's
 north edge, with their pins facing the centre. The 32x46 register file is flush with the north
 edge. The space between the bank columns holds the read registers, decoders, splitter and table,
-and the 17 um below the banks holds the pin field's registers. All 394 signal pins are on the south
+and the 16 um below the banks holds the pin field's registers. All 394 signal pins are on the south
 edge on M5, one every third track, in 65 um of edge. The power pins are on M6. The partition
 routes on M1 to M6.
 
-The partition's whole sign-off run in the release run (layout run 32) passed 27 checks and ended
-SIGNOFF PASS. Figures that rest on the macros' typical-only views are estimates.
+The partition's whole sign-off run of layout run 43, the layout of release 1.1, passed 28 checks
+and ended SIGNOFF PASS. Figures that rest on the macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -511,25 +513,25 @@ SIGNOFF PASS. Figures that rest on the macros' typical-only views are estimates.
      - Result
      - Estimate
    * - Die, core
-     - 140.56 x 102.60 um, 139.70 x 101.52 um
+     - 142.13 x 102.06 um, 141.26 x 100.98 um
      -
    * - Utilization after routing
-     - 57.2%
+     - 56.6%
      -
    * - Cells placed, without taps
-     - 28,986
+     - 28,467
      -
    * - Setup slack at SS, TT, FF
-     - 26.3, 85.3, 115.7 ps
+     - 43.7, 97.3, 126.3 ps
      - yes, on macro paths
    * - Hold slack at FF
-     - 5.8 ps
+     - 9.8 ps
      - yes, on macro paths
    * - Clock skew, clock-pin slew
-     - 26.6 ps, 31.0 ps
+     - 23.9 ps, 32.5 ps
      -
    * - Router violations, DRC violations
-     - 0, 0 (17,358 markers of rules that stock blocks break are not judged)
+     - 0, 0 (17,734 markers of rules that stock blocks break are not judged)
      -
    * - LVS
      - pass
@@ -538,12 +540,11 @@ SIGNOFF PASS. Figures that rest on the macros' typical-only views are estimates.
      - 0.56%
      - yes
    * - Power on the workload
-     - 37.5 mW, 32.2 mW of it in the macros
+     - 37.4 mW, 32.2 mW of it in the macros
      - yes
 
-The worst setup path at SS runs from the last register of a scan chain to its ``scan_out`` pin,
-which the functional mode times against the scan port budget. The partition carries 2,549 hold
-buffers, 359 of them at its outputs for the minimum output budget.
+The partition carries 2,182 hold buffers, 232 of them at its outputs for the minimum output
+budget.
 
 Top
 ~~~
@@ -561,11 +562,16 @@ global route of its placement in layout run 12 found no congested gcell.
 
 The die's height stacks a south channel, a partition, the band, a partition and a north channel.
 Its width follows from the aspect of 1.2:1, and the port strips at the west and east edges take
-what the partitions and the middle channel between them leave. Each strip holds its ports'
+what the partitions and the middle channel between them leave. Release 1.1 brings the south pins in
+through the middle channel, so the south channel holds only a row below the partitions (1.62 um,
+like the north channel), and the die is 317.088 x 263.520 um, 83,559 um2. Each strip holds its ports'
 registers, the receive FIFOs, the arbiters and one queue macro, level with the band. The channels
 are at most 8 um. ``sc0_`` and ``sc1_`` have their pins on the west edge and ``sc2_`` and ``sc3_``
 on the east edge, on M4 and M6, north and south of the queue. AHB-Lite, scan, clocks and resets
-have theirs on the south edge under the middle channel, on M5 and M7. The top routes on M1 to M7,
+have theirs on the south edge at the mouth of the middle channel, on M5 and M7, and the register
+slave stands in that channel. Every top register that meets a partition pin (the copy's crossbar,
+its receive FIFOs in both strips and their credit registers) is fenced in front of that copy's pin
+field, so the top's share of each boundary path stays within the partition's budgets. The top routes on M1 to M7,
 and M8 and M9 carry power. The sizes are given in "Floorplan of tipperary-cst", section Top level.
 
 Power grid
