@@ -3,7 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Return the register or port that drives a net, through buffers
+# Return the register or port that drives a net, through buffers and
+# inverters, since a register with only an inverted output reaches its
+# loads through an inverter
 proc data_source {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -18,7 +20,7 @@ proc data_source {net} {
       if {[string match SDFH* $master]} {
         return [list register $driver]
       }
-      if {[regexp {^(BUF|HB)} $master]} {
+      if {[regexp {^(BUF|HB|INV)} $master]} {
         set net [[$driver findITerm A] getNet]
         break
       }
