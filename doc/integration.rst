@@ -88,7 +88,9 @@ Pins                                                   Edge       Layers
 =====================================================  =========  ======
 
 Place the macro with sub-cores 0 and 1 to its west and 2 and 3 to its east, because the buses run
-straight from those pins to the port strips. Each sub-core has 395 pins. Bits 63:54 of every lane
+straight from those pins to the port strips. The south pins take only the middle 7.7 um of the
+south edge (x = 154.668 to 162.348 um from the die's lower left corner), where the middle channel
+between the partitions meets it. Each sub-core has 395 pins. Bits 63:54 of every lane
 in ``scN_req_data`` are reserved, connect to nothing inside the macro, and may be driven with any
 value. The abstract blocks every layer from M1 to M9 over the whole outline, so nothing of yours
 may route across the macro, and you reach it only at its pins.

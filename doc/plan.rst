@@ -289,9 +289,11 @@ throughput. The sign-off command's own synthesis of the partition counts 23,796 
 The top synthesized to 23,840 cells with 9,223 registers in release 1.0, against the estimate of
 12,000. The estimate predates the receive FIFOs, which the second review added, and counted neither
 the skid buffers nor the ownership stage, whose registers hold whole flits, beats included. Release
-1.1 takes the top to 21,426 cells (see Area recovery) without changing the port behaviour that
-"Interface of tipperary-cst" specifies, to leave room under the top's ceiling of 24,000 cells for
-later functions.
+1.1 takes the top to 21,426 cells in the syntheses of the area recovery, which read the partition's
+views of release 1.0, and to 21,412 against the views of the 1.1 partition, as the sign-off command
+counts them in the release run (see Area recovery). The port behaviour that "Interface of
+tipperary-cst" specifies does not change, and the top keeps room under its ceiling of 24,000 cells
+for later functions.
 
 ==================================  ============  ============
 Unit of the top                     Registers     Registers
