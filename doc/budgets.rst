@@ -72,8 +72,11 @@ the die centre, which every copy's release report must reach across about half t
 ``release_done`` of ``u_bank_group2`` took 211.4 ps. That path ends at the table from all four
 copies, so no fence brings it back to where release 1.0's tops had it (at most 149 ps). Its budget
 is now that figure with 30% on top, 275 ps, and the partition keeps 803 ps for its registered
-outputs. The other budgets hold with the fences and stay. In layout run 42 the worst copy used
-190.1 ps of the release budget and 278.3 ps of the request budget.
+outputs. The fences were then widened to the receive FIFOs and their credit registers, after the
+next top gave ``u_bank_group1``'s responses 632.1 ps of 625 ps (run 42). The other budgets hold
+with the fences and stay. In the layout of release 1.1 (run 44) the worst copy used 217.8 ps of the
+release budget, 310.8 ps of the request budget and 312.0 ps of the response budget, and the
+tightest group kept 36.4 ps (``scan_out`` of ``u_bank_group1``).
 
 Minimum delays
 --------------
