@@ -74,9 +74,10 @@ copies, so no fence brings it back to where release 1.0's tops had it (at most 1
 is now that figure with 30% on top, 275 ps, and the partition keeps 803 ps for its registered
 outputs. The fences were then widened to the receive FIFOs and their credit registers, after the
 next top gave ``u_bank_group1``'s responses 632.1 ps of 625 ps (run 42). The other budgets hold
-with the fences and stay. In the layout of release 1.1 (run 44) the worst copy used 217.8 ps of the
-release budget, 310.8 ps of the request budget and 312.0 ps of the response budget, and the
-tightest group kept 36.4 ps (``scan_out`` of ``u_bank_group1``).
+with the fences and stay. In the flat timing of the release run of 1.1 (layout run 45) the worst
+copy used 205.1 ps of the release budget, 304.9 ps of the request budget and 305.8 ps of the
+response budget, the tightest group kept 40.7 ps (``scan_out`` of ``u_bank_group1``), and the
+outputs needed 31.1 ps of the 45 ps minimum budget.
 
 Minimum delays
 --------------

@@ -440,6 +440,94 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 316.22 x 262.44 um, 77.6%
      - Area census of release 1.0
+   * - 38
+     - both
+     - final and GDS, release 1.1: top RTL with 21,437 cells, south channel 1.62 um, partition at 1.40:1, whole sign-off of both levels; flat timing fails 2 port groups
+     - 19.4, 86.6 (sign-off 38.3, 91.6)
+     - 0
+     - 10.8, 10.2 (sign-off 9.3, 10.8)
+     - 19.4, 86.6
+     - 0 (121%), 0 (116%)
+     - 0
+     - 140.45 x 100.98 um, 57.05%; top 316.22 x 262.44 um, 77.0%
+     - Layout of release 1.1
+   * - 39
+     - top
+     - final, crossbar fences whose flops the scan swap dropped
+     - 33.0
+     - 0
+     - 11.2
+     - 33.0
+     - 0 (117%)
+     - 0
+     - 316.22 x 262.44 um
+     - Layout of release 1.1
+   * - 40
+     - top
+     - final, crossbar fences holding their flops; flat timing fails the release report of u_bank_group2
+     - 21.3
+     - 0
+     - 11.0
+     - 21.3
+     - 0 (115%)
+     - 0
+     - 316.22 x 262.44 um
+     - Layout of release 1.1
+   * - 41
+     - both
+     - final, release report budget 275 ps; flat timing passes, partition routed over 57.2%
+     - 9.1, 99.4
+     - 0
+     - 7.8, 10.5
+     - 9.1, 99.4
+     - 0 (121%), 0 (117%)
+     - 0
+     - 140.45 x 100.98 um, 57.31%
+     - Layout of release 1.1
+   * - 42
+     - both
+     - final and GDS, partition sized on 9% growth, top synthesized again against its views; flat timing fails the responses of u_bank_group1 (632.1 of 625 ps)
+     - 20.4, 75.5
+     - 0
+     - 10.3, 10.6
+     - 20.4, 75.5
+     - 0 (106%), 0 (119%)
+     - 0
+     - 141.26 x 100.98 um, 56.6%; top 316.22 x 262.44 um
+     - Layout of release 1.1
+   * - 43
+     - both
+     - final and GDS, receive FIFOs and credit registers fenced with the crossbars; flat timing passes; whole sign-off of both levels with the record renewed; the top fails crossings (scan chain 4 ends on a synchronizer's first stage)
+     - 20.4, 10.9 (sign-off 43.7, 37.8)
+     - 0
+     - 10.3, 11.7 (sign-off 9.8, 8.7)
+     - 20.4, 10.9
+     - 0 (106%), 0 (117%)
+     - 0
+     - 141.26 x 100.98 um, 56.6%; top 316.22 x 262.44 um, 77.4%
+     - Layout of release 1.1
+   * - 44
+     - top
+     - final and GDS, the scan stitch follows inverters to find a synchronizer's first stage; flat timing passes; the recorded figures renewed by a run of the checks that give them
+     - 19.9 (sign-off 43.1)
+     - 0
+     - 11.9 (sign-off 11.5)
+     - 19.9
+     - 0 (117%)
+     - 0
+     - 316.22 x 262.44 um
+     - Layout of release 1.1
+   * - 45
+     - both
+     - release run of 1.1: make signoff SIGNOFF_FLAGS=--release from a clean clone of d86d9b7 beside the project's checkout, the layouts of runs 43 and 44 again, whole sign-off of both levels under the release bars, own checks and view checks
+     - 20.4, 19.9 (sign-off 43.7, 43.1)
+     - 0
+     - 10.3, 11.9 (sign-off 9.8, 11.5)
+     - 20.4, 19.9
+     - 0 (106%), 0 (117%)
+     - 0
+     - 141.26 x 100.98 um, 56.6%; top 316.22 x 262.44 um, 77.5%
+     - Layout of release 1.1
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.
