@@ -885,6 +885,8 @@ Open points
   ``+test=ownership``, none in the random runs). The model also applies a register write when its
   transfer ends, while the request crossbar samples the depth limit a few cycles after the port
   takes the header, and no run places a write in that window.
-* The partition's minimum output budget of -45 ps leaves 2.2 ps at the top of layout run 32. The
-  top's need moved from 13.4 ps (run 29) to 42.8 ps (run 32) between layouts of the same RTL
-  ("Partition port budgets", Minimum delays).
+* The top's share of each boundary path moves from one layout to the next, because its repair
+  reads the partition's timing views and not the budgets. The minimum output budget of -45 ps
+  left 2.2 ps in layout run 32, where release 1.0's tops needed 13.4 to 42.8 ps, and the release
+  run of 1.1 needed 31.1 ps. Release 1.1 fences the top's registers at each pin field and widens the
+  release report's budget ("Partition port budgets", Minimum delays and Release 1.1).
