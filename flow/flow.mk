@@ -66,7 +66,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.inputs
 
 # Global placement, scan stitch, repair and legalization
 build/%/3_place.inputs: FORCE build/%/2_floorplan.odb constraints/%.sdc $(FLOW_COMMON) \
-    flow/common/place.tcl flow/common/scan_stitch.tcl flow/%/setup.tcl flow/%/eco.tcl
+    flow/common/place.tcl flow/common/spare_cells.tcl flow/common/scan_stitch.tcl flow/%/setup.tcl flow/%/eco.tcl
 	$(flow_record_inputs)
 
 build/%/3_place.odb: build/%/3_place.inputs

@@ -13,7 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Place for timing
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Stitch the chains, buffer the ports, repair and legalize
+# Lay the spare groups, stitch the chains, buffer the ports, repair and legalize
+source $flow_dir/common/spare_cells.tcl
 source $flow_dir/common/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -43,6 +43,10 @@ set power_pin_layer M9
 # Placement
 set place_density 0.60
 
+# Spare cells: every cell within this distance of a group, and this share of cells at least
+set spare_distance 25.0
+set spare_fraction 0.012
+
 # Fill, in every threshold voltage
 set fill_masters {}
 foreach vt $cell_vts {
