@@ -148,7 +148,7 @@ for {set group 0} {$group < [llength $sites]} {incr group} {
   set clock_net [[$block findBTerm $domain] getNet]
   set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_$spare_vt]
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $tie_net
   set members [list $tie]
   set reset_index 0
