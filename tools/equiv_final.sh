@@ -22,7 +22,8 @@ for flavour in LVT RVT SLVT; do
   libs="$libs $nldm/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz"
 done
 libs="$libs $nldm/fakeram_256x64.lib $nldm/fakeregfile_32x46.lib $nldm/fakeregfile_64x64.lib"
-rtl="rtl/cst_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/cst_pkg.sv$')"
+rtl_dir=${EQUIV_RTL_DIR:-rtl}
+rtl="$rtl_dir/cst_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v "^$rtl_dir/cst_pkg.sv\$")"
 
 # The top holds the partition as a black box in both designs, compared at
 # its pins, and runs on two clocks
