@@ -174,10 +174,12 @@ buffers: $(foreach level,$(FLOW_LEVELS),build/$(level)/buffers.rpt)
 
 # Area census of both levels: cells by unit and kind as synthesized and as
 # routed, the partition's rows beside its banks, the top's die by region,
-# the band's tracks and wires, the die that each candidate saving gives, and
-# the buffer census. CENSUS_BUILD takes the layouts from another build
-# folder, such as a release's, CENSUS_CUTS adds cuts across the band at the
-# x positions it lists (um), and the reports go to build/census.
+# the band's tracks and wires, the die that each candidate saving gives, the
+# spare cells by kind, region and group with the utilization without them,
+# and the buffer census. A routed level without spare cells stops the
+# census. CENSUS_BUILD takes the layouts from another build folder, such as
+# a release's, CENSUS_CUTS adds cuts across the band at the x positions it
+# lists (um), and the reports go to build/census.
 CENSUS_BUILD ?= build
 CENSUS_CUTS ?=
 CENSUS_STAGES := 2_floorplan 6_final
@@ -188,7 +190,7 @@ define census_run
 	@test -f $(CENSUS_BUILD)/$(1)/$(2).odb || { echo "census: no $(CENSUS_BUILD)/$(1)/$(2).odb"; exit 1; }
 	@echo "census: $(CENSUS_BUILD)/$(1)/$(2).odb, log in build/census/$(1)_$(2).log"
 	@FLOW_CENSUS_DB=$(CENSUS_BUILD)/$(1)/$(2).odb FLOW_CENSUS_REPORT=$@ $(3) $(PNR) $(PNR_FLAGS) flow/common/area_census.tcl \
-	  > build/census/$(1)_$(2).log 2>&1 || { tail -20 build/census/$(1)_$(2).log; exit 1; }
+	  > build/census/$(1)_$(2).log 2>&1 || { tail -20 build/census/$(1)_$(2).log; rm -f $@; exit 1; }
 endef
 
 build/census/%_2_floorplan.rpt: FORCE

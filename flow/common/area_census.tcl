@@ -58,9 +58,10 @@ set row_height [um [$site getHeight]]
 set row_pair [expr {2 * $row_height}]
 
 # Sort the cells by kind, and by the unit that their names give. Repair
-# buffers are known by the names that the repair gives them.
+# buffers and spare cells are known by the names that the repair and the
+# placement give them, and spares form a unit of their own.
 set kinds {registers {clock gates} {combinational logic} {clock tree buffers} {hold buffers}
-  {setup buffers} {port buffers} {electrical repair buffers} taps}
+  {setup buffers} {port buffers} {electrical repair buffers} {spare cells} {spare ties} taps}
 set repair_kinds {hold {hold buffers} rebuffer {setup buffers} split {setup buffers} input {port buffers}
   output {port buffers} max_length {electrical repair buffers} fanout {electrical repair buffers}
   wire {electrical repair buffers} load_slew {electrical repair buffers}}
@@ -83,6 +84,10 @@ foreach inst [$block getInsts] {
   }
   if {[string match TAPCELL* $master_name]} {
     set kind taps
+  } elseif {[regexp {^spare_[0-9]+_tie$} $name]} {
+    set kind {spare ties}
+  } elseif {[string match spare_* $name]} {
+    set kind {spare cells}
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
     set kind registers
   } elseif {[string match ICG* $master_name]} {
@@ -96,7 +101,9 @@ foreach inst [$block getInsts] {
     set kind {combinational logic}
   }
   set unit "no module path"
-  if {[regexp {^([A-Za-z][A-Za-z0-9_]*)(\\?\[[0-9]+\\?\])*\.} $name -> module]} {
+  if {$kind in {{spare cells} {spare ties}}} {
+    set unit "spare cells"
+  } elseif {[regexp {^([A-Za-z][A-Za-z0-9_]*)(\\?\[[0-9]+\\?\])*\.} $name -> module]} {
     set unit $module
   } elseif {[string first {$_} $name] >= 0} {
     set unit "level's own module"
@@ -220,17 +227,23 @@ if {[llength $banks] > 0 && $placed} {
     }
   }
 
+  # Name the rows that hold a point
+  proc partition_zone {x y} {
+    if {$y < $::stack_low} {
+      return "rows south of the stacks"
+    } elseif {$x > $::west_edge && $x < $::east_edge} {
+      return "rows between the stacks"
+    }
+    return "rows beside the stacks"
+  }
+
   # Measure how full the rows are south of the stacks and between them
   array set zone {}
   foreach inst [array names cell_kind] {
     set box [$inst getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$y < $stack_low} {
-      tally zone south [cell_area [$inst getMaster]]
-    } elseif {$x > $west_edge && $x < $east_edge} {
-      tally zone middle [cell_area [$inst getMaster]]
-    }
+    tally zone [partition_zone $x $y] [cell_area [$inst getMaster]]
   }
   set south_area [expr {[um [$core dx]] * [um [expr {$stack_low - [$core yMin]}]]}]
   set middle_area [expr {[um [expr {$east_edge - $west_edge}]] * [um [expr {[$core yMax] - $stack_low}]]}]
@@ -244,8 +257,8 @@ if {[llength $banks] > 0 && $placed} {
   puts $report [format "Core %.3f x %.3f um; bank stacks from y %.3f to %.3f um (%.3f um), between x %.3f and %.3f um" \
     [um [$core dx]] [um [$core dy]] [um [expr {$stack_low - [$core yMin]}]] [um [expr {$stack_high - [$core yMin]}]] \
     [um [expr {$stack_high - $stack_low}]] [um [expr {$west_edge - [$core xMin]}]] [um [expr {$east_edge - [$core xMin]}]]]
-  foreach {label key free} [list "rows south of the stacks" south $south_area "rows between the stacks" middle $middle_area] {
-    lassign [figure zone $key] count area
+  foreach {label free} [list "rows south of the stacks" $south_area "rows between the stacks" $middle_area] {
+    lassign [figure zone $label] count area
     puts $report [format "%-26s %9.1f um2 of rows and halos, %6d cells and taps, %7.1f um2, %4.1f%% full" \
       $label $free $count $area [expr {100.0 * $area / $free}]]
   }
@@ -303,24 +316,29 @@ if {[llength $partitions] == 4 && $placed} {
     "middle channel" [expr {[um [expr {$east_column_start - $west_column_end}]] * $rows_height}] \
     "north channel" [expr {[um [$die dx]] * [um [expr {[$die yMax] - $north}]]}]]
   set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+
+  # Name the region that holds a point
+  proc top_region {x y} {
+    if {$y < $::south} {
+      return "south channel"
+    } elseif {$y > $::north} {
+      return "north channel"
+    } elseif {$y >= $::band_low && $y <= $::band_high} {
+      return band
+    } elseif {$x > $::west_column_end && $x < $::east_column_start} {
+      return "middle channel"
+    } elseif {$x < $::west || $x > $::east} {
+      return [expr {$y < $::band_low ? "strips, south row" : "strips, north row"}]
+    }
+    return partitions
+  }
+
   array set in_region {}
   foreach inst [array names cell_kind] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$y < $south} {
-      set region "south channel"
-    } elseif {$y > $north} {
-      set region "north channel"
-    } elseif {$y >= $band_low && $y <= $band_high} {
-      set region band
-    } elseif {$x > $west_column_end && $x < $east_column_start} {
-      set region "middle channel"
-    } elseif {$x < $west || $x > $east} {
-      set region [expr {$y < $band_low ? "strips, south row" : "strips, north row"}]
-    } else {
-      set region partitions
-    }
+    set region [top_region $x $y]
     set area [cell_area [$inst getMaster]]
     tally in_region $region $area
     if {$cell_kind($inst) ne "taps"} {
@@ -612,6 +630,378 @@ if {[llength $partitions] == 4 && $placed} {
       $south_y $band $north_gap $middle $strip {*}$uses $area [expr {$release_area - $area}]]
   }
   puts "Candidates: [expr {[llength $candidates] / 5}] sized"
+}
+
+# Decide whether the level must hold spare groups. Placement lays them at
+# every level whose setup gives them a share, so a placed database without
+# them is older than the spare cells or has lost them.
+set level_setup $flow_dir/[$block getName]/setup.tcl
+set spare_share 0.0
+set spare_reach 0.0
+if {[file exists $level_setup]} {
+  catch {set spare_share [setting $level_setup spare_fraction]}
+  catch {set spare_reach [setting $level_setup spare_distance]}
+}
+lassign [figure by_kind {spare cells}] spare_count spare_area
+lassign [figure by_kind {spare ties}] spare_tie_count spare_tie_area
+if {$placed && $spare_share > 0 && $spare_count == 0} {
+  error "no spare cells in $::env(FLOW_CENSUS_DB): placement of [$block getName] lays spare groups\
+    (spare_fraction $spare_share in its setup), so every placed database of the level must hold them"
+}
+
+if {$spare_count > 0} {
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # Gather the groups, each spare by the kind that its name gives
+  set spare_kinds {inv buf nand2 nor2 aoi21 oai21 xor2 flop}
+  array set group_members {}
+  array set group_tie {}
+  array set spare_kind {}
+  foreach inst [array names cell_kind] {
+    if {$cell_unit($inst) ne "spare cells"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[regexp {^spare_([0-9]+)_tie$} $name -> group]} {
+      set group_tie($group) $inst
+    } elseif {[regexp {^spare_([0-9]+)_flop[0-9]+_reset$} $name -> group]} {
+      set spare_kind($inst) reset
+    } elseif {[regexp {^spare_([0-9]+)_(inv|buf|nand2|nor2|aoi21|oai21|xor2|flop)[0-9]+$} $name -> group kind]} {
+      set spare_kind($inst) $kind
+    } else {
+      error "spare cell $name is of no kind that the census knows"
+    }
+    lappend group_members($group) $inst
+  }
+  set groups [lsort -dictionary [array names group_members]]
+  foreach group $groups {
+    if {![info exists group_tie($group)]} {
+      error "spare group $group has no tie cell"
+    }
+  }
+
+  # Find the pin-field fences, which the top's floorplan lays in its band
+  set fences {}
+  foreach region [$block getRegions] {
+    if {[regexp {^pin_field_[0-9]+$} [$region getName]]} {
+      foreach box [$region getBoundaries] {
+        lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set fences [lsort -dictionary -index 0 $fences]
+  if {[info exists band_low] && [llength $fences] == 0} {
+    error "no pin-field fences (regions named pin_field_N) in $::env(FLOW_CENSUS_DB)"
+  }
+
+  # Name the region of a point, a fence before the region around it
+  proc spare_region {x y} {
+    foreach fence $::fences {
+      lassign $fence name x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        return $name
+      }
+    }
+    if {[info exists ::band_low]} {
+      return [top_region $x $y]
+    } elseif {[info exists ::stack_low]} {
+      return [partition_zone $x $y]
+    }
+    return "core"
+  }
+
+  # Tell whether a net feeds only scan inputs and scan outputs, through
+  # buffers and inverters
+  proc feeds_chain_only {net} {
+    set todo [list $net]
+    while {[llength $todo] > 0} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+          return 0
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+          return 0
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend todo $output
+        }
+      }
+    }
+    return 1
+  }
+
+  # Return why a spare counts as taken, or nothing while it is free. A
+  # spare flop stays on its clock, scan enable and chain, so its CLK, SE
+  # and SI pins, and a QN that feeds only the chain, do not count.
+  proc spare_use {inst kind tie_net} {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$kind eq "flop" && $pin in {CLK SE SI}} {
+          continue
+        }
+        if {$net eq "NULL" || [$net getId] != [$tie_net getId]} {
+          return "$pin off the tie net"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {$kind eq "flop" && [feeds_chain_only $net]} {
+          continue
+        }
+        if {[llength [$net getBTerms]] + [llength [$net getITerms]] > 1} {
+          return "$pin drives [$net getName]"
+        }
+      }
+    }
+    return ""
+  }
+
+  # Locate, class and check every spare, and find each group's centre as
+  # the mean of its members' centres
+  array set spare_at {}
+  array set spare_taken {}
+  array set group_centre {}
+  array set group_free {}
+  set taken {}
+  foreach group $groups {
+    set tie_net ""
+    foreach iterm [$group_tie($group) getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie_net [$iterm getNet]
+      }
+    }
+    if {$tie_net eq "" || $tie_net eq "NULL"} {
+      error "the tie cell of spare group $group drives no net"
+    }
+    set sum_x 0
+    set sum_y 0
+    set group_free($group) {}
+    foreach inst $group_members($group) {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      if {$inst eq $group_tie($group)} {
+        continue
+      }
+      set spare_at($inst) [spare_region $x $y]
+      set spare_taken($inst) [spare_use $inst $spare_kind($inst) $tie_net]
+      if {$spare_taken($inst) ne ""} {
+        lappend taken [list [$inst getName] $spare_taken($inst)]
+      } elseif {$spare_kind($inst) in $spare_kinds && $spare_kind($inst) ni $group_free($group)} {
+        lappend group_free($group) $spare_kind($inst)
+      }
+    }
+    set count [llength $group_members($group)]
+    set group_centre($group) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  # Count the spares by kind and master
+  array set by_spare {}
+  foreach inst [array names spare_kind] {
+    set key [list [lsearch -exact [concat $spare_kinds reset] $spare_kind($inst)] $spare_kind($inst) [[$inst getMaster] getName]]
+    tally by_spare $key [cell_area [$inst getMaster]]
+    if {$spare_taken($inst) ne ""} {
+      tally by_spare [concat $key taken] 0.0
+    }
+  }
+  puts $report ""
+  puts $report "Spare cells"
+  puts $report ""
+  puts $report [format "%-8s %-22s %7s %10s %7s" kind master cells "area um2" "in use"]
+  foreach key [lsort -integer -index 0 [lsort -index 2 [array names by_spare]]] {
+    if {[llength $key] > 3} {
+      continue
+    }
+    lassign $key order kind master
+    lassign $by_spare($key) count area
+    lassign [figure by_spare [concat $key taken]] used
+    puts $report [format "%-8s %-22s %7d %10.1f %7d" $kind $master $count $area $used]
+  }
+  set tie_masters [lsort -unique [lmap group $groups {[$group_tie($group) getMaster] getName}]]
+  puts $report [format "%-8s %-22s %7d %10.1f %7s" tie [join $tie_masters ", "] $spare_tie_count $spare_tie_area -]
+  puts $report [format "%-8s %-22s %7d %10.1f %7d" all "" [expr {$spare_count + $spare_tie_count}] \
+    [expr {$spare_area + $spare_tie_area}] [llength $taken]]
+
+  # Count the spares and groups by region
+  set region_order {}
+  if {[info exists band_low]} {
+    set region_order [concat [lsort -unique [lmap fence $fences {lindex $fence 0}]] \
+      band {{strips, south row}} {{strips, north row}} {{middle channel}} {{south channel}} {{north channel}} partitions]
+  } elseif {[info exists stack_low]} {
+    set region_order {{rows south of the stacks} {rows between the stacks} {rows beside the stacks}}
+  }
+  array set by_region {}
+  foreach inst [array names spare_kind] {
+    tally by_region [list $spare_at($inst) $spare_kind($inst)] 0.0
+    tally by_region [list $spare_at($inst) all] 0.0
+    if {$spare_taken($inst) ne ""} {
+      tally by_region [list $spare_at($inst) taken] 0.0
+    }
+  }
+  foreach group $groups {
+    tally by_region [list [spare_region {*}$group_centre($group)] groups] 0.0
+  }
+  foreach key [array names by_region] {
+    if {[lindex $key 0] ni $region_order} {
+      lappend region_order [lindex $key 0]
+    }
+  }
+  puts $report ""
+  puts $report [format "%-24s %6s %6s %6s  %s" region groups spares "in use" \
+    [join [lmap kind [concat $spare_kinds reset] {format %6s $kind}] " "]]
+  foreach region [concat $region_order [list [expr {[info exists band_low] ? "whole die" : "whole core"}]]] {
+    set row {}
+    foreach column [concat groups all taken $spare_kinds reset] {
+      if {[string match whole* $region]} {
+        set sum 0
+        foreach name $region_order {
+          incr sum [lindex [figure by_region [list $name $column]] 0]
+        }
+        lappend row $sum
+      } else {
+        lappend row [lindex [figure by_region [list $region $column]] 0]
+      }
+    }
+    if {$region eq "rows beside the stacks" && [lindex $row 1] == 0} {
+      continue
+    }
+    puts $report [format "%-24s %6d %6d %6d  %s" $region {*}[lrange $row 0 2] \
+      [join [lmap value [lrange $row 3 end] {format %6d $value}] " "]]
+  }
+  if {[llength $fences] > 0} {
+    puts $report "The band's row leaves out the pin-field fences that lie in it."
+  }
+
+  # List every group with its members, a taken member marked with a star
+  puts $report ""
+  puts $report "Groups, each centred on the mean of its members' centres. Free members are not in use, and a full group"
+  puts $report "holds a free spare of every kind."
+  puts $report ""
+  puts $report [format "%-6s %19s %-22s %15s %5s %4s  %s" group "centre x, y um" region "spread um" free full members]
+  foreach group $groups {
+    lassign $group_centre($group) x y
+    set x1 {}
+    set names {}
+    foreach inst $group_members($group) {
+      set box [$inst getBBox]
+      if {$x1 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      }
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+      set kind [expr {[info exists spare_kind($inst)] ? $spare_kind($inst) : "tie"}]
+      set mark [expr {[info exists spare_taken($inst)] && $spare_taken($inst) ne "" ? "*" : ""}]
+      lappend names [list [lsearch -exact [concat $spare_kinds reset tie] $kind] [regsub {^spare_[0-9]+_} [$inst getName] {}]$mark]
+    }
+    set free 0
+    foreach inst $group_members($group) {
+      if {[info exists spare_taken($inst)] && $spare_taken($inst) eq ""} {
+        incr free
+      }
+    }
+    set full [expr {[llength $group_free($group)] == [llength $spare_kinds] ? "yes" : "no"}]
+    set members [lmap pair [lsort -integer -index 0 [lsort -dictionary -index 1 $names]] {lindex $pair 1}]
+    puts $report [format "%-6s %9.3f %9.3f %-22s %7.3f x %5.3f %5d %4s  %s" spare_$group [um $x] [um $y] \
+      [spare_region $x $y] [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] $free $full [join $members " "]]
+  }
+
+  # Find the cell farthest from a group that still holds a free spare of
+  # every kind, by Manhattan distance to the group's centre
+  set full_centres {}
+  foreach group $groups {
+    if {[llength $group_free($group)] == [llength $spare_kinds]} {
+      lappend full_centres $group {*}$group_centre($group)
+    }
+  }
+  if {[llength $full_centres] == 0} {
+    error "no spare group in $::env(FLOW_CENSUS_DB) holds a free spare of every kind"
+  }
+  set farthest ""
+  set farthest_distance -1
+  set beyond 0
+  set measured 0
+  foreach inst [array names cell_kind] {
+    if {$cell_kind($inst) eq "taps"} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set nearest -1
+    foreach {group group_x group_y} $full_centres {
+      set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+        set nearest_group $group
+      }
+    }
+    incr measured
+    if {$nearest > $spare_reach * $dbu} {
+      incr beyond
+    }
+    if {$nearest > $farthest_distance} {
+      set farthest $inst
+      set farthest_distance $nearest
+      set farthest_group $nearest_group
+    }
+  }
+  lassign [centre $farthest] x y
+  puts $report ""
+  puts $report [format "Groups holding a free spare of every kind: %d of %d" [expr {[llength $full_centres] / 3}] [llength $groups]]
+  puts $report [format "Farthest of %d cells (taps and fill left out) from such a group: %.1f um, %s (%s) at %.3f, %.3f um, nearest spare_%s" \
+    $measured [um $farthest_distance] [$farthest getName] [[$farthest getMaster] getName] [um $x] [um $y] $farthest_group]
+  puts $report [format "Cells beyond the %.1f um that placement aims at: %d" $spare_reach $beyond]
+
+  # List the spares in use
+  puts $report ""
+  puts $report "Spares in use (an input off the tie net, or an output that drives a pin): [llength $taken]"
+  foreach entry [lsort -dictionary -index 0 $taken] {
+    puts $report [format "  %-24s %s" {*}$entry]
+  }
+
+  # Give the utilization as the flow's figures give it (design_figures in
+  # report.tcl): cells and taps, fill left out, and macros, over the core
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set macro_area 0.0
+  foreach inst $macros {
+    set macro_area [expr {$macro_area + [cell_area [$inst getMaster]]}]
+  }
+  set used_area [expr {$total_area + $tap_area + $macro_area}]
+  set utilization [expr {100.0 * $used_area / $core_area}]
+  set utilization_without_spares [expr {100.0 * ($used_area - $spare_area - $spare_tie_area) / $core_area}]
+  puts $report ""
+  puts $report [format "Utilization of the %.1f um2 core: %.2f%% with the spare cells and ties, %.2f%% without them" \
+    $core_area $utilization $utilization_without_spares]
+  puts $report [format "  cells and taps %.1f um2, macros %.1f um2, spare cells %.1f um2, spare ties %.1f um2" \
+    [expr {$total_area + $tap_area}] $macro_area $spare_area $spare_tie_area]
+  set figures_file [file rootname $::env(FLOW_CENSUS_DB)].figures
+  if {[file exists $figures_file]} {
+    set channel [open $figures_file]
+    set figures_text [read $channel]
+    close $channel
+    if {[regexp -line {^utilization ([0-9.eE+-]+)$} $figures_text -> flow_utilization]} {
+      puts $report [format "  the flow's [file tail $figures_file] gives %.2f%%" [expr {100.0 * $flow_utilization}]]
+    }
+  }
+
+  set summary [format "%d spares in %d groups, %d in use, farthest cell %.1f um from a full group, utilization %.2f%% (%.2f%% without spares)" \
+    $spare_count [llength $groups] [llength $taken] [um $farthest_distance] $utilization $utilization_without_spares]
+  puts $report ""
+  puts $report "Summary: $summary"
+  puts "Spare cells: $summary"
 }
 
 close $report
