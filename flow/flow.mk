@@ -176,10 +176,11 @@ buffers: $(foreach level,$(FLOW_LEVELS),build/$(level)/buffers.rpt)
 # routed, the partition's rows beside its banks, the top's die by region,
 # the band's tracks and wires, the die that each candidate saving gives, the
 # spare cells by kind, region and group with the utilization without them,
-# and the buffer census. A routed level without spare cells stops the
-# census. CENSUS_BUILD takes the layouts from another build folder, such as
-# a release's, CENSUS_CUTS adds cuts across the band at the x positions it
-# lists (um), and the reports go to build/census.
+# and the buffer census with the electrical repair by net family. A routed
+# level without spare cells stops the census. CENSUS_BUILD takes the
+# layouts from another build folder, such as a release's, CENSUS_CUTS adds
+# cuts across the band at the x positions it lists (um), and the reports go
+# to build/census.
 CENSUS_BUILD ?= build
 CENSUS_CUTS ?=
 CENSUS_STAGES := 2_floorplan 6_final
@@ -206,11 +207,18 @@ build/census/cst_top_6_final.rpt: build/census/cst_bank_group_2_floorplan.rpt FO
 build/census/%_buffers.rpt: FORCE
 	@mkdir -p $(@D)
 	@test -f $(CENSUS_BUILD)/$*/6_final.odb || { echo "census: no $(CENSUS_BUILD)/$*/6_final.odb"; exit 1; }
-	@FLOW_CENSUS_DB=$(CENSUS_BUILD)/$*/6_final.odb FLOW_CENSUS_REPORT=$@ $(PNR) $(PNR_FLAGS) flow/common/buffer_census.tcl \
-	  > build/census/$*_buffers.log 2>&1 || { tail -20 build/census/$*_buffers.log; exit 1; }
+	@echo "census: buffers of $(CENSUS_BUILD)/$*/6_final.odb, log in build/census/$*_buffers.log"
+	@FLOW_CENSUS_DB=$(CENSUS_BUILD)/$*/6_final.odb FLOW_CENSUS_REPORT=$@ FLOW_CENSUS_NETS=build/census/$*_repair_nets.rpt \
+	  $(PNR) $(PNR_FLAGS) flow/common/buffer_census.tcl > build/census/$*_buffers.log 2>&1 || { tail -20 build/census/$*_buffers.log; rm -f $@; exit 1; }
 
 census: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(CENSUS_STAGES),build/census/$(level)_$(stage).rpt) build/census/$(level)_buffers.rpt)
 	@cat $^
+	@echo
+	@for level in $(FLOW_LEVELS); do \
+	  cells=$$(sed -n 's/^Summary: //p' build/census/$${level}_6_final.rpt); \
+	  buffers=$$(sed -n 's/^Summary: //p' build/census/$${level}_buffers.rpt); \
+	  echo "census $$level: $$cells; $$buffers"; \
+	done
 
 # Pictures of the placed and the routed levels
 define flow_picture
