@@ -586,6 +586,65 @@ and join the partitions' M6 pins, and an M8 and M9 mesh covers the whole die wit
 M9. The drops of the two levels add, so the 3% static limit is split into 1% inside the partition
 and 2% at the top. The macros draw 17 mW in each partition and 4 mW in the strips.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 on, both levels carry spare cells, so that a late functional fix changes only
+metal and via masks. They are laid in groups after global placement, and the flow keeps the groups
+whatever the RTL holds. Each group is one mix of RVT cells, the threshold voltage of most of the
+logic, with its inputs tied low by a tie cell of its own and its gate outputs left open:
+
+================  =====  ===================================================================
+Cell              Count  What a fix takes it for
+================  =====  ===================================================================
+INVx1             2      Polarity of a signal, or a short buffer
+BUFx2             2      A new or longer net to a distant load, and fanout
+NAND2x1, NOR2x1   2, 2   Any AND or OR term, a decode or a gate on an existing enable
+AOI21x1, OAI21x1  1, 1   A mux or a term added to a function in one stage
+XOR2x1            1      A compare, a parity or an inversion under control
+SDFHx1            2      A new register bit
+NAND2x1, NOR2x1   1, 1   The synchronous reset of the flop beside it, one gate each
+================  =====  ===================================================================
+
+The kit's scan flops have no reset and only an inverted output, so a spare flop cannot stand
+alone. Each sits on its level's scan chain with its output feeding the chain, and a fix builds its
+reset from the NAND2 or NOR2 set aside for it (a NOR2 of the reset and the inverted next state
+clears to 0, a NAND2 sets to 1). Spare flops are on the clock tree and the chains in the base, so
+an ECO changes neither the tree's sinks nor the chains. The flops of the group nearest the top's
+``hclk`` registers are on ``hclk``, and every other spare flop is on ``core_clk``. The gates are
+kept from timing repair, while the flops are left free, because the clock tree builder cannot
+wire a flop that is kept. Repair may therefore size a spare flop up where its scan link is long.
+
+Every standard cell lies within 25 um (Manhattan) of a group that holds every kind. That distance
+follows from the weakest spare and from the slack of the paths that a fix enters:
+
+- The weakest spare, NAND2x1, reaches Liberty's 320 ps maximum transition at SS at 21.9 fF, about
+  115 um of wire at 0.173 fF/um. A spare within 25 um of the cells it joins drives at most about
+  50 um there and back, 10.6 fF with two loads, which switches in about 85 ps with a 165 ps
+  transition, half the limit.
+- One such stage therefore costs a path about 90 ps at SS. In the 1.2 layouts, 98.4% of the
+  partition's functional endpoints and 99.7% of the top's have 100 ps of setup slack or more at
+  SS, so a fix of one or two stages fits almost anywhere.
+
+Groups are sited by farthest point over the placed cells: the first at the cell nearest the core's
+centre, then each at the cell farthest from every group so far, until every cell is within the
+distance and the spares make at least 1.2% of the cells. The count is thus derived from the
+level's shape:
+
+==================  ======  ======  =========  ==========  =====================================
+Level               Groups  Spares  Tie cells  Share       Farthest cell from a full group
+==================  ======  ======  =========  ==========  =====================================
+``cst_bank_group``  21      315     21         1.1%        24.6 um
+``cst_top``         41      615     41         1.9%        26.6 um
+==================  ======  ======  =========  ==========  =====================================
+
+The share is of the routed level's cells, taps left out. The partition needs only the 1.2% share,
+while the top needs 41 groups for the distance alone, because its cells lie in a long band, two
+strips, the middle channel and the pin-field fences. Legalization moves a group's cells a few
+microns from its site, so a few top cells end up to 1.6 um beyond 25 um. Groups that fall in a
+pin-field fence join its group of cells. ``make census`` lists the spares by level, kind and
+region, gives each group's place, and counts the spares that a fix has taken.
+
 Budgets
 -------
 

@@ -5,34 +5,34 @@ cst_bank_group,bench_return_latency_max,21
 cst_bank_group,bench_steady_end_ns,9427
 cst_bank_group,bench_steady_start_ns,539
 cst_bank_group,bench_wave_ops_per_kcycle,500
-cst_bank_group,cell_area_um2,5112
+cst_bank_group,cell_area_um2,5128.4
 cst_bank_group,core_area_um2,14264.8
 cst_bank_group,die_area_um2,14505.6
 cst_bank_group,excepted_endpoints,0
 cst_bank_group,exceptions,4
-cst_bank_group,hold_slack_ns,0.009803
+cst_bank_group,hold_slack_ns,0.010224
 cst_bank_group,period_ns,1.111
-cst_bank_group,power_mw,37.4384
-cst_bank_group,setup_slack_ns,0.04366
+cst_bank_group,power_mw,37.5694
+cst_bank_group,setup_slack_ns,0.038255
 cst_bank_group,synth_cells,23709
-cst_bank_group,timed_endpoints,33016
-cst_bank_group,wire_length_um,203379
+cst_bank_group,timed_endpoints,33100
+cst_bank_group,wire_length_um,205685
 cst_top,bench_back_to_back_cycles_per_op,8
 cst_top,bench_cycles,8539
 cst_top,bench_return_latency_max,21
 cst_top,bench_steady_end_ns,9427
 cst_top,bench_steady_start_ns,539
 cst_top,bench_wave_ops_per_kcycle,500
-cst_top,cell_area_um2,5622.65
+cst_top,cell_area_um2,5545.59
 cst_top,core_area_um2,82989.8
 cst_top,die_area_um2,83559
 cst_top,excepted_endpoints,200
 cst_top,exceptions,10
-cst_top,hold_slack_ns,0.011469
+cst_top,hold_slack_ns,0.009866
 cst_top,max_delays_ns,1.111
 cst_top,period_ns,1.111
 cst_top,power_mw,165.013
-cst_top,setup_slack_ns,0.043104
-cst_top,synth_cells,21412
-cst_top,timed_endpoints,38820
-cst_top,wire_length_um,577910
+cst_top,setup_slack_ns,0.049513
+cst_top,synth_cells,21424
+cst_top,timed_endpoints,38984
+cst_top,wire_length_um,579441
