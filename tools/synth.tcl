@@ -1,11 +1,15 @@
 # Synthesis of one level
 
 lassign $argv level netlist reports
-set package rtl/cst_pkg.sv
+set rtl rtl
+set package ""
 set box_lib ""
 foreach word [lrange $argv 3 end] {
   lassign [split $word =] key value
   set $key $value
+}
+if {$package eq ""} {
+  set package $rtl/cst_pkg.sv
 }
 file mkdir $reports
 puts "synth: $level -> $netlist"
@@ -50,8 +54,8 @@ set_design_rules -same_polarity -no_loops
 
 # Read the RTL, package first
 set sources [list $package]
-foreach file [lsort [glob rtl/*.sv]] {
-  if {$file ne "rtl/cst_pkg.sv"} {
+foreach file [lsort [glob $rtl/*.sv]] {
+  if {[file tail $file] ne "cst_pkg.sv"} {
     lappend sources $file
   }
 }
