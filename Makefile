@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/handoff.mk
 -include model/model.mk
 include checks/checks.mk
+include eco/eco.mk
 
 SIGNOFF_OUT := build/signoff-ci
 
