@@ -5,9 +5,10 @@ tipperary-cst keeps the ray-tracing call stacks of one shader core. Four sub-cor
 RETURN operations for 32-lane waves, and the unit answers with 96-bit sub-wave descriptors. The 16
 wave slots are spread over four bank groups, and each bank group holds the stacks and the
 reconvergence entries of its four slots. An AHB-Lite slave on the fabric clock holds the depth
-limits, the ECC error counts and an error injection control. What you can observe at the ports and
-registers of ``cst_top``, and at the pins of the bank group partition ``cst_bank_group``, is
-specified here, and the testbench and the reference model are written from it.
+limits, the ECC error counts, an error injection control and a reconvergence control. What you can
+observe at the ports and registers of ``cst_top``, and at the pins of the bank group partition
+``cst_bank_group``, is specified here, and the testbench and the reference model are written from
+it.
 
 Sub-core ports
 --------------
@@ -268,6 +269,11 @@ entry has the group's return PC and depth. A new entry takes the lowest free pos
      - no
      - RESUME with the group's own lanes and record index.
 
+While HOLD_OFF (bit 0 of RECONV_CTRL) is 1, the unit executes every RETURN as if its hold bit were
+0. Its groups follow the rows for hold 0. A group that hits an entry resumes with the entry's lanes
+and frees it, and no entry is allocated or takes more lanes. Entries parked before HOLD_OFF was set
+stay parked until a RETURN hits them.
+
 Order
 -----
 
@@ -338,8 +344,8 @@ AHB-Lite register port
      - 32
 
 The slave follows AMBA AHB-Lite. Each access is treated as a 32-bit word access, so ``ahb_hsize``
-and ``ahb_haddr[1:0]`` are ignored. A NONSEQ or SEQ transfer to a register address (0x000 to 0x02b)
-is carried to the core domain by a four-phase request and acknowledge handshake, with
+and ``ahb_haddr[1:0]`` are ignored. A NONSEQ or SEQ transfer to a register address (0x000 to 0x02b,
+and 0x034) is carried to the core domain by a four-phase request and acknowledge handshake, with
 ``ahb_hreadyout`` low until it completes, and ends with OKAY. A write has taken effect in the core
 domain when its transfer ends. A read returns the register as it stood in one ``core_clk`` cycle
 during the transfer, and a write returns 0 on ``ahb_hrdata``. Transfers to other addresses read as
@@ -382,10 +388,17 @@ Registers
      - 0
      - Bits 1:0 type (0 none, 1 single, 2 double), bits 4:2 target (0 to 3 bank group, 4 west
        queue, 5 east queue).
+   * - 0x034
+     - RECONV_CTRL
+     - RW
+     - 0
+     - Bit 0 HOLD_OFF: every RETURN is executed as if its hold bit were 0 (see Grouping and
+       reconvergence).
 
 All writable fields lie in bits 7:0, and only ``ahb_hwdata[7:0]`` of a write reaches the core.
 Register bits that the table does not name read as 0, and writes to them are ignored. The registers
-are held in the core domain.
+are held in the core domain. RECONV_CTRL exists from release 1.2.1 on, and earlier releases treat
+0x034 as an unused address.
 
 ECC counts
 ~~~~~~~~~~
@@ -515,9 +528,9 @@ Fabric reset
 ~~~~~~~~~~~~
 
 A fabric reset alone clears only the AHB-Lite slave. The depth limits, the ECC counts, the armed
-injection and all core state keep their values, and the sub-core ports keep running. From the 3rd
-``hclk`` edge after ``hresetn`` falls until the reset ends, the slave drives ``ahb_hreadyout`` high
-and OKAY, while the master drives IDLE as AHB-Lite requires.
+injection, RECONV_CTRL and all core state keep their values, and the sub-core ports keep running.
+From the 3rd ``hclk`` edge after ``hresetn`` falls until the reset ends, the slave drives
+``ahb_hreadyout`` high and OKAY, while the master drives IDLE as AHB-Lite requires.
 
 Release ``hresetn`` just after a rising edge of ``hclk``, as AHB-Lite requires. The first address
 phase of a master held in reset by it is then sampled at the 2nd ``hclk`` edge at the earliest. The
@@ -681,6 +694,10 @@ Registers and traffic
      - A CALL uses the limit held in the core domain in the cycle in which its header is passed to
        its bank group, for all its lanes and beats. A CALL taken at its port after the write has
        ended uses the new value. A CALL that meets the write may use either.
+   * - RECONV_CTRL written while RETURNs are in flight
+     - A RETURN uses HOLD_OFF as held in the core domain in the cycle in which its header enters
+       the ownership stage. A RETURN taken at its port after the write has ended sees the new
+       value. A RETURN taken earlier that has not yet passed the ownership stage may see either.
    * - ECC_INJECT written with a bank group target while CALLs are in flight
      - The injection is armed at the bank group 2 ``core_clk`` cycles after the write takes effect,
        and a CALL can take it only if its header reaches the bank group while it is armed. A CALL
@@ -781,7 +798,7 @@ pin field. Widths are in bits.
    * - ``req_hold``
      - in
      - 1
-     - Hold bit
+     - Hold bit, 0 where HOLD_OFF masked it at the ownership stage
    * - ``req_slot``
      - in
      - 2
