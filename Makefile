@@ -10,10 +10,12 @@ include flow/handoff.mk
 -include model/model.mk
 include checks/checks.mk
 include eco/eco.mk
+include flow/eco.mk
 
 SIGNOFF_OUT := build/signoff-ci
 
 .PHONY: all check check-function check-function-ci check-flow check-early signoff signoff-cst_bank_group signoff-cst_top
+.PHONY: signoff-cst_top_eco
 
 all: check
 
@@ -43,15 +45,21 @@ check: check-function-ci check-flow check-early
 	@echo "check: every step passed"
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# then the own checks and the checks of the hand-off views. A release run
-# sets SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+# then the own checks and the checks of the hand-off views: release 1.2's
+# partition and top, then release 1.2.1's top, the ECO on 1.2's routed top.
+# A release run sets SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-signoff: signoff-cst_bank_group signoff-cst_top
+signoff: signoff-cst_bank_group signoff-cst_top signoff-cst_top_eco
 	$(MAKE) own-checks
 	$(MAKE) handoff-check
+	$(MAKE) own-checks-eco
+	$(MAKE) handoff-check-cst_top_eco
 
 signoff-cst_bank_group: handoff-cst_bank_group
 	signoff run signoff/cst_bank_group.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cst_bank_group
 
 signoff-cst_top: signoff-cst_bank_group handoff-cst_top
 	signoff run signoff/cst_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cst_top
+
+signoff-cst_top_eco: signoff-cst_top eco-sources build/cst_top_eco/synth.v handoff-cst_top_eco
+	signoff run signoff/cst_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cst_top_eco

@@ -2,6 +2,7 @@
 # routed top of release 1.2, whose database the flow above rebuilds
 
 ECO_LEVEL := cst_top_eco
+ECO_RTL_DIR := build/eco/rtl
 ECO_BASE := build/cst_top/6_final.odb
 ECO_PARTITION_VIEWS := build/cst_bank_group/cst_bank_group.lef \
   $(foreach corner,ss tt ff,build/cst_bank_group/cst_bank_group_$(corner).lib)
@@ -127,7 +128,7 @@ $(ECO_VIEWS_CHECKS)/sdc_%.pass: $(ECO_HANDOFF)/cst_top_%.sdc $(ECO_HANDOFF)/cst_
 	  VIEWS_SOURCE_SDC=constraints/cst_top_$*.sdc VIEWS_MACRO_LIBS="$(call views_macro_libs,cst_top,ss)" \
 	  VIEWS_FIGURES=$(@:.pass=.figures) $(VIEWS_STA_RUN) checks/views_sdc.tcl || exit 1; done)
 
-$(ECO_VIEWS_CHECKS)/netlist.pass: $(ECO_HANDOFF)/cst_top.v $(ECO_RTL) tools/equiv_final.sh
+$(ECO_VIEWS_CHECKS)/netlist.pass: $(ECO_HANDOFF)/cst_top.v $(ECO_DIR)/applied tools/equiv_final.sh
 	$(call views_check,netlist cst_top_eco,EQUIV_RTL_DIR=$(ECO_RTL_DIR) tools/equiv_final.sh cst_top $(ECO_HANDOFF)/cst_top.v \
 	  $(@D)/equiv $(SYN_DIR)/cst_top_eco/stages $(HANDOFF_THREADS))
 
@@ -150,3 +151,11 @@ own-checks-eco: eco-sources
 	  SCAN_NETLIST_cst_top=build/cst_top_eco/cst_top.v TARGET_DEF_cst_top=build/cst_top_eco/6_final.def \
 	  SIGNOFF_REPORT_cst_top=build/signoff/cst_top_eco/report.json FLAT_SIGNOFF_cst_top=build/signoff/cst_top_eco \
 	  RTL="$(ECO_RTL)" TB_SOURCES="$(ECO_TB_SOURCES)"
+
+# Census of the changed top: spares in use, and repair buffers by the nets they drive
+.PHONY: census-eco
+build/census/cst_top_eco_6_final.rpt: build/census/cst_bank_group_2_floorplan.rpt FORCE
+	$(call census_run,cst_top_eco,6_final,FLOW_CENSUS_PARTITION=$< FLOW_CENSUS_CUTS="$(CENSUS_CUTS)")
+
+census-eco: build/census/cst_top_eco_6_final.rpt build/census/cst_top_eco_buffers.rpt
+	@grep -h '^census' build/census/cst_top_eco_*.log || true

@@ -16,6 +16,12 @@ sdc = ["constraints/cst_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/cst_top_shift.sdc"]
 
+# The ECO starts from release 1.2's routed top, which make rebuilds from the
+# frozen sources, and may change only metal and vias
+[frozen]
+start = "build/cst_top/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
+
 # Ports that the specification leaves open, and every port while the chains shift
 [[timing.port]]
 name = ["*"]
