@@ -7,7 +7,10 @@ first in ordinary operation, then at the limits, on errors and mode changes, and
 area, pin counts and budgets, and reported only faults that they could show with a failing case.
 These are DR-1 to DR-13. A second set of cases, R2-1 to R2-4, came from a later reading of the plan
 and the requirements, with nothing run. The area recovery of release 1.1 was reviewed once more,
-against the budgets and the floorplan arithmetic of the 1.0 layouts, which gave AR-1 to AR-5. Every
+against the budgets and the floorplan arithmetic of the 1.0 layouts, which gave AR-1 to AR-5. The
+spare cells and the metal-only ECO of releases 1.2 and 1.2.1 were reviewed once before the work,
+against the requirements, the plan, the 1.1 project, the sign-off command's guidance on frozen
+layouts and the kit's libraries, which gave ECO-1 to ECO-5. Every
 fix below is part of "Specification of tipperary-cst" and "Interface of tipperary-cst".
 
 Testbench runs are named by their plusarg. The message model (``model/cst_protocol.m``) and the
@@ -202,3 +205,51 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
      - The partition is sized at 1.40:1, and the south channel is cut to 1.62 um with its pins
        moved to the middle channel.
      - Area census of release 1.0, layout run 43
+   * - ECO-1
+     - The change is written into ``rtl/`` and the frozen-layout table into the top's own
+       configuration. A clean build then makes its base from the changed RTL, so nothing is left
+       to patch, the frozen start is not release 1.2, and the top's ``rtl`` check compares a 1.2
+       layout with 1.2.1 RTL.
+     - high
+     - The RTL, flow scripts and ``signoff/cst_top.toml`` of 1.2 stay as they are, and make
+       rebuilds its database from them. The RTL and testbench changes are patches in ``eco/``
+       that make applies to a copy in ``build/eco``. The ECO has its own configuration,
+       ``signoff/cst_top_eco.toml``, with the top's limits and the frozen-layout table.
+     - Release runs of 1.2 and 1.2.1 (``cst_top`` and ``cst_top_eco`` at SIGNOFF PASS, the
+       latter with ``frozen``, ``rtl`` and ``equiv``)
+   * - ECO-2
+     - The new function is tested only in an extra bench, which does not count at a release. The
+       locked main bench never writes the new register, so a mutant such as HOLD_OFF stuck at 0
+       survives and the top falls below 28 of 30.
+     - high
+     - The testbench patch only adds a HOLD_OFF run and the model's handling of the register. The
+       ECO configuration's design uses the patched main bench, which counts at the release.
+     - ``+test=hold_off`` in the patched main bench, mutants of ``cst_top_eco`` in the 1.2.1
+       release run
+   * - ECO-3
+     - The slave holds HREADYOUT low until the core's acknowledge returns, so HOLD_OFF changes
+       before the write's transfer ends. A RETURN taken earlier and still in its ingress passes
+       the masking stage after the update, and a bench that expects the old value fails.
+     - high
+     - The interface states the order as for DEPTH_LIMIT: a RETURN taken after the write has
+       ended sees the new value, and one taken earlier that has not yet passed the ownership
+       stage may see either. The bench tests RETURNs taken after the end, and RETURNs sent before
+       the write's address phase on an idle unit.
+     - ``+test=hold_off`` in the patched main bench
+   * - ECO-4
+     - A spare spacing derived from the wire that a spare can drive in 1,111 ps is over 400 um,
+       more than the die, so one group per level would qualify, and a fix that far fails the
+       320 ps maximum transition.
+     - medium
+     - The distance, 25 um, comes from the weakest spare's wire within the maximum transition at
+       SS and from the setup slack of the paths that a fix enters.
+     - Plan, section Spare cells; ``make census`` (farthest cell from a full group)
+   * - ECO-5
+     - The kit's scan flops have no reset and only an inverted output, and its one flop with a
+       reset has no scan input, so a spare flop cannot both leave its output open and sit on a
+       chain, nor give a synchronous reset alone.
+     - medium
+     - Spare flops sit on the scan chains with their output feeding the chain, and each group
+       holds one more NAND2 or NOR2 for each flop to build its reset.
+     - Scan shift own check on both releases, ``make census`` (reset gates by group), the ECO's
+       HOLD_OFF flop with its NOR2 reset

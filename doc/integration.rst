@@ -11,6 +11,37 @@ You place ``cst_top`` from its hand-off views, which ``make handoff`` builds fro
 databases. The same views of ``cst_bank_group`` are delivered too, for flat timing of the
 partitions inside the top and for a rebuild of the top.
 
+Releases and rebuilds
+---------------------
+
+Release 1.2 adds spare cells to both levels and is the frozen base. Release 1.2.1 adds the
+RECONV_CTRL register to the top as a metal-only ECO on 1.2's routed top: it uses only spare cells,
+existing cells and new wires, so the partition and every base layer of the top are those of 1.2,
+and only the top's metal and via masks change. The repository holds no database, netlist or GDS.
+You rebuild each from a checkout:
+
+=====================================  ===========================================================
+To get                                 Run
+=====================================  ===========================================================
+Release 1.2's partition and top        ``make gds-cst_bank_group gds-cst_top``, into
+                                       ``build/cst_bank_group`` and ``build/cst_top``
+Release 1.2's hand-off views           ``make handoff``, into ``build/handoff/cst_bank_group``
+                                       and ``build/handoff/cst_top``
+The changed RTL and testbench of       ``make eco-sources``, which copies ``rtl/`` and ``tb/``
+1.2.1                                  into ``build/eco`` and applies the patches in ``eco/``
+Release 1.2.1's top                    ``make eco-layout``, which runs the ECO on
+                                       ``build/cst_top/6_final.odb`` into ``build/cst_top_eco``
+Release 1.2.1's hand-off views         ``make handoff-cst_top_eco``, into
+                                       ``build/handoff/cst_top_eco``, named ``cst_top`` as before
+Both releases signed off               ``make signoff``, which builds all of the above and runs the
+                                       sign-off command on ``cst_bank_group``, ``cst_top`` and
+                                       ``cst_top_eco``, then the own checks and the view checks of
+                                       each
+=====================================  ===========================================================
+
+The partition's views serve both releases. A top that integrates release 1.2.1 takes the views in
+``build/handoff/cst_top_eco`` in place of those of 1.2, with the same pins, outline and power grid.
+
 Clocks and resets
 -----------------
 
