@@ -15,7 +15,7 @@ include flow/eco.mk
 SIGNOFF_OUT := build/signoff-ci
 
 .PHONY: all check check-function check-function-ci check-flow check-early signoff signoff-cst_bank_group signoff-cst_top
-.PHONY: signoff-cst_top_eco
+.PHONY: signoff-cst_top_eco check-function-eco
 
 all: check
 
@@ -34,6 +34,11 @@ check-function-ci:
 	signoff run signoff/cst_bank_group.toml -j $(THREADS) --only $(FUNCTION_CI_CHECKS) --out $(SIGNOFF_OUT)/cst_bank_group
 	signoff run signoff/cst_top.toml -j $(THREADS) --only $(FUNCTION_CI_CHECKS) --out $(SIGNOFF_OUT)/cst_top
 
+# Lock, design and testbench of release 1.2.1's top on the patched copy
+check-function-eco: eco-sources
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/cst_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/cst_top_eco
+
 # The partition through global placement, its equivalence and its floorplan targets
 check-flow: flow-ci equiv-cst_bank_group-scan check-floorplan-negative
 
@@ -41,7 +46,7 @@ check-flow: flow-ci equiv-cst_bank_group-scan check-floorplan-negative
 check-early: early
 
 # Everything that continuous integration runs
-check: check-function-ci check-flow check-early
+check: check-function-ci check-function-eco check-flow check-early
 	@echo "check: every step passed"
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
