@@ -528,6 +528,28 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 141.26 x 100.98 um, 56.6%; top 316.22 x 262.44 um, 77.5%
      - Layout of release 1.1
+   * - 46
+     - both
+     - release run of 1.2: make signoff SIGNOFF_FLAGS=--release from a clean clone of 15458c2 beside the project's checkout, the 1.1 flow with spare cell groups laid after global placement (315 in the partition, 615 in the top), whole sign-off of both levels under the release bars, own checks and view checks
+     - 22.2, 36.1 (sign-off 38.3, 49.5)
+     - 0
+     - 9.0, 12.0 (sign-off 10.2, 9.9)
+     - 22.2, 36.1
+     - 0 (103%), 0 (116%)
+     - 0
+     - 141.26 x 100.98 um, 56.7% (56.5% without spares); top 316.22 x 262.44 um, 77.4%
+     - Spare cells and the metal-only ECO
+   * - 47
+     - top
+     - metal-only ECO of release 1.2.1 on run 46's routed top: RECONV_CTRL and the HOLD_OFF mask from 21 spare cells, 7 pins moved, 20 new nets, 25 nets rerouted, 450.9 um of wire; no cell added, removed, moved or resized
+     - 36.1 (new paths 276.1)
+     - 0
+     - 12.0 (new paths 26.0)
+     - 36.1
+     - 0 (ECO route)
+     - 0
+     - 316.22 x 262.44 um, 77.4%
+     - Spare cells and the metal-only ECO
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.
