@@ -820,6 +820,22 @@ both simulators. The sign-off command's main bench alone then covers 988 of 990 
 and 358 of 361 branches and catches 28 of 30 mutants and 20 of 20 control mutants, with the same two
 survivors. The extra benches and the partition's checks were not run again.
 
+Release 1.2.1 adds RECONV_CTRL to the top through patches of the RTL and the testbench
+(``eco/``), which ``make eco-sources`` applies to a copy. The testbench patch only adds: the
+reference model's handling of the register, and ``+test=hold_off``. That run checks through the
+ports that a RETURN with hold under HOLD_OFF resumes its own lanes and leaves the table unchanged,
+that an entry parked before the write still resumes on a hit, that RETURNs on all four ports taken
+after the write has ended see the new value and RETURNs sent before its address phase on an idle
+unit see the old one, that the register reads back, that the neighbouring addresses stay unused,
+and that behaviour is restored once HOLD_OFF is cleared. The 13 runs of ``make eco-sim`` pass on
+the patched copy, and ``+test=hold_off`` fails on the unpatched RTL. Eleven deliberately broken
+copies of the new logic (lost reset, partial decodes, lost read-back, the mask on one port only,
+the slave's decode missing or wrong, the wrong data bit, a write on reads), made outside the
+repository, each fail it. The sign-off command's main bench of ``cst_top_eco`` catches 28 of 30
+mutants of the patched top, with the two survivors above, and no mutant of that draw falls in the
+new logic. A second draw of the mutants (``--seed 2``) caught 24 of 30, all six survivors in
+partition and strip logic that 1.2.1 does not change.
+
 Verilator 5.046 also dropped the uncorrectable lanes from the reference model's test for a
 RETURN's error descriptor when no lane of the RETURN was empty, so such a RETURN was predicted
 without its error descriptor. The four-state simulator predicted it. No run before ``+test=ecc``
