@@ -28,7 +28,7 @@ print()
 rows = []
 for level in levels:
     level_folder = os.path.join(folder, level)
-    names = sorted(name for name in os.listdir(level_folder) if name.startswith(level))
+    names = sorted(name for name in os.listdir(level_folder) if name != "SHA256SUMS")
     if not names:
         sys.exit(f"views table: no views in {level_folder}")
     for name in names:
