@@ -53,8 +53,10 @@ The port budgets below count from the mean clock arrival at the unit's registers
 must therefore bring the sub-cores' port registers and the register fabric's to the arrival that
 the macro's registers see. The timing views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the constraints name the register
-whose arrival is the mean. The figures below are read from the views of the run given under Checks,
-at zero input transition for the rising edge.
+whose arrival is the mean. The figures below were read from the views of release 1.1's release run,
+at zero input transition for the rising edge, and were not read again for releases 1.2 and 1.2.1,
+whose clock trees hold the spare flops. Take the figures of the release you integrate from its
+views.
 
 =================================  ==========  ==========  ==========  =======================
 Clock pin                          SS (ps)     TT (ps)     FF (ps)     Mean register arrival
@@ -233,23 +235,26 @@ reports are kept in ``build/checks/views/LEVEL``.
 ``make handoff-check-negative`` runs each check once on a bad copy of a partition view, made by a
 script in ``tests/cases``, and passes only where the check fails on the expected line.
 
-The following results come from the release run of 1.1, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of commit d86d9b7 (layout run 45, the layouts of runs 43 and 44 again), on
-the views whose checksums are listed below. The negative cases come
-from a run of ``handoff-check-negative`` at commit 460619a.
+The following results come from the release run of 1.2.1, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 7b9183e, which built the views of release 1.2's levels and of
+release 1.2.1's top (``make handoff-check-cst_top_eco``, on ``build/handoff/cst_top_eco``), whose
+checksums are listed below. The netlist of 1.2.1 is proved against the patched RTL. The negative
+cases come from a run of ``handoff-check-negative`` at commit 460619a.
 
-==================  ==============================================  ==============================================
-Check               ``cst_bank_group``                              ``cst_top``
-==================  ==============================================  ==============================================
-LEF                 pass, 396 pins, 142.128 x 102.060 um            pass, 1,686 pins, 317.088 x 263.520 um
-Liberty, SS         pass, largest difference 0.5 ps                 pass, largest difference 0.5 ps
-Liberty, TT         pass, largest difference 0.3 ps                 pass, largest difference 1.1 ps
-Liberty, FF         pass, largest difference 0.2 ps                 pass, largest difference 0.5 ps
-Netlist             pass, equivalent                                pass, equivalent
-SPEF, each corner   pass, 382 drivers of unloaded nets left out     pass, 203 drivers of unloaded nets left out
-SDC, func           pass, largest difference 0.2 ps                 pass, largest difference 2.0 ps
-SDC, shift          pass, largest difference 0.2 ps                 pass, largest difference 2.0 ps
-==================  ==============================================  ==============================================
+==================  ===============================  ===============================  ===============================
+Check               ``cst_bank_group``               ``cst_top``, 1.2                 ``cst_top``, 1.2.1
+==================  ===============================  ===============================  ===============================
+LEF                 pass, 396 pins,                  pass, 1,686 pins,                pass, 1,686 pins,
+                    142.128 x 102.060 um             317.088 x 263.520 um             317.088 x 263.520 um
+Liberty, SS         pass, largest difference 0.4 ps  pass, largest difference 0.8 ps  pass, largest difference 1.4 ps
+Liberty, TT         pass, largest difference 0.3 ps  pass, largest difference 0.8 ps  pass, largest difference 1.2 ps
+Liberty, FF         pass, largest difference 0.3 ps  pass, largest difference 0.5 ps  pass, largest difference 1.1 ps
+Netlist             pass, equivalent                 pass, equivalent                 pass, equivalent to the
+                                                                                      patched RTL
+SPEF, each corner   pass                             pass                             pass
+SDC, func           pass, largest difference 1.9 ps  pass, largest difference 0.5 ps  pass, largest difference 0.5 ps
+SDC, shift          pass, largest difference 1.9 ps  pass, largest difference 0.5 ps  pass, largest difference 0.5 ps
+==================  ===============================  ===============================  ===============================
 
 .. list-table::
    :header-rows: 1
@@ -279,37 +284,49 @@ within 0.9 ps at every corner.
 Sizes and checksums
 ~~~~~~~~~~~~~~~~~~~
 
-``make handoff-table`` prints this table for the current views. It was printed in the checkout of
-the release run of 1.1 after the run. Every view of both levels is new in release 1.1.
+``make handoff-table`` prints this table for the current views. It was printed from the build
+folder of the release run of 1.2.1 after the run. The partition's views and the top's of 1.2 are
+new in release 1.2, and the views in ``cst_top_eco`` are those of release 1.2.1, named ``cst_top``.
 
-.. Generated by flow/common/views_table.py (make handoff-table) from build/handoff,
-   commit d86d9b7351e0, working tree clean. Do not edit by hand.
+.. Generated by flow/common/views_table.py (make handoff-table) from /var/cache/tipperary-cst/rel121-build/handoff,
+   commit e6c381906c54, working tree clean. Do not edit by hand.
 
 ===========================================  ===========  ====================================================================
 File                                         Bytes        SHA-256
 ===========================================  ===========  ====================================================================
-``cst_bank_group/cst_bank_group.gds``         52,454,148  ``d355a6c76a7557f3f9e7939861d15d5bdd223d376bc92de171db80a70241f29b``
+``cst_bank_group/cst_bank_group.gds``         52,630,738  ``8bfdd97217d5fa9a71f8c0ba5339e555337073801f92679aa9666144120481f1``
 ``cst_bank_group/cst_bank_group.lef``             61,553  ``df9bc04711808d20c5150382798c1c28bac1c494cce65cf469254a9630ba39f3``
-``cst_bank_group/cst_bank_group.v``            3,754,360  ``5775cffd0744c1ccd7f06b898cb18fadda9f95a8074ab46393ce28ec86e68afb``
-``cst_bank_group/cst_bank_group_ff.lib``       1,075,116  ``f88c95edbb201b5a3d19561864c914962b5e83fbe9c8335cd8d5a7769720085f``
-``cst_bank_group/cst_bank_group_ff.spef``     33,078,084  ``ee71f136866901a0a555dc3a1b698c74acde529955651f9bda97f32cf3c4e630``
-``cst_bank_group/cst_bank_group_func.sdc``       166,751  ``120dddf6b1172be5d94182a8d082d68da06e7a5f8202a85afe8e71cfcf3ea4d7``
-``cst_bank_group/cst_bank_group_shift.sdc``      166,752  ``d1102410d62e7536b055292ae54b81eeae53924e1192312a0313a4c99371b215``
-``cst_bank_group/cst_bank_group_ss.lib``       1,095,353  ``06b3c178af971f218c2baabda5ec3fa0e63103a18c487e4068118609d2f78a4a``
-``cst_bank_group/cst_bank_group_ss.spef``     33,078,084  ``ee71f136866901a0a555dc3a1b698c74acde529955651f9bda97f32cf3c4e630``
-``cst_bank_group/cst_bank_group_tt.lib``       1,081,079  ``7bea871a7175262c874f67a7f57debef3ea1f9584d4e09866cf539a70b525796``
-``cst_bank_group/cst_bank_group_tt.spef``     33,078,084  ``ee71f136866901a0a555dc3a1b698c74acde529955651f9bda97f32cf3c4e630``
-``cst_top/cst_top.gds``                      149,698,588  ``fac6a2b6d4aeb388f4f1ed985793db6c63d3525661ca62a3d221a6d95084e7cd``
-``cst_top/cst_top.lef``                          275,624  ``42fe4367309f308bb2ac2ac5b71a393db2e621386c06ca09cdb7adf221b80e07``
-``cst_top/cst_top.v``                          4,269,166  ``b22100b64e864ad3d298760b4b738ed050e2a3eb83b48e917ae05bc87d9fbd85``
-``cst_top/cst_top_ff.lib``                     4,283,581  ``e73ccb759e0dfcc424317a5f3faefb2754231507d397131850ba9887f1a25f57``
-``cst_top/cst_top_ff.spef``                   79,414,767  ``442780802ae07cae7d6d1701a425bc30faf94d72ae77a42e35d0d550efc1e2e5``
-``cst_top/cst_top_func.sdc``                     758,147  ``65e766d78b75d1f63507b4ed64221769ac765063042672833ab63a24b3fe8e83``
-``cst_top/cst_top_shift.sdc``                    758,149  ``e68847003575b460d631c8fbd056de9b9f256c4e9f3c5c5c3666bb5e67b8abaa``
-``cst_top/cst_top_ss.lib``                     4,214,810  ``9ec1240f5a6c1579cc4dbb7ca514b5b28fd754cfa467886b339fa8ab6c996a18``
-``cst_top/cst_top_ss.spef``                   79,414,767  ``442780802ae07cae7d6d1701a425bc30faf94d72ae77a42e35d0d550efc1e2e5``
-``cst_top/cst_top_tt.lib``                     4,273,103  ``476bcde8f94b730b6fff089a9f27759d4d0c0a2465c39fd209d8fced4fdab91e``
-``cst_top/cst_top_tt.spef``                   79,414,767  ``442780802ae07cae7d6d1701a425bc30faf94d72ae77a42e35d0d550efc1e2e5``
+``cst_bank_group/cst_bank_group.v``            3,768,242  ``0ffe8475006126a9a90080db5940731d37996b881b848c3c07e6c9030b97ec9c``
+``cst_bank_group/cst_bank_group_ff.lib``       1,065,874  ``e89f75c9156e549e12db417d9052170fc4d91ad6faa5d98c7dd58f4e32d6cd3b``
+``cst_bank_group/cst_bank_group_ff.spef``     33,346,682  ``a23de110161442c1d359aec76fb97f3e2ea000d7c488b07c06a596968217b136``
+``cst_bank_group/cst_bank_group_func.sdc``       170,681  ``b182185ef4233b792fe5d99215418c0689fb91e198a6e7724efc480309cb3e92``
+``cst_bank_group/cst_bank_group_shift.sdc``      170,682  ``74096d05fc96ad0f979b29c95911cbc578cfd71b0178dca129e21d1f682cbd3d``
+``cst_bank_group/cst_bank_group_ss.lib``       1,099,340  ``decd951828e6683da131f55b3d9852c434ea0a33765db05e876bcd62431394c0``
+``cst_bank_group/cst_bank_group_ss.spef``     33,346,682  ``a23de110161442c1d359aec76fb97f3e2ea000d7c488b07c06a596968217b136``
+``cst_bank_group/cst_bank_group_tt.lib``       1,080,855  ``8d7a831b4ca107b330897e38929fc76344e3a2337ffdd8aa6c1ca01334fcba83``
+``cst_bank_group/cst_bank_group_tt.spef``     33,346,682  ``a23de110161442c1d359aec76fb97f3e2ea000d7c488b07c06a596968217b136``
+``cst_top/cst_top.gds``                      148,162,090  ``4a9135c1a82f44150991e1f498f287bb009ebbf43f29e3645b485d844119f252``
+``cst_top/cst_top.lef``                          275,621  ``e6bda6b4bd866ce71287640b5b6f034846c1b931ebd6790c048eaf48dc6072b2``
+``cst_top/cst_top.v``                          4,170,572  ``995fdce303852b1e9001c7132f6555b653b40df1e3ba987aa700dcd940874818``
+``cst_top/cst_top_ff.lib``                     4,251,882  ``7e289b0e638c081b4da851ac7654c36b8af1b75487bb5aea3114089786a38699``
+``cst_top/cst_top_ff.spef``                   78,789,011  ``b6587316ca3d98351dcf53f09a7eab07239a366f629557b8a3927d5855693a9e``
+``cst_top/cst_top_func.sdc``                     795,151  ``72bda5025eb924bd48adf4bd9b024a5f685d2982de9356829cba927de19c8f3b``
+``cst_top/cst_top_shift.sdc``                    795,153  ``4686a8528d8277c34170d205bb4cdc0d012df897fb743215f0f4aeed28613c6d``
+``cst_top/cst_top_ss.lib``                     4,202,935  ``92df302cfa1bb1819f1ab612c3e40d878a1c14f8cf5f0660a912b8e8c206217f``
+``cst_top/cst_top_ss.spef``                   78,789,011  ``b6587316ca3d98351dcf53f09a7eab07239a366f629557b8a3927d5855693a9e``
+``cst_top/cst_top_tt.lib``                     4,240,583  ``c08271fc5d076c7e92f971ba745f087f4fdb33f8e5252a259021af405b5304d6``
+``cst_top/cst_top_tt.spef``                   78,789,011  ``b6587316ca3d98351dcf53f09a7eab07239a366f629557b8a3927d5855693a9e``
+``cst_top_eco/cst_top.gds``                  148,196,506  ``cdd6d1ef03ccf08e7eeaa02dfadb773d4a98a82ed99b9cf86a686523b7d9009c``
+``cst_top_eco/cst_top.lef``                      275,621  ``e6bda6b4bd866ce71287640b5b6f034846c1b931ebd6790c048eaf48dc6072b2``
+``cst_top_eco/cst_top.v``                      4,171,763  ``25b3577429878da39c655fdcea106e1289c978232b73dc84a7809ce17c866040``
+``cst_top_eco/cst_top_ff.lib``                 4,251,966  ``51043055a8d35e60deaa19dac56fa8372252addf82e04493159109c3416bd889``
+``cst_top_eco/cst_top_ff.spef``               78,829,173  ``ec1be122694822b0d49cf1bf5467c84ba5664468f0e9c38eac93376a6de5196d``
+``cst_top_eco/cst_top_func.sdc``                 778,511  ``2dabcfe9ad40d62a8dc786d00b5aa6a8579d6d83a4bf3fe450d64eadc176585c``
+``cst_top_eco/cst_top_shift.sdc``                778,513  ``577e345e57faa122ebfcb021c7b9173f31529eb177d6dbb6e36b615de749fd6c``
+``cst_top_eco/cst_top_ss.lib``                 4,202,349  ``784c65bd3e7a253c2ec8b59735ac2095ed4631b474379c2e16e72d148a967156``
+``cst_top_eco/cst_top_ss.spef``               78,829,173  ``ec1be122694822b0d49cf1bf5467c84ba5664468f0e9c38eac93376a6de5196d``
+``cst_top_eco/cst_top_tt.lib``                 4,240,338  ``c5e85e71f2cda1c6afed6ddddef53c67f888632e48e1be4707372cf352a014a1``
+``cst_top_eco/cst_top_tt.spef``               78,829,173  ``ec1be122694822b0d49cf1bf5467c84ba5664468f0e9c38eac93376a6de5196d``
 ===========================================  ===========  ====================================================================
 
 Limits of the views
