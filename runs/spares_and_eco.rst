@@ -82,6 +82,38 @@ An equivalence proof of the ECO'd netlist against the patched RTL passed, and th
 fillers out, which would have changed the base layers, so the stage sets every cell FIRM for the
 route and restores each one's status afterwards.
 
+Repair buffers by net family
+----------------------------
+
+``make census`` (``build/census/cst_top_buffers.rpt``) classes the top's electrical repair buffers
+by the net family that their chain serves, with the routed wire that each buffer drives, for a
+later judgement of whether the long buses would need fewer buffers on M6 and M7. The first rows
+for layout run 46 (release 1.2), in um of driven wire (the report also names each family's
+longest net and its buffer):
+
+.. code-block:: text
+
+   family                                               buffers chains   wire um      M2      M3      M4      M5      M6      M7   high
+   logic to g_strip.u_strip.g_port.stage_value              896    394   37360.4 12572.1  2665.9 11496.7  1771.5  8248.0   606.1  23.7%
+   scN_req_data                                             639    599   31138.1  7199.6  1822.7 11612.2  1920.2  7673.9   909.5  27.6%
+   u_ownership.g_port.op_inverted                           485    464   17752.5  5185.7  2030.0  4533.6  1380.8  4010.8   611.5  26.0%
+   g_xbar.u_xbar.req_data                                   395    319   17118.8  4332.3  1331.9  4390.9  1671.0  4334.1  1058.5  31.5%
+   scan_en                                                  235      1    3933.5   571.8  1099.1   625.6   611.7   675.6   349.7  26.1%
+   scan chain                                                45     40    2076.0   518.3   146.8   486.6   187.1   488.4   248.7  35.5%
+   scN_req_hdr                                               43     34    1972.9   370.1   116.6   689.0   108.7   616.3    72.2  34.9%
+   partition rsp_desc                                        31     29     980.4   126.7    84.9   335.9   114.0   308.5    10.4  32.5%
+   g_ingress.u_ingress.main_select                           31     31     781.6   106.4   297.5   110.4   192.0    25.0    50.2   9.6%
+   partition req_beat                                        13     12     655.8   175.3    20.9   197.2    92.2   103.9    66.2  25.9%
+   g_ingress.u_ingress.main_flit                             20     20     567.5    56.9    41.7   221.5    19.5   202.5    25.3  40.1%
+   logic to g_strip.u_strip.queue_write_data                 32     31     399.9    47.7    87.5    74.6    24.4   149.2    16.5  41.4%
+   partition scan_in                                          5      4     383.8    13.7    45.1    45.4    10.5    70.0   199.1  70.1%
+   g_strip.u_strip.g_port.stage_value                        23     23     379.8   101.6    74.2    97.9    34.1    18.2    53.8  19.0%
+   all                                                     3032   2109  119281.8 32173.8 10458.0 35604.6  8478.9 28046.2  4520.3  27.3%
+
+``make census-eco`` gives the same table for layout run 47 (release 1.2.1): the same 3,032 buffers,
+with 0.7 um more wire on the ``scan_en`` family, where the router moved a neighbour of the changed
+nets. The partition has 7 such buffers (4 on ``scan_en``, 3 on the splitter's quad frames).
+
 What was not done
 -----------------
 
