@@ -16,18 +16,18 @@ over them. The first build named each group's tie net as its tie cell, which the
 command's netlist reader refused (a cell and a net of one name), so the net is now
 ``spare_NN_low``.
 
-==========================  ====================  ====================
-Figure, layout run 46       ``cst_bank_group``    ``cst_top``
-==========================  ====================  ====================
-Groups (in pin-field fences)  21                  41 (5)
-Spare cells, ties apart     315                   615
-Share of placed cells       1.1% of 28,552        1.9% of 32,320
-Farthest cell from a group  24.6 um               26.6 um
-Routed utilization          56.74%, 56.45%        77.39%, 77.29%
-with and without spares
-Setup, hold at sign-off     +38.3, +10.2 ps       +49.5, +9.9 ps
-Release 1.1                 +43.7, +9.8 ps        +43.1, +11.5 ps
-==========================  ====================  ====================
+====================================  ====================  ====================
+Figure, layout run 46                 ``cst_bank_group``    ``cst_top``
+====================================  ====================  ====================
+Groups, in pin-field fences           21                    41, 5
+Spare cells, ties apart               315                   615
+Share of placed cells                 1.1% of 28,552        1.9% of 32,320
+Farthest cell from a group            24.6 um               26.6 um
+Routed utilization                    56.74%                77.39%
+Routed utilization without spares     56.45%                77.29%
+Setup, hold at sign-off               +38.3, +10.2 ps       +49.5, +9.9 ps
+Release 1.1                           +43.7, +9.8 ps        +43.1, +11.5 ps
+====================================  ====================  ====================
 
 The census measures the distance to each group's centre after legalization, so 53 of the top's
 cells lie up to 1.6 um beyond the 25 um that the siting aims at. Repair sized 14 of the top's 82
