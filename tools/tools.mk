@@ -34,7 +34,7 @@ BANK_GROUP_SCAN_NETLIST ?= build/cst_bank_group/3_place.v
 EARLY_cst_bank_group ?= $(firstword $(wildcard build/cst_bank_group/3_place.def) build/cst_bank_group/synth.v)
 EARLY_cst_top ?= $(firstword $(wildcard build/cst_top/3_place.def) build/cst_top/synth.v)
 
-.PHONY: synth synth-cst_bank_group synth-cst_top synth-cst_top_eco FORCE
+.PHONY: synth synth-cst_bank_group synth-cst_top FORCE
 .PHONY: equiv-cst_bank_group equiv-cst_bank_group-scan
 .PHONY: validate early early-cst_bank_group early-cst_top tools-present
 
@@ -64,25 +64,6 @@ build/cst_top/synth.v: $(SYN_DIR)/cst_top/inputs.sha
 	@$(SYNTH) tools/synth.tcl cst_top $@ $(SYN_DIR)/cst_top $(if $(TOP_BOX_LIB),box_lib=$(TOP_BOX_LIB)) > $(SYN_DIR)/cst_top/synth.log 2>&1 \
 	  || { tail -20 $(SYN_DIR)/cst_top/synth.log; rm -f $@; exit 1; }
 	@grep -h "FLOW-040" $(SYN_DIR)/cst_top/synth.log || true
-
-# Synthesis of the patched top of release 1.2.1 from the copy in build/eco, with the
-# script and settings of the frozen top
-ECO_RTL := $(patsubst rtl/%,build/eco/rtl/%,$(RTL))
-
-synth-cst_top_eco: build/cst_top_eco/synth.v
-
-$(SYN_DIR)/cst_top_eco/inputs.sha: FORCE build/eco/applied
-	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; sha256sum $(ECO_RTL) tools/synth.tcl constraints/cst_top.sdc $(TOP_BOX_LIB); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-build/cst_top_eco/synth.v: $(SYN_DIR)/cst_top_eco/inputs.sha
-	@mkdir -p $(@D)
-	@echo "synthesis: cst_top of release 1.2.1, log in $(SYN_DIR)/cst_top_eco/synth.log"
-	@$(SYNTH) tools/synth.tcl cst_top $@ $(SYN_DIR)/cst_top_eco rtl=build/eco/rtl $(if $(TOP_BOX_LIB),box_lib=$(TOP_BOX_LIB)) \
-	  > $(SYN_DIR)/cst_top_eco/synth.log 2>&1 \
-	  || { tail -20 $(SYN_DIR)/cst_top_eco/synth.log; rm -f $@; exit 1; }
-	@grep -h "FLOW-040" $(SYN_DIR)/cst_top_eco/synth.log || true
 
 FORCE:
 
