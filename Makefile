@@ -9,13 +9,11 @@ include flow/flow.mk
 include flow/handoff.mk
 -include model/model.mk
 include checks/checks.mk
-include eco/eco.mk
 include flow/eco.mk
 
 SIGNOFF_OUT := build/signoff-ci
 
 .PHONY: all check check-function check-function-ci check-flow check-early signoff signoff-cst_bank_group signoff-cst_top
-.PHONY: signoff-cst_top_eco check-function-eco
 
 all: check
 
@@ -34,11 +32,6 @@ check-function-ci:
 	signoff run signoff/cst_bank_group.toml -j $(THREADS) --only $(FUNCTION_CI_CHECKS) --out $(SIGNOFF_OUT)/cst_bank_group
 	signoff run signoff/cst_top.toml -j $(THREADS) --only $(FUNCTION_CI_CHECKS) --out $(SIGNOFF_OUT)/cst_top
 
-# Lock, design and testbench of release 1.2.1's top on the patched copy
-check-function-eco: eco-sources
-	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/cst_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/cst_top_eco
-
 # The partition through global placement, its equivalence and its floorplan targets
 check-flow: flow-ci equiv-cst_bank_group-scan check-floorplan-negative
 
@@ -46,25 +39,19 @@ check-flow: flow-ci equiv-cst_bank_group-scan check-floorplan-negative
 check-early: early
 
 # Everything that continuous integration runs
-check: check-function-ci check-function-eco check-flow check-early
+check: check-function-ci check-flow check-early
 	@echo "check: every step passed"
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# then the own checks and the checks of the hand-off views: release 1.2's
-# partition and top, then release 1.2.1's top, the ECO on 1.2's routed top.
-# A release run sets SIGNOFF_FLAGS=--release.
+# then the own checks and the checks of the hand-off views. A release run
+# sets SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-signoff: signoff-cst_bank_group signoff-cst_top signoff-cst_top_eco
+signoff: signoff-cst_bank_group signoff-cst_top
 	$(MAKE) own-checks
 	$(MAKE) handoff-check
-	$(MAKE) own-checks-eco
-	$(MAKE) handoff-check-cst_top_eco
 
 signoff-cst_bank_group: handoff-cst_bank_group
 	signoff run signoff/cst_bank_group.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cst_bank_group
 
 signoff-cst_top: signoff-cst_bank_group handoff-cst_top
 	signoff run signoff/cst_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cst_top
-
-signoff-cst_top_eco: signoff-cst_top eco-sources build/cst_top_eco/synth.v handoff-cst_top_eco
-	signoff run signoff/cst_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cst_top_eco

@@ -76,7 +76,8 @@
       "+test=split",
       "+test=reconverge",
       "+test=stalls",
-      "+test=overwrite"
+      "+test=overwrite",
+      "+test=hold_off"
     ]
   },
   "spec": "doc/plan.rst",

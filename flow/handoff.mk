@@ -228,4 +228,4 @@ handoff-check-negative: handoff-cst_bank_group
 # integration notes
 .PHONY: handoff-table
 handoff-table:
-	@python3 flow/common/views_table.py $(HANDOFF) $(FLOW_LEVELS) $(notdir $(wildcard $(HANDOFF)/cst_top_eco))
+	@python3 flow/common/views_table.py $(HANDOFF) $(FLOW_LEVELS)

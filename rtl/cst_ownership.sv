@@ -28,7 +28,9 @@ module cst_ownership
   input  logic [PORTS-1:0]                  op_taken,
 
   input  logic [GROUPS-1:0]                 release_done,
-  input  logic [GROUPS-1:0][1:0]            release_slot
+  input  logic [GROUPS-1:0][1:0]            release_slot,
+
+  input  logic                              hold_off
 );
 
   localparam int OP_BITS = 2 + 2 + 1 + 4 + GROUPS + LANES + 3 + BEAT_BITS;
@@ -207,7 +209,12 @@ module cst_ownership
       .gated_clk (op_clk)
     );
 
-    assign op_next = {flit_first[p], flit_last[p], in_opcode[p], flit_hdr[p][HDR_HOLD], in_slot[p],
+    // Mask the hold bit under HOLD_OFF
+    logic hold;
+
+    assign hold = flit_hdr[p][HDR_HOLD] & ~hold_off;
+
+    assign op_next = {flit_first[p], flit_last[p], in_opcode[p], hold, in_slot[p],
                       target, flit_hdr[p][HDR_MASK +: LANES], cause[p], flit_beat[p]};
 
     // Hold the flit inverted. The kit's flops have an inverted output only, so the ingress register

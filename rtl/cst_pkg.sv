@@ -71,6 +71,7 @@ package cst_pkg;
   parameter logic [11:0] REG_BANK_ECC = 12'h010;
   parameter logic [11:0] REG_QUEUE_ECC = 12'h020;
   parameter logic [11:0] REG_ECC_INJECT = 12'h028;
+  parameter logic [11:0] REG_RECONV_CTRL = 12'h034;
   parameter logic [7:0] DEPTH_LIMIT_RESET = 8'hff;
 
 endpackage

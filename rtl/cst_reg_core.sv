@@ -14,6 +14,7 @@ module cst_reg_core
   output logic [31:0]                  read_data,
 
   output logic [PORTS-1:0][7:0]        depth_limit,
+  output logic                         hold_off,
 
   input  logic [GROUPS-1:0][2:0]       bank_corrected,
   input  logic [GROUPS-1:0][2:0]       bank_uncorrected,
@@ -30,6 +31,7 @@ module cst_reg_core
   localparam logic [3:0] INDEX_BANK_ECC = REG_BANK_ECC[5:2];
   localparam logic [3:0] INDEX_QUEUE_ECC = REG_QUEUE_ECC[5:2];
   localparam logic [3:0] INDEX_ECC_INJECT = REG_ECC_INJECT[5:2];
+  localparam logic [3:0] INDEX_RECONV_CTRL = REG_RECONV_CTRL[5:2];
   localparam int COUNTERS = 2 * (GROUPS + 2);
 
   // Handshake: act once per request, and only after the request was seen low
@@ -93,6 +95,21 @@ module cst_reg_core
           depth_limit[p] <= access_data[7:0];
         end
       end
+    end
+  end
+
+  // Decode RECONV_CTRL from index bits 3 and 2 alone, to keep the spare-cell change small. The
+  // slave passes no other index from 12 up.
+  logic reconv_ctrl_index;
+
+  assign reconv_ctrl_index = (access_index[3:2] == INDEX_RECONV_CTRL[3:2]);
+
+  // Reconvergence control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_off <= 1'b0;
+    end else if (write_access && reconv_ctrl_index) begin
+      hold_off <= access_data[0];
     end
   end
 
@@ -235,6 +252,9 @@ module cst_reg_core
     end
     if (access_index == INDEX_ECC_INJECT) begin
       read_value = {27'd0, inject_target, inject_type};
+    end
+    if (reconv_ctrl_index) begin
+      read_value = {31'd0, hold_off};
     end
   end
 

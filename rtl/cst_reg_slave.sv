@@ -26,6 +26,7 @@ module cst_reg_slave
 );
 
   localparam logic [3:0] LAST_INDEX = REG_ECC_INJECT[5:2];
+  localparam logic [3:0] INDEX_RECONV_CTRL = REG_RECONV_CTRL[5:2];
 
   logic acknowledge_seen;
 
@@ -42,7 +43,8 @@ module cst_reg_slave
   logic       register_address;
 
   assign address_valid = hsel & htrans[1] & hready;
-  assign register_address = (haddr[11:6] == 6'd0) & (haddr[5:2] <= LAST_INDEX);
+  assign register_address = (haddr[11:6] == 6'd0)
+                          & ((haddr[5:2] <= LAST_INDEX) | (haddr[5:2] == INDEX_RECONV_CTRL));
 
   // Data phase of a register access: waiting to request, then waiting for the acknowledge
   logic       pending;

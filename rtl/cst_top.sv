@@ -163,6 +163,7 @@ module cst_top
   logic [PORTS-1:0]                 op_taken;
   logic [GROUPS-1:0]                release_done;
   logic [GROUPS-1:0][1:0]           release_slot;
+  logic                             hold_off;
 
   cst_ownership u_ownership (
     .clk              (core_clk),
@@ -187,7 +188,8 @@ module cst_top
     .op_beat          (op_beat),
     .op_taken         (op_taken),
     .release_done     (release_done),
-    .release_slot     (release_slot)
+    .release_slot     (release_slot),
+    .hold_off         (hold_off)
   );
 
   // Request crossbars, one at each partition's pin field
@@ -449,6 +451,7 @@ module cst_top
     .acknowledge       (acknowledge),
     .read_data         (read_data),
     .depth_limit       (depth_limit),
+    .hold_off          (hold_off),
     .bank_corrected    (bank_corrected),
     .bank_uncorrected  (bank_uncorrected),
     .queue_corrected   (queue_corrected),

@@ -20,7 +20,7 @@ TB_START := +verilator+rand+reset+2 +verilator+seed+1
 # One run per entry, named as the sign-off configuration names them. Commas separate
 # the plusargs of one run.
 TB_RUNS := test=workload test=latency test=random,seed=1 test=random,seed=2 test=errors \
-  test=resets test=ownership test=split test=reconverge test=stalls test=overwrite test=ecc
+  test=resets test=ownership test=split test=reconverge test=stalls test=overwrite test=hold_off test=ecc
 
 # Check a run's log: its last BENCH line must be BENCH PASS, and none may be BENCH FAIL.
 define tb_verdict

@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 # Edit the netlist with the spare cells, then route what changed
 source $::env(FLOW_HOOKS)/eco_open.tcl
 source $flow_dir/common/eco_edit.tcl
-source $flow_dir/$level/patch.tcl
+source $::env(FLOW_ECO_PATCH)
 source $::env(FLOW_HOOKS)/eco_route.tcl
 global_connect
 foreach inst [$block getInsts] {

@@ -28,6 +28,16 @@ column, placed beside the project's checkout so that the sign-off command compar
 files, with an empty build folder. The release commit adds that run's records. Notes are in
 `RELEASE_NOTES.rst`.
 
+From release 1.3 on, the RTL and testbench of 1.2.1 are the sources in `rtl/` and `tb/`, and the
+ECO's patches, configuration and make targets are gone from the head. To rebuild 1.2 or 1.2.1, clone
+7b9183e (the release run of 1.2.1) and check out nothing else. The lock that the sign-off command
+compares (`signoff help project` says where it looks) must then hold that commit's own files:
+its `signoff/*.limits.toml`, `cst_top_eco.limits.toml` among them, and its `tb/` without
+`tb.mk`. With that lock in place, `make signoff THREADS=6` in the clone builds 1.2's partition and
+top, applies the ECO to 1.2's routed top in `build/cst_top_eco`, and runs the sign-off command on
+`cst_bank_group`, `cst_top` (1.2) and `cst_top_eco` (1.2.1). Restore the present lock before you
+return to the head.
+
 ## Targets and results
 
 The figures of release 1.2 come from its release run, `make signoff SIGNOFF_FLAGS=--release
@@ -142,18 +152,16 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command. Lock, design, testbench, coverage and mutants of both levels, the partition through placement with its floorplan check and equivalence, the negative floorplan case, and the early constraint checks. `.ci/run` runs the same steps one by one, with the lock, design and testbench of the patched top. |
-| `make sim`, `make sim-four-state` | The twelve testbench runs in Verilator and in the simulator |
+| `make check` | The test command. Lock, design, testbench, coverage and mutants of both levels, the partition through placement with its floorplan check and equivalence, the negative floorplan case, and the early constraint checks. `.ci/run` runs the same steps one by one. |
+| `make sim`, `make sim-four-state` | The thirteen testbench runs in Verilator and in the simulator |
 | `make model` | The two Murphi models (installs the `rumur` package if needed) |
 | `make synth` | Synthesis of both levels |
 | `make place-cst_bank_group`, `make gds-cst_top` | A level's layout through placement, or through GDS |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels, and their checks (`doc/integration.rst`) |
 | `make own-checks`, `make own-checks-negative` | Scan shift, four-state reset, targets, flat timing and clock slew, and each on a bad input |
 | `make buffers`, `make census` | Repair and hold buffers of the final layouts by kind and cause; cells, spares and repair buffers by unit, kind, region and net family |
-| `make eco-sources`, `make eco-sim` | The patched copy of the RTL and testbench of release 1.2.1 in `build/eco`, and its 13 testbench runs |
-| `make eco-layout`, `make handoff-cst_top_eco`, `make census-eco` | The metal-only ECO on 1.2's routed top, its hand-off views, and its census |
-| `make own-checks-eco`, `make handoff-check-cst_top_eco` | The own checks and the view checks with the changed top |
-| `make signoff` | Release 1.2's levels and release 1.2.1's top from a clean checkout to GDS, the sign-off command on `cst_bank_group`, `cst_top` and `cst_top_eco`, the own checks and the view checks of both releases |
+| `make eco-metal ECO_PATCH=script.tcl` | A metal-only ECO on the routed top with its spare cells, into `build/cst_top_eco`; not run by CI or by `make signoff` |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on `cst_bank_group` and `cst_top`, the own checks and the view checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
