@@ -6,7 +6,11 @@ SIM := poppy
 EQUIV := eqcheck
 THREADS := 4
 
-PNR_FLAGS := -exit -no_splash -threads $(THREADS)
+PNR_FLAGS := -exit -no_splash
+
+# Keep the thread count apart from the other options, so that the layout
+# stages can leave it out of their stamps
+PNR_THREAD_FLAGS := -threads $(THREADS)
 
 # The tree builder spends skew on timing unless it is bounded; 25 ps keeps port
 # registers within the 30 ps that sign-off allows around the mean arrival
