@@ -13,12 +13,14 @@ ECO_PARTITION_VIEWS := build/cst_bank_group/cst_bank_group.lef \
 .PHONY: eco-metal
 .SECONDARY: build/cst_top_eco/6_final.inputs build/cst_top_eco/6_final.odb build/cst_top_eco/6_final_gds.inputs build/cst_top_eco/6_final.gds
 
-# Rewire the spare cells of the routed top and route the changed nets
+# Rewire the spare cells of the routed top and route the changed nets. The
+# stamp keeps the thread count, because no run has compared the ECO's result
+# at two thread counts, and the scripts take theirs from FLOW_THREADS.
 build/cst_top_eco/6_final.inputs: FORCE $(ECO_BASE) constraints/cst_top.sdc $(FLOW_COMMON) $(ECO_PARTITION_VIEWS) \
     flow/common/eco_metal.tcl flow/common/eco_edit.tcl flow/cst_top/setup.tcl $(ECO_PATCH) \
     $(PNR_HOOKS)/eco_open.tcl $(PNR_HOOKS)/eco_route.tcl
 	@test -n "$(ECO_PATCH)" || { echo "eco: name the patch script as ECO_PATCH"; exit 1; }
-	$(flow_record_inputs)
+	$(call flow_record_inputs,$(PNR_THREAD_FLAGS) FLOW_THREADS=$(FLOW_THREADS))
 
 build/cst_top_eco/6_final.odb: build/cst_top_eco/6_final.inputs
 	$(call flow_run,6_final,cst_top_eco,FLOW_LEVEL=cst_top FLOW_CORNERS="ss ff" FLOW_ECO_BASE=$(ECO_BASE) \

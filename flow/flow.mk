@@ -2,7 +2,8 @@
 
 PNR ?= openroad
 FLOW_THREADS ?= 8
-PNR_FLAGS ?= -exit -no_splash -threads $(FLOW_THREADS)
+PNR_FLAGS ?= -exit -no_splash
+PNR_THREAD_FLAGS ?= -threads $(FLOW_THREADS)
 PNR_CTS_FLAGS ?=
 PICTURE_TOOL ?= openroad
 GDS_TOOL ?= klayout
@@ -41,17 +42,20 @@ FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3
 FORCE:
 
 # Record a stage's inputs and the tool settings by content, so that a stage
-# runs again only when what it reads has changed, whatever the files' dates
+# runs again only when what it reads has changed, whatever the files' dates.
+# The thread count is left out, because every stage of both levels and the
+# partition's abstracts wrote the same files at 4 and 6 threads. A stage that
+# was not compared passes its thread settings as $(1) to keep them.
 define flow_record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(PNR_FLAGS) $(PNR_CTS_FLAGS) $(FLOW_TIMING_CORNERS_$*)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(PNR_FLAGS) $(PNR_CTS_FLAGS) $(FLOW_TIMING_CORNERS_$*)$(if $(1), $(1))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # Run one stage's script on a level, keeping its log beside the results
 define flow_run
 	@echo "$(1): $(2), log in build/$(2)/$(1).log"
-	@$(call flow_env,$(2)) $(3) $(PNR) $(PNR_FLAGS) $(4) > build/$(2)/$(1).log 2>&1 \
+	@$(call flow_env,$(2)) $(3) $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) $(4) > build/$(2)/$(1).log 2>&1 \
 	  || { tail -30 build/$(2)/$(1).log; exit 1; }
 	@grep -h -E '^(Floorplan|Scan|Clock tree|Timing|Checks|Check failed|.INFO GRT-9041)' build/$(2)/$(1).log || true
 endef
@@ -166,7 +170,7 @@ abstract-cst_bank_group: $(foreach corner,ss tt ff,build/cst_bank_group/cst_bank
 
 # Repair and hold buffers of a final layout, counted by kind and cause
 build/%/buffers.rpt: build/%/6_final.odb flow/common/buffer_census.tcl
-	@FLOW_CENSUS_DB=build/$*/6_final.odb FLOW_CENSUS_REPORT=$@ $(PNR) $(PNR_FLAGS) flow/common/buffer_census.tcl > build/$*/buffers.log 2>&1 \
+	@FLOW_CENSUS_DB=build/$*/6_final.odb FLOW_CENSUS_REPORT=$@ $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) flow/common/buffer_census.tcl > build/$*/buffers.log 2>&1 \
 	  || { tail -20 build/$*/buffers.log; exit 1; }
 	@cat $@
 
@@ -190,7 +194,7 @@ define census_run
 	@mkdir -p $(@D)
 	@test -f $(CENSUS_BUILD)/$(1)/$(2).odb || { echo "census: no $(CENSUS_BUILD)/$(1)/$(2).odb"; exit 1; }
 	@echo "census: $(CENSUS_BUILD)/$(1)/$(2).odb, log in build/census/$(1)_$(2).log"
-	@FLOW_CENSUS_DB=$(CENSUS_BUILD)/$(1)/$(2).odb FLOW_CENSUS_REPORT=$@ $(3) $(PNR) $(PNR_FLAGS) flow/common/area_census.tcl \
+	@FLOW_CENSUS_DB=$(CENSUS_BUILD)/$(1)/$(2).odb FLOW_CENSUS_REPORT=$@ $(3) $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) flow/common/area_census.tcl \
 	  > build/census/$(1)_$(2).log 2>&1 || { tail -20 build/census/$(1)_$(2).log; rm -f $@; exit 1; }
 endef
 
@@ -209,7 +213,7 @@ build/census/%_buffers.rpt: FORCE
 	@test -f $(CENSUS_BUILD)/$*/6_final.odb || { echo "census: no $(CENSUS_BUILD)/$*/6_final.odb"; exit 1; }
 	@echo "census: buffers of $(CENSUS_BUILD)/$*/6_final.odb, log in build/census/$*_buffers.log"
 	@FLOW_CENSUS_DB=$(CENSUS_BUILD)/$*/6_final.odb FLOW_CENSUS_REPORT=$@ FLOW_CENSUS_NETS=build/census/$*_repair_nets.rpt \
-	  $(PNR) $(PNR_FLAGS) flow/common/buffer_census.tcl > build/census/$*_buffers.log 2>&1 || { tail -20 build/census/$*_buffers.log; rm -f $@; exit 1; }
+	  $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) flow/common/buffer_census.tcl > build/census/$*_buffers.log 2>&1 || { tail -20 build/census/$*_buffers.log; rm -f $@; exit 1; }
 
 census: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(CENSUS_STAGES),build/census/$(level)_$(stage).rpt) build/census/$(level)_buffers.rpt)
 	@cat $^
@@ -240,14 +244,14 @@ pictures: $(foreach level,$(FLOW_LEVELS),picture-$(level)) $(foreach level,$(FLO
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(foreach level,$(FLOW_LEVELS),build/$(level)/3_place.odb)
-	@$(call flow_env,cst_bank_group) $(PNR) $(PNR_FLAGS) checks/floorplan_check.tcl
-	@$(call flow_env,cst_top) $(PNR) $(PNR_FLAGS) checks/floorplan_check.tcl
+	@$(call flow_env,cst_bank_group) $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) checks/floorplan_check.tcl
+	@$(call flow_env,cst_top) $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) checks/floorplan_check.tcl
 
 # The check must fail on a partition whose bank is turned away from the centre
 check-floorplan-negative:
 	@echo "floorplan check on tests/cases/bank_turned.def, which must fail"
 	@mkdir -p build/cst_bank_group
-	@if $(call flow_env,cst_bank_group) FLOW_CHECK_DEF=tests/cases/bank_turned.def $(PNR) $(PNR_FLAGS) checks/floorplan_check.tcl > build/cst_bank_group/check_negative.log 2>&1; then \
+	@if $(call flow_env,cst_bank_group) FLOW_CHECK_DEF=tests/cases/bank_turned.def $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) checks/floorplan_check.tcl > build/cst_bank_group/check_negative.log 2>&1; then \
 	  echo "floorplan check passed a turned bank"; exit 1; \
 	fi
 	@grep -q '^FAIL orientation/' build/cst_bank_group/check_negative.log \
@@ -257,4 +261,4 @@ check-floorplan-negative:
 
 # Continuous integration: the partition through placement, held to its targets
 flow-ci: build/cst_bank_group/3_place.odb
-	@$(call flow_env,cst_bank_group) $(PNR) $(PNR_FLAGS) checks/floorplan_check.tcl
+	@$(call flow_env,cst_bank_group) $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) checks/floorplan_check.tcl

@@ -17,10 +17,12 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(foreach mode,$(HANDOFF_MODES),build/$(level)/views_sdc_$(mode).inputs build/$(level)/$(level)_$(mode).sdc)) \
   $(foreach corner,$(HANDOFF_CORNERS),build/cst_top/abstract_$(corner).inputs build/cst_top/cst_top_$(corner).lib)
 
-# Record a view's inputs by content, as the flow's stages do
+# Record a view's inputs by content, as the flow's stages do. The thread
+# count is left out, because the top's abstracts and both levels'
+# constraints came out the same at 2 and 4 threads.
 define handoff_record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR) $(HANDOFF_THREADS)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(PNR)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
