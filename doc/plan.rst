@@ -645,6 +645,164 @@ microns from its site, so a few top cells end up to 1.6 um beyond 25 um. Groups 
 pin-field fence join its group of cells. ``make census`` lists the spares by level, kind and
 region, gives each group's place, and counts the spares that a fix has taken.
 
+Buses of the band
+~~~~~~~~~~~~~~~~~
+
+From release 1.3 on, the top's long buses follow the plan below rather than the repair step's own
+choices. In release 1.2 the top held 3,032 electrical repair buffers on 119 mm of driven wire, and
+four bus families held 2,415 of them. Counted with every buffer that the flow added along their
+wires (electrical repair, setup repair and hold), the four families held 5,611 of the top's 9,123
+added buffers. The figures here come from ``make census`` on release 1.2's routed top (layout run
+46, rebuilt by the release run of 1.2.1), whose bus census (``flow/cst_top/bus_census.tcl``)
+follows every logical wire of a family through the buffers that the flow added.
+
+Routes
+^^^^^^
+
+=========================  =================================  ==================================  ================  ====================
+Family                     Drivers                            Loads                               Reach (um),       Wires of 60 um or
+                                                                                                  median, longest   more, of 175 um
+=========================  =================================  ==================================  ================  ====================
+FIFO reads                 Head registers and read logic of   The two port arbiters of each       5.0, 224.4        384, 135
+                           the eight receive FIFOs, in the    strip and their stage registers
+                           fence of each copy's pin field
+Request data in            ``scN_req_data`` pins on the west  Ingress registers ``g_ingress[N]``  109.0, 142.0      864, 0
+                           and east edges, on M4 and M6       in the band, about 100 um in
+Ownership stage            ``op_inverted`` registers of the   The muxes of the four request       51.6, 111.3       348, 0
+                           four ports at the die centre       crossbars, at the pin fields
+Crossbar request data      The crossbars' muxes               ``req_data`` registers of each      6.0, 141.7        640, 0
+                                                              crossbar, in the copy's fence
+=========================  =================================  ==================================  ================  ====================
+
+The reach is the Manhattan distance from a wire's driver to its farthest load. Every family runs
+along the band, horizontally, and turns north or south at its ends. The FIFO reads of a strip's
+own side reach 40 to 100 um, those of the far side cross the die centre and reach up to 224 um.
+Each ownership bit feeds all four crossbars, two at each end of the band: its route runs west and
+east from the centre, and each branch turns north and south at its pin field. The plan drives
+both branches from one repeater beside the register, gives the branch toward the farthest
+crossbar a stage repeater where it passes the stage length, and leaves the loads on the near side
+on the first repeater.
+
+Track budget
+^^^^^^^^^^^^
+
+A vertical cut through the 56.16 um band crosses 1,455 M2 tracks, of which the rails take about
+200, 1,170 M4 tracks, and 877 M6 tracks, of which the straps take 120. The table counts the
+horizontal wires that cross each cut, joined per net, in release 1.2 and as the plan assigns
+them. The plan keeps the other traffic on the layers that it took in 1.2, puts every FIFO read on
+M6, puts the request data on M4, and shares the ownership stage and the crossbar data between M2
+and M4 in proportion to their free tracks. The vertical hops run on M7 for the FIFO reads and on
+M3 and M5 for the rest.
+
+=======  =====  =======  =========  =========  =====  ======================  ======================
+Cut,     FIFO   Request  Ownership  Crossbar   Other  Release 1.2, M2 / M4 /  Plan, M2 / M4 / M6
+x (um)   reads  data                data                M6 (use)                (use)
+=======  =====  =======  =========  =========  =====  ======================  ======================
+12.6     0      433      0          0          441    226 / 367 / 281         165 / 642 / 67
+                                                       (18 / 31 / 37%)        (13 / 55 / 9%)
+83.5     342    316      30         292        439    387 / 616 / 416         390 / 549 / 480
+                                                       (31 / 53 / 55%)        (31 / 47 / 63%)
+132.3    388    0        304        547        371    381 / 709 / 520         589 / 550 / 471
+                                                       (30 / 61 / 69%)        (47 / 47 / 62%)
+162.9    389    0        949        192        239    640 / 588 / 541         690 / 643 / 436
+                                                       (51 / 50 / 71%)        (55 / 55 / 58%)
+233.4    348    441      4          164        365    362 / 530 / 430         249 / 586 / 487
+                                                       (29 / 45 / 57%)        (20 / 50 / 64%)
+304.5    0      433      0          0          454    229 / 372 / 286         167 / 660 / 60
+                                                       (18 / 32 / 38%)        (13 / 56 / 8%)
+=======  =====  =======  =========  =========  =====  ======================  ======================
+
+Use is of the free tracks (1,255 on M2, 1,170 on M4, 757 on M6). The cuts are the outer ends of
+the copies (12.6 and 304.5 um), the two pin fields (83.5 and 233.4 um), the tightest gcell of
+release 1.2's global route (132.3 um) and the die centre. M6 binds at the pin fields, where the
+FIFO reads meet the request data and the other traffic, and stays at 64% or less. The request
+data, the ownership stage and the crossbar data leave M6 for M4 and M2, which makes room for the
+FIFO reads, the longest wires of the band, on the least resistive layer. M2 carries only the short
+hops of the ownership stage and the crossbar data, about 50 to 110 um.
+
+Repeater distance
+^^^^^^^^^^^^^^^^^
+
+Each family is held to its layers and cut into stages by one repeater, BUFx6f (RVT). Its figures
+at SS (0.63 V, 100 C), read from Liberty at an input transition of 40 ps, are an intrinsic delay
+d0 of 29.5 ps, a drive resistance R of 1.09 kohm (from the slope of delay over load), an input
+capacitance of 1.12 fF and an output transition of 2.41 ps per fF. The wires are priced with the
+kit's estimates per layer, which its extraction rules were fitted to:
+
+=====  ===============  ===============
+Layer  r (ohm/um)       c (fF/um)
+=====  ===============  ===============
+M2     46.2             0.185
+M4     20.3             0.189
+M6     11.9             0.176
+M7     12.5             0.147
+=====  ===============  ===============
+
+A stage of length L costs d0 + R (cL + Cin) + 0.38 r c L^2 + 0.69 r L Cin. Delay per unit length is
+least at L_opt = sqrt((d0 + R Cin) / (0.38 r c)). The far end's transition is taken as the root
+sum of squares of the driver's ramp (2.41 ps/fF times the load, plus 5 ps) and the wire's own rise
+(0.9 r c L^2). The slew target is two thirds of Liberty's 320 ps maximum transition, 213 ps.
+
+=====  ======  ====================  ===========  ==================  =====================
+Layer  L_opt   Transition at L_opt   ps/um at     Longest stage at    Plan's stage length
+       (um)    (ps)                  L_opt        213 ps (um)         (um), ps/um there
+=====  ======  ====================  ===========  ==================  =====================
+M2     97      89                    0.868        160                 105, 0.870
+M4     145     104                   0.646        229                 140, 0.646
+M6     197     117                   0.514        297                 175, 0.516
+=====  ======  ====================  ===========  ==================  =====================
+
+The least-delay length is within the slew target on every layer, so it sets the distance. The
+optimum is flat: the plan takes the length at which the far end's transition reaches 100 ps,
+11% shorter on M6 for 0.4% more delay per micron, so that the buses' edges stay as sharp as the
+1.2 repair left them (114 ps at the worst). A weaker repeater fares worse: BUFx4 reaches its least
+delay at 232 um of M6 with a 183 ps transition and 0.660 ps/um, and BUFx2 breaks the slew target
+before its optimum.
+
+Every bus wire of 60 um reach or more gets a repeater beside its driver, because the drivers of
+these wires (register outputs, AND-OR gates and the sub-cores' BUFx2 at the pins) reach the 113 ps
+edge that release 1.2's repair kept within about 50 um. Then a stage repeater is placed every stage
+length along the route, toward the farthest load. With the reach of release 1.2's placement, the
+plan expects these repeaters and delays:
+
+=========================  ========  ==========  ==========  =========  =========================
+Family                     Layers    Stage (um)  Wires       Repeaters  Longest wire at SS
+                                                 with one
+=========================  ========  ==========  ==========  =========  =========================
+FIFO reads                 M6, M7    175         384         519        224 um, 2 stages, 133 ps
+Request data in            M4, M5    140         864         865        142 um, 2 stages, 122 ps
+Ownership stage            M2 to M5  105         348         359        111 um, 2 stages, 124 ps
+Crossbar request data      M2 to M5  105         640         885        142 um, 2 stages, 135 ps
+All                                              2,236       2,628
+=========================  ========  ==========  ==========  =========  =========================
+
+A wire gets one repeater beside its driver and one more for each stage length that its reach
+passes. The delay of a wire is the sum of its stages by the formula above, on M2 for the ownership
+stage and the crossbar data, the worse of their two layers. None of them comes near the timing of
+its path, because every family's worst path in release 1.2 had at least
+36 ps of slack and the repeaters replace the buffers that stood there.
+
+In the flow
+^^^^^^^^^^^
+
+The top places by its own script (``flow/cst_top/place.tcl``). Global placement is timed but adds
+no buffers, so that the plan's repeaters come first. ``flow/cst_top/buses.tcl`` then finds the
+families' wires by their registers and ports (``flow/cst_top/bus_families.tcl``), lays the
+repeaters with ``insert_buffer`` at their sites along the route and keeps them from the repair,
+and holds each family to its layers through a hook (``tools/hooks/bus_layers.tcl``, with the
+router's own command for a net's layer range, which the router, the estimates and the repair
+keep, and which nets behind new buffers take over). The estimates then price a held net on its
+layers: a 21 um net came to 3.43 fF on M2 and M3 and to 3.28 fF on M6 and M7. Repair then mends
+what the plan leaves, and after each placed stage's setup repair the top sharpens any bus wire
+whose edge is slower than 90 ps at the estimate: a repair buffer that drives it is sized up to the
+repeater, a repeater gets another halfway to its loads, and any other driver gets a repeater.
+
+In release 1.2 the routed repair's crosstalk cure, a step of the router's own that no limit of the
+requirements or of the sign-off command asks for, sharpened every edge slower than 113 ps on the
+nets into and over the partitions, and added 2,613 buffers after routing. The plan's repeaters
+and edge target take its place on the buses, so the top turns it off
+(``tools/hooks/bus_repair.tcl``). The partition keeps every setting of release 1.2.
+
 Budgets
 -------
 
@@ -820,26 +978,160 @@ both simulators. The sign-off command's main bench alone then covers 988 of 990 
 and 358 of 361 branches and catches 28 of 30 mutants and 20 of 20 control mutants, with the same two
 survivors. The extra benches and the partition's checks were not run again.
 
-Release 1.2.1 adds RECONV_CTRL to the top through patches of the RTL and the testbench
-(``eco/``), which ``make eco-sources`` applies to a copy. The testbench patch only adds: the
+Release 1.2.1 added RECONV_CTRL to the top through patches of the RTL and the testbench, applied
+to a copy, and release 1.3 took both patches into ``rtl/`` and ``tb/`` unchanged. The testbench patch only adds: the
 reference model's handling of the register, and ``+test=hold_off``. That run checks through the
 ports that a RETURN with hold under HOLD_OFF resumes its own lanes and leaves the table unchanged,
 that an entry parked before the write still resumes on a hit, that RETURNs on all four ports taken
 after the write has ended see the new value and RETURNs sent before its address phase on an idle
 unit see the old one, that the register reads back, that the neighbouring addresses stay unused,
 and that behaviour is restored once HOLD_OFF is cleared. The 13 runs of ``make eco-sim`` pass on
-the patched copy, and ``+test=hold_off`` fails on the unpatched RTL. Eleven deliberately broken
+the patched copy (they are the 13 runs of ``make sim`` from release 1.3 on), and
+``+test=hold_off`` fails on the unpatched RTL. Eleven deliberately broken
 copies of the new logic (lost reset, partial decodes, lost read-back, the mask on one port only,
 the slave's decode missing or wrong, the wrong data bit, a write on reads), made outside the
 repository, each fail it. The sign-off command's main bench of ``cst_top_eco`` catches 28 of 30
 mutants of the patched top, with the two survivors above, and no mutant of that draw falls in the
-new logic. A second draw of the mutants (``--seed 2``) caught 24 of 30, all six survivors in
-partition and strip logic that 1.2.1 does not change.
+new logic. A second draw of the mutants (``--seed 2``) caught 24 of 30, and "Mutant draws beyond the
+default" below names its survivors.
 
 Verilator 5.046 also dropped the uncorrectable lanes from the reference model's test for a
 RETURN's error descriptor when no lane of the RETURN was empty, so such a RETURN was predicted
 without its error descriptor. The four-state simulator predicted it. No run before ``+test=ecc``
 had such a RETURN, and the model now packs those lanes after its pop loop.
+
+Mutant draws beyond the default
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command draws its mutants from the text of each expression, and ``--seed`` gives
+another draw. Two more draws (``--seed 2`` and ``--seed 3``) and the default draw were run on the
+top with ``--only mutants`` and 4 jobs, on the release 1.3 sources, which hold the RTL and testbench
+of release 1.2.1. The default draw catches 30 of 30 mutants and 20 of 20 control mutants (28 and 20
+with the main bench alone) in 5 minutes. The second draw catches 24 of 30 and 18 of 20 in 8 minutes,
+which fails the bar of 26. The third catches 28 of 30 and 18 of 20 in 7 minutes (27 and 17 with the
+main bench alone). The table gives every mutant of the two extra draws that the main bench misses,
+and none of them is in the default draw. The reasons come from the RTL and the testbench. Where a
+reason is an equivalence, it was found by reading the RTL and was not proved. The event counts come
+from the 12 runs repeated on the unchanged RTL with monitors bound in from outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 32 40
+
+   * - Draw
+     - File and line
+     - Mutation
+     - Why the main bench misses it
+   * - 2
+     - ``cst_bg_splitter.sv:284``
+     - In bank group 2, ``error_go`` loses its ``head_valid & head_return`` term.
+     - Equivalent. ``error_pending`` is set only while the order queue's head is a RETURN, and
+       that RETURN stays at the head until ``error_go`` clears the flag. The term is therefore 1
+       whenever the flag is. The proof was left undecided. No run had the flag set without a
+       RETURN at the head.
+   * - 2
+     - ``cst_bg_op_control.sv:254``
+     - In bank group 3, ``inject_blocked`` is never set. A CALL header that reaches the bank group
+       in the 5 cycles after an injection, while the cleared type of ECC_INJECT is still on its way
+       back, takes a second injection.
+     - No run sends such a CALL. Each injection in ``+test=errors`` and ``+test=resets`` is
+       followed by a RETURN or by a drain before the next CALL to that bank group, and no run had a
+       CALL header arrive while the block was set.
+   * - 2
+     - ``cst_bg_reconv_table.sv:124``
+     - In bank group 2, the reconvergence register file is read in every cycle instead of only for
+       a group that hits.
+     - Equivalent. The read data is used only in the cycle after a hitting group, and the RTL reads
+       the same address in that case anyway. The proof and the rule for unused RAM reads left it
+       undecided.
+   * - 2
+     - ``cst_bank_group.sv:150``
+     - In bank group 0, the reset input of the clock gate of one reconvergence tag (slot 0, entry
+       0) is held low, so the gate stays closed during reset.
+     - Equivalent. The tag register has no reset and is compared only while its valid bit is set.
+       Reset clears that bit, and an allocation loads the tag at the edge that sets it.
+   * - 2
+     - ``cst_sync.sv:13``
+     - The output of the fabric reset synchronizer is stuck at 1, so ``hresetn`` never resets the
+       AHB-Lite slave.
+     - The check runs mutants from an all-ones start, and the start-up core reset then returns the
+       slave to idle. In ``+test=resets`` a fabric reset meets a transfer in progress, which the
+       mutant completes instead of abandoning. The testbench abandons its own side of the transfer,
+       accepts the old or the new value of a write, ignores an abandoned read and does not check
+       that ``ahb_hreadyout`` is high with OKAY during the reset ("Interface of tipperary-cst",
+       Fabric reset). From an all-zero start the same run fails at once, because
+       ``ahb_hreadyout`` starts low and nothing resets it.
+   * - 2
+     - ``cst_rf_32x46.sv:14``
+     - In bank group 0, the write enable pin of the reconvergence register file is stuck at 1, so
+       the last written word is written again in every cycle.
+     - Equivalent. The write address and word registers change only with a real write, so each
+       extra write stores what the entry already holds. After a reset they name an entry whose tag
+       is invalid, and an allocation writes that entry before it is read.
+   * - 2, control
+     - ``cst_bg_op_control.sv:286``
+     - In bank group 3, bit 1 of ``read_quad`` is cleared while a RETURN's reads wait, so reads
+       that stall at quad 3 for a busy frame buffer go back to quad 1.
+     - Quads 1 and 2 are read again into the landing registers with the same frames, because the
+       bank group takes no operation until the reads pass quad 4. Only the timing of a RETURN that
+       waits behind another changes, by up to 2 cycles, and the 24-cycle bound does not apply to
+       it ("Interface of tipperary-cst", CALL and RETURN on one bank group). Bank group 3 stalls
+       at quad 3 in six runs (594 cycles in ``+test=random +seed=2``), none of them with an ECC
+       error that a repeated read would count twice. ``+test=split`` measures its back-to-back
+       rate on bank group 1.
+   * - 2, control
+     - ``cst_rsp_strip.sv:168``
+     - In the west strip, the round-robin pointer of port 1 stores the granted bank group with bit
+       1 inverted.
+     - The arbiter still takes a waiting FIFO head, so only the order of descriptors from
+       different bank groups changes. That order is free ("Interface of tipperary-cst", Order), and
+       the reference model accepts every order. Port 1 had two or more heads waiting at 411 takes
+       in four runs.
+   * - 3
+     - ``cst_ownership.sv:158``
+     - A RELEASE of slot 4 from port 3 does not mark the slot releasing.
+     - It shows only when another header for slot 4 is checked before the RELEASED descriptor
+       leaves. The runs that race operations against a RELEASE use other ports and slots, and the
+       random generators send nothing to a releasing slot. Port 3 released slot 4 three times, in
+       ``+test=random +seed=2`` and ``+test=resets``, with no header for slot 4 checked in
+       between.
+   * - 3
+     - ``cst_reg_core.sv:173``
+     - The uncorrectable count of bank group 1 never takes its saturating branch and wraps past
+       0xffff.
+     - It needs 65,532 uncorrectable frames. The main runs reach 1, and ``+test=ecc`` carries only
+       the corrected counts to the top (its uncorrectable counts reach 128), so neither bench
+       catches it.
+   * - 3
+     - ``cst_secded54_dec.sv:41``
+     - In bank 1 of bank group 1, the decoder compares the syndrome with 0x21 instead of 0x25 for
+       data bit 7, so a single error in that bit is not corrected.
+     - ECC_INJECT inverts only codeword bits 0 and 1, so no main run has an error in bit 7.
+       ``+test=ecc`` catches it.
+   * - 3, control
+     - ``cst_bg_order_queue.sv:71``
+     - In bank group 3, order entry 1 takes the uncorrectable lanes marked for entry 0, and the
+       marks for entry 1 are lost.
+     - The only RETURN with an uncorrectable lane on bank group 3 in the main runs (in
+       ``+test=errors``) had order entry 0 and was alone in the queue. Its ERROR is right, and
+       entry 1 is written again before it is used. ``+test=ecc`` catches it.
+   * - 3, control
+     - ``cst_bg_reconv_table.sv:120``
+     - In bank group 3, ``resume_hit`` loses its ``item_valid & item_group`` term. An ERROR, a
+       token or the stale item of an idle cycle without hold would then free a parked entry of its
+       slot with the same depth and PC.
+     - No run had such a match. ERRORs and tokens carry depth 0 and a lane mask or 0 as PC, which
+       no parked continuation had, and a stale resuming group has already freed its entry.
+   * - 3, control
+     - ``cst_rsp_strip.sv:166``
+     - In the east strip, bit 1 of the round-robin pointer of port 2 is inverted in every cycle
+       outside reset.
+     - As for the strip mutant of the second draw, only the free order of descriptors from
+       different bank groups changes. Port 2 had two or more heads waiting at 216 takes in four
+       runs.
+
+Better tests for these mutants follow in a later change, and the design is not changed to remove a
+mutant.
 
 Murphi models
 ~~~~~~~~~~~~~
