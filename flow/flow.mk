@@ -74,7 +74,7 @@ build/%/3_place.inputs: FORCE build/%/2_floorplan.odb constraints/%.sdc $(FLOW_C
 	$(flow_record_inputs)
 
 build/%/3_place.odb: build/%/3_place.inputs
-	$(call flow_run,3_place,$*,,flow/common/place.tcl)
+	$(call flow_run,3_place,$*,,$(or $(FLOW_PLACE_$*),flow/common/place.tcl))
 
 # Clock trees, then repair of setup and hold against them
 build/%/4_cts.inputs: FORCE build/%/3_place.odb constraints/%.sdc $(FLOW_COMMON) \
@@ -153,6 +153,14 @@ build/cst_bank_group/cst_bank_group.lef: build/cst_bank_group/cst_bank_group_ss.
 # tree on, and merges its GDS
 build/cst_top/2_floorplan.inputs: build/cst_bank_group/cst_bank_group.lef build/cst_bank_group/cst_bank_group_ss.lib
 build/cst_top/3_place.inputs: build/cst_bank_group/cst_bank_group.lef build/cst_bank_group/cst_bank_group_ss.lib
+
+# The top places by its own script, which lays the bus plan's repeaters
+# before any repair
+FLOW_PLACE_cst_top := flow/cst_top/place.tcl
+FLOW_TOP_BUSES := flow/cst_top/place.tcl flow/cst_top/buses.tcl flow/cst_top/bus_families.tcl $(PNR_HOOKS)/bus_layers.tcl $(PNR_HOOKS)/bus_repair.tcl
+build/cst_top/3_place.inputs: $(FLOW_TOP_BUSES)
+$(foreach stage,4_cts 5_1_grt 6_final,build/cst_top/$(stage).inputs): flow/cst_top/bus_families.tcl
+build/cst_top/6_final.inputs: $(PNR_HOOKS)/top_routed_repair.tcl
 $(foreach stage,4_cts 5_1_grt 5_2_route 6_final,build/cst_top/$(stage).inputs): \
     build/cst_bank_group/cst_bank_group_ss.lib build/cst_bank_group/cst_bank_group_ff.lib
 build/cst_top/6_final_gds.inputs: build/cst_bank_group/6_final.gds build/cst_bank_group/cst_bank_group.lef

@@ -1,5 +1,17 @@
 # Top timing repair
 
+# Price the band's wires as extracted, on the estimates of the placed stages
+if {!([info exists ::flow_routed] && $::flow_routed)} {
+  dict for {layer rc} $bus_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+  }
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # Keep the buffer at each port, which sign-off asks for. Setup repair took
 # out the one on hresetn, whose only load is the first synchronizer stage.
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -18,13 +30,30 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # changed nets again and fill the rows anew around the changed cells
 if {[info exists ::flow_routed] && $::flow_routed} {
   remove_fillers
-  source $::env(FLOW_HOOKS)/routed_repair.tcl
+  unset_dont_use [get_lib_cells $hold_cells]
+  source $::env(FLOW_HOOKS)/top_routed_repair.tcl
   filler_placement $::fill_masters
   global_connect
   return
 }
 
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+# Take out no buffer, so that the bus plan's repeaters stay
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
+
+# Sharpen the bus nets that the repair left slow, on the global routes
+# where there are any
+source $flow_dir/cst_top/bus_families.tcl
+mark_bus_families [ord::get_db_block]
+mark_bus_wires $bus_min_length
+if {[grt::have_routes]} {
+  sharpen_bus_edges $bus_edge_target -global_routing
+} else {
+  sharpen_bus_edges $bus_edge_target -placement
+}
+
+# Pad hold with the kit's delay cells, which the thin-cell rule bars
+# elsewhere: one of them does the work of several buffers
+unset_dont_use [get_lib_cells $hold_cells]
 
 # Repair hold once the trees give real clock arrivals. Keep 10 ps in hand
 # while the wires are estimates; the routed repair keeps 5.

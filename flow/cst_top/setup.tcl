@@ -6,6 +6,9 @@ set cell_vts {L R SL}
 # Keep to cells with a scan twin and leave the thin cells out, which crowd the pins
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL*}
 
+# Delay cells that only the hold repair may take
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
 # Macros: the queues and the placed partition, whose views the partition's flow writes
 set partition cst_bank_group
 set partition_views [file normalize [file join $results .. $partition]]
@@ -42,6 +45,25 @@ set power_pin_layer M9
 
 # Placement
 set place_density 0.60
+
+# Bus plan: each family's layers and stage length, the repeater, the
+# lane of the band where repeaters stand, clear of the fences, the least
+# reach that counts as a bus wire and the edge that the placed stages keep
+set bus_repeater BUFx6f_ASAP7_75t_R
+set bus_plan {
+  "FIFO reads"            {M6-M7 140.0}
+  "request data in"       {M4-M5 125.0}
+  "ownership stage"       {M2-M5 110.0}
+  "crossbar request data" {M2-M5 110.0}
+}
+set bus_lane {14.0 116.6 303.0 146.9}
+set bus_min_length 60.0
+set bus_edge_target 150.0
+
+# Band wires as extracted: resistance (kohm/um) and capacitance (fF/um) of
+# the bus nets that run mostly on each layer, vias and jogs included, which
+# the top's estimates take in place of the kit's averages
+set bus_layer_rc {M2 {0.0382 0.217} M4 {0.0274 0.227} M6 {0.0182 0.249}}
 
 # Spare cells: every cell within this distance of a group, and this share of cells at least
 set spare_distance 25.0
