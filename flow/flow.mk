@@ -223,7 +223,23 @@ build/census/%_buffers.rpt: FORCE
 	@FLOW_CENSUS_DB=$(CENSUS_BUILD)/$*/6_final.odb FLOW_CENSUS_REPORT=$@ FLOW_CENSUS_NETS=build/census/$*_repair_nets.rpt \
 	  $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) flow/common/buffer_census.tcl > build/census/$*_buffers.log 2>&1 || { tail -20 build/census/$*_buffers.log; rm -f $@; exit 1; }
 
-census: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(CENSUS_STAGES),build/census/$(level)_$(stage).rpt) build/census/$(level)_buffers.rpt)
+# The top's bus families: the buffers on their wires by kind, their wire
+# by layer, worst slew and slack at SS on the extracted wires, their reach
+# and the cuts across the band, and every buffer that the flow added
+CENSUS_BAND := 103.68 159.84
+CENSUS_BUS_CUTS ?= 12.6 83.5 132.3 162.9 233.4 304.5
+build/census/cst_top_buses.rpt: FORCE
+	@mkdir -p $(@D)
+	@test -f $(CENSUS_BUILD)/cst_top/6_final.odb || { echo "census: no $(CENSUS_BUILD)/cst_top/6_final.odb"; exit 1; }
+	@echo "census: bus families of $(CENSUS_BUILD)/cst_top/6_final.odb, log in build/census/cst_top_buses.log"
+	@$(call flow_env,cst_top) FLOW_RESULTS=$(CENSUS_BUILD)/cst_top FLOW_CENSUS_DB=$(CENSUS_BUILD)/cst_top/6_final.odb \
+	  FLOW_CENSUS_SPEF=$(CENSUS_BUILD)/cst_top/cst_top.spef FLOW_CENSUS_REPORT=$@ FLOW_CENSUS_CUTS="$(CENSUS_BUS_CUTS)" \
+	  FLOW_CENSUS_BAND_LOW=$(word 1,$(CENSUS_BAND)) FLOW_CENSUS_BAND_HIGH=$(word 2,$(CENSUS_BAND)) FLOW_CENSUS_MIN_REACH=60 \
+	  $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) flow/cst_top/bus_census.tcl > build/census/cst_top_buses.log 2>&1 \
+	  || { tail -20 build/census/cst_top_buses.log; rm -f $@; exit 1; }
+	@grep -h '^census' build/census/cst_top_buses.log
+
+census: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(CENSUS_STAGES),build/census/$(level)_$(stage).rpt) build/census/$(level)_buffers.rpt) build/census/cst_top_buses.rpt
 	@cat $^
 	@echo
 	@for level in $(FLOW_LEVELS); do \
