@@ -10,7 +10,10 @@ and the requirements, with nothing run. The area recovery of release 1.1 was rev
 against the budgets and the floorplan arithmetic of the 1.0 layouts, which gave AR-1 to AR-5. The
 spare cells and the metal-only ECO of releases 1.2 and 1.2.1 were reviewed once before the work,
 against the requirements, the plan, the 1.1 project, the sign-off command's guidance on frozen
-layouts and the kit's libraries, which gave ECO-1 to ECO-5. Every
+layouts and the kit's libraries, which gave ECO-1 to ECO-5. The top's next base of release 1.3,
+which takes 1.2.1 into the sources and plans the band's buses, was reviewed once before the work,
+against the requirements, the plan, the 1.2.1 project with its census of the band's tracks, and
+the sign-off command's guidance on locks, records and closing, which gave BP-1 to BP-5. Every
 fix below is part of "Specification of tipperary-cst" and "Interface of tipperary-cst".
 
 Testbench runs are named by their plusarg. The message model (``model/cst_protocol.m``) and the
@@ -253,3 +256,54 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
        holds one more NAND2 or NOR2 for each flop to build its reset.
      - Scan shift own check on both releases, ``make census`` (reset gates by group), the ECO's
        HOLD_OFF flop with its NOR2 reset
+   * - BP-1
+     - The lock moves to the patched bench and the sources follow in a later landing, so every
+       landing between fails ``lock``. Once ``tb/`` holds ``+test=hold_off``, the CI step that
+       applies the testbench patch meets an applied patch and fails, and the 1.2.1 patch script
+       stops on a top that already holds RECONV_CTRL.
+     - high
+     - The lock, the RTL and testbench of 1.2.1, and the removal of the patches, the ECO's
+       configuration, make targets and CI step land together. Only the generic metal-only ECO
+       stage stays, behind ``make eco-metal``. The README tells how to rebuild 1.2 and 1.2.1 at
+       their commit with a lock of its own files.
+     - CI of the landing (``lock``, the bench of both levels), ``+test=hold_off`` in the main
+       bench, the release run of 1.3
+   * - BP-2
+     - M6 is 79% used at the band's busiest cut. Each bus family fits the free M6 tracks alone,
+       but all four together do not, and the band cannot grow within the 1.1 outline.
+     - high
+     - One track budget of M2, M4 and M6 at six cuts of the band, over all four families and the
+       rest of the traffic, comes before any flow change. The FIFO reads take M6, and the request
+       data, the ownership stage and the crossbar data move to M4 and M2.
+     - Plan, section Buses of the band; the bus census's cut table on each layout of the record
+       Buses of the band (runs 48 to 57)
+   * - BP-3
+     - A repeater distance from the 320 ps maximum transition comes out near the die's width, so
+       the plan would predict almost no repeaters with the far loads near the limit. A count
+       without hold buffers, or a count or power alone, can fall while the design gets worse.
+     - high
+     - The distance is the least-delay length of BUFx6f on each layer, held under 213 ps and set
+       at 100 ps. Repair buffers, planned repeaters and hold buffers are counted together, and the
+       top's power, each family's worst slew and slack, setup within 10 ps of 1.2.1 and hold of
+       +9 ps are held too.
+     - Plan, section Buses of the band; ``make census`` (bus census) on both layouts; the sign-off
+       run of release 1.3
+   * - BP-4
+     - A GDS checksum cannot show the partition unchanged, because the GDS holds a time stamp, and
+       a top-only setting in a common script or in a hook that both levels' stamps hash changes
+       the partition's stages.
+     - medium
+     - Top-only steps stand in the top's own scripts (``flow/cst_top/``) and in hooks that only
+       the top's stages name. The partition is shown equal by its netlist, LEF, SPEF and Liberty
+       checksums against the integration notes, by netlist equivalence against the RTL, and by
+       its sign-off figures.
+     - Checksums in the record Buses of the band; ``make handoff-check``; the partition's sign-off
+       in the release run of 1.3
+   * - BP-5
+     - ``record`` compares the main figures with the committed record within 2%, and the plan
+       moves the top's cell area, wire and power by more, so a release run without a new record
+       ends SIGNOFF FAIL.
+     - medium
+     - The top's record is renewed with ``--record`` on the candidate layout and committed before
+       the release run.
+     - ``runs/signoff.csv`` of ``cst_top``, the release run of 1.3

@@ -753,34 +753,65 @@ M6     197     117                   0.514        297                 175, 0.516
 =====  ======  ====================  ===========  ==================  =====================
 
 The least-delay length is within the slew target on every layer, so it sets the distance. The
-optimum is flat: the plan takes the length at which the far end's transition reaches 100 ps,
-11% shorter on M6 for 0.4% more delay per micron, so that the buses' edges stay as sharp as the
-1.2 repair left them (114 ps at the worst). A weaker repeater fares worse: BUFx4 reaches its least
-delay at 232 um of M6 with a 183 ps transition and 0.660 ps/um, and BUFx2 breaks the slew target
-before its optimum.
+first trial layouts used it (record Buses of the band) and found the buses' edges at 150 to 310 ps
+after routing. As extracted, a bus wire in the band carries more than the kit's averages, because
+its neighbours run at the least spacing and its route climbs through vias and jogs. Taken over the
+repeater nets of 60 um or more that run mostly on one layer (layout run 59), the band's wires
+measure:
+
+=====  ======  ===========  ===============  ===============
+Layer  Nets    Length (um)  r (ohm/um)       c (fF/um)
+=====  ======  ===========  ===============  ===============
+M2     31      2,895        38.2             0.217
+M4     814     62,032       27.4             0.227
+M6     443     40,914       18.2             0.249
+=====  ======  ===========  ===============  ===============
+
+Two routed stages of that layout also show the far end's rise at about 1.35 r c L^2 rather than
+0.9. With these figures the top's flow prices the band's layers in its estimates, and the lengths
+come out shorter:
+
+=====  ======  ====================  ===========  ==================  ==================
+Layer  L_opt   Transition at L_opt   ps/um at     Length at 150 ps    Longest stage at
+       (um)    (ps)                  L_opt        (um), ps/um there   213 ps (um)
+=====  ======  ====================  ===========  ==================  ==================
+M2     99      124                   0.888        110, 0.892          133
+M4     114     130                   0.807        124, 0.809          152
+M6     134     140                   0.745        139, 0.746          172
+=====  ======  ====================  ===========  ==================  ==================
+
+The plan's stage is the length at which the far end's edge reaches 150 ps: 140 um on M6, 125 um on
+M4 and 110 um on M2, within 0.6% of the least delay per micron and well within the 213 ps target.
+An edge target of 100 ps, as sharp as release 1.2's repair left its buses (113 to 116 ps at the
+worst), doubled the repeaters in a trial (layout run 61, 7,297 repeaters) and took the count above
+release 1.2's, so the plan keeps 150 ps. A weaker repeater fares worse: BUFx4 reaches its least
+delay on the kit's M6 at 232 um with a 183 ps transition and 0.660 ps/um, and BUFx2 breaks the slew
+target before its optimum.
 
 Every bus wire of 60 um reach or more gets a repeater beside its driver, because the drivers of
-these wires (register outputs, AND-OR gates and the sub-cores' BUFx2 at the pins) reach the 113 ps
-edge that release 1.2's repair kept within about 50 um. Then a stage repeater is placed every stage
-length along the route, toward the farthest load. With the reach of release 1.2's placement, the
-plan expects these repeaters and delays:
+these wires (register outputs, AND-OR gates and the sub-cores' BUFx2 at the pins) pass 150 ps
+within that length. Then a stage repeater is placed every stage length along the route, toward
+the farthest load. With the reach of release 1.2's placement, the plan expects these repeaters and
+delays:
 
 =========================  ========  ==========  ==========  =========  =========================
 Family                     Layers    Stage (um)  Wires       Repeaters  Longest wire at SS
                                                  with one
 =========================  ========  ==========  ==========  =========  =========================
-FIFO reads                 M6, M7    175         384         519        224 um, 2 stages, 133 ps
-Request data in            M4, M5    140         864         865        142 um, 2 stages, 122 ps
-Ownership stage            M2 to M5  105         348         359        111 um, 2 stages, 124 ps
-Crossbar request data      M2 to M5  105         640         885        142 um, 2 stages, 135 ps
-All                                              2,236       2,628
+FIFO reads                 M6, M7    140         384         741        224 um, 2 stages, 172 ps
+Request data in            M4, M5    125         864         1,145      142 um, 2 stages, 137 ps
+Ownership stage            M2 to M5  110         348         351        111 um, 2 stages, 129 ps
+Crossbar request data      M2 to M5  110         640         825        142 um, 2 stages, 140 ps
+All                                              2,236       3,062
 =========================  ========  ==========  ==========  =========  =========================
 
 A wire gets one repeater beside its driver and one more for each stage length that its reach
-passes. The delay of a wire is the sum of its stages by the formula above, on M2 for the ownership
-stage and the crossbar data, the worse of their two layers. None of them comes near the timing of
-its path, because every family's worst path in release 1.2 had at least
-36 ps of slack and the repeaters replace the buffers that stood there.
+passes. The delay of a wire is the sum of its stages by the formula above with the measured
+figures, on M2 for the ownership stage and the crossbar data, the worse of their two layers. None
+of them comes near the timing of its path, because every family's worst path in release 1.2 had at
+least 36 ps of slack and the repeaters replace the buffers that stood there. Against release 1.2's
+4,993 buffers on these wires (repair, setup and hold together), the plan expects about 3,100
+repeaters and the hold buffers of the request inputs.
 
 In the flow
 ^^^^^^^^^^^
@@ -788,20 +819,24 @@ In the flow
 The top places by its own script (``flow/cst_top/place.tcl``). Global placement is timed but adds
 no buffers, so that the plan's repeaters come first. ``flow/cst_top/buses.tcl`` then finds the
 families' wires by their registers and ports (``flow/cst_top/bus_families.tcl``), lays the
-repeaters with ``insert_buffer`` at their sites along the route and keeps them from the repair,
-and holds each family to its layers through a hook (``tools/hooks/bus_layers.tcl``, with the
-router's own command for a net's layer range, which the router, the estimates and the repair
-keep, and which nets behind new buffers take over). The estimates then price a held net on its
-layers: a 21 um net came to 3.43 fF on M2 and M3 and to 3.28 fF on M6 and M7. Repair then mends
-what the plan leaves, and after each placed stage's setup repair the top sharpens any bus wire
-whose edge is slower than 90 ps at the estimate: a repair buffer that drives it is sized up to the
-repeater, a repeater gets another halfway to its loads, and any other driver gets a repeater.
+repeaters with ``insert_buffer`` at their sites along the route, and holds each family to its
+layers through a hook (``tools/hooks/bus_layers.tcl``) with the router's own command for a net's
+layer range. The router, the estimates and the repair keep that range, and nets behind new buffers
+take it over. The estimates price a held net on its layers (a 21 um net came to 3.43 fF held to M2
+and M3 and to 3.28 fF held to M6 and M7), and the top's stages set the measured figures above for
+M2, M4 and M6. Repair then mends what the plan leaves. Setup repair takes out no buffer, so that
+the repeaters stay, and after it each placed stage sizes up a repair buffer or adds a repeater on
+any bus wire whose edge is slower than 150 ps on its estimates. Hold repair may use the kit's delay
+cells (HB1xp67 to HB4xp67), which the rule against thin cells bars everywhere else, since one of
+them does the work of several buffers. The top's routed repair keeps 12 ps of hold in hand, where
+the partition's keeps 5, because the top's input ports close hold on the routed wires alone: with
+5 ps the candidate layout ended at +5.1 ps, and 12 ps took 36 more hold buffers.
 
 In release 1.2 the routed repair's crosstalk cure, a step of the router's own that no limit of the
 requirements or of the sign-off command asks for, sharpened every edge slower than 113 ps on the
-nets into and over the partitions, and added 2,613 buffers after routing. The plan's repeaters
-and edge target take its place on the buses, so the top turns it off
-(``tools/hooks/bus_repair.tcl``). The partition keeps every setting of release 1.2.
+nets into and over the partitions, and added 2,613 buffers after routing. The plan's repeaters and
+edge target take its place on the buses, so the top turns it off (``tools/hooks/bus_repair.tcl``).
+The partition keeps every setting of release 1.2.
 
 Budgets
 -------
