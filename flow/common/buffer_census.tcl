@@ -2,14 +2,15 @@
 
 # The repair names its cells by purpose: hold, rebuffer and split for timing,
 # input and output for the port buffers, max_length, fanout and wire for the
-# electrical repair, and load_slew for the routed repair's slew buffers in
-# front of hardened blocks. Each is classed by where its chain of buffers
-# starts and by the pins that it finally feeds.
+# electrical repair, load_slew for the routed repair's slew buffers in
+# front of hardened blocks, and the top's bus plan names its repeaters.
+# Each is classed by where its chain of buffers starts and by the pins
+# that it finally feeds.
 
 read_db $::env(FLOW_CENSUS_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_names {^(hold|rebuffer|split|input|output|wire|max_length|fanout|load_slew)}
+set buffer_names {^(hold|rebuffer|split|input|output|wire|max_length|fanout|load_slew|repeater)}
 
 proc is_repair_buffer {inst} {
   return [expr {[regexp $::buffer_names [$inst getName]] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]}]
