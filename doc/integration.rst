@@ -14,33 +14,25 @@ partitions inside the top and for a rebuild of the top.
 Releases and rebuilds
 ---------------------
 
-Release 1.2 adds spare cells to both levels and is the frozen base. Release 1.2.1 adds the
-RECONV_CTRL register to the top as a metal-only ECO on 1.2's routed top: it uses only spare cells,
-existing cells and new wires, so the partition and every base layer of the top are those of 1.2,
-and only the top's metal and via masks change. The repository holds no database, netlist or GDS.
-You rebuild each from a checkout:
+Release 1.3 is the top's next base. It takes the RECONV_CTRL register of release 1.2.1 into the
+RTL and lays the top again with the bus plan of "Specification of tipperary-cst", section Buses
+of the band. Its pins, outline and power grid are those of releases 1.1 to 1.2.1, and its
+partition is release 1.2's, with the same netlist, LEF, Liberty and SPEF. The repository holds no
+database, netlist or GDS. You rebuild each from a checkout:
 
 =====================================  ===========================================================
 To get                                 Run
 =====================================  ===========================================================
-Release 1.2's partition and top        ``make gds-cst_bank_group gds-cst_top``, into
+The partition and the top              ``make gds-cst_bank_group gds-cst_top``, into
                                        ``build/cst_bank_group`` and ``build/cst_top``
-Release 1.2's hand-off views           ``make handoff``, into ``build/handoff/cst_bank_group``
+The hand-off views                     ``make handoff``, into ``build/handoff/cst_bank_group``
                                        and ``build/handoff/cst_top``
-The changed RTL and testbench of       ``make eco-sources``, which copies ``rtl/`` and ``tb/``
-1.2.1                                  into ``build/eco`` and applies the patches in ``eco/``
-Release 1.2.1's top                    ``make eco-layout``, which runs the ECO on
-                                       ``build/cst_top/6_final.odb`` into ``build/cst_top_eco``
-Release 1.2.1's hand-off views         ``make handoff-cst_top_eco``, into
-                                       ``build/handoff/cst_top_eco``, named ``cst_top`` as before
-Both releases signed off               ``make signoff``, which builds all of the above and runs the
-                                       sign-off command on ``cst_bank_group``, ``cst_top`` and
-                                       ``cst_top_eco``, then the own checks and the view checks of
-                                       each
+Both levels signed off                 ``make signoff``, which builds all of the above and runs the
+                                       sign-off command on ``cst_bank_group`` and ``cst_top``, then
+                                       the own checks and the view checks
+Release 1.2 or 1.2.1                   The README's table of releases: a clone of 7b9183e with a
+                                       lock of that commit's own files
 =====================================  ===========================================================
-
-The partition's views serve both releases. A top that integrates release 1.2.1 takes the views in
-``build/handoff/cst_top_eco`` in place of those of 1.2, with the same pins, outline and power grid.
 
 Clocks and resets
 -----------------
@@ -53,19 +45,22 @@ The port budgets below count from the mean clock arrival at the unit's registers
 must therefore bring the sub-cores' port registers and the register fabric's to the arrival that
 the macro's registers see. The timing views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the constraints name the register
-whose arrival is the mean. The figures below were read from the views of release 1.1's release run,
-at zero input transition for the rising edge, and were not read again for releases 1.2 and 1.2.1,
-whose clock trees hold the spare flops. Take the figures of the release you integrate from its
-views.
+whose arrival is the mean. The figures below were read from the views of release 1.3's candidate
+layout (layout run 66), at zero input transition for the rising edge. The mean register arrival
+is the constraints' own mean (``mean_clock_arrival``) on that layout's extracted wires at SS.
+Take the figures of the release you integrate from its views.
 
 =================================  ==========  ==========  ==========  =======================
 Clock pin                          SS (ps)     TT (ps)     FF (ps)     Mean register arrival
                                                                        at SS (ps)
 =================================  ==========  ==========  ==========  =======================
-``cst_top`` ``core_clk``           328 to 397  246 to 297  200 to 242  406.8
-``cst_top`` ``hclk``               57 to 61    44 to 46    36 to 38    101.4
-``cst_bank_group`` ``core_clk``    179 to 232  133 to 176  108 to 145  207.1
+``cst_top`` ``core_clk``           300 to 370  225 to 282  181 to 232  358.6
+``cst_top`` ``hclk``               61 to 65    46 to 50    37 to 40    103.8
+``cst_bank_group`` ``core_clk``    159 to 219  118 to 160  93 to 127   211.5
 =================================  ==========  ==========  ==========  =======================
+
+Release 1.1's views gave 328 to 397 ps on the top's ``core_clk`` at SS, 57 to 61 ps on ``hclk`` and
+179 to 232 ps on the partition's ``core_clk``, whose tree holds the spare flops from release 1.2 on.
 
 ``core_rst_n`` and ``hresetn`` are active low and may assert at any time, because each is
 synchronized inside the unit. ``core_rst_n`` may also release at any time. Release ``hresetn`` just

@@ -23,35 +23,16 @@ cst_top,bench_return_latency_max,21
 cst_top,bench_steady_end_ns,9427
 cst_top,bench_steady_start_ns,539
 cst_top,bench_wave_ops_per_kcycle,500
-cst_top,cell_area_um2,5545.59
+cst_top,cell_area_um2,5657.58
 cst_top,core_area_um2,82989.8
 cst_top,die_area_um2,83559
 cst_top,excepted_endpoints,200
 cst_top,exceptions,10
-cst_top,hold_slack_ns,0.009866
+cst_top,hold_slack_ns,0.011328
 cst_top,max_delays_ns,1.111
 cst_top,period_ns,1.111
-cst_top,power_mw,165.013
-cst_top,setup_slack_ns,0.049513
-cst_top,synth_cells,21424
-cst_top,timed_endpoints,38984
-cst_top,wire_length_um,579441
-cst_top_eco,bench_back_to_back_cycles_per_op,8
-cst_top_eco,bench_cycles,8539
-cst_top_eco,bench_return_latency_max,21
-cst_top_eco,bench_steady_end_ns,9427
-cst_top_eco,bench_steady_start_ns,539
-cst_top_eco,bench_wave_ops_per_kcycle,500
-cst_top_eco,cell_area_um2,5545.59
-cst_top_eco,core_area_um2,82989.8
-cst_top_eco,die_area_um2,83559
-cst_top_eco,excepted_endpoints,200
-cst_top_eco,exceptions,10
-cst_top_eco,hold_slack_ns,0.010524
-cst_top_eco,max_delays_ns,1.111
-cst_top_eco,period_ns,1.111
-cst_top_eco,power_mw,165.159
-cst_top_eco,setup_slack_ns,0.048212
-cst_top_eco,synth_cells,21450
-cst_top_eco,timed_endpoints,38986
-cst_top_eco,wire_length_um,579892
+cst_top,power_mw,166.044
+cst_top,setup_slack_ns,0.136401
+cst_top,synth_cells,21450
+cst_top,timed_endpoints,38980
+cst_top,wire_length_um,593588
