@@ -202,6 +202,32 @@ fields beside the ingress registers of ``sc2_``. Of the die, 2% asks for over 10
 above 115% adds up to 110 tracks. Of the global route's wire length, M4 carries 30%, M2 21%, M6
 19%, M3 16%, M5 8% and M7 4%.
 
+Bus layers from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the band's long buses follow the plan of "Specification of tipperary-cst",
+section Buses of the band. The receive FIFO reads run on M6 with M7 for their vertical hops, the
+request data on M4 and M5, and the ownership stage's and the crossbars' wires on M2 to M5. Every
+bus wire of 60 um or more starts at a BUFx6f repeater beside its driver and gets another at each
+stage length (140 um on M6, 125 um on M4, 110 um on M2). The tables above are those of release
+1.1. On the layout of release 1.3 (layout run 66, the same as the release run's) the horizontal
+wires across the band's cuts, joined per net, are these:
+
+=======  ===========  ===========  ===========
+Cut, x   M2 (use)     M4 (use)     M6 (use)
+(um)
+=======  ===========  ===========  ===========
+12.6     127 (10%)    662 (57%)    91 (12%)
+83.5     187 (15%)    838 (72%)    371 (49%)
+132.3    308 (25%)    743 (64%)    533 (70%)
+162.9    578 (46%)    612 (52%)    526 (69%)
+233.4    174 (14%)    702 (60%)    388 (51%)
+304.5    127 (10%)    636 (54%)    113 (15%)
+=======  ===========  ===========  ===========
+
+Use is of the free tracks: 1,255 on M2 after the rails, 1,170 on M4 and 757 on M6 after the
+straps. ``make census`` prints the same table by family (``build/census/cst_top_buses.rpt``).
+
 Power grid
 ~~~~~~~~~~
 

@@ -550,6 +550,270 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 316.22 x 262.44 um, 77.4%
      - Spare cells and the metal-only ECO
+   * - 48
+     - top
+     - 6_final: the fold-in of release 1.2.1's RTL with the flow of 1.2 (the base of the bus plan's comparison)
+     - 36.7
+     - 0
+     - 8.1
+     - 36.7
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 49
+     - top
+     - 6_final: as 48 with the routed repair's crosstalk cure off
+     - 82.8
+     - 0
+     - 13.3
+     - 82.8
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 50
+     - top
+     - 5_2_route failed: stage repeaters only, request data held to M6-M7, placement without buffers
+     -
+     -
+     -
+     -
+     - 0
+     - 78,398
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 51
+     - top
+     - 6_final: request data on M4-M7, cure off
+     - 109.7
+     - 0
+     - 5.7
+     - 109.7
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 52
+     - top
+     - 6_final: as 51 with the cure on
+     - 1.9
+     - 0
+     - 5.2
+     - 1.9
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 53
+     - top
+     - 6_final: a repeater beside every bus driver, placement in two passes, cure on
+     - 15.1
+     - 0
+     - 6.7
+     - 15.1
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 54
+     - top
+     - 6_final: stock placement, cure off, repair at a 64% slew margin
+     - 114.4
+     - 0
+     - 11.8
+     - 114.4
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 55
+     - top
+     - 6_final: 53 with the cure off and the slew margin
+     - 133.8
+     - 0
+     - 5.2
+     - 133.8
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 56
+     - top
+     - 6_final: placement without buffers, cure off, sharpening after placement
+     - 29.2
+     - 0
+     - 7.7
+     - 29.2
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 57
+     - top
+     - 4_cts failed: the repair refused a buffer in front of a kept repeater (RSZ-3006)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 58
+     - top
+     - 6_final: every family wire sharpened after each placed stage, layers of the track budget
+     - 114.7
+     - 0
+     - 5.0
+     - 114.7
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 59
+     - top
+     - 6_final: bus wires alone sharpened, stages 175, 140, 105, 105 um
+     - 105.9
+     - 0
+     - 6.3
+     - 105.9
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 60
+     - top
+     - 6_final: band's extracted r and c in the estimates, stages 150, 130, 100, 100 um, target 150 ps
+     - 109.2
+     - 0
+     - 7.2
+     - 109.2
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 61
+     - top
+     - 6_final: as 60 with stages 100, 90, 85, 85 um and target 100 ps
+     - 106.6
+     - 0
+     - 5.3
+     - 106.6
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 62
+     - top
+     - 6_final: as 60 with a sharpening on the routed wires at 110 ps
+     - 109.3
+     - 0
+     - 8.3
+     - 109.3
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 63
+     - top
+     - 6_final: stages 175, 140, 105, 105 um, target 213 ps, routed sharpening
+     - 20.2
+     - 0
+     - 7.0
+     - 20.2
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 64
+     - top
+     - 6_final: as 60 with delay cells for hold
+     - 125.9
+     - 0
+     - 7.9
+     - 125.9
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 65
+     - top
+     - 6_final: as 64 with stages 130, 110, 90, 90 um and target 120 ps
+     - 117.0
+     - 0
+     - 5.8
+     - 117.0
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 66
+     - top
+     - 6_final and sign-off: stages 140, 125, 110, 110 um, target 150 ps, delay cells, routed hold margin 12 ps; SIGNOFF PASS with --record
+     - 131.4 (sign-off 136.4)
+     - 0
+     - 12.2 (sign-off 11.3)
+     - 131.4
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 67
+     - top
+     - 6_final: as 66 with BUFx4 repeaters, stages 125, 115, 105, 105 um
+     - 1.9
+     - 0
+     - 12.0
+     - 1.9
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 68
+     - top
+     - 6_final: as 67 with repeaters from 90 um of reach
+     - 127.6
+     - 0
+     - 12.1
+     - 127.6
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 69
+     - top
+     - 6_final: as 66 with power recovery on the global routes (setup margin 60 ps)
+     - 132.9
+     - 0
+     - 12.3
+     - 132.9
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 70
+     - top
+     - 6_final: as 68 with the same power recovery
+     - 131.7
+     - 0
+     - 12.1
+     - 131.7
+     - 0
+     - 0
+     - 316.22 x 262.44 um
+     - Buses of the band
+   * - 71
+     - both
+     - release run of 1.3: make signoff SIGNOFF_FLAGS=--release THREADS=6 FLOW_THREADS=6 from a clean clone of 99abf72 beside the project's checkout, 1.2's partition and the top with the bus plan (the same layout as run 66), whole sign-off of both levels under the release bars, own checks and view checks
+     - 22.2, 131.4 (sign-off 38.3, 136.4)
+     - 0
+     - 9.0, 12.2 (sign-off 10.2, 11.3)
+     - 22.2, 131.4
+     - 0 (103%), 0 (116%)
+     - 0
+     - 141.26 x 100.98 um, 56.7%; top 316.22 x 262.44 um, 77.5%
+     - Buses of the band
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.

@@ -246,6 +246,10 @@ What the attempts showed:
 The candidate against release 1.2 and the plan
 ----------------------------------------------
 
+The release run of 1.3 (run 71) built the same top as run 66: its final DEF and netlist have the
+same checksums, and its sign-off figures equal the record. Both levels ended SIGNOFF PASS under
+the release bars.
+
 Bus census of run 66 against that of run 46 and the plan's expectation (the plan counts
 repeaters only, on release 1.2's reach):
 
@@ -343,6 +347,57 @@ where the reach passes 125 um. Their count now follows only that clock arrival: 
 behind the request data in runs 60, 64 and 66, against 305 to 1,766 from the ports in releases 1.0
 to 1.2. The functional paths took more hold buffers than in 1.2, because the buffers of timed
 placement no longer pad them.
+
+Power
+-----
+
+The record run of run 66 gave 166.04 mW for the unit on the workload at TT, and with the
+partitions' 37.57 mW each taken off, 15.77 mW for the top alone, against 14.74 mW in release 1.2
+(165.01 mW). By the sign-off command's instance report, the top's switching power rose from 4.53
+to 5.15 mW and its internal power from 6.01 to 6.28 mW. Its wire grew by 2.4% (593.6 mm against
+579.4 mm), its registers switch 0.34 mW more (the ingress and ownership registers above all,
+which now drive their wires themselves), the plan's repeaters take 2.22 mW where 1.2's repair
+buffers took 2.28 mW, and the clock trees 0.19 mW more. Four more layouts aimed at it, each with
+the sign-off command's power check alone (the top without its partitions):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 10 10 10 10
+
+   * - Run
+     - Change from run 66
+     - Count
+     - Setup / hold (ps, flow)
+     - Top alone (mW)
+     - Family slews (ps)
+   * - 67
+     - BUFx4 repeaters (half the input capacitance), stages of 125, 115, 105 and 105 um
+     - 8,973
+     - 1.9 / 12.0
+     - 15.42
+     - 150 to 173
+   * - 68
+     - As 67 with repeaters from 90 um of reach
+     - 7,053
+     - 127.6 / 12.1
+     - 15.92
+     - 146 to 195
+   * - 69
+     - Power recovery on the global routes, 60 ps of setup kept
+     - 7,650
+     - 132.9 / 12.3
+     - 15.77
+     - 144 to 186
+   * - 70
+     - As 68 with the same power recovery
+     - 7,055
+     - 131.7 / 12.1
+     - 15.92
+     - 154 to 195
+
+None came under release 1.2. The smaller repeater saved 0.35 mW but lost setup on the FIFO reads,
+and the power recovery changed no cell (its table shows no move at any step). The miss stands in
+``signoff/pending``, and release 1.3 keeps run 66.
 
 The partition
 -------------

@@ -4,9 +4,9 @@ tipperary-cst is the ray-tracing call-stack and reconvergence unit of a GPU shad
 sub-cores send CALL and RETURN operations for 32-lane waves over valid/ready ports. The unit keeps
 eight frames per lane for each of 16 wave slots in SEC-DED protected SRAM, splits each RETURN into
 groups of lanes that share a return PC and depth, merges lanes that return to the same
-continuation, and answers with 96-bit sub-wave descriptors. Depth limits, ECC counts and, from
-release 1.2.1, a control that turns the parking of lanes off (HOLD_OFF) sit behind an AHB-Lite
-register port on a fabric clock.
+continuation, and answers with 96-bit sub-wave descriptors. Depth limits, ECC counts and a control
+that turns the parking of lanes off (HOLD_OFF) sit behind an AHB-Lite register port on a fabric
+clock.
 
 It is built in ASAP7 at 900 MHz as a top level, `cst_top`, around four copies of one hardened
 partition, the bank group `cst_bank_group`, with 22 SRAM macros.
@@ -22,6 +22,7 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 | 1.1 | d86d9b7 | ebf6e2a | Die area and top cells recovered |
 | 1.2 | 15458c2 | 7b9183e | Spare cells in both levels, the frozen base |
 | 1.2.1 | 7b9183e | bbbc22c | RECONV_CTRL (HOLD_OFF) as a metal-only ECO on 1.2's routed top |
+| 1.3 | 99abf72 | RELEASE_COMMIT | The top's next base: 1.2.1 in the sources, a track and repeater plan for the band's buses |
 
 Each release rests on one run of `make signoff` from a clean clone of the commit in the second
 column, placed beside the project's checkout so that the sign-off command compared the locked
@@ -40,108 +41,111 @@ return to the head.
 
 ## Targets and results
 
-The figures of release 1.2 come from its release run, `make signoff SIGNOFF_FLAGS=--release
-THREADS=6` at 15458c2 (layout run 46 in `runs/README.rst`, 44 minutes, exit 0). Those of release
-1.2.1 come from its release run at 7b9183e (81 minutes, exit 0), which rebuilt 1.2's levels
-from the frozen sources, ran the ECO on 1.2's routed top (layout run 47) and the sign-off command
-on `cst_bank_group`, `cst_top` and `cst_top_eco` under the release bars, then the own checks and
-the view checks of both releases. Excerpts are in `runs/*_signoff.txt`, and the record that the
-runs compared their figures with in `runs/signoff.csv`. Power, IR drop and paths through the
-macros rest on the macros' typical-only views and are estimates.
+The figures of release 1.3 come from its release run, `make signoff SIGNOFF_FLAGS=--release
+THREADS=6 FLOW_THREADS=6` at 99abf72, from a clean clone beside the project's checkout with an
+empty build folder (layout run 71 in `runs/README.rst`, 48 minutes, exit 0). It built
+both levels, ran the sign-off command on `cst_bank_group` and `cst_top` under the release bars,
+then the own checks and the view checks. Release 1.2.1's figures come from its release run at
+7b9183e. Excerpts are in `runs/*_signoff.txt`, and the record that the runs compared their figures
+with in `runs/signoff.csv`. Power, IR drop and paths through the macros rest on the macros'
+typical-only views and are estimates.
 
-| Target | Required | Partition (1.2) | Top, 1.2 | Top, 1.2.1 (ECO) |
+| Target | Required | Partition (1.2 and 1.3) | Top, 1.2.1 | Top, 1.3 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks, `frozen`, `rtl`, `equiv` and `levels` among them |
-| Setup at SS, 1,111 ps | slack >= 0 | +38.3 ps | +49.5 ps | +48.2 ps |
-| Hold at FF | slack >= 0 | +10.2 ps | +9.9 ps | +10.5 ps |
-| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every loaded net extracted, every copy within its port budgets | | setup +36.7 ps, hold +10.2 ps, 40 of 40 port groups within their budgets | setup +36.7 ps (func SS), hold +9.6 ps (FF), 40 of 40 port groups within their budgets in every session (`runs/flat_timing_paths.txt`) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 31 checks (`cst_top_eco`) | SIGNOFF PASS, 30 checks under the release bars |
+| Setup at SS, 1,111 ps | slack >= 0; 1.3 no more than 10 ps below 1.2.1 | +38.3 ps | +48.2 ps | +136.4 ps |
+| Hold at FF | slack >= 0; 1.3 at least +9 ps | +10.2 ps | +10.5 ps | +11.3 ps |
+| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every copy within its port budgets; 1.3 setup no more than 10 ps below 1.2.1, hold at least +9 ps | | setup +36.7 ps, hold +9.6 ps, 40 of 40 port groups | setup +36.7 ps (func SS, inside a partition), hold +10.2 ps (FF), 40 of 40 port groups within their budgets in every session (`runs/flat_timing_paths.txt`) |
 | Throughput, workload run | 500 per 1,000 cycles | 500 | 500 | 500 |
 | Return latency, every port to every bank group | <= 24 cycles | 21 | 21, all 16 pairs | 21, all 16 pairs |
 | Partition utilization | sized at 56%, routed at most 57.2% without spares | 56.7% routed, 56.5% without the spares | | |
-| Die area and outline | partition as 1.1; unit 317.09 x 263.52 um | 142.13 x 102.06 um = 14,506 um2 | 317.09 x 263.52 um = 83,559 um2 (1.203:1) | same |
-| Spare cells | every kind within a stated distance, about 1% to 2% of cells | 315 in 21 groups, 1.1%, every cell within 24.6 um | 615 in 41 groups, 1.9%, within 26.6 um | 21 in use |
-| SLVT share | <= 35% of cells | 1.0% | 2.8%, 1.4% over all cells | 2.8% (no cell changed) |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.52%, 2.09% through both levels | 1.52% |
+| Die area and outline | 1.1 outlines | 142.13 x 102.06 um = 14,506 um2 | 317.09 x 263.52 um = 83,559 um2 (1.203:1) | same |
+| Spare cells | 1.2's plan, re-sited on the new placement | 315 in 21 groups, 1.1%, every cell within 24.6 um | 615 in 41 groups, 21 in use | 585 in 39 groups, 2.4% of the placed cells, every cell within 24.7 um at placement; after routing 96 cells lie up to 31.5 um away |
+| SLVT share | <= 35% of cells | 1.0% | 2.8% | 3.3%, 1.5% over all cells |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.52% | 1.52%, 2.09% through both levels |
 | DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean |
-| Power (workload, TT) | | 37.6 mW | 165.2 mW | 165.2 mW |
-| Mutants, coverage | 85%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 28 of 30, 99.8% and 99.2% | 28 of 30 (patched main bench), 99.8% and 99.2% |
-| ECO: metal only | no cell added, removed, moved or resized; `frozen`, `rtl`, `equiv` pass | | | 21 spare cells (6 INVx1, 6 NAND2x1, 4 NOR2x1, 2 AOI21x1, 1 OAI21x1, 1 BUFx2, 1 SDFHx1), 7 pins moved, 450.9 um of wire; 0 cells added, removed, moved or resized, 48 nets rerouted (sign-off); new paths +276.1 ps setup at SS, +26.0 ps hold at FF |
-| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks | 10 of 10 checks, netlist proved against the patched RTL, Liberty within 1.4 ps |
-| Scan shift | every chain | 4 chains | 6 chains | 6 chains of the changed top with the 4 of each partition, every bit through |
-| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,424 | 21,450 (patched RTL) |
-| Placed cells, without taps | reported | 28,552 | 32,320; 146,528 in the unit | same |
+| Power (workload, TT) | top's own no worse than 1.2's (plan) | 37.6 mW | 165.2 mW (14.9 mW own) | 166.0 mW (15.8 mW own, 1.0 mW over 1.2's 14.7 mW) |
+| Mutants, coverage | 85%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 28 of 30, 99.8% and 99.2% | 28 of 30 (main bench), 100% and 100% |
+| Buffers of the top (plan) | 10% fewer than 1.2's 9,123: repeaters, repair and hold together | | 9,123 (1.2) | 7,657: 3,924 repeaters, 645 electrical and 86 setup repair, 3,002 hold (-16.1%) |
+| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL |
+| Scan shift | every chain | 4 chains | 6 chains | 6 chains with the 4 of each partition, every bit through |
+| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,450 (patched RTL) | 21,450 |
+
+### The bus plan against release 1.2
+
+The plan is in `doc/plan.rst`, section Buses of the band, and every layout of the work in
+`runs/bus_plan.rst`. `make census` (`build/census/cst_top_buses.rpt`) gives these figures on the
+release 1.3 top and, with `CENSUS_BUILD` set to a build of 7b9183e, on release 1.2's. Counts are
+the buffers on each family's wires of 60 um reach or more; wire is in um on M2, M4 and M6.
+
+| Family | 1.2: repair, setup, hold | 1.3: repeaters, repair, setup, hold | Plan: repeaters | Wire 1.2 | Wire 1.3 | Worst slew 1.2, 1.3 (ps) | Worst slack 1.2, 1.3 (ps) |
+|---|---|---|---|---|---|---|---|
+| FIFO reads | 881, 508, 0 | 1,171, 24, 22, 1 | 741 | 20,893 / 21,180 / 17,104 | 327 / 615 / 59,712 | 116.2, 144.6 | 36.1, 267.7 |
+| Request data in | 639, 1,009, 536 | 1,289, 0, 0, 678 | 1,145 | 15,816 / 36,980 / 35,054 | 313 / 95,134 / 49 | 114.4, 182.4 | 227.3, 197.1 |
+| Ownership stage | 231, 235, 4 | 67, 0, 0, 1 | 351 | 7,649 / 9,339 / 7,124 | 932 / 1,390 / 46 | 112.6, 143.8 | 115.0, 486.0 |
+| Crossbar request data | 352, 598, 0 | 1,390, 0, 4, 0 | 825 | 11,331 / 15,953 / 19,213 | 18,938 / 40,741 / 0 | 113.4, 164.3 | 89.0, 252.2 |
+
+The top's hold buffers by cause, 1.2 and 1.3: request data inputs 536 and 678, request header
+inputs 91 and 244, functional paths 486 and 1,715, scan links 82 and 194, queue macro inputs 18 and
+157, other ports 9 and 14. The plan fixes the stages between each request pin and its gated
+ingress register (a repeater at the pin, another past 125 um of reach), so the count behind the
+request data now follows only that register's clock arrival against the ports' mean: 534, 529 and
+678 in layout runs 60, 64 and 66, against 305 to 1,766 in releases 1.0 to 1.2.
 
 ## What is closed and what is open
 
-Closed: release 1.2 lays spare cells into both levels with the 1.1 RTL and die outlines, and both
-levels end SIGNOFF PASS in whole runs under the release bars, with the locked limits and the
-locked testbench. Release 1.2.1 adds the RECONV_CTRL register as a metal-only ECO on 1.2's routed
-top: 21 spare cells, 7 moved pins and 450.9 um of new wire, no cell added, removed, moved or
-resized. `cst_top_eco` ends SIGNOFF PASS under the release bars (31 checks) with its `frozen`, `rtl` and `equiv` checks, and the flat
-timing, the scan shift through every chain and the hand-off views' checks pass with the changed
-top. `make signoff` builds both releases from a clean checkout and passes end to end. The
-partition's routed utilization is 56.7% with the spares and 56.5% without them. The testbench
-measures 500 operations per 1,000 cycles and 21 cycles of return latency from every port to every
-bank group, and the main bench catches as many mutants as before (29 and 28 of 30, and 28 of 30 of
-the patched top).
+Closed: release 1.3 takes release 1.2.1's RTL and testbench into `rtl/` and `tb/`, and the lock
+holds that testbench. It lays the top again with the bus plan and the 1.1 outlines, with 1.2's
+partition unchanged (its netlist, LEF, Liberty and SPEF equal 1.2.1's byte for byte). Both levels
+end SIGNOFF PASS in whole runs under the release bars with the locked limits and testbench, and
+the own checks and the view checks pass. The top meets setup by +136.4 ps and hold by +11.3 ps,
+with 7,657 repeaters, repair and hold buffers against 9,123 in release 1.2 (16% fewer). The
+testbench measures 500 operations per 1,000 cycles and 21 cycles of return latency from every
+port to every bank group, and the main bench catches 29 and 28 of 30 mutants as before.
 
-The spare cells' plan (mix, distance, count) is in `doc/plan.rst`, section Spare cells, and the
-layouts and the ECO's figures in `runs/spares_and_eco.rst`. `make census` lists the spares by
-level, kind and region, counts those in use, and classes the electrical repair buffers by the nets
-they drive (`make census-eco` for the changed top).
+Open, each also listed in `signoff/pending` under a key of the project's own:
 
-Open, each listed in `signoff/pending` or below:
-
-- The main testbench alone leaves three mutants alive, which a release counts. The extra benches
-  catch them, but they reach inside the design and do not count at a release:
-  - `rtl/cst_bg_output.sv:133`, the reset of the partition's output register. Its value shows only
-    at the partition's pins, because `rsp_valid` stays low until the first descriptor and the top's
-    receive FIFO writes an entry before it reads it.
-  - `rtl/cst_secded54_dec.sv:41`, a constant of the frame decoder's column of bit 47. An injection
-    through ECC_INJECT inverts only codeword bits 0 and 1, so no port reaches the other columns.
-  - `rtl/cst_reg_core.sv:243` (line 263 of 1.2.1's patched copy), bit 13 of the register read data. Only an ECC count of 8,192 or
-    more sets it, and the main bench's injections make far fewer.
-- A second draw of the mutants of the patched top (`--seed 2`, outside the release) caught 24 of
-  30, with all six survivors in partition and strip logic that 1.2.1 does not change. The release
-  counts the default draw.
-- Legalization moves a spare group's cells a few microns from its site, so 53 of the top's cells
-  lie up to 1.6 um beyond the 25 um that the siting aims at (26.6 um at most). Repair sized 14 of
-  the top's 82 spare flops up where their scan links are long, because the flops cannot be kept
-  from repair and still be wired by the clock tree builder.
-- The ECO's patch (`flow/cst_top_eco/patch.tcl`) is written against 1.2's synthesized netlist. It
-  finds its nets through the registers that feed them and stops if a structure it expects is
-  missing, and the equivalence checks prove the result, but another synthesis of 1.2 would need
-  the patch read again.
-- The top's 3,032 electrical repair buffers (3,275 in 1.1) drive 119 mm of wire, 27.3% of it on M6
-  and M7. `make census` classes them by the nets they drive; the largest families are the receive
-  FIFO reads across the band (896), the request data from the ports (639) and the ownership stage
-  (485). Routing those buses on M6 and M7 was not tried.
+- The plan's own targets missed, with their best figures (runs 66 to 70 in `runs/bus_plan.rst`):
+  - The top's own power at TT on the workload is 15.8 mW against 14.7 mW in release 1.2 (7%
+    more; the unit 166.0 mW against 165.0 mW). The top drives 2.4% more wire (593.6 mm against
+    579.4 mm), and its registers and the plan's repeaters switch more capacitance than the small
+    repair buffers of 1.2 did. Smaller repeaters (BUFx4) gave 15.4 to 15.9 mW, and power recovery
+    on the global routes changed nothing, so no attempt came under 1.2.
+  - Every family's worst slew is above 1.2's: 144 to 182 ps against 113 to 116 ps. Release 1.2's
+    routed repair held every edge into and over the partitions under 113 ps with 2,613 buffers
+    after routing. The plan keeps its buses under a 150 ps target on the estimates, inside the
+    213 ps slew target. A 100 ps target took 7,297 repeaters (run 61).
+  - The request data's worst slack is 197.1 ps against 227.3 ps in 1.2, since its repeaters and
+    hold buffers lie on the path from the pins. The other families gain (FIFO reads 36.1 to 267.7
+    ps).
+- The top took more hold buffers than 1.2 (3,002 against 1,222), because timed placement no longer
+  buffers the short paths that it used to pad. The kit's delay cells now do the padding.
+- The main testbench alone leaves two mutants of the default draw alive, which a release counts.
+  The extra benches catch them, but they reach inside the design and do not count at a release:
+  `rtl/cst_secded54_dec.sv:41` (a column of the frame decoder that ECC_INJECT cannot reach) and
+  `rtl/cst_reg_core.sv:263` (bit 13 of the register read data). The partition's main bench leaves
+  `rtl/cst_bg_output.sv:133` alive. Draws with `--seed 2` and `--seed 3` caught 24 and 28 of 30;
+  `doc/plan.rst`, section Mutant draws beyond the default, names every survivor and why the main
+  bench misses it. Better tests come later.
+- The top's spare groups are sited after placement with every cell within 24.7 um, as 1.2's plan
+  asks, but the repeaters and hold buffers that later stages add, and legalization, leave 96 cells
+  up to 31.5 um from a full group in the routed top (53 cells up to 26.6 um in release 1.2). The
+  groups are 39 against 41, because placement no longer adds its own buffers before they are
+  sited. Repair sizes up spare flops on long scan links.
 - The testbench does not reach the windows in which the reference model and the RTL differ. The
   model takes operations in the order in which the ports accept them, and the RTL checks ownership
   in the order in which headers reach the ownership stage, which back-pressure can change. For a
-  slot whose CLAIM or RELEASE is still in flight the model accepts either outcome (99 operations in
-  `+test=ownership`, none in the random runs, `make sim` at commit a2ae7f8's RTL). The model also
+  slot whose CLAIM or RELEASE is still in flight the model accepts either outcome. The model also
   applies a register write when its transfer ends, while the request crossbar samples the depth
   limit a few cycles after the port takes the header, and no run places a write in that window.
 - The top's repair works against the partition's timing views, not against its port budgets, so
   its share of each boundary path moves from one layout to the next. Fences in front of the pin
-  fields hold the registers that meet the partition's pins (`runs/release_1_1_layout.rst`), and the
-  release report's budget was widened to 275 ps for a table at the die centre. The minimum output
-  budget of -45 ps is unchanged. In the release run of 1.2.1 the worst minimum output figure is
-  -27.2 ps (`rsp_desc[36]` of `u_bank_group2`) with either release's top; release 1.1's top needed
-  31.1 ps of the budget, and release 1.0's tops 13.4 to 42.8 ps.
-- The top's hold buffers behind the sub-core request inputs, which keep a minimum delay of 0 because
-  the requirements give none, follow where the placer puts the ingress registers: 1,766 in release
-  1.0, 305 and 1,098 in the two last layouts of 1.1. Release 1.2's hold buffers were not counted
-  by cause.
-- The whole unit places 146,528 cells against the requirements' estimate of about 104,000, of
-  them 1,875 spare cells and 125 ties. Synthesis alone gives 4 x 23,709 + 21,424 = 116,260, and the
-  clock trees and repair add the rest. The top alone synthesizes to 1.8 times its estimate of
-  12,000.
-- Both Murphi models are cut down to run within five minutes (no lane masks in the message model;
-  four quads, one table entry and no RELEASE in the pipeline model). One deliberately broken copy
-  (a refused CALL's beats forwarded) is caught only by the models. The pipeline model was not run
-  again for releases 1.1 to 1.2.1, whose changes lie outside the bank group's logic.
+  fields hold the registers that meet the partition's pins.
+- The whole unit places 145,232 cells against the requirements' estimate of about 104,000.
+  Synthesis alone gives 4 x 23,709 + 21,450 = 116,286, and the clock trees, repair and the bus
+  plan's repeaters add the rest. The top alone synthesizes to 1.8 times its estimate of 12,000.
+- The pipeline Murphi model was not run again for releases 1.1 to 1.3, whose changes lie outside
+  the bank group's logic.
 
 ## Building
 
@@ -159,7 +163,7 @@ as signed off.
 | `make place-cst_bank_group`, `make gds-cst_top` | A level's layout through placement, or through GDS |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels, and their checks (`doc/integration.rst`) |
 | `make own-checks`, `make own-checks-negative` | Scan shift, four-state reset, targets, flat timing and clock slew, and each on a bad input |
-| `make buffers`, `make census` | Repair and hold buffers of the final layouts by kind and cause; cells, spares and repair buffers by unit, kind, region and net family |
+| `make buffers`, `make census` | Repair and hold buffers of the final layouts by kind and cause; cells, spares and repair buffers by unit, kind, region and net family; the top's bus families with their buffers, wire by layer, worst slew and slack, reach and the band's cuts (`CENSUS_BUILD` takes another build folder) |
 | `make eco-metal ECO_PATCH=script.tcl` | A metal-only ECO on the routed top with its spare cells, into `build/cst_top_eco`; not run by CI or by `make signoff` |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on `cst_bank_group` and `cst_top`, the own checks and the view checks |
 
