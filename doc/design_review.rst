@@ -276,7 +276,7 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
        rest of the traffic, comes before any flow change. The FIFO reads take M6, and the request
        data, the ownership stage and the crossbar data move to M4 and M2.
      - Plan, section Buses of the band; the bus census's cut table on each layout of the record
-       Buses of the band (runs 48 to 57)
+       Buses of the band (layout runs 48 to 71)
    * - BP-3
      - A repeater distance from the 320 ps maximum transition comes out near the die's width, so
        the plan would predict almost no repeaters with the far loads near the limit. A count

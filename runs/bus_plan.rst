@@ -3,7 +3,7 @@ Buses of the band
 
 Release 1.3 replaces the stock repair of the top's long buses by the plan in "Specification of
 tipperary-cst", section Buses of the band. This record gives every layout of that work (runs 48
-to 66 of "Layout runs"), each judged after the final stage by the two censuses of ``make
+to 71 of "Layout runs"), each judged after the final stage by the two censuses of ``make
 census``: the buffer census (every buffer that the flow added, by kind and cause) and the bus
 census (the four families' wires of 60 um reach or more, with the buffers on them, their wire by
 layer and their worst slew and setup slack at SS on the extracted wires). The count that the plan
@@ -298,7 +298,7 @@ repeaters only, on release 1.2's reach):
      - 113.4, 164.3
      - 89.0, 252.2
 
-The families' wires took 4,993 buffers in release 1.2 and 4,653 in run 66. The ownership stage has
+The families' wires took 4,993 buffers in release 1.2 and 4,653 in run 66. The port buffers, outside the count, rose from 460 to 628, because the request header inputs now get an input buffer at the pin where timed placement used to put its own. The ownership stage has
 56 bus wires in run 66 against 348, because the placer now puts its registers beside the
 crossbars. The crossbar data took more repeaters than the plan expected (1,390 against 825),
 because 779 of its wires reach 60 um or more against 640, and the sharpening added some after

@@ -66,7 +66,7 @@ typical-only views and are estimates.
 | DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean |
 | Power (workload, TT) | top's own no worse than 1.2's (plan) | 37.6 mW | 165.2 mW (14.9 mW own) | 166.0 mW (15.8 mW own, 1.0 mW over 1.2's 14.7 mW) |
 | Mutants, coverage | 85%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 28 of 30, 99.8% and 99.2% | 28 of 30 (main bench), 100% and 100% |
-| Buffers of the top (plan) | 10% fewer than 1.2's 9,123: repeaters, repair and hold together | | 9,123 (1.2) | 7,657: 3,924 repeaters, 645 electrical and 86 setup repair, 3,002 hold (-16.1%) |
+| Buffers of the top (plan) | 10% fewer than 1.2's 9,123: repeaters, repair and hold together | | 9,123 (1.2) | 7,657: 3,924 repeaters, 645 electrical and 86 setup repair, 3,002 hold (-16.1%); port buffers, outside the count, 628 against 460 |
 | Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL |
 | Scan shift | every chain | 4 chains | 6 chains | 6 chains with the 4 of each partition, every bit through |
 | Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,450 (patched RTL) | 21,450 |
