@@ -239,7 +239,24 @@ build/census/cst_top_buses.rpt: FORCE
 	  || { tail -20 build/census/cst_top_buses.log; rm -f $@; exit 1; }
 	@grep -h '^census' build/census/cst_top_buses.log
 
-census: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(CENSUS_STAGES),build/census/$(level)_$(stage).rpt) build/census/$(level)_buffers.rpt) build/census/cst_top_buses.rpt
+# The top's coupling: wire and its coupled part by class and layer, the
+# pairs of nets that couple most, and the top's wires over the copies, on
+# the sign-off run's extraction at SS
+CENSUS_COUPLING_SPEF ?= build/signoff/cst_top/parasitics/SS.spef
+build/census/cst_top_coupling.rpt: FORCE
+	@mkdir -p $(@D)
+	@test -f $(CENSUS_BUILD)/cst_top/6_final.odb || { echo "census: no $(CENSUS_BUILD)/cst_top/6_final.odb"; exit 1; }
+	@test -f $(CENSUS_COUPLING_SPEF) || { echo "census: no $(CENSUS_COUPLING_SPEF)"; exit 1; }
+	@echo "census: coupling of $(CENSUS_BUILD)/cst_top/6_final.odb, log in build/census/cst_top_coupling.log"
+	@$(call flow_env,cst_top) FLOW_RESULTS=$(CENSUS_BUILD)/cst_top FLOW_CENSUS_DB=$(CENSUS_BUILD)/cst_top/6_final.odb \
+	  FLOW_CENSUS_SPEF=$(CENSUS_COUPLING_SPEF) FLOW_CENSUS_REPORT=$@ FLOW_CENSUS_CUTS="$(CENSUS_BUS_CUTS)" \
+	  FLOW_CENSUS_BAND_LOW=$(word 1,$(CENSUS_BAND)) FLOW_CENSUS_BAND_HIGH=$(word 2,$(CENSUS_BAND)) \
+	  $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) flow/cst_top/coupling_census.tcl > build/census/cst_top_coupling.log 2>&1 \
+	  || { tail -20 build/census/cst_top_coupling.log; rm -f $@; exit 1; }
+	@grep -h '^census' build/census/cst_top_coupling.log
+
+census: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(CENSUS_STAGES),build/census/$(level)_$(stage).rpt) build/census/$(level)_buffers.rpt) build/census/cst_top_buses.rpt \
+  build/census/cst_top_coupling.rpt
 	@cat $^
 	@echo
 	@for level in $(FLOW_LEVELS); do \

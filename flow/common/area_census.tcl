@@ -641,6 +641,7 @@ set spare_reach 0.0
 if {[file exists $level_setup]} {
   catch {set spare_share [setting $level_setup spare_fraction]}
   catch {set spare_reach [setting $level_setup spare_distance]}
+  catch {set spare_reach [setting $level_setup spare_reach]}
 }
 lassign [figure by_kind {spare cells}] spare_count spare_area
 lassign [figure by_kind {spare ties}] spare_tie_count spare_tie_area
@@ -962,7 +963,7 @@ if {$spare_count > 0} {
   puts $report [format "Groups holding a free spare of every kind: %d of %d" [expr {[llength $full_centres] / 3}] [llength $groups]]
   puts $report [format "Farthest of %d cells (taps and fill left out) from such a group: %.1f um, %s (%s) at %.3f, %.3f um, nearest spare_%s" \
     $measured [um $farthest_distance] [$farthest getName] [[$farthest getMaster] getName] [um $x] [um $y] $farthest_group]
-  puts $report [format "Cells beyond the %.1f um that placement aims at: %d" $spare_reach $beyond]
+  puts $report [format "Cells beyond the %.1f um reach: %d" $spare_reach $beyond]
 
   # List the spares in use
   puts $report ""

@@ -36,6 +36,42 @@ foreach inst [$block getInsts] {
 }
 set cell_count [expr {[llength $centres] / 2}]
 
+# A level may also cover its free rows inside a box, point by point along
+# each row outside the macros, where later stages put cells that none
+# marks yet
+if {[info exists spare_row_step]} {
+  lassign [lmap value $spare_row_box {expr {round($value * $dbu)}}] box_x1 box_y1 box_x2 box_y2
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set step [expr {round($spare_row_step * $dbu)}]
+  set covered 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $box_y1 || $y > $box_y2} {
+      continue
+    }
+    for {set x [expr {max([$box xMin], $box_x1) + $step / 2}]} {$x < min([$box xMax], $box_x2)} {incr x $step} {
+      set inside 0
+      foreach macro $blocks {
+        if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend centres $x $y
+        incr covered
+      }
+    }
+  }
+  puts "Spare cells: $covered points along the free rows from ([join $spare_row_box {, }]) um, every $spare_row_step um"
+}
+
 # Pick group sites by farthest point: start from the cell nearest the core's
 # centre and add the cell farthest from every group so far, until every
 # cell is within the spare distance and the groups hold the spare share

@@ -67,3 +67,28 @@ foreach item $queue_clocks {
   }
   puts "Clock tree: $name on [lrange $now 0 1], from [net_clock_source $net]"
 }
+
+# Drive the trunk, every clock net whose loads are only the tree's own
+# buffers and gates, with a large buffer, whose delay moves less with the
+# coupled load of the wires that cross the trunk
+set trunk_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set trunk 1
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+      break
+    }
+  }
+  if {$trunk && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    replace_cell [get_cells [$driver getName]] $clock_trunk_buffer
+    incr trunk_buffers
+  }
+}
+puts "Clock tree: $trunk_buffers trunk buffers take $clock_trunk_buffer"

@@ -37,8 +37,9 @@ if {[info exists ::flow_routed] && $::flow_routed} {
   return
 }
 
-# Take out no buffer, so that the bus plan's repeaters stay
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
+# Repair setup up to the target, taking out no buffer, so that the bus
+# plan's repeaters stay
+repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_buffer_removal
 
 # Sharpen the bus nets that the repair left slow, on the global routes
 # where there are any
@@ -56,7 +57,9 @@ if {[grt::have_routes]} {
 unset_dont_use [get_lib_cells $hold_cells]
 
 # Repair hold once the trees give real clock arrivals. Keep 10 ps in hand
-# while the wires are estimates; the routed repair keeps 5.
+# while the wires are estimates, and leave the paths the setup target, so
+# that a delay cell on a net shared with a long path goes behind the branch
+# that needs it.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 10 -setup_margin $setup_target
 }

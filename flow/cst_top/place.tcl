@@ -22,7 +22,23 @@ source $flow_dir/cst_top/buses.tcl
 source $::env(FLOW_HOOKS)/bus_repair.tcl
 
 # Lay the spare groups, stitch the chains, then buffer the ports, repair
-# what is left and legalize
+# what is left and legalize. The groups also cover the band's free rows,
+# between the partition copies, where the repair puts buffers of the ports.
+set core [[ord::get_db_block] getCoreArea]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_low [$core yMin]
+set band_high [$core yMax]
+foreach inst [find_macros $partition] {
+  set box [$inst getBBox]
+  if {[$box yMax] < $centre_y} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set spare_row_box [list [expr {[$core xMin] / double($dbu)}] [expr {$band_low / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$band_high / double($dbu)}]]
 source $flow_dir/common/spare_cells.tcl
 source $flow_dir/common/scan_stitch.tcl
 estimate_parasitics -placement

@@ -65,9 +65,22 @@ set bus_edge_target 150.0
 # the top's estimates take in place of the kit's averages
 set bus_layer_rc {M2 {0.0382 0.217} M4 {0.0274 0.227} M6 {0.0182 0.249}}
 
-# Spare cells: every cell within this distance of a group, and this share of cells at least
-set spare_distance 25.0
+# Spare cells: every routed cell within the reach of a full group, and this
+# share of cells at least. The groups cover the band's free rows as well as
+# the placed cells, since later stages put buffers where no cell stood, and
+# are sited 3 um inside the reach for their own legalizing.
+set spare_reach 25.0
+set spare_distance 22.0
+set spare_row_step 4.0
 set spare_fraction 0.012
+
+# Setup slack that the repairs aim at. Release 1.3 closed at +136.4 ps at
+# sign-off, whose timer reads about 5 ps more than the flow's, and later
+# releases hold it within 10 ps.
+set setup_target 130.0
+
+# Clock trunk: the buffer that drives each net between the root and the leaf buffers
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 
 # Fill, in every threshold voltage
 set fill_masters {}
