@@ -16,19 +16,25 @@ CHECKS_BUILD := build/checks
 CHECKS_THREADS := 2
 CHECKS_PNR = $(PNR) -exit -no_splash -threads $(CHECKS_THREADS)
 CHECKS_CELL_MODELS := $(CHECKS_BUILD)/asap7_cells.v
+CHECKS_OPEN := $(CHECKS_BUILD)/open
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 
 .PHONY: own-checks own-checks-negative
 .PHONY: scan-shift scan-shift-cst_bank_group scan-shift-cst_top scan-shift-placed scan-shift-negative
 .PHONY: four-state four-state-negative targets targets-negative latency-run
 .PHONY: flat-timing flat-timing-trial flat-trial-netlist flat-timing-negative clock-slew-limit
-.PHONY: flat-parasitics-negative flat-budget-negative
+.PHONY: flat-parasitics-negative flat-budget-negative coupling flat-coupling coupling-negative
+.PHONY: spare-reach spare-reach-negative
 
-own-checks: scan-shift four-state targets flat-timing clock-slew-limit
-	@echo "own checks: every one passed"
+own-checks: scan-shift four-state targets flat-timing clock-slew-limit coupling flat-coupling spare-reach
+	@if cat $(CHECKS_OPEN)/*.txt 2>/dev/null | grep -q .; then \
+	  echo "own checks: every one passed but for these items, open in signoff/pending:"; cat $(CHECKS_OPEN)/*.txt; \
+	else \
+	  echo "own checks: every one passed"; \
+	fi
 
 own-checks-negative: scan-shift-negative four-state-negative targets-negative flat-timing-negative \
-  flat-parasitics-negative flat-budget-negative
+  flat-parasitics-negative flat-budget-negative coupling-negative spare-reach-negative
 	@echo "own checks: every one failed on its bad input, as it must"
 
 # Scan shift through every chain of a netlist: $(1) level, $(2) folder,
@@ -259,3 +265,111 @@ clock-slew-limit:
 	  echo "FAIL clock slew: the constraints limit the slew on clock paths, which no own check measures"; exit 1; \
 	fi
 	@echo "clock slew: the constraints set no slew limit on clock paths, so there is nothing to measure"
+
+# Coupling estimate: late paths take every coupling capacitor at the Miller
+# factor and early paths none, clock branches as well as data. A miss of the
+# top, or of the paths inside a copy in the flat run, stays open where
+# signoff/pending lists it under its key; a check that cannot run fails.
+COUPLING_MILLER := 2
+COUPLING_SESSIONS := func_SS func_FF shift_SS shift_FF
+COUPLING_DB ?= build/cst_top/6_final.odb
+COUPLING_PARTITION_LIB = build/cst_bank_group/cst_bank_group_$$(echo $$corner | tr A-Z a-z).lib
+
+# Hold a log's verdict lines: $(1) log, $(2) what they judge, $(3) pattern
+# of the lines, $(4) lines expected, $(5) pending key that may hold a miss
+# open, $(6) file of the open items
+define coupling_verdict
+lines=$$(grep -cE '^(PASS|FAIL) $(3)' $(1)); \
+if test "$$lines" -ne $(4); then \
+  echo "FAIL $(2): $$lines verdict lines in $(1), $(4) expected"; tail -5 $(1); exit 1; \
+fi; \
+if grep -qE '^FAIL $(3)' $(1); then \
+  if grep -q '^$(5) ' signoff/pending; then \
+    echo "OPEN $(2): misses the estimate, listed in signoff/pending under $(5)"; \
+    echo "$(5): $(2)" >> $(6); \
+  else \
+    echo "FAIL $(2): misses the estimate"; exit 1; \
+  fi; \
+fi
+endef
+
+# Top's own sessions, the copies timed by their views: $(1) mode, $(2)
+# corner, $(3) folder, $(4) SPEF
+define coupling_run
+mkdir -p $(3); \
+echo "coupling $(1) $(2): log in $(3).log"; \
+COUPLING_MODE=$(1) COUPLING_CORNER=$(2) COUPLING_REPORT_DIR=$(3) PLATFORM_DIR=$(KIT) COUPLING_DB=$(COUPLING_DB) \
+  COUPLING_SPEF=$(4) COUPLING_PARTITION_LIB=$(COUPLING_PARTITION_LIB) COUPLING_MILLER=$(COUPLING_MILLER) \
+  COUPLING_FAMILIES=flow/cst_top/bus_families.tcl $(CHECKS_PNR) checks/coupling.tcl > $(3).log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL) coupling|^coupling .* net: ' $(3).log || { echo "FAIL coupling $(1) $(2): no result, log in $(3).log"; tail -5 $(3).log; }; \
+test $$status -eq 0
+endef
+
+coupling:
+	@mkdir -p $(CHECKS_OPEN); rm -f $(CHECKS_OPEN)/coupling.txt
+	@failed=0; \
+	for session in $(COUPLING_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  ( $(call coupling_run,$$mode,$$corner,$(CHECKS_BUILD)/coupling/$$session,$(FLAT_TOP_SPEF)) \
+	    && $(call coupling_verdict,$(CHECKS_BUILD)/coupling/$$session.log,coupling estimate of the top $$session,coupling (setup|hold) ,2,coupling_top,$(CHECKS_OPEN)/coupling.txt) ) \
+	    || failed=1; \
+	done; \
+	exit $$failed
+
+# Flat run of both levels, each copy's SPEF read the same way under its
+# instance: $(1) mode, $(2) corner, $(3) folder
+define flat_coupling_run
+mkdir -p $(3); \
+echo "flat coupling $(1) $(2): log in $(3).log"; \
+FLAT_MILLER=$(COUPLING_MILLER) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(3) PLATFORM_DIR=$(KIT) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION) \
+  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_PARTITION_CONFIG=$(FLAT_PARTITION_CONFIG) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) \
+  $(CHECKS_PNR) checks/flat_timing.tcl > $(3).log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL) flat (parasitics|coupling)' $(3).log || { echo "FAIL flat coupling $(1) $(2): no result, log in $(3).log"; tail -5 $(3).log; }; \
+test $$status -eq 0 && grep -q '^PASS flat parasitics' $(3).log
+endef
+
+flat-coupling:
+	@mkdir -p $(CHECKS_OPEN); rm -f $(CHECKS_OPEN)/flat_coupling.txt
+	@failed=0; \
+	for session in $(COUPLING_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  log=$(CHECKS_BUILD)/flat_coupling/$$session.log; \
+	  ( $(call flat_coupling_run,$$mode,$$corner,$(CHECKS_BUILD)/flat_coupling/$$session) \
+	    && $(call coupling_verdict,$$log,flat coupling estimate $$session top and boundary,flat coupling (setup|hold) .* top and boundary:,2,coupling_flat_top,$(CHECKS_OPEN)/flat_coupling.txt) \
+	    && $(call coupling_verdict,$$log,flat coupling estimate $$session inside copies,flat coupling (setup|hold) .* inside copies:,2,coupling_flat_partition,$(CHECKS_OPEN)/flat_coupling.txt) ) \
+	    || failed=1; \
+	done; \
+	exit $$failed
+
+# The estimate must fail on a top SPEF without coupling capacitors
+COUPLING_BARE := $(CHECKS_BUILD)/coupling_negative
+
+coupling-negative:
+	@echo "coupling estimate on a SPEF cut by tests/cases/spef_coupling_removed.tcl, which must fail"
+	@mkdir -p $(COUPLING_BARE)
+	@tclsh tests/cases/spef_coupling_removed.tcl $(FLAT_SIGNOFF_cst_top)/parasitics/FF.spef $(COUPLING_BARE)/FF.spef
+	@corner=FF; if ( $(call coupling_run,func,FF,$(COUPLING_BARE)/func_FF,$(COUPLING_BARE)/FF.spef) ); then \
+	  echo "the coupling estimate passed a SPEF without coupling capacitors"; exit 1; \
+	fi
+	@grep -q '^FAIL coupling func FF: .* holds no coupling capacitance' $(COUPLING_BARE)/func_FF.log \
+	  || { echo "the coupling estimate failed, but not on the missing coupling"; exit 1; }
+	@echo "the coupling estimate failed on the SPEF without coupling capacitors, as it must"
+
+# Spare reach of the routed top, from the census of its final layout
+spare-reach: build/census/cst_top_6_final.rpt
+	@mkdir -p $(CHECKS_OPEN); rm -f $(CHECKS_OPEN)/spare_reach.txt
+	@tclsh checks/spare_reach.tcl $< > $(CHECKS_BUILD)/spare_reach.log; status=$$?; \
+	cat $(CHECKS_BUILD)/spare_reach.log; \
+	test $$status -eq 0 || exit 1; \
+	$(call coupling_verdict,$(CHECKS_BUILD)/spare_reach.log,spare reach of the routed top,spare reach:,1,spare_reach_top,$(CHECKS_OPEN)/spare_reach.txt)
+
+# The check must fail on a census excerpt with cells beyond the reach
+spare-reach-negative:
+	@echo "spare reach on tests/cases/spare_reach_far.rpt, which must fail"
+	@mkdir -p $(CHECKS_BUILD)
+	@tclsh checks/spare_reach.tcl tests/cases/spare_reach_far.rpt > $(CHECKS_BUILD)/spare_reach_negative.log; cat $(CHECKS_BUILD)/spare_reach_negative.log
+	@grep -q '^FAIL spare reach: 96 of 31024 cells beyond 25.0 um' $(CHECKS_BUILD)/spare_reach_negative.log \
+	  || { echo "spare reach passed cells beyond the reach"; exit 1; }
+	@echo "spare reach failed on the cells beyond the reach, as it must"
+

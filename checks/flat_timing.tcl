@@ -11,8 +11,13 @@ set partition_spef $::env(FLAT_PARTITION_SPEF)
 set partition_config $::env(FLAT_PARTITION_CONFIG)
 set partition_sdc $::env(FLAT_PARTITION_SDC)
 set trial [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL) eq "1"}]
+set miller ""
+if {[info exists ::env(FLAT_MILLER)]} {
+  set miller $::env(FLAT_MILLER)
+}
 set session "$mode $corner"
 set prefix [expr {$trial ? "TRIAL " : ""}]
+set check [expr {$miller eq "" ? "flat" : "flat coupling"}]
 file mkdir $report_dir
 
 # Stop plainly on any missing view; a trial may leave the top unextracted
@@ -119,6 +124,31 @@ if {[llength $partitions] != 4} {
   exit 1
 }
 
+# The estimate scales the coupling capacitors, so each file must hold some
+if {$miller ne ""} {
+  if {$trial || ![string is double -strict $miller] || $miller < 1} {
+    puts "FAIL flat coupling $session: Miller factor '$miller' on a trial or below 1"
+    exit 1
+  }
+  foreach file [list $top_spef $partition_spef] {
+    if {[catch {exec awk {
+      /^\*CAP/ { inside = 1; next }
+      /^\*(RES|END|CONN|INDUC)/ { inside = 0 }
+      inside && NF == 4 { coupling++ }
+      END { printf "%d\n", coupling }
+    } $file} count] || ![string is integer -strict $count]} {
+      puts "FAIL flat coupling $session: $file cannot be read: $count"
+      exit 1
+    }
+    if {$count == 0} {
+      puts "FAIL flat coupling $session: $file holds no coupling capacitance"
+      exit 1
+    }
+    puts "flat coupling $session: $count coupling capacitors in $file"
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+}
+
 # Read the extracted wires, each partition copy's under its instance. A net
 # that crosses a partition pin is in both files, and the timer adds the two
 # parts at the pin.
@@ -166,6 +196,20 @@ if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
 set typical_only [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
 set_timing_derate -cell_delay -early 0.90 $typical_only
 set_timing_derate -cell_delay -late 1.10 $typical_only
+
+# The coupling estimate: every file again, its coupling counted at the
+# Miller factor for late paths and dropped for early ones, clocks included.
+# The constraints' reference pins stay those of the nominal wires.
+if {$miller ne ""} {
+  foreach side [list [list -max $miller] [list -min 0]] {
+    lassign $side option factor
+    read_spef $option -coupling_reduction_factor $factor $top_spef
+    foreach instance $partitions {
+      read_spef -path $instance $option -coupling_reduction_factor $factor $partition_spef
+    }
+  }
+  puts "flat coupling $session: coupling at $miller times on late paths and dropped on early ones, in every file"
+}
 
 set failed 0
 
@@ -298,6 +342,67 @@ proc worst {side values} {
     return ""
   }
   return [tcl::mathfunc::$side {*}$finite]
+}
+
+# Judge the estimate by slack alone, since the nominal run holds the budgets.
+# Paths that start and end inside one copy are the partition's and are
+# judged apart from the top's own and those that cross a copy's boundary.
+# The exit status covers the inputs; make judges the verdict lines.
+if {$miller ne ""} {
+  proc path_class {start finish} {
+    set from [lindex [split $start /] 0]
+    set to [lindex [split $finish /] 0]
+    if {$from eq $to && $from in $::partitions} {
+      return copies
+    }
+    return top
+  }
+  set reach 20.0
+  set names {top "top and boundary" copies "inside copies"}
+  foreach {kind side} {setup max hold min} {
+    set found [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max $reach]
+    foreach class {top copies} {
+      set worst($class) ""
+      set misses($class) 0
+      set negative($class) 0.0
+      set first($class) ""
+    }
+    set channel [open $report_dir/$kind.ends w]
+    foreach end $found {
+      set start [get_full_name [get_property $end startpoint]]
+      set finish [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![string is double -strict $slack]} {
+        puts "FAIL flat coupling $session: no $kind slack at $finish"
+        exit 1
+      }
+      set class [path_class $start $finish]
+      puts $channel [format "%-7s %9.1f  %s  %s" $class $slack $start $finish]
+      if {$worst($class) eq "" || $slack < $worst($class)} {
+        set worst($class) $slack
+        set first($class) [list $start $finish]
+      }
+      if {$slack < 0} {
+        incr misses($class)
+        set negative($class) [expr {$negative($class) + $slack}]
+      }
+    }
+    close $channel
+    foreach class {top copies} {
+      set label "$kind $session [dict get $names $class]"
+      if {$worst($class) eq ""} {
+        puts [format "PASS flat coupling %s: worst slack above %.1f ps, Miller factor %s" $label $reach $miller]
+        continue
+      }
+      lassign $first($class) start finish
+      report_checks -path_delay $side -from [terminal $start] -to [terminal $finish] -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $report_dir/${kind}_$class.rpt
+      set verdict [expr {$worst($class) < 0 ? "FAIL" : "PASS"}]
+      puts [format "%s flat coupling %s: worst slack %.1f ps, %d failing endpoints, total negative %.1f ps, Miller factor %s, worst path in %s/%s_%s.rpt, ends within %.1f ps in %s/%s.ends" \
+        $verdict $label $worst($class) $misses($class) $negative($class) $miller $report_dir $kind $class $reach $report_dir $kind]
+    }
+  }
+  exit $failed
 }
 
 # Mean clock arrival at each copy's registers, midway between early and
