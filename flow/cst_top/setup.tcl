@@ -74,6 +74,12 @@ set spare_distance 22.0
 set spare_row_step 4.0
 set spare_fraction 0.012
 
+# Hold slack that the routed repair keeps in hand. The top's input ports close
+# hold on the routed wires alone, and the sign-off timer read 4.8 ps less than
+# the repair on the worst of them at SS in layout run 83, so 17 ps leaves
+# about 12 ps at sign-off.
+set routed_hold_margin 17.0
+
 # Setup slack that the repairs aim at. Release 1.3 closed at +136.4 ps at
 # sign-off, whose timer reads about 5 ps more than the flow's, and later
 # releases hold it within 10 ps.
