@@ -1,7 +1,6 @@
 # Repair of the routed top
 
-# Repair what the extracted wires show and route the changed nets again.
-# Keep 12 ps of hold in hand: the top's input ports close hold on the
-# routed wires alone, and the sign-off timer reads a few ps less.
-repair_routed_timing -setup_margin $::setup_target -hold_margin 12 \
+# Repair what the extracted wires show and route the changed nets again,
+# with the top's setup target and hold margin
+repair_routed_timing -setup_margin $::setup_target -hold_margin $::routed_hold_margin \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
