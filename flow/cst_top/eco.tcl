@@ -37,9 +37,42 @@ if {[info exists ::flow_routed] && $::flow_routed} {
   return
 }
 
-# Repair setup up to the target, taking out no buffer, so that the bus
-# plan's repeaters stay
-repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_buffer_removal
+# Repair setup, taking out no buffer, so that the bus plan's repeaters
+# stay. The routed repair aims at the setup target.
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
+
+# The partition's output budgets leave the top 300 ps after some pins, which
+# a pair of the repair's smallest inverters spends alone where it splits
+# the loads of a partition output. Size such inverters and buffers up.
+set sized 0
+foreach copy [find_macros $partition] {
+  set todo {}
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend todo [$iterm getNet]
+    }
+  }
+  while {[llength $todo] > 0} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![regexp {^(rebuffer|split)} [$inst getName]]} {
+        continue
+      }
+      if {[regexp {^(INV|BUF)x[12]_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> kind suffix]} {
+        replace_cell [get_cells [$inst getName]] ${kind}x4_$suffix
+        incr sized
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "Repair: $sized small inverters and buffers behind partition outputs sized to x4"
 
 # Sharpen the bus nets that the repair left slow, on the global routes
 # where there are any

@@ -80,9 +80,9 @@ set spare_fraction 0.012
 # about 12 ps at sign-off.
 set routed_hold_margin 17.0
 
-# Setup slack that the repairs aim at. Release 1.3 closed at +136.4 ps at
-# sign-off, whose timer reads about 5 ps more than the flow's, and later
-# releases hold it within 10 ps.
+# Setup slack that the routed repair aims at, and that hold repair leaves
+# the paths. Release 1.3 closed at +136.4 ps at sign-off, whose timer reads
+# about 5 ps more than the flow's, and later releases hold it within 10 ps.
 set setup_target 130.0
 
 # Clock trunk: the buffer that drives each net between the root and the leaf buffers
