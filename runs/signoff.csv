@@ -23,16 +23,16 @@ cst_top,bench_return_latency_max,21
 cst_top,bench_steady_end_ns,9427
 cst_top,bench_steady_start_ns,539
 cst_top,bench_wave_ops_per_kcycle,500
-cst_top,cell_area_um2,5657.58
+cst_top,cell_area_um2,5677.79
 cst_top,core_area_um2,82989.8
 cst_top,die_area_um2,83559
 cst_top,excepted_endpoints,200
 cst_top,exceptions,10
-cst_top,hold_slack_ns,0.011328
+cst_top,hold_slack_ns,0.015569
 cst_top,max_delays_ns,1.111
 cst_top,period_ns,1.111
-cst_top,power_mw,166.044
-cst_top,setup_slack_ns,0.136401
+cst_top,power_mw,166.115
+cst_top,setup_slack_ns,0.138759
 cst_top,synth_cells,21450
-cst_top,timed_endpoints,38980
-cst_top,wire_length_um,593588
+cst_top,timed_endpoints,39020
+cst_top,wire_length_um,588616
