@@ -13,8 +13,10 @@ against the requirements, the plan, the 1.1 project, the sign-off command's guid
 layouts and the kit's libraries, which gave ECO-1 to ECO-5. The top's next base of release 1.3,
 which takes 1.2.1 into the sources and plans the band's buses, was reviewed once before the work,
 against the requirements, the plan, the 1.2.1 project with its census of the band's tracks, and
-the sign-off command's guidance on locks, records and closing, which gave BP-1 to BP-5. Every
-fix below is part of "Specification of tipperary-cst" and "Interface of tipperary-cst".
+the sign-off command's guidance on locks, records and closing, which gave BP-1 to BP-5. The
+coupling estimate and the spare reach of release 1.3.1 were reviewed once before the work,
+against the requirements, the plan, the 1.3 project, the locked limits, the sign-off command's
+timing guidance and the timer's parasitic reader, which gave CX-1 to CX-5. Every fix below is part of "Specification of tipperary-cst" and "Interface of tipperary-cst".
 
 Testbench runs are named by their plusarg. The message model (``model/cst_protocol.m``) and the
 pipeline model (``model/cst_bank_group.m``) are the Murphi models that ``make model`` runs. Layout
@@ -282,10 +284,13 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
        the plan would predict almost no repeaters with the far loads near the limit. A count
        without hold buffers, or a count or power alone, can fall while the design gets worse.
      - high
-     - The distance is the least-delay length of BUFx6f on each layer, held under 213 ps and set
-       at 100 ps. Repair buffers, planned repeaters and hold buffers are counted together, and the
-       top's power, each family's worst slew and slack, setup within 10 ps of 1.2.1 and hold of
-       +9 ps are held too.
+     - The distance is the least-delay length of BUFx6f on each layer under a slew target of
+       213 ps, and the placed stages sharpen any bus edge slower than 150 ps. Repair buffers,
+       planned repeaters and hold buffers are counted together, and fell by 16%. Release 1.3 held
+       setup within 10 ps of 1.2.1 and hold at +9 ps or more, but missed three of the figures
+       that the fix meant to hold: the top's power (15.8 against 14.7 mW), the families' worst
+       slews (144 to 182 against 113 to 116 ps) and the request data's slack (197.1 against
+       227.3 ps). They stand in ``signoff/pending``.
      - Plan, section Buses of the band; ``make census`` (bus census) on both layouts; the sign-off
        run of release 1.3
    * - BP-4
@@ -307,3 +312,54 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
      - The top's record is renewed with ``--record`` on the candidate layout and committed before
        the release run.
      - ``runs/signoff.csv`` of ``cst_top``, the release run of 1.3
+   * - CX-1
+     - One Miller factor for each session, 2 at SS and 0 at FF, applies to the clock nets too.
+       The capture branch then slows as much as the launch branch at SS and gives setup back,
+       and speeds up at FF and gives hold back.
+     - high
+     - Each SPEF is read twice in every session, as late parasitics with the coupling at twice
+       its value and as early parasitics without it, so that late paths and late clock branches
+       take the first and early ones the second. Clock reconvergence pessimism removal stays on.
+       The result is called an estimate at a Miller factor of 2, not a bound.
+     - ``make coupling`` and ``make flat-coupling``; the clock nets in each session's
+       ``nets.rpt``; plan, section Coupling
+   * - CX-2
+     - The check fails on any negative slack and gates ``make signoff``, while the paths inside
+       the frozen partition may miss the estimate and could only be listed, so no release run
+       could pass.
+     - high
+     - The top's own sessions and the top's and boundary paths of the flat run gate the check.
+       Paths that start and end inside one copy are judged apart, listed in ``signoff/pending``
+       under ``coupling_flat_partition`` and reported by ``make own-checks`` as open.
+     - ``make flat-coupling`` (verdict lines inside copies); ``make own-checks``
+   * - CX-3
+     - Siting the spares after the last stage that adds cells leaves the spare flops off the
+       clock tree and the chains, and 1.2's routed top measured 26.6 um, so 25 um routed is no
+       earlier requirement.
+     - high
+     - The spares stay sited at placement. A 7 um margin from 1.3's drift (layout run 72) and
+       siting on legal positions (run 78) left cells up to 29.5 and 29.8 um from a group, because
+       the later stages put port buffers and repeaters in the band's free rows. The groups now
+       cover those rows too and are sited 3 um inside the reach. 25 um on the routed top is a
+       target of its own.
+     - ``make spare-reach`` on every release; layout runs 72, 78, 80, 81 and 83
+   * - CX-4
+     - The top's sessions time the copies by their views at nominal coupling, and the coupling
+       between a top wire over a copy and the copy's wire beneath is in neither SPEF.
+     - high
+     - Boundary paths are judged by the flat run. The coupling census reads the routed top for
+       its wires over the copies: only ``scan_en`` and ``scan_in[1]`` cross, on M7, which is
+       held constant in both modes and timed in shift mode only, with the margin that the plan
+       gives against a worst case of the copy's M6 beneath.
+     - ``make census`` (coupling census); ``make flat-coupling``; plan, section Coupling
+   * - CX-5
+     - The budgets left are small: 553 buffers under the cap of 8,210, 0.3 mW of the top's own
+       power, M6 at 70% and M4 at 72% at the band's busiest cuts. A cure at family scale took
+       2,826 buffers in layout run 48.
+     - medium
+     - Each fix states its share of the buffers, power and tracks before it is chosen, and
+       spacing stays on named nets. The need for a clock rule is decided from the estimate's
+       clock nets: the trunk decides, and its coupling comes from wires that cross it, which a
+       spacing rule does not reach.
+     - Plan, section Coupling; layout runs 73, 79, 82 and 83
+

@@ -626,24 +626,50 @@ follows from the weakest spare and from the slack of the paths that a fix enters
   partition's functional endpoints and 99.7% of the top's have 100 ps of setup slack or more at
   SS, so a fix of one or two stages fits almost anywhere.
 
-Groups are sited by farthest point over the placed cells: the first at the cell nearest the core's
-centre, then each at the cell farthest from every group so far, until every cell is within the
-distance and the spares make at least 1.2% of the cells. The count is thus derived from the
-level's shape:
+Groups are sited by farthest point: the first at the cell nearest the core's centre, then each at
+the cell farthest from every group so far, until every cell is within the siting distance and the
+spares make at least 1.2% of the cells. From release 1.3.1 on, the top's groups also cover its
+band's free rows, point by point every 4 um, and not only the cells that stand at siting. The
+count is thus derived from the level's shape:
 
-==================  ======  ======  =========  ==========  =====================================
-Level               Groups  Spares  Tie cells  Share       Farthest cell from a full group
-==================  ======  ======  =========  ==========  =====================================
-``cst_bank_group``  21      315     21         1.1%        24.6 um
-``cst_top``         41      615     41         1.9%        26.6 um
-==================  ======  ======  =========  ==========  =====================================
+==================  ======  ======  =========  ==========  =====================  =============
+Level               Groups  Spares  Tie cells  Share       Siting distance        Farthest cell
+==================  ======  ======  =========  ==========  =====================  =============
+``cst_bank_group``  21      315     21         1.1%        25 um, placed cells    24.6 um
+``cst_top``         49      735     49         2.3%        22 um, cells and band  22.8 um
+==================  ======  ======  =========  ==========  =====================  =============
 
-The share is of the routed level's cells, taps left out. The partition needs only the 1.2% share,
-while the top needs 41 groups for the distance alone, because its cells lie in a long band, two
-strips, the middle channel and the pin-field fences. Legalization moves a group's cells a few
-microns from its site, so a few top cells end up to 1.6 um beyond 25 um. Groups that fall in a
-pin-field fence join its group of cells. ``make census`` lists the spares by level, kind and
-region, gives each group's place, and counts the spares that a fix has taken.
+The share is of the routed level's cells, taps left out, and the farthest cell is measured on the
+routed layout from the centre of a group that still holds a spare of every kind. The partition
+needs only the 1.2% share. The top needs more groups for the distance alone, because its cells
+lie in a long band, two strips, the middle channel and the pin-field fences. Groups that fall in
+a pin-field fence join its group of cells. ``make census`` lists the spares by level, kind and
+region, gives each group's place, and counts the spares that a fix has taken, and ``make
+spare-reach`` holds the routed top to 25 um.
+
+The spares stay sited at placement, because their flops must be on the clock tree and the scan
+chains, so the siting must allow for what the later stages add and move. In release 1.3 the top's
+groups were sited to 24.7 um, and its routed cells lay up to 31.5 um from a group (96 cells beyond
+25 um). The group centres had not moved after placement. The cells beyond were repeaters and port
+buffers that legalizing had moved from the pin fields and the lanes into the free rows at the
+band's ends, where no cell stood when the groups were sited, and a few registers and hold buffers
+beside them. A margin on the distance alone does not reach such cells:
+
+=====  =============================================  ======  ==============  ===============
+Run    Siting                                         Groups  Farthest cell   Cells beyond 25
+=====  =============================================  ======  ==============  ===============
+71     24.7 um over the cells (release 1.3)           39      31.5 um         96
+72     18 um over the cells, the 6.8 um drift of 1.3  65      29.5 um         11
+78     23 um over the cells, legalized first          39      29.8 um         83
+80     23 um over the cells                           44      30.6 um         31
+81     22 um over the cells and the band's rows       49      22.9 um         0
+=====  =============================================  ======  ==============  ===============
+
+Covering the band's rows bounds the distance of any cell that a later stage puts there. What is
+left is the legalizing of a group's own cells around its site, which moved cells 1.6 um beyond the
+siting distance in release 1.2, so the top sites its groups 3 um inside the 25 um reach. The
+partition keeps its siting of release 1.2, and its placement is unchanged by the new code, which
+only a level that sets a row step runs.
 
 Buses of the band
 ~~~~~~~~~~~~~~~~~
@@ -828,15 +854,151 @@ M2, M4 and M6. Repair then mends what the plan leaves. Setup repair takes out no
 the repeaters stay, and after it each placed stage sizes up a repair buffer or adds a repeater on
 any bus wire whose edge is slower than 150 ps on its estimates. Hold repair may use the kit's delay
 cells (HB1xp67 to HB4xp67), which the rule against thin cells bars everywhere else, since one of
-them does the work of several buffers. The top's routed repair keeps 12 ps of hold in hand, where
-the partition's keeps 5, because the top's input ports close hold on the routed wires alone: with
-5 ps the candidate layout ended at +5.1 ps, and 12 ps took 36 more hold buffers.
+them does the work of several buffers. The top's routed repair keeps more hold in hand than the
+partition's 5 ps, because the top's input ports close hold on the routed wires alone: with 5 ps
+the 1.3 candidate ended at +5.1 ps, and 12 ps took 36 more hold buffers. With the trunk of release
+1.3.1, sign-off read 4.8 ps less than the repair on an input's path at SS (+7.3 ps in layout run
+83), so the repair keeps 17 ps. From release 1.3.1 on, the routed repair also aims at 130 ps of
+setup rather than at none, and hold repair leaves the paths that much at every stage. Release 1.3
+closed at +136.4 ps by the way its repair fell out, and the spare groups of 1.3.1 alone took the
+same flow to +53.6 ps (run 81), on a receive FIFO's read pointer whose paths cross the band. The
+placed stages' setup repair still aims only at meeting setup: aiming it at 130 ps as well (runs 83
+to 87) took 322 to 965 more setup buffers, and with 17 ps of hold the count passed its cap. Where
+setup repair splits the loads of a partition output, the flow sizes the small inverters and buffers
+that it put behind the pin up to x4, since a pair of INVx1 alone spent more than the top's 300 ps
+share of a copy's output budget in run 85.
 
 In release 1.2 the routed repair's crosstalk cure, a step of the router's own that no limit of the
 requirements or of the sign-off command asks for, sharpened every edge slower than 113 ps on the
 nets into and over the partitions, and added 2,613 buffers after routing. The plan's repeaters and
 edge target take its place on the buses, so the top turns it off (``tools/hooks/bus_repair.tcl``).
 The partition keeps every setting of release 1.2.
+
+Coupling
+~~~~~~~~
+
+The sign-off command times the extracted wires with each coupling capacitor grounded at its
+value, and it has no crosstalk analysis. From release 1.3.1 on, an estimate of the project's own
+gives what switching neighbours can do to the top's delays. It covers delay only.
+
+The estimate
+^^^^^^^^^^^^
+
+Every session reads each SPEF of the sign-off run twice: once as the late parasitics, with every
+coupling capacitor at twice its value (``read_spef -max -coupling_reduction_factor 2``), and once
+as the early parasitics, with the coupling dropped (``read_spef -min -coupling_reduction_factor
+0``). The timer takes the late wires for late paths and the early ones for early paths, clock
+branches included, so a slowed capture clock gives no setup back and a quickened one no hold.
+Clock reconvergence pessimism removal stays on, as the timer has it. The constraints are read on
+the nominal wires first, so that their reference pins are those of sign-off.
+
+``make coupling`` (``checks/coupling.tcl``) times the routed top in func and shift, at SS and at
+FF, with the copies timed by their views. ``make flat-coupling`` times both levels flat, each
+copy's SPEF read the same way under its instance, and judges the paths that start and end inside
+one copy apart from the top's own and the boundary paths. Either fails on a negative slack of the
+paths that it gates, on a SPEF without coupling capacitors, or on a missing or unread report line.
+``make coupling`` also lists the 200 nets whose stage delay moves most, with their family, main
+layer and kind.
+
+A Miller factor of 2 is an estimate, not a bound. A neighbour whose edge is faster than the
+victim's pushes it further, and the top's buses are slow victims at 144 to 182 ps. The estimate
+also leaves out:
+
+- timing windows, so that every neighbour switches against a late victim and with an early one;
+- glitch noise on a quiet net, which is not measured at all;
+- couplings under the extraction's threshold, which the SPEF holds as ground;
+- the copies' own wires in the top's sessions, where the views carry them at nominal coupling;
+- the coupling between a top wire over a copy and the copy's wires beneath, which neither SPEF
+  holds (see below).
+
+Neighbours
+^^^^^^^^^^
+
+The coupling census (``make census``, ``flow/cst_top/coupling_census.tcl``) sorts the routed top's
+wires by bus family and main layer on the sign-off extraction at SS. On release 1.3's top:
+
+========================  =====  =====  ===========  ============
+Class                     Layer  Nets   Wire (mm)    Coupled
+========================  =====  =====  ===========  ============
+Request data in           M4     2,223  113.0        73.9%
+FIFO reads                M6     1,486  80.0         70.8%
+Crossbar request data     M4     1,298  63.5         64.5%
+Ownership stage           M4     461    14.8         63.9%
+Other logic               M4     3,357  72.4         65.5%
+Other logic               M6     1,086  54.3         57.9%
+Clock trunk               M6     74     4.4          29.2%
+Clock leaves              M3     272    7.6          37.5%
+========================  =====  =====  ===========  ============
+
+The request data in and the FIFO reads run as wide buses side by side over the band's length, so
+most of their capacitance is to each other: of the 14,478 pairs of nets coupled by 0.5 fF or
+more, 3,372 are two request wires and 2,930 two FIFO reads. The clock nets couple much less, the
+trunk least, because the tree builder already gives the upper half of its levels (147 of the 584
+clock nets of 1.3) a rule of double spacing.
+
+Wires over the copies
+^^^^^^^^^^^^^^^^^^^^^
+
+The copies' abstract obstructs M1 to M6 over its whole outline, and the top's nets are held to
+M2 to M7, so a top wire can cross a copy on M7 only. On release 1.3's routed top two do, from the
+south pins to the band: ``scan_en`` over ``u_bank_group2`` (107 um) and ``scan_in[1]`` over
+``u_bank_group3`` (116 um). Beneath them lie the copy's M6 wires, which neither SPEF pairs with
+them. ``scan_en`` is held constant by case analysis in both modes and is not timed. ``scan_in[1]``
+is timed in shift mode only: under the flat estimate its path to ``u_bank_group1`` has 64.4 ps of
+hold at FF and 9.0 ns of setup at SS. As a worst case, let the copy's M6 take the whole early
+capacitance of the net (13.8 fF): its driver's stage then loses at most its whole delay, 16.0 ps,
+and 48 ps of hold remain. No other top wire lies inside a copy's outline beyond its pins.
+
+The clock trees
+^^^^^^^^^^^^^^^
+
+On release 1.3's top the estimate fails hold in every session, by 88.8 ps at SS and 57.6 ps at FF
+(1,911 and 2,373 endpoints), and setup at SS by 3.0 ps on one endpoint. Of the 2,012 failing hold
+endpoints within reach of the worst at FF, 1,986 are the ingress registers behind the request pins
+and 12 the register slave's behind the AHB-Lite pins. An input's delay counts from a reference
+register's clock pin, and the timer removes no reconvergence pessimism between that pin's clock
+path and the capture clock. The whole tree, trunk included, is then early on one side and late on
+the other. On the worst path at SS the two clock paths end 108 ps apart (306.8 ps early at the
+reference pin, 414.6 ps late at the ingress register), where the data path takes 32 ps.
+
+The clock nets decide whether the trees need a further rule. With the trunk's coupling set to
+nothing in the same sessions (the 141 clock nets that drive only the tree's buffers and gates),
+hold rises to -29.1 ps at SS and -24.5 ps at FF. With the leaves' coupling set to nothing it stays
+at -86.6 and -56.7 ps. The trunk's coupling is to wires that cross it: ``clknet_1_0__f_core_clk``
+runs 145 um on M6 along the band with 10.9 fF coupled to 152 nets, the largest 1.0 fF. A rule of
+wider spacing reaches only its neighbours on the same layer.
+
+Fixes
+^^^^^
+
+Each fix below names its share of the budgets that stay (553 buffers under the cap of 8,210,
+0.3 mW of the top's own power, and the free tracks at the band's six cuts, M6 70% used at
+132.3 um and M4 72% at 83.5 um) before its run. On release 1.3 the trunk crosses the six cuts on
+0 to 23 M6 wires and 0 to 6 M4 wires.
+
+======================================  ==================================  ====================
+Fix, layout run                         Share                               Hold under the
+                                                                            estimate, SS / FF
+======================================  ==================================  ====================
+Release 1.3, run 71                     (none)                              -88.8 / -57.6 ps
+Trunk at three times the spacing, 73    up to 46 M6 tracks at 83.5 um       -89.7 / -55.5 ps
+Trunk stages of 50 um at most, 79       19 clock buffers, 14 levels for 10  -108.1 / -67.5 ps
+Trunk driven by BUFx16f, 82             no buffer, no track, power of 65    -64.9 / -37.3 ps
+                                        to 81 larger buffers
+======================================  ==================================  ====================
+
+Wider spacing moved the trunk's coupling by 0.2 fF. Shorter stages added levels, and with them
+delay that the 5% derate and the coupling both spread. A larger trunk buffer's delay moves less
+with the load that the coupling adds, so run 82 gained 24 ps at SS and 20 ps at FF, and 1.3.1 keeps
+it. The rest is out of reach within the budgets. Hold repair under the estimate would need at
+least one delay cell on each of some 2,000 ingress and register-slave endpoints, four times the
+buffers left. Spacing the request data, 2,223 nets that fill 72% of M4 at 83.5 um, would need the
+tracks of a second band. The estimate therefore stays open under ``coupling_top`` and
+``coupling_flat_top`` in ``signoff/pending``, with the figures of the release run.
+
+Inside the copies the flat estimate fails setup at SS by 45.9 ps (373 endpoints) and hold at FF by
+7.6 ps (312 endpoints) on release 1.3, on the partition of release 1.2. These stay open under
+``coupling_flat_partition`` for a later release of the partition.
 
 Budgets
 -------

@@ -814,6 +814,193 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 141.26 x 100.98 um, 56.7%; top 316.22 x 262.44 um, 77.5%
      - Buses of the band
+   * - 72
+     - top
+     - 6_final: spare groups sited at 18 um (1.3's drift taken off) and the clock trunk at three times the spacing
+     - 8.4
+     - 0
+     - 12.2
+     - 8.4
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 73
+     - top
+     - 6_final: 1.3 with the clock trunk at three times the spacing
+     - 132.8
+     - 0
+     - 12.2
+     - 132.8
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 74
+     - top
+     - 6_final: spare groups sited at 18 um
+     - 12.3
+     - 0
+     - 12.1
+     - 12.3
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 75
+     - top
+     - 6_final: as 74, hold repair keeping 130 ps of setup
+     - 40.0
+     - 0
+     - 12.2
+     - 40.0
+     - 0 (117%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 76
+     - top
+     - 3_place: spare groups sited after legalizing and the repair; stopped on a kept cell (ODB-0370)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 77
+     - top
+     - 4_cts: spare groups sited after legalizing, the repair after them; stopped at the tree on a kept cell (ODB-0362)
+     - 109.0 (3_place)
+     - 0
+     - -8.0 (3_place)
+     - 109.0
+     - -
+     - -
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 78
+     - top
+     - 6_final: legalized before the spare groups are sited at 23 um
+     - 75.3
+     - 0
+     - 12.2
+     - 75.3
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 79
+     - top
+     - 6_final: 1.3 with clock trunk stages of 50 um at most
+     - 99.3
+     - 0
+     - 12.2
+     - 99.3
+     - 0 (115%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 80
+     - top
+     - 6_final: spare groups sited at 23 um
+     - 131.8
+     - 0
+     - 12.1
+     - 131.8
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 81
+     - top
+     - 6_final: spare groups sited at 22 um over the cells and the band's free rows
+     - 53.6
+     - 0
+     - 12.2
+     - 53.6
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 82
+     - top
+     - 6_final: 1.3 with the clock trunk driven by BUFx16f
+     - 143.0
+     - 0
+     - 12.2
+     - 143.0
+     - 0 (115%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 83
+     - top
+     - 6_final: 81 with the trunk of 82 and every repair aiming at 130 ps of setup; SIGNOFF PASS, hold +7.3 ps at SS
+     - 184.3 (sign-off 205.3)
+     - 0
+     - 12.1 (sign-off 7.3)
+     - 184.3
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 84
+     - top
+     - 6_final: 83 without the trunk of 82
+     - 183.8
+     - 0
+     - 12.1
+     - 183.8
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 85
+     - top
+     - 6_final: 83 with the routed repair keeping 17 ps of hold; three output budget groups over
+     - 184.3 (sign-off 205.3)
+     - 0
+     - 17.1 (sign-off 14.6)
+     - 184.3
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 86
+     - top
+     - 6_final: 85 with the repair's small inverters behind partition outputs sized to x4; 8,475 buffers
+     - 190.5
+     - 0
+     - 17.1
+     - 190.5
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 87
+     - top
+     - 6_final: 86 with no setup target on the global routes; 8,256 buffers
+     - 179.5
+     - 0
+     - 17.1
+     - 179.5
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
+   * - 88
+     - top
+     - 6_final: 87 with no setup target before routing, the candidate of 1.3.1; SIGNOFF PASS
+     - 133.7 (sign-off 138.7)
+     - 0
+     - 17.1 (sign-off 15.6)
+     - 133.7
+     - 0 (114%)
+     - 0
+     - 316.22 x 262.44 um
+     - Coupling estimate and spare reach
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.
