@@ -16,9 +16,11 @@ Releases and rebuilds
 
 Release 1.3 is the top's next base. It takes the RECONV_CTRL register of release 1.2.1 into the
 RTL and lays the top again with the bus plan of "Specification of tipperary-cst", section Buses
-of the band. Its pins, outline and power grid are those of releases 1.1 to 1.2.1, and its
-partition is release 1.2's, with the same netlist, LEF, Liberty and SPEF. The repository holds no
-database, netlist or GDS. You rebuild each from a checkout:
+of the band. Release 1.3.1 lays the top once more, with more spare groups and a stronger clock
+trunk (sections Spare cells and Coupling there). The pins, outline and power grid of both are those
+of releases 1.1 to 1.2.1, and their partition is release 1.2's, with the same netlist, LEF, Liberty
+and SPEF. Only the top's views change in 1.3.1. The repository holds no database, netlist or GDS.
+You rebuild each from a checkout:
 
 =====================================  ===========================================================
 To get                                 Run
@@ -45,22 +47,24 @@ The port budgets below count from the mean clock arrival at the unit's registers
 must therefore bring the sub-cores' port registers and the register fabric's to the arrival that
 the macro's registers see. The timing views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the constraints name the register
-whose arrival is the mean. The figures below were read from the views of release 1.3's candidate
-layout (layout run 66), at zero input transition for the rising edge. The mean register arrival
-is the constraints' own mean (``mean_clock_arrival``) on that layout's extracted wires at SS.
-Take the figures of the release you integrate from its views.
+whose arrival is the mean. The figures below were read from the views of release 1.3.1's release
+run (layout run 89), at zero input transition for the rising edge. The mean register arrival is
+the constraints' own mean (``mean_clock_arrival``) on that layout's extracted wires at SS. Take
+the figures of the release you integrate from its views.
 
 =================================  ==========  ==========  ==========  =======================
 Clock pin                          SS (ps)     TT (ps)     FF (ps)     Mean register arrival
                                                                        at SS (ps)
 =================================  ==========  ==========  ==========  =======================
-``cst_top`` ``core_clk``           300 to 370  225 to 282  181 to 232  358.6
-``cst_top`` ``hclk``               61 to 65    46 to 50    37 to 40    103.8
+``cst_top`` ``core_clk``           291 to 361  221 to 272  179 to 224  335.4
+``cst_top`` ``hclk``               56 to 60    44 to 47    36 to 39    102.2
 ``cst_bank_group`` ``core_clk``    159 to 219  118 to 160  93 to 127   211.5
 =================================  ==========  ==========  ==========  =======================
 
-Release 1.1's views gave 328 to 397 ps on the top's ``core_clk`` at SS, 57 to 61 ps on ``hclk`` and
-179 to 232 ps on the partition's ``core_clk``, whose tree holds the spare flops from release 1.2 on.
+Release 1.3's views gave 300 to 370 ps on the top's ``core_clk`` at SS (mean 358.5 ps), before its
+trunk took BUFx16f, and 61 to 65 ps on ``hclk``. Release 1.1's gave 328 to 397 ps and 57 to 61 ps,
+and 179 to 232 ps on the partition's ``core_clk``, whose tree holds the spare flops from release
+1.2 on.
 
 ``core_rst_n`` and ``hresetn`` are active low and may assert at any time, because each is
 synchronized inside the unit. ``core_rst_n`` may also release at any time. Release ``hresetn`` just
@@ -230,24 +234,23 @@ reports are kept in ``build/checks/views/LEVEL``.
 ``make handoff-check-negative`` runs each check once on a bad copy of a partition view, made by a
 script in ``tests/cases``, and passes only where the check fails on the expected line.
 
-The following results come from the release run of 1.3, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of commit 99abf72, which built the views of both levels and checked them
-(``make handoff-check``), with the results of release 1.2.1's top for comparison. The negative
+The following results come from the release run of 1.3.1, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 38231f6, which built the views of both levels and checked them
+(``make handoff-check``), with the results of release 1.3's top for comparison. The negative
 cases come from a run of ``handoff-check-negative`` at commit 460619a.
 
 ==================  ===============================  ===============================  ===============================
-Check               ``cst_bank_group``               ``cst_top``, 1.2.1               ``cst_top``, 1.3
+Check               ``cst_bank_group``               ``cst_top``, 1.3                 ``cst_top``, 1.3.1
 ==================  ===============================  ===============================  ===============================
 LEF                 pass, 396 pins,                  pass, 1,686 pins,                pass, 1,686 pins,
                     142.128 x 102.060 um             317.088 x 263.520 um             317.088 x 263.520 um
-Liberty, SS         pass, largest difference 0.4 ps  pass, largest difference 1.4 ps  pass, largest difference 0.8 ps
-Liberty, TT         pass, largest difference 0.3 ps  pass, largest difference 1.2 ps  pass, largest difference 1.0 ps
-Liberty, FF         pass, largest difference 0.3 ps  pass, largest difference 1.1 ps  pass, largest difference 0.4 ps
-Netlist             pass, equivalent                 pass, equivalent to the          pass, equivalent
-                                                     patched RTL
+Liberty, SS         pass, largest difference 0.4 ps  pass, largest difference 0.8 ps  pass, largest difference 1.1 ps
+Liberty, TT         pass, largest difference 0.3 ps  pass, largest difference 1.0 ps  pass, largest difference 0.6 ps
+Liberty, FF         pass, largest difference 0.3 ps  pass, largest difference 0.4 ps  pass, largest difference 0.6 ps
+Netlist             pass, equivalent                 pass, equivalent                 pass, equivalent
 SPEF, each corner   pass                             pass                             pass
-SDC, func           pass, largest difference 1.9 ps  pass, largest difference 0.5 ps  pass, largest difference 0.2 ps
-SDC, shift          pass, largest difference 1.9 ps  pass, largest difference 0.5 ps  pass, largest difference 0.2 ps
+SDC, func           pass, largest difference 1.9 ps  pass, largest difference 0.2 ps  pass, largest difference 2.9 ps
+SDC, shift          pass, largest difference 1.9 ps  pass, largest difference 0.2 ps  pass, largest difference 2.9 ps
 ==================  ===============================  ===============================  ===============================
 
 .. list-table::
@@ -279,16 +282,16 @@ Sizes and checksums
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-table`` prints this table for the current views. It was printed from the build
-folder of the release run of 1.3 after the run. The partition's views equal those of releases 1.2
-and 1.2.1 but for the GDS, whose dates differ.
+folder of the release run of 1.3.1 after the run. The partition's views equal those of releases
+1.2 to 1.3 but for the GDS, whose dates differ.
 
 .. Generated by flow/common/views_table.py (make handoff-table) from the release run's build/handoff,
-   commit 99abf72cd701, working tree clean. Do not edit by hand.
+   commit 38231f63ba35, working tree clean. Do not edit by hand.
 
 ===========================================  ===========  ====================================================================
 File                                         Bytes        SHA-256
 ===========================================  ===========  ====================================================================
-``cst_bank_group/cst_bank_group.gds``         52,630,738  ``347c05d5502d0007a08bfce5415533bbe4bc45816a92d9ea876ffcf331731368``
+``cst_bank_group/cst_bank_group.gds``         52,630,738  ``91bb0717a970dff9d02813fe70d94faf50f01513edb1f6fa02356cee02adeff9``
 ``cst_bank_group/cst_bank_group.lef``             61,553  ``df9bc04711808d20c5150382798c1c28bac1c494cce65cf469254a9630ba39f3``
 ``cst_bank_group/cst_bank_group.v``            3,768,242  ``0ffe8475006126a9a90080db5940731d37996b881b848c3c07e6c9030b97ec9c``
 ``cst_bank_group/cst_bank_group_ff.lib``       1,065,874  ``e89f75c9156e549e12db417d9052170fc4d91ad6faa5d98c7dd58f4e32d6cd3b``
@@ -299,17 +302,17 @@ File                                         Bytes        SHA-256
 ``cst_bank_group/cst_bank_group_ss.spef``     33,346,682  ``a23de110161442c1d359aec76fb97f3e2ea000d7c488b07c06a596968217b136``
 ``cst_bank_group/cst_bank_group_tt.lib``       1,080,855  ``8d7a831b4ca107b330897e38929fc76344e3a2337ffdd8aa6c1ca01334fcba83``
 ``cst_bank_group/cst_bank_group_tt.spef``     33,346,682  ``a23de110161442c1d359aec76fb97f3e2ea000d7c488b07c06a596968217b136``
-``cst_top/cst_top.gds``                      154,138,114  ``80b4997500a0c064abc33c14f95341008b02440cefad0f664954f4e74cc5cf26``
+``cst_top/cst_top.gds``                      147,520,526  ``601d60b7bf2df0b5ddcd5b5e1f301a9ca169230fed5ddd83bbb1d4d50c3efdb6``
 ``cst_top/cst_top.lef``                          275,628  ``fe48b13fd88bedaf1c73073c1fecb9aba46114f9b78e79a2b8ace115e5588b33``
-``cst_top/cst_top.v``                          4,120,770  ``198b8b27405d09e3052b268ab99b0c7fb6b4fe20cd400b08a67ee0d8749ff55d``
-``cst_top/cst_top_ff.lib``                     4,181,545  ``11cb85c0a78f45dcd35fc944a026bce91a30c659c49294ab4ab24a3f2e49e436``
-``cst_top/cst_top_ff.spef``                   98,593,255  ``e77e97801f743855938ef0e39c2db3d91fbb0c145182b104e202d0c84537b321``
-``cst_top/cst_top_func.sdc``                     783,619  ``1cb17900cd93511b6e5e4dfaab7f0239fe628bccebc34c3006f39218268d01e9``
-``cst_top/cst_top_shift.sdc``                    783,621  ``28d78866ddcd0fef6ed9b804ca71689297d1827be52c291dcaf110f4dc93f7ed``
-``cst_top/cst_top_ss.lib``                     4,239,040  ``8af5313ae6a1545c4ddca9b3bf9c766eb932f83a1163594b5fdf03d5a3dafac6``
-``cst_top/cst_top_ss.spef``                   98,593,255  ``e77e97801f743855938ef0e39c2db3d91fbb0c145182b104e202d0c84537b321``
-``cst_top/cst_top_tt.lib``                     4,212,911  ``37ca767b11cfc0aee3a2eac240695226822a9b982907df513ba985d48fd9854d``
-``cst_top/cst_top_tt.spef``                   98,593,255  ``e77e97801f743855938ef0e39c2db3d91fbb0c145182b104e202d0c84537b321``
+``cst_top/cst_top.v``                          4,141,316  ``993b7c8b26b33189ab2f39c93428341c1e0b868d14facbcdafe5c9337d58ccb5``
+``cst_top/cst_top_ff.lib``                     4,162,447  ``859af14783eb44da7db55a0b21795fd0be904d78ec2d8177a7ed165fcc0ae1e7``
+``cst_top/cst_top_ff.spef``                   91,836,547  ``96dbe4437b87a22b17baffe3b7e34f0cb7338b86730871fc564790f4476d6978``
+``cst_top/cst_top_func.sdc``                     761,871  ``20d1835c8a84a7214037f355cdbe0b22d9db07c834ce24cd4b11100e345a10aa``
+``cst_top/cst_top_shift.sdc``                    761,873  ``e49917e29c2b753d1752ec6df29e6ebd37b230e48b0c81d5c0608b7d68e6f680``
+``cst_top/cst_top_ss.lib``                     4,202,693  ``9cd55bd2afdfeee4d93da32c337fbafd3e361920547bacd84d289852f1d04e8e``
+``cst_top/cst_top_ss.spef``                   91,836,547  ``96dbe4437b87a22b17baffe3b7e34f0cb7338b86730871fc564790f4476d6978``
+``cst_top/cst_top_tt.lib``                     4,189,519  ``3561fb542e588bdbb94140a800219f5c24e1110ab9384351374f180185ec23df``
+``cst_top/cst_top_tt.spef``                   91,836,547  ``96dbe4437b87a22b17baffe3b7e34f0cb7338b86730871fc564790f4476d6978``
 ===========================================  ===========  ====================================================================
 
 Limits of the views

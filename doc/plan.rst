@@ -983,14 +983,15 @@ Fix, layout run                         Share                               Hold
 Release 1.3, run 71                     (none)                              -88.8 / -57.6 ps
 Trunk at three times the spacing, 73    up to 46 M6 tracks at 83.5 um       -89.7 / -55.5 ps
 Trunk stages of 50 um at most, 79       19 clock buffers, 14 levels for 10  -108.1 / -67.5 ps
-Trunk driven by BUFx16f, 82             no buffer, no track, power of 65    -64.9 / -37.3 ps
-                                        to 81 larger buffers
+Trunk driven by BUFx16f, 82             no buffer or track; 61 to 81        -64.9 / -37.3 ps
+                                        larger buffers, 0.1 mW of the top
 ======================================  ==================================  ====================
 
 Wider spacing moved the trunk's coupling by 0.2 fF. Shorter stages added levels, and with them
 delay that the 5% derate and the coupling both spread. A larger trunk buffer's delay moves less
 with the load that the coupling adds, so run 82 gained 24 ps at SS and 20 ps at FF, and 1.3.1 keeps
-it. The rest is out of reach within the budgets. Hold repair under the estimate would need at
+it. Its release layout (run 89) ends at -65.1 ps at SS and -51.8 ps at FF, with setup met by
++29.7 ps. The rest is out of reach within the budgets. Hold repair under the estimate would need at
 least one delay cell on each of some 2,000 ingress and register-slave endpoints, four times the
 buffers left. Spacing the request data, 2,223 nets that fill 72% of M4 at 83.5 um, would need the
 tracks of a second band. The estimate therefore stays open under ``coupling_top`` and

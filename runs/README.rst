@@ -1001,6 +1001,17 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 316.22 x 262.44 um
      - Coupling estimate and spare reach
+   * - 89
+     - both
+     - release run of 1.3.1: make signoff SIGNOFF_FLAGS=--release THREADS=6 FLOW_THREADS=6 from a clean clone of 38231f6 beside the project's checkout, 1.2's partition and the top of run 88 (the same DEF and netlist), whole sign-off of both levels under the release bars, own checks (the coupling items open) and view checks
+     - 22.2, 133.7 (sign-off 38.3, 138.8)
+     - 0
+     - 9.0, 17.1 (sign-off 10.2, 15.6)
+     - 22.2, 133.7
+     - 0 (103%), 0 (114%)
+     - 0
+     - 141.26 x 100.98 um, 56.7%; top 316.22 x 262.44 um, 77.5%
+     - Coupling estimate and spare reach
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.
