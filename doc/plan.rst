@@ -636,7 +636,7 @@ count is thus derived from the level's shape:
 Level               Groups  Spares  Tie cells  Share       Siting distance        Farthest cell
 ==================  ======  ======  =========  ==========  =====================  =============
 ``cst_bank_group``  21      315     21         1.1%        25 um, placed cells    24.6 um
-``cst_top``         49      735     49         2.3%        22 um, cells and band  22.8 um
+``cst_top``         49      735     49         2.4%        22 um, cells and band  22.9 um
 ==================  ======  ======  =========  ==========  =====================  =============
 
 The share is of the routed level's cells, taps left out, and the farthest cell is measured on the
