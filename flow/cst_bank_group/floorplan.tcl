@@ -17,26 +17,22 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the core from the cells, their growth and the macros
+# Take the fixed core and report what the cells fill of it
 set macros [find_macros $macro_masters]
 set macro_area 0.0
 foreach inst $macros {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {($cell_area * (1.0 + $cell_growth) + $macro_area) / $target_utilization}]
-
-# Round the height up to whole row pairs and the width to sites
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set height [expr {sqrt($core_area / $target_aspect)}]
-set rows [expr {2 * int(ceil($height / (2 * $row_height)))}]
+set rows $core_rows
+set sites $core_sites
 set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
-puts [format "Floorplan: cells %.1f um2 after the scan swap, macros %.1f um2, core %.2f x %.2f um (%d rows), aspect %.3f" \
-  $cell_area $macro_area $width $height $rows [expr {$width / $height}]]
+puts [format "Floorplan: cells %.1f um2 after the scan swap, macros %.1f um2, core %.2f x %.2f um (%d rows, %d sites), aspect %.3f, %.1f%% filled before the tree and repair" \
+  $cell_area $macro_area $width $height $rows $sites [expr {$width / $height}] [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # Keep the rails and straps off the die edge, so that only the M6 straps
 # become supply pins

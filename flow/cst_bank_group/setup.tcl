@@ -19,16 +19,15 @@ set bank_gap 0.096
 set table_strap_pitch 1.08
 
 # Floorplan
+# The core stays at the 1.1 outline, 374 rows of 2,616 sites, whatever the
+# netlist holds. The top's floorplan and its port budgets rest on this die
+# and its pins, and sizing from the cells would move both for a few more
+# flops. Cells that a change adds count against the utilization limit.
+set core_rows 374
+set core_sites 2616
+# What the outline was sized for, which the area census still projects from
 set target_utilization 0.56
-# Size the core on the routed area. Taps, the clock tree and repair added 14%
-# to the swapped cells in routed run 24, and about 5 points of that were hold
-# and scan-enable buffers that the flow no longer needs. The layouts at
-# 1.40:1 grew the swapped cells by 11.2% and 12.0%, so 9% keeps the routed
-# core under 57.2% and leaves the height where 8% put it.
 set cell_growth 0.09
-# Take the widest outline the floorplan allows, since the top's die follows
-# the partition's height. The banks stack 84 um high at the west and east
-# edges, which leaves 16 um of rows below them at this aspect.
 set target_aspect 1.40
 set macro_halo 2.0
 set core_margin_x 0.432
