@@ -6,6 +6,7 @@ PNR_FLAGS ?= -exit -no_splash
 PNR_THREAD_FLAGS ?= -threads $(FLOW_THREADS)
 PNR_CTS_FLAGS ?=
 PICTURE_TOOL ?= openroad
+EXTRACTOR ?= openroad
 GDS_TOOL ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -34,7 +35,8 @@ FLOW_STAGES := floorplan place cts grt route fill final gds picture
 .PHONY: buffers census
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level)))
 .PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
-FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
+FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 5_4_coupling 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
+  $(foreach level,$(FLOW_LEVELS),build/$(level)/5_3_fill.spef.inputs build/$(level)/5_3_fill.spef) \
   $(foreach level,$(FLOW_LEVELS),build/$(level)/6_final_gds.inputs build/$(level)/6_final.gds) \
   $(foreach corner,ss tt ff,build/cst_bank_group/abstract_$(corner).inputs build/cst_bank_group/cst_bank_group_$(corner).lib)
 .SECONDARY: $(FLOW_STAGE_FILES)
@@ -107,13 +109,36 @@ build/%/5_3_fill.inputs: FORCE build/%/5_2_route.odb $(FLOW_COMMON) flow/common/
 build/%/5_3_fill.odb: build/%/5_3_fill.inputs
 	$(call flow_run,5_3_fill,$*,,flow/common/fill.tcl)
 
+# Extraction of the filled layout with every coupling capacitor, by the open
+# router, whose extraction is the one that sign-off and the estimate read
+build/%/5_3_fill.spef.inputs: FORCE build/%/5_3_fill.odb flow/common/coupling_extract.tcl
+	$(flow_record_inputs)
+
+build/%/5_3_fill.spef: build/%/5_3_fill.spef.inputs
+	@echo "coupling extraction: $*, log in build/$*/5_3_fill.spef.log"
+	@FLOW_LEFS="$(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS_$*)" FLOW_DEF=build/$*/5_3_fill.def FLOW_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(EXTRACTOR) -exit -no_splash -threads $(FLOW_THREADS) flow/common/coupling_extract.tcl > build/$*/5_3_fill.spef.log 2>&1 \
+	  || { tail -20 build/$*/5_3_fill.spef.log; rm -f $@; exit 1; }
+
+# Repair under the coupling estimate on the filled layout, for the levels
+# whose own paths the estimate gates
+build/%/5_4_coupling.inputs: FORCE build/%/5_3_fill.odb build/%/5_3_fill.spef constraints/%.sdc $(FLOW_COMMON) \
+    flow/common/coupling_repair.tcl flow/%/setup.tcl $(PNR_HOOKS)/eco_open.tcl $(PNR_HOOKS)/eco_route.tcl
+	$(flow_record_inputs)
+
+build/%/5_4_coupling.odb: build/%/5_4_coupling.inputs
+	$(call flow_run,5_4_coupling,$*,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_$*)",flow/common/coupling_repair.tcl)
+
 # ECO on the routed database, then the final layout, netlist, parasitics and constraints
-build/%/6_final.inputs: FORCE build/%/5_3_fill.odb constraints/%.sdc $(FLOW_COMMON) \
+FLOW_FINAL_FROM_cst_bank_group := 5_4_coupling
+FLOW_FINAL_FROM_cst_top := 5_3_fill
+$(foreach level,$(FLOW_LEVELS),$(eval build/$(level)/6_final.inputs: build/$(level)/$(FLOW_FINAL_FROM_$(level)).odb))
+build/%/6_final.inputs: FORCE constraints/%.sdc $(FLOW_COMMON) \
     flow/common/final.tcl flow/%/setup.tcl flow/%/eco.tcl
 	$(flow_record_inputs)
 
 build/%/6_final.odb: build/%/6_final.inputs
-	$(call flow_run,6_final,$*,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_$*)",flow/common/final.tcl)
+	$(call flow_run,6_final,$*,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_$*)" FLOW_FINAL_FROM=$(FLOW_FINAL_FROM_$*),flow/common/final.tcl)
 
 build/%/6_final.def: build/%/6_final.odb
 	@test -f $@

@@ -23,3 +23,4 @@ write_figures 5_3_fill [concat [design_figures] [list taps $taps fillers [count_
 finish_checks 5_3_fill
 
 write_db $results/5_3_fill.odb
+write_def $results/5_3_fill.def

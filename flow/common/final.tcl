@@ -5,7 +5,7 @@ source $flow_dir/common/util.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/report.tcl
 
-read_db $results/5_3_fill.odb
+read_db $results/$::env(FLOW_FINAL_FROM).odb
 set clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

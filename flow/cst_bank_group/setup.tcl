@@ -48,8 +48,26 @@ set power_pin_layer M6
 # Placement
 set place_density 0.60
 
-# Spare cells: every cell within this distance of a group, and this share of cells at least
-set spare_distance 25.0
+# Repair under the coupling estimate: late wires take each coupling capacitor
+# at twice its value, early ones none. The setup margin covers the change of
+# the rerouted nets.
+set coupling_miller 2
+set coupling_setup_margin 10
+set coupling_hold_margin 3
+set hold_delay_cells {HB*xp67_ASAP7_75t_*}
+
+# Margins of the routed repair on nominal wires. Once the estimate's repair
+# is done, the paths nearest to them are those of the ports: the flow reads
+# the paths to scan_out 23 ps worse than sign-off does, and those from the
+# inputs up to 1 ps better.
+set routed_setup_margin 25
+set routed_hold_margin 10
+
+# Spare cells: every routed cell within the reach of a full group, and this
+# share of cells at least. The groups are sited 3 um inside the reach, since
+# legalizing a group's own cells moved cells 1.6 um beyond it in release 1.2.
+set spare_reach 25.0
+set spare_distance 22.0
 set spare_fraction 0.012
 
 # Fill, in every threshold voltage
