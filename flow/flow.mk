@@ -31,7 +31,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) 
   FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).sdc FLOW_CTS_FLAGS="$(PNR_CTS_FLAGS)"
 
 FLOW_STAGES := floorplan place cts grt route fill final gds picture
-.PHONY: buffers census
+.PHONY: buffers census census-negative
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level)))
 .PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
 FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
@@ -255,8 +255,46 @@ build/census/cst_top_coupling.rpt: FORCE
 	  || { tail -20 build/census/cst_top_coupling.log; rm -f $@; exit 1; }
 	@grep -h '^census' build/census/cst_top_coupling.log
 
+# The partition's coupling: its wires by class and layer, and every net on
+# the paths inside the copies that the flat coupling estimate fails, with
+# its layers, capacitance and largest neighbours. Each list of misses is
+# kind:corner:file, a file of ends as the estimate writes them, and the
+# partition alone is timed as the estimate reads its extraction to find
+# each path again.
+CENSUS_PARTITION_SPEF ?= build/signoff/cst_bank_group/parasitics/SS.spef
+CENSUS_COUPLING_MISSES ?= setup:SS:build/checks/flat_coupling/func_SS/setup.ends hold:FF:build/checks/flat_coupling/func_FF/hold.ends
+CENSUS_COUPLING_SLACK ?= 0
+define census_partition_coupling
+	@mkdir -p $(@D)
+	@test -f $(CENSUS_BUILD)/cst_bank_group/6_final.odb || { echo "census: no $(CENSUS_BUILD)/cst_bank_group/6_final.odb"; exit 1; }
+	@test -f $(CENSUS_PARTITION_SPEF) || { echo "census: no $(CENSUS_PARTITION_SPEF)"; exit 1; }
+	@echo "census: coupling of $(CENSUS_BUILD)/cst_bank_group/6_final.odb and the misses in $(1), log in $(@:.rpt=.log)"
+	@$(call flow_env,cst_bank_group) FLOW_RESULTS=$(CENSUS_BUILD)/cst_bank_group FLOW_CENSUS_DB=$(CENSUS_BUILD)/cst_bank_group/6_final.odb \
+	  FLOW_SDC=constraints/cst_bank_group_func.sdc FLOW_CORNERS="SS FF" FLOW_CENSUS_SPEF=$(CENSUS_PARTITION_SPEF) \
+	  FLOW_CENSUS_MISSES="$(1)" FLOW_CENSUS_SLACK=$(CENSUS_COUPLING_SLACK) FLOW_CENSUS_MILLER=$(COUPLING_MILLER) FLOW_CENSUS_REPORT=$@ \
+	  $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) flow/cst_bank_group/coupling_census.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -5 $(@:.rpt=.log); rm -f $@; exit 1; }
+	@grep -h '^census' $(@:.rpt=.log)
+endef
+
+build/census/cst_bank_group_coupling.rpt: FORCE
+	$(call census_partition_coupling,$(CENSUS_COUPLING_MISSES))
+
+# The partition's census must stop on a list of misses with an unread line
+census-negative:
+	@echo "census of the partition's coupling on tests/cases/coupling_ends_unread.ends, which must fail"
+	@if $(MAKE) --no-print-directory build/census/negative/cst_bank_group_coupling.rpt; then \
+	  echo "the census read a list of misses with an unread line"; exit 1; \
+	fi
+	@grep -q "census: unread line 3 of tests/cases/coupling_ends_unread.ends" build/census/negative/cst_bank_group_coupling.log \
+	  || { echo "the census failed, but not on the unread line"; exit 1; }
+	@echo "the census failed on the unread line, as it must"
+
+build/census/negative/cst_bank_group_coupling.rpt: FORCE
+	$(call census_partition_coupling,setup:SS:tests/cases/coupling_ends_unread.ends)
+
 census: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(CENSUS_STAGES),build/census/$(level)_$(stage).rpt) build/census/$(level)_buffers.rpt) build/census/cst_top_buses.rpt \
-  build/census/cst_top_coupling.rpt
+  build/census/cst_top_coupling.rpt build/census/cst_bank_group_coupling.rpt
 	@cat $^
 	@echo
 	@for level in $(FLOW_LEVELS); do \
