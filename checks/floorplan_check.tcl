@@ -12,6 +12,10 @@ source $flow_dir/common/util.tcl
 # the clock tree still have to come, so it may lie 2 points either side.
 set targets {
   cst_bank_group {
+    die {142.128 102.060}
+    core {141.264 100.980}
+    core_grid {374 2616}
+    pin_table cst_bank_group_pins.txt
     utilization {0.54 0.58}
     aspect {1.0 1.4}
     signal_layers M2-M6
@@ -67,12 +71,80 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# List a pin's shapes as layer and box in um
+proc pin_shapes {bterm} {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc is_supply {bterm} {
+  return [expr {[$bterm getSigType] in {POWER GROUND}}]
+}
+
+# Write the pin table from this layout and stop, when asked to. The first
+# line, given by the make target, names the layout and its release.
+if {[info exists ::env(FLOW_WRITE_PIN_TABLE)]} {
+  set table_file [file join [file dirname [info script]] [dict get $target pin_table]]
+  set channel [open $table_file w]
+  puts $channel "# $::env(FLOW_WRITE_PIN_TABLE)"
+  puts $channel "# pin layer x1 y1 x2 y2 (um)"
+  set written 0
+  foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    set bterm [$block findBTerm $name]
+    if {[is_supply $bterm]} {
+      continue
+    }
+    foreach shape [pin_shapes $bterm] {
+      puts $channel "$name $shape"
+    }
+    incr written
+  }
+  close $channel
+  puts "Pin table: $written signal pins of $level written to $table_file"
+  exit [expr {$written > 0 ? 0 : 1}]
+}
+
 # Settings of the flow
 result [expr {$signal_layers eq [dict get $target signal_layers]}] routing_layers \
   "flow routes signals on $signal_layers, target [dict get $target signal_layers]"
-if {[dict exists $target utilization]} {
-  result [expr {abs($target_utilization - 0.56) < 1e-6}] utilization_setting \
-    [format "flow sizes the outline for %.0f%%" [expr {$target_utilization * 100}]]
+if {[dict exists $target core_grid]} {
+  lassign [dict get $target core_grid] target_rows target_sites
+  if {[info exists core_rows] && [info exists core_sites]} {
+    result [expr {$core_rows == $target_rows && $core_sites == $target_sites}] core_setting \
+      "flow fixes the core at $core_rows rows of $core_sites sites, target $target_rows rows of $target_sites sites"
+  } else {
+    result 0 core_setting "flow sets no core_rows or core_sites, target $target_rows rows of $target_sites sites"
+  }
+}
+
+# Die and core of the partition, which the top's floorplan and port budgets
+# are built on
+if {[dict exists $target die]} {
+  lassign [dict get $target die] die_width die_height
+  result [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] == round($die_width * $dbu) && [$die dy] == round($die_height * $dbu)}] die \
+    [format "die %.3f x %.3f um from (%.3f, %.3f), target %.3f x %.3f from the origin" \
+      [um [$die dx]] [um [$die dy]] [um [$die xMin]] [um [$die yMin]] $die_width $die_height]
+  lassign [dict get $target core] core_width core_height
+  lassign [dict get $target core_grid] target_rows target_sites
+  set row_heights {}
+  set row_site_width 0
+  foreach row [$block getRows] {
+    dict set row_heights [[$row getBBox] yMin] 1
+    set row_site_width [[$row getSite] getWidth]
+  }
+  set grid_rows [dict size $row_heights]
+  set grid_sites [expr {$row_site_width > 0 && [$core dx] % $row_site_width == 0 ? [$core dx] / $row_site_width : "no whole number of"}]
+  result [expr {[$core dx] == round($core_width * $dbu) && [$core dy] == round($core_height * $dbu) &&
+      $grid_rows == $target_rows && $grid_sites eq $target_sites}] core \
+    [format "core %.3f x %.3f um from (%.3f, %.3f), %d rows of %s sites, target %.3f x %.3f um, %d rows of %d sites" \
+      [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]] $grid_rows $grid_sites \
+      $core_width $core_height $target_rows $target_sites]
 }
 
 # Outline
@@ -213,7 +285,7 @@ set signal_pins 0
 set power_pins {}
 foreach bterm [$block getBTerms] {
   lassign [pin_side $bterm] side layer
-  if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
+  if {[is_supply $bterm]} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         dict set power_pins [[$box getTechLayer] getName] 1
@@ -231,6 +303,71 @@ result [expr {$signal_pins > 0 && [llength $misplaced] == 0}] pin_sides \
   "[expr {$signal_pins - [llength $misplaced]}] of $signal_pins signal pins on their edge and layer [lrange $misplaced 0 4]"
 result [expr {[lsort [dict keys $power_pins]] eq [dict get $target power_pin_layers]}] power_pins \
   "supply pins on [lsort [dict keys $power_pins]], target [dict get $target power_pin_layers]"
+
+# Pins held where the pin table puts them. A pin that is not in the table,
+# a table pin that the layout lacks and a moved pin each fail by name.
+if {[dict exists $target pin_table]} {
+  set table_file [file join [file dirname [info script]] [dict get $target pin_table]]
+  set table_pins {}
+  set release ""
+  set unparsed 0
+  if {[file exists $table_file]} {
+    set channel [open $table_file]
+    regexp {of release ([^ ,]+)} [gets $channel] -> release
+    while {[gets $channel line] >= 0} {
+      if {[string match "#*" $line]} {
+        continue
+      }
+      if {[regexp {^(\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> name shape_layer x1 y1 x2 y2]} {
+        dict lappend table_pins $name [format "%s %.3f %.3f %.3f %.3f" $shape_layer $x1 $y1 $x2 $y2]
+      } else {
+        incr unparsed
+        puts "FAIL pin_table: unparsed line in [file tail $table_file]: $line"
+      }
+    }
+    close $channel
+  }
+
+  # Compare every signal pin's shapes with the table's, both ways
+  set layout_pins {}
+  foreach bterm [$block getBTerms] {
+    if {![is_supply $bterm]} {
+      dict set layout_pins [$bterm getName] [pin_shapes $bterm]
+    }
+  }
+  set held 0
+  set moved 0
+  set untabled 0
+  set missing 0
+  if {[dict size $table_pins] > 0} {
+    foreach name [lsort -dictionary [dict keys $layout_pins]] {
+      set shapes [dict get $layout_pins $name]
+      if {![dict exists $table_pins $name]} {
+        incr untabled
+        result 0 pin/$name "not in the pin table, at [join $shapes ", "]"
+      } elseif {[lsort [dict get $table_pins $name]] ne $shapes} {
+        incr moved
+        result 0 pin/$name "moved to [join $shapes ", "], table [join [lsort [dict get $table_pins $name]] ", "]"
+      } else {
+        incr held
+      }
+    }
+    foreach name [lsort -dictionary [dict keys $table_pins]] {
+      if {![dict exists $layout_pins $name]} {
+        incr missing
+        result 0 pin/$name "in the pin table at [join [dict get $table_pins $name] ", "], missing from the layout"
+      }
+    }
+  }
+  set table_size [dict size $table_pins]
+  if {$table_size == 0} {
+    result 0 pin_table "no pins read from [file tail $table_file]"
+  } else {
+    result [expr {$release ne "" && $unparsed == 0 && $held == $table_size && $held == [dict size $layout_pins]}] pin_table \
+      [format "%d of %d table pins where release %s put them (%s), %d moved, %d missing, %d not in the table, %d unparsed lines" \
+        $held $table_size [expr {$release eq "" ? "(not named)" : $release}] [file tail $table_file] $moved $missing $untabled $unparsed]
+  }
+}
 
 # Scan chains: follow each from its input through buffers to the scan
 # inputs of registers, and on from their outputs to the chain's output

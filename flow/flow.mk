@@ -33,7 +33,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) 
 FLOW_STAGES := floorplan place cts grt route fill final gds picture
 .PHONY: buffers census
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level)))
-.PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative
+.PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative floorplan-pin-table
 FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
   $(foreach level,$(FLOW_LEVELS),build/$(level)/6_final_gds.inputs build/$(level)/6_final.gds) \
   $(foreach corner,ss tt ff,build/cst_bank_group/abstract_$(corner).inputs build/cst_bank_group/cst_bank_group_$(corner).lib)
@@ -288,7 +288,25 @@ check-floorplan: $(foreach level,$(FLOW_LEVELS),build/$(level)/3_place.odb)
 	@$(call flow_env,cst_bank_group) $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) checks/floorplan_check.tcl
 	@$(call flow_env,cst_top) $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) checks/floorplan_check.tcl
 
-# The check must fail on a partition whose bank is turned away from the centre
+# Pin table of the partition, which the floorplan check holds its pins to,
+# from a release's routed partition. Name the release, as in
+# make floorplan-pin-table PIN_TABLE_RELEASE=1.3.1
+PIN_TABLE_DEF ?= build/cst_bank_group/6_final.def
+PIN_TABLE_RELEASE ?=
+floorplan-pin-table:
+	@test -n "$(PIN_TABLE_RELEASE)" || { echo "pin table: name the release of $(PIN_TABLE_DEF) in PIN_TABLE_RELEASE"; exit 1; }
+	@test -f $(PIN_TABLE_DEF) || { echo "pin table: no $(PIN_TABLE_DEF)"; exit 1; }
+	@echo "pin table: signal pins of $(PIN_TABLE_DEF), release $(PIN_TABLE_RELEASE)"
+	@$(call flow_env,cst_bank_group) FLOW_CHECK_DEF=$(PIN_TABLE_DEF) \
+	  FLOW_WRITE_PIN_TABLE="Written by make floorplan-pin-table from $(PIN_TABLE_DEF) of release $(PIN_TABLE_RELEASE), sha256 $$(sha256sum $(PIN_TABLE_DEF) | cut -d" " -f1), with checks/floorplan_check.tcl" \
+	  $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) checks/floorplan_check.tcl > build/cst_bank_group/pin_table.log 2>&1 \
+	  || { tail -20 build/cst_bank_group/pin_table.log; exit 1; }
+	@grep -h '^Pin table' build/cst_bank_group/pin_table.log
+
+# The check must fail on a partition whose bank is turned away from the
+# centre, and on the placed partition with one pin moved a track
+FLOORPLAN_NEGATIVE_DEF ?= build/cst_bank_group/3_place.def
+FLOORPLAN_MOVED_PIN := rsp_valid
 check-floorplan-negative:
 	@echo "floorplan check on tests/cases/bank_turned.def, which must fail"
 	@mkdir -p build/cst_bank_group
@@ -297,8 +315,19 @@ check-floorplan-negative:
 	fi
 	@grep -q '^FAIL orientation/' build/cst_bank_group/check_negative.log \
 	  || { echo "floorplan check failed, but not on the orientation"; tail -20 build/cst_bank_group/check_negative.log; exit 1; }
-	@grep '^FAIL' build/cst_bank_group/check_negative.log
+	@grep '^FAIL' build/cst_bank_group/check_negative.log | grep -v '^FAIL pin/'
+	@echo "$$(grep -c '^FAIL pin/' build/cst_bank_group/check_negative.log) table pins reported missing from the floorplan, which has no pins"
 	@echo "floorplan check failed on the turned bank, as it must"
+	@echo "floorplan check on $(FLOORPLAN_NEGATIVE_DEF) with $(FLOORPLAN_MOVED_PIN) moved by tests/cases/pin_moved.tcl, which must fail"
+	@test -f $(FLOORPLAN_NEGATIVE_DEF) || { echo "floorplan check: no placed partition $(FLOORPLAN_NEGATIVE_DEF) to move a pin in"; exit 1; }
+	@tclsh tests/cases/pin_moved.tcl $(FLOORPLAN_NEGATIVE_DEF) build/cst_bank_group/pin_moved.def $(FLOORPLAN_MOVED_PIN)
+	@if $(call flow_env,cst_bank_group) FLOW_CHECK_DEF=build/cst_bank_group/pin_moved.def $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) checks/floorplan_check.tcl > build/cst_bank_group/pin_moved.log 2>&1; then \
+	  echo "floorplan check passed a moved pin"; exit 1; \
+	fi
+	@grep -q '^FAIL pin/$(FLOORPLAN_MOVED_PIN): moved ' build/cst_bank_group/pin_moved.log \
+	  || { echo "floorplan check failed, but not on the moved pin"; tail -20 build/cst_bank_group/pin_moved.log; exit 1; }
+	@grep '^FAIL' build/cst_bank_group/pin_moved.log
+	@echo "floorplan check failed on the moved pin, as it must"
 
 # Continuous integration: the partition through placement, held to its targets
 flow-ci: build/cst_bank_group/3_place.odb
