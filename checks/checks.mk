@@ -356,20 +356,49 @@ coupling-negative:
 	  || { echo "the coupling estimate failed, but not on the missing coupling"; exit 1; }
 	@echo "the coupling estimate failed on the SPEF without coupling capacitors, as it must"
 
-# Spare reach of the routed top, from the census of its final layout
-spare-reach: build/census/cst_top_6_final.rpt
-	@mkdir -p $(CHECKS_OPEN); rm -f $(CHECKS_OPEN)/spare_reach.txt
-	@tclsh checks/spare_reach.tcl $< > $(CHECKS_BUILD)/spare_reach.log; status=$$?; \
-	cat $(CHECKS_BUILD)/spare_reach.log; \
-	test $$status -eq 0 || exit 1; \
-	$(call coupling_verdict,$(CHECKS_BUILD)/spare_reach.log,spare reach of the routed top,spare reach:,1,spare_reach_top,$(CHECKS_OPEN)/spare_reach.txt)
+# Spare reach of both routed levels, from the census of their final
+# layouts: every cell within 25 um of a group that holds a free spare of
+# every kind. A miss of the top stays open where signoff/pending lists it
+# under spare_reach_top, while a miss of the partition fails.
+SPARE_REACH := 25.0
+SPARE_REACH_PARTITION_REPORT ?= build/census/cst_bank_group_6_final.rpt
 
-# The check must fail on a census excerpt with cells beyond the reach
+# Run the check on one census report: $(1) level, $(2) report, $(3) log
+define spare_reach_run
+tclsh checks/spare_reach.tcl $(1) $(2) $(SPARE_REACH) > $(3); status=$$?; \
+cat $(3); \
+test $$status -eq 0
+endef
+
+# Hold the partition to the reach: $(1) report, $(2) log
+define spare_reach_partition
+( $(call spare_reach_run,cst_bank_group,$(1),$(2)) ) && grep -q '^PASS spare reach of cst_bank_group: ' $(2)
+endef
+
+spare-reach: build/census/cst_top_6_final.rpt $(SPARE_REACH_PARTITION_REPORT)
+	@mkdir -p $(CHECKS_OPEN); rm -f $(CHECKS_OPEN)/spare_reach.txt
+	@failed=0; \
+	( $(call spare_reach_run,cst_top,build/census/cst_top_6_final.rpt,$(CHECKS_BUILD)/spare_reach.log) \
+	  && $(call coupling_verdict,$(CHECKS_BUILD)/spare_reach.log,spare reach of the routed top,spare reach of cst_top:,1,spare_reach_top,$(CHECKS_OPEN)/spare_reach.txt) ) \
+	  || failed=1; \
+	$(call spare_reach_partition,$(SPARE_REACH_PARTITION_REPORT),$(CHECKS_BUILD)/spare_reach_cst_bank_group.log) \
+	  || { echo "FAIL spare reach of the routed partition, which no pending item holds open"; failed=1; }; \
+	exit $$failed
+
+# The check must fail on census excerpts with cells beyond the reach, the
+# top's under its pending key and the partition's as a gate
 spare-reach-negative:
 	@echo "spare reach on tests/cases/spare_reach_far.rpt, which must fail"
 	@mkdir -p $(CHECKS_BUILD)
-	@tclsh checks/spare_reach.tcl tests/cases/spare_reach_far.rpt > $(CHECKS_BUILD)/spare_reach_negative.log; cat $(CHECKS_BUILD)/spare_reach_negative.log
-	@grep -q '^FAIL spare reach: 96 of 31024 cells beyond 25.0 um' $(CHECKS_BUILD)/spare_reach_negative.log \
+	@$(call spare_reach_run,cst_top,tests/cases/spare_reach_far.rpt,$(CHECKS_BUILD)/spare_reach_negative.log) \
+	  || { echo "spare reach could not read tests/cases/spare_reach_far.rpt"; exit 1; }
+	@grep -q '^FAIL spare reach of cst_top: 96 of 31024 cells beyond 25.0 um' $(CHECKS_BUILD)/spare_reach_negative.log \
 	  || { echo "spare reach passed cells beyond the reach"; exit 1; }
 	@echo "spare reach failed on the cells beyond the reach, as it must"
-
+	@echo "spare reach of the partition on tests/cases/spare_reach_partition_far.rpt, which must fail"
+	@if $(call spare_reach_partition,tests/cases/spare_reach_partition_far.rpt,$(CHECKS_BUILD)/spare_reach_partition_negative.log); then \
+	  echo "spare reach passed a partition with cells beyond the reach"; exit 1; \
+	fi
+	@grep -q '^FAIL spare reach of cst_bank_group: 1521 of 28552 cells beyond 25.0 um' $(CHECKS_BUILD)/spare_reach_partition_negative.log \
+	  || { echo "spare reach of the partition failed, but not on the cells beyond the reach"; exit 1; }
+	@echo "spare reach of the partition failed on the cells beyond the reach, as it must"
