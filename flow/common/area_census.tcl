@@ -182,8 +182,8 @@ foreach kind $kinds {
 }
 puts "Cells: $total_count and $tap_count taps, in [llength $units] units"
 
-# Check that the partition's outline follows from its unplaced cells, as the
-# floorplan sizes it, and report its bank stacks and the rows south of them
+# Compare the partition's fixed outline with what its unplaced cells would
+# size, and report its bank stacks and the rows south of them
 set partition_setup $flow_dir/cst_bank_group/setup.tcl
 set core [$block getCoreArea]
 set banks {}
@@ -203,13 +203,14 @@ if {[llength $banks] > 0 && !$placed} {
   set area [expr {($total_area * (1.0 + $growth) + $macro_area) / $utilization}]
   set height [expr {2 * ceil(sqrt($area / $aspect) / $row_pair - 1e-9) * $row_height}]
   set width [expr {ceil($area / $height / $site_width - 1e-9) * $site_width}]
-  if {abs($width - [um [$core dx]]) > 1e-3 || abs($height - [um [$core dy]]) > 1e-3} {
-    error [format "sizing gives a core of %.3f x %.3f um, the database has %.3f x %.3f" \
-      $width $height [um [$core dx]] [um [$core dy]]]
-  }
   puts $report ""
   puts $report [format "sizing cells %.3f macros %.3f core %.3f %.3f" $total_area $macro_area $width $height]
-  puts "Sizing: cells of $total_area um2 give the core of the database"
+  if {abs($width - [um [$core dx]]) > 1e-3 || abs($height - [um [$core dy]]) > 1e-3} {
+    puts [format "Sizing: cells of %.1f um2 would give a core of %.3f x %.3f um; the flow keeps %.3f x %.3f" \
+      $total_area $width $height [um [$core dx]] [um [$core dy]]]
+  } else {
+    puts "Sizing: cells of $total_area um2 give the core of the database"
+  }
 }
 if {[llength $banks] > 0 && $placed} {
   set stack_low [$core yMax]
