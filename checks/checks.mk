@@ -24,6 +24,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 .PHONY: four-state four-state-negative targets targets-negative latency-run
 .PHONY: flat-timing flat-timing-trial flat-trial-netlist flat-timing-negative clock-slew-limit
 .PHONY: flat-parasitics-negative flat-budget-negative coupling flat-coupling coupling-negative
+.PHONY: coupling-partition-negative coupling-credit-negative
 .PHONY: spare-reach spare-reach-negative
 
 own-checks: scan-shift four-state targets flat-timing clock-slew-limit coupling flat-coupling spare-reach
@@ -34,7 +35,8 @@ own-checks: scan-shift four-state targets flat-timing clock-slew-limit coupling 
 	fi
 
 own-checks-negative: scan-shift-negative four-state-negative targets-negative flat-timing-negative \
-  flat-parasitics-negative flat-budget-negative coupling-negative spare-reach-negative
+  flat-parasitics-negative flat-budget-negative coupling-negative coupling-partition-negative \
+  coupling-credit-negative spare-reach-negative
 	@echo "own checks: every one failed on its bad input, as it must"
 
 # Scan shift through every chain of a netlist: $(1) level, $(2) folder,
@@ -267,51 +269,73 @@ clock-slew-limit:
 	@echo "clock slew: the constraints set no slew limit on clock paths, so there is nothing to measure"
 
 # Coupling estimate: late paths take every coupling capacitor at the Miller
-# factor and early paths none, clock branches as well as data. A miss of the
-# top, or of the paths inside a copy in the flat run, stays open where
+# factor and early paths none, clock branches as well as data. Hold paths
+# from an input whose delay counts from a reference pin get the clock
+# reconvergence credit that the timer leaves out. A miss stays open where
 # signoff/pending lists it under its key; a check that cannot run fails.
 COUPLING_MILLER := 2
+COUPLING_REACH := 20
 COUPLING_SESSIONS := func_SS func_FF shift_SS shift_FF
 COUPLING_DB ?= build/cst_top/6_final.odb
+COUPLING_PARTITION_DB ?= build/cst_bank_group/6_final.odb
 COUPLING_PARTITION_LIB = build/cst_bank_group/cst_bank_group_$$(echo $$corner | tr A-Z a-z).lib
 
 # Hold a log's verdict lines: $(1) log, $(2) what they judge, $(3) pattern
 # of the lines, $(4) lines expected, $(5) pending key that may hold a miss
-# open, $(6) file of the open items
+# open, $(6) file of the open items, $(7) pattern that a failing line must
+# also match to be held open (optional)
 define coupling_verdict
-lines=$$(grep -cE '^(PASS|FAIL) $(3)' $(1)); \
+{ lines=$$(grep -cE '^(PASS|FAIL) $(3)' $(1)); \
 if test "$$lines" -ne $(4); then \
   echo "FAIL $(2): $$lines verdict lines in $(1), $(4) expected"; tail -5 $(1); exit 1; \
 fi; \
 if grep -qE '^FAIL $(3)' $(1); then \
-  if grep -q '^$(5) ' signoff/pending; then \
+  if test -n '$(7)' && grep -E '^FAIL $(3)' $(1) | grep -qvE '$(7)'; then \
+    echo "FAIL $(2): misses the estimate beyond what signoff/pending may hold open"; exit 1; \
+  elif grep -q '^$(5) ' signoff/pending; then \
     echo "OPEN $(2): misses the estimate, listed in signoff/pending under $(5)"; \
     echo "$(5): $(2)" >> $(6); \
   else \
     echo "FAIL $(2): misses the estimate"; exit 1; \
   fi; \
-fi
+fi; }
 endef
 
-# Top's own sessions, the copies timed by their views: $(1) mode, $(2)
-# corner, $(3) folder, $(4) SPEF
+# One level's sessions, the top's copies timed by their views: $(1) level,
+# $(2) mode, $(3) corner, $(4) folder, $(5) SPEF, $(6) database, $(7) more
+# settings
 define coupling_run
-mkdir -p $(3); \
-echo "coupling $(1) $(2): log in $(3).log"; \
-COUPLING_MODE=$(1) COUPLING_CORNER=$(2) COUPLING_REPORT_DIR=$(3) PLATFORM_DIR=$(KIT) COUPLING_DB=$(COUPLING_DB) \
-  COUPLING_SPEF=$(4) COUPLING_PARTITION_LIB=$(COUPLING_PARTITION_LIB) COUPLING_MILLER=$(COUPLING_MILLER) \
-  COUPLING_FAMILIES=flow/cst_top/bus_families.tcl $(CHECKS_PNR) checks/coupling.tcl > $(3).log 2>&1; status=$$?; \
-grep -E '^(PASS|FAIL) coupling|^coupling .* net: ' $(3).log || { echo "FAIL coupling $(1) $(2): no result, log in $(3).log"; tail -5 $(3).log; }; \
+mkdir -p $(4); \
+echo "coupling $(1) $(2) $(3): log in $(4).log"; \
+start=$$(date +%s); \
+COUPLING_LEVEL=$(1) COUPLING_MODE=$(2) COUPLING_CORNER=$(3) COUPLING_REPORT_DIR=$(4) PLATFORM_DIR=$(KIT) \
+  COUPLING_DB=$(6) COUPLING_SPEF=$(5) COUPLING_PARTITION_LIB=$(COUPLING_PARTITION_LIB) COUPLING_MILLER=$(COUPLING_MILLER) \
+  COUPLING_REACH=$(COUPLING_REACH) COUPLING_FAMILIES=flow/cst_top/bus_families.tcl $(7) \
+  $(CHECKS_PNR) checks/coupling.tcl > $(4).log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL) coupling|^coupling .* (net|credit|ports): ' $(4).log || { echo "FAIL coupling $(1) $(2) $(3): no result, log in $(4).log"; tail -5 $(4).log; }; \
+echo "coupling $(1) $(2) $(3): $$(( $$(date +%s) - start )) s"; \
 test $$status -eq 0
 endef
 
+COUPLING_PARTITION_SPEF = $(FLAT_SIGNOFF_cst_bank_group)/parasitics/$$corner.spef
+
+# The top's own sessions, then the routed partition alone with its own
+# constraints, whose register paths gate. Its port paths are listed for
+# information only, because the flat run judges them as boundary paths.
 coupling:
 	@mkdir -p $(CHECKS_OPEN); rm -f $(CHECKS_OPEN)/coupling.txt
 	@failed=0; \
 	for session in $(COUPLING_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
-	  ( $(call coupling_run,$$mode,$$corner,$(CHECKS_BUILD)/coupling/$$session,$(FLAT_TOP_SPEF)) \
+	  ( $(call coupling_run,cst_top,$$mode,$$corner,$(CHECKS_BUILD)/coupling/$$session,$(FLAT_TOP_SPEF),$(COUPLING_DB)) \
 	    && $(call coupling_verdict,$(CHECKS_BUILD)/coupling/$$session.log,coupling estimate of the top $$session,coupling (setup|hold) ,2,coupling_top,$(CHECKS_OPEN)/coupling.txt) ) \
+	    || failed=1; \
+	done; \
+	for session in $(COUPLING_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  log=$(CHECKS_BUILD)/coupling/partition_$$session.log; \
+	  ( $(call coupling_run,cst_bank_group,$$mode,$$corner,$(CHECKS_BUILD)/coupling/partition_$$session,$(COUPLING_PARTITION_SPEF),$(COUPLING_PARTITION_DB)) \
+	    && $(call coupling_verdict,$$log,coupling estimate of the partition $$session,coupling (setup|hold) partition .* registers:,2,coupling_partition,$(CHECKS_OPEN)/coupling.txt) ) \
 	    || failed=1; \
 	done; \
 	exit $$failed
@@ -349,12 +373,42 @@ coupling-negative:
 	@echo "coupling estimate on a SPEF cut by tests/cases/spef_coupling_removed.tcl, which must fail"
 	@mkdir -p $(COUPLING_BARE)
 	@tclsh tests/cases/spef_coupling_removed.tcl $(FLAT_SIGNOFF_cst_top)/parasitics/FF.spef $(COUPLING_BARE)/FF.spef
-	@corner=FF; if ( $(call coupling_run,func,FF,$(COUPLING_BARE)/func_FF,$(COUPLING_BARE)/FF.spef) ); then \
+	@corner=FF; if ( $(call coupling_run,cst_top,func,FF,$(COUPLING_BARE)/func_FF,$(COUPLING_BARE)/FF.spef,$(COUPLING_DB)) ); then \
 	  echo "the coupling estimate passed a SPEF without coupling capacitors"; exit 1; \
 	fi
 	@grep -q '^FAIL coupling func FF: .* holds no coupling capacitance' $(COUPLING_BARE)/func_FF.log \
 	  || { echo "the coupling estimate failed, but not on the missing coupling"; exit 1; }
 	@echo "the coupling estimate failed on the SPEF without coupling capacitors, as it must"
+
+# The partition's register paths must fail, and not stay open, where the
+# constraints leave no setup margin
+COUPLING_TIGHT := $(CHECKS_BUILD)/coupling_negative/partition
+
+coupling-partition-negative:
+	@echo "coupling estimate of the partition with tests/cases/flat_setup_margin.sdc, which must fail"
+	@mkdir -p $(COUPLING_TIGHT); rm -f $(COUPLING_TIGHT)/open.txt
+	@corner=FF; log=$(COUPLING_TIGHT)/func_FF.log; \
+	if ( $(call coupling_run,cst_bank_group,func,FF,$(COUPLING_TIGHT)/func_FF,$(COUPLING_PARTITION_SPEF),$(COUPLING_PARTITION_DB),COUPLING_EXTRA_SDC=tests/cases/flat_setup_margin.sdc) \
+	  && $(call coupling_verdict,$$log,coupling estimate of the partition func_FF,coupling (setup|hold) partition .* registers:,2,coupling_partition,$(COUPLING_TIGHT)/open.txt) ); then \
+	  echo "the coupling estimate of the partition passed 900 ps of setup uncertainty"; exit 1; \
+	fi
+	@grep -q '^FAIL coupling setup partition func FF registers: ' $(COUPLING_TIGHT)/func_FF.log && test ! -s $(COUPLING_TIGHT)/open.txt \
+	  || { echo "the coupling estimate of the partition failed, but not on its register paths"; exit 1; }
+	@echo "the coupling estimate of the partition failed on its register paths, as it must"
+
+# The credit must fail where an input's early delay counts from a pin that
+# no clock reaches
+COUPLING_OFF_TREE := $(CHECKS_BUILD)/coupling_negative/reference
+
+coupling-credit-negative:
+	@echo "coupling estimate of the top with tests/cases/reference_pin_off_tree.sdc, which must fail"
+	@mkdir -p $(COUPLING_OFF_TREE)
+	@corner=FF; if ( $(call coupling_run,cst_top,func,FF,$(COUPLING_OFF_TREE)/func_FF,$(FLAT_TOP_SPEF),$(COUPLING_DB),COUPLING_EXTRA_SDC=tests/cases/reference_pin_off_tree.sdc) ); then \
+	  echo "the coupling estimate credited an input whose reference pin is off the clock tree"; exit 1; \
+	fi
+	@grep -q '^FAIL coupling func FF: no min clock path of core_clk (rise) reaches ' $(COUPLING_OFF_TREE)/func_FF.log \
+	  || { echo "the coupling estimate failed, but not on the reference pin"; exit 1; }
+	@echo "the coupling estimate failed on the reference pin off the clock tree, as it must"
 
 # Spare reach of the routed top, from the census of its final layout
 spare-reach: build/census/cst_top_6_final.rpt

@@ -1,20 +1,39 @@
-# Coupling estimate of the top
+# Coupling estimate of one level
 
+source [file join [file dirname [info script]] coupling_paths.tcl]
+
+set level $::env(COUPLING_LEVEL)
 set mode $::env(COUPLING_MODE)
 set corner $::env(COUPLING_CORNER)
 set report_dir $::env(COUPLING_REPORT_DIR)
 set platform $::env(PLATFORM_DIR)
 set database $::env(COUPLING_DB)
 set spef $::env(COUPLING_SPEF)
-set partition_lib $::env(COUPLING_PARTITION_LIB)
 set miller $::env(COUPLING_MILLER)
-set families_script $::env(COUPLING_FAMILIES)
-set session "$mode $corner"
+set reach $::env(COUPLING_REACH)
+set sdc constraints/${level}_$mode.sdc
+set extra_sdc [expr {[info exists ::env(COUPLING_EXTRA_SDC)] ? $::env(COUPLING_EXTRA_SDC) : ""}]
+set session [expr {$level eq "cst_top" ? "$mode $corner" : "partition $mode $corner"}]
 file mkdir $report_dir
+
+# The top times its copies by their views and sorts its nets into the bus
+# plan's families; the partition has neither
+set inputs [list $database $spef $sdc]
+if {$extra_sdc ne ""} {
+  lappend inputs $extra_sdc
+}
+if {$level eq "cst_top"} {
+  set partition_lib $::env(COUPLING_PARTITION_LIB)
+  set families_script $::env(COUPLING_FAMILIES)
+  lappend inputs $partition_lib $families_script
+} elseif {$level ne "cst_bank_group"} {
+  puts "FAIL coupling $session: unknown level '$level'"
+  exit 1
+}
 
 # Stop plainly on any missing input
 set missing {}
-foreach file [list $database $spef $partition_lib $families_script constraints/cst_top_$mode.sdc] {
+foreach file $inputs {
   if {$file eq "" || ![file exists $file]} {
     lappend missing '$file'
   }
@@ -25,6 +44,10 @@ if {[llength $missing] > 0} {
 }
 if {![string is double -strict $miller] || $miller < 1} {
   puts "FAIL coupling $session: Miller factor '$miller' is not a number of 1 or more"
+  exit 1
+}
+if {![string is double -strict $reach] || $reach <= 0} {
+  puts "FAIL coupling $session: reach '$reach' is not a positive number of ps"
   exit 1
 }
 
@@ -46,7 +69,7 @@ if {![string is integer -strict $coupling_caps] || $coupling_caps == 0} {
 }
 puts "coupling $session: $coupling_caps coupling and $ground_caps ground capacitors in $spef"
 
-# Read the cells, the macros and the partition view at this corner
+# Read the cells, the macros and, at the top, the partition view at this corner
 foreach vt {L R SL} {
   foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
     lassign [split $group _] name date
@@ -57,7 +80,9 @@ foreach vt {L R SL} {
 foreach macro {fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_liberty $partition_lib
+if {$level eq "cst_top"} {
+  read_liberty $partition_lib
+}
 read_db $database
 set block [ord::get_db_block]
 
@@ -66,7 +91,11 @@ set block [ord::get_db_block]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $spef
 set clock_tree_built 1
-read_sdc constraints/cst_top_$mode.sdc
+read_sdc $sdc
+if {$extra_sdc ne ""} {
+  puts "coupling $session: adding constraints from $extra_sdc"
+  read_sdc $extra_sdc
+}
 set_propagated_clock [all_clocks]
 if {![sta::crpr_enabled]} {
   puts "FAIL coupling $session: clock reconvergence pessimism removal is off"
@@ -74,11 +103,16 @@ if {![sta::crpr_enabled]} {
 }
 
 # Give each net a family, a main layer and a kind
-source $families_script
-mark_bus_families $block
+if {$level eq "cst_top"} {
+  source $families_script
+  mark_bus_families $block
+}
 proc net_family {net} {
   if {[$net getSigType] eq "CLOCK"} {
     return clock
+  }
+  if {$::level ne "cst_top"} {
+    return other
   }
   set root [root_net $net]
   if {[info exists ::net_family([$root getId])]} {
@@ -216,19 +250,81 @@ foreach move $moves {
 }
 close $channel
 
+# Read the input delays back, check that every reference pin has a clock
+# path, and keep the paths from inputs apart by their reference pins
+if {[catch {
+  set delays [input_delays $report_dir/constraints.sdc]
+  set references [check_references $delays]
+  set groups [group_paths $delays {}]
+} message]} {
+  puts "FAIL coupling $session: $message"
+  exit 1
+}
+puts "coupling $session: [dict size $delays] inputs with delays in $groups path groups, $references reference pins of the hold side, each with a clock path"
+
+# Sort a path by where it starts and ends. The partition's port paths end
+# at the top's registers, so the flat run judges them.
+proc classify {end} {
+  set finish [$end endpoint]
+  set ends [expr {[get_property $finish is_port] ? "port" : "register"}]
+  if {$::level eq "cst_top"} {
+    return [list top $ends]
+  }
+  if {$ends eq "port" || [get_property [$end startpoint] is_port]} {
+    return [list ports $ends]
+  }
+  return [list registers $ends]
+}
+
 # Judge the estimate. The exit status covers the inputs; make judges the
-# verdict lines.
+# verdict lines. Hold paths from inputs are judged with their credit.
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/hold.rpt
 foreach {kind side} {setup max hold min} {
-  set slack [worst_slack -$side]
-  set negative [total_negative_slack -$side]
-  set ends [llength [sta::find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-  set nominal_slack [set nominal_$kind]
-  set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
-  puts [format "%s coupling %s %s: worst slack %.1f ps (nominal %.1f ps), %d failing endpoints, total negative %.1f ps, Miller factor %s, paths in %s/%s.rpt" \
-    $verdict $kind $session $slack $nominal_slack $ends $negative $miller $report_dir $kind]
+  if {[catch {gather_paths $side $reach $delays classify} records]} {
+    puts "FAIL coupling $session: $records"
+    exit 1
+  }
+  write_ends $report_dir/$kind.ends $records $reach
+  set ends_words [format "ends within %.1f ps in %s/%s.ends" $reach $report_dir $kind]
+
+  # The top has one class, whose worst slack the timer gives beyond the reach
+  if {$level eq "cst_top"} {
+    set summary [sum_class $records top]
+    lassign $summary endpoints worst_timed worst_judged failing_timed failing_judged
+    set figures [class_figures $kind $summary $reach]
+    if {$endpoints == 0} {
+      set figures [format "worst slack %.1f ps%s, 0 failing endpoints, total negative 0.0 ps" \
+        [worst_slack -$side] [expr {$kind eq "hold" ? " as timed and no less with credit" : ""}]]
+    }
+    set verdict [expr {$failing_judged > 0 ? "FAIL" : "PASS"}]
+    puts [format "%s coupling %s %s: %s (nominal %.1f ps), Miller factor %s, paths in %s/%s.rpt, %s" \
+      $verdict $kind $session $figures [set nominal_$kind] $miller $report_dir $kind $ends_words]
+  } else {
+    foreach class {registers ports} {
+      set summary [sum_class $records $class]
+      lassign $summary endpoints worst_timed worst_judged failing_timed failing_judged
+      set worst_record [lindex $summary end]
+      set path_words ""
+      if {$worst_record ne ""} {
+        lassign $worst_record record_class ends group timed credit judged start finish
+        report_checks -path_delay $side -from [terminal $start] -to [terminal $finish] -format full_clock_expanded \
+          -fields {slew cap fanout} -digits 1 > $report_dir/${kind}_$class.rpt
+        set path_words ", worst path in $report_dir/${kind}_$class.rpt"
+      }
+      set line [format "coupling %s %s %s: %s, Miller factor %s%s, %s" \
+        $kind $session $class [class_figures $kind $summary $reach] $miller $path_words $ends_words]
+      if {$class eq "ports"} {
+        puts "$line; for information, since the far ends of these paths are the top's registers"
+      } else {
+        puts "[expr {$failing_judged > 0 ? "FAIL" : "PASS"}] $line"
+      }
+    }
+  }
+  if {$side eq "min"} {
+    report_credit "coupling $kind $session" $records $report_dir/hold_credit.rpt
+  }
 }
 exit 0
