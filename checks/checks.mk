@@ -23,8 +23,8 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 .PHONY: scan-shift scan-shift-cst_bank_group scan-shift-cst_top scan-shift-placed scan-shift-negative
 .PHONY: four-state four-state-negative targets targets-negative latency-run
 .PHONY: flat-timing flat-timing-trial flat-trial-netlist flat-timing-negative clock-slew-limit
-.PHONY: flat-parasitics-negative flat-budget-negative coupling flat-coupling coupling-negative
-.PHONY: coupling-partition-negative coupling-credit-negative
+.PHONY: flat-parasitics-negative flat-budget-negative coupling flat-coupling coupling-negative coupling-boundary-list
+.PHONY: coupling-partition-negative flat-coupling-negative coupling-credit-negative
 .PHONY: spare-reach spare-reach-negative
 
 own-checks: scan-shift four-state targets flat-timing clock-slew-limit coupling flat-coupling spare-reach
@@ -36,7 +36,7 @@ own-checks: scan-shift four-state targets flat-timing clock-slew-limit coupling 
 
 own-checks-negative: scan-shift-negative four-state-negative targets-negative flat-timing-negative \
   flat-parasitics-negative flat-budget-negative coupling-negative coupling-partition-negative \
-  coupling-credit-negative spare-reach-negative
+  flat-coupling-negative coupling-credit-negative spare-reach-negative
 	@echo "own checks: every one failed on its bad input, as it must"
 
 # Scan shift through every chain of a netlist: $(1) level, $(2) folder,
@@ -341,16 +341,34 @@ coupling:
 	exit $$failed
 
 # Flat run of both levels, each copy's SPEF read the same way under its
-# instance: $(1) mode, $(2) corner, $(3) folder
+# instance: $(1) mode, $(2) corner, $(3) folder, $(4) list of boundary
+# endpoints, $(5) more settings
 define flat_coupling_run
 mkdir -p $(3); \
 echo "flat coupling $(1) $(2): log in $(3).log"; \
-FLAT_MILLER=$(COUPLING_MILLER) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(3) PLATFORM_DIR=$(KIT) \
-  FLAT_TOP_NETLIST=$(FLAT_TOP) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION) \
-  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_PARTITION_CONFIG=$(FLAT_PARTITION_CONFIG) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) \
+start=$$(date +%s); \
+FLAT_MILLER=$(COUPLING_MILLER) FLAT_REACH=$(COUPLING_REACH) FLAT_BOUNDARY_LIST=$(4) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_REPORT_DIR=$(3) PLATFORM_DIR=$(KIT) FLAT_TOP_NETLIST=$(FLAT_TOP) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  FLAT_PARTITION_CONFIG=$(FLAT_PARTITION_CONFIG) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) $(5) \
   $(CHECKS_PNR) checks/flat_timing.tcl > $(3).log 2>&1; status=$$?; \
-grep -E '^(PASS|FAIL) flat (parasitics|coupling)' $(3).log || { echo "FAIL flat coupling $(1) $(2): no result, log in $(3).log"; tail -5 $(3).log; }; \
+grep -E '^(PASS|FAIL) flat (parasitics|coupling)|^flat coupling .* credit: ' $(3).log || { echo "FAIL flat coupling $(1) $(2): no result, log in $(3).log"; tail -5 $(3).log; }; \
+echo "flat coupling $(1) $(2): $$(( $$(date +%s) - start )) s"; \
 test $$status -eq 0 && grep -q '^PASS flat parasitics' $(3).log
+endef
+
+# Boundary endpoints at the top's registers that missed the estimate on
+# release 1.3.1, each of which may stay listed under its own key while its
+# slack is no worse
+COUPLING_BOUNDARY_LIST := checks/coupling_boundary_1_3_1.txt
+
+# Judge the three classes of one flat session: $(1) log, $(2) session. A
+# boundary miss may stay open only where every failing endpoint is listed.
+comma := ,
+define flat_coupling_verdicts
+$(call coupling_verdict,$(1),flat coupling estimate $(2) inside one copy,flat coupling (setup|hold) .* inside one copy:,2,coupling_flat_partition,$(CHECKS_OPEN)/flat_coupling.txt) \
+  && $(call coupling_verdict,$(1),flat coupling estimate $(2) boundary,flat coupling (setup|hold) .* boundary:,2,coupling_flat_boundary,$(CHECKS_OPEN)/flat_coupling.txt,$(comma) 0 others$(comma)) \
+  && $(call coupling_verdict,$(1),flat coupling estimate $(2) top only,flat coupling (setup|hold) .* top only:,2,coupling_flat_top,$(CHECKS_OPEN)/flat_coupling.txt)
 endef
 
 flat-coupling:
@@ -358,13 +376,17 @@ flat-coupling:
 	@failed=0; \
 	for session in $(COUPLING_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
-	  log=$(CHECKS_BUILD)/flat_coupling/$$session.log; \
-	  ( $(call flat_coupling_run,$$mode,$$corner,$(CHECKS_BUILD)/flat_coupling/$$session) \
-	    && $(call coupling_verdict,$$log,flat coupling estimate $$session top and boundary,flat coupling (setup|hold) .* top and boundary:,2,coupling_flat_top,$(CHECKS_OPEN)/flat_coupling.txt) \
-	    && $(call coupling_verdict,$$log,flat coupling estimate $$session inside copies,flat coupling (setup|hold) .* inside copies:,2,coupling_flat_partition,$(CHECKS_OPEN)/flat_coupling.txt) ) \
+	  ( $(call flat_coupling_run,$$mode,$$corner,$(CHECKS_BUILD)/flat_coupling/$$session,$(COUPLING_BOUNDARY_LIST)) \
+	    && $(call flat_coupling_verdicts,$(CHECKS_BUILD)/flat_coupling/$$session.log,$$session) ) \
 	    || failed=1; \
 	done; \
 	exit $$failed
+
+# Write the list of boundary endpoints from the flat sessions of the build,
+# which must be those of release 1.3.1's layout
+coupling-boundary-list:
+	@tclsh checks/coupling_boundary_list.tcl "release 1.3.1 (38231f6)" $(CHECKS_BUILD)/flat_coupling \
+	  "$(COUPLING_SESSIONS)" $(COUPLING_BOUNDARY_LIST)
 
 # The estimate must fail on a top SPEF without coupling capacitors
 COUPLING_BARE := $(CHECKS_BUILD)/coupling_negative
@@ -395,6 +417,22 @@ coupling-partition-negative:
 	@grep -q '^FAIL coupling setup partition func FF registers: ' $(COUPLING_TIGHT)/func_FF.log && test ! -s $(COUPLING_TIGHT)/open.txt \
 	  || { echo "the coupling estimate of the partition failed, but not on its register paths"; exit 1; }
 	@echo "the coupling estimate of the partition failed on its register paths, as it must"
+
+# The boundary verdict must fail on misses that the list of boundary
+# endpoints does not hold, here from 22 ps more hold uncertainty
+FLAT_COUPLING_TIGHT := $(CHECKS_BUILD)/coupling_negative/boundary
+
+flat-coupling-negative:
+	@echo "flat coupling estimate with tests/cases/flat_hold_margin.sdc, which must fail"
+	@mkdir -p $(FLAT_COUPLING_TIGHT); rm -f $(FLAT_COUPLING_TIGHT)/open.txt
+	@corner=FF; log=$(FLAT_COUPLING_TIGHT)/func_FF.log; \
+	if ( $(call flat_coupling_run,func,FF,$(FLAT_COUPLING_TIGHT)/func_FF,$(COUPLING_BOUNDARY_LIST),FLAT_EXTRA_SDC=tests/cases/flat_hold_margin.sdc) \
+	  && $(call coupling_verdict,$$log,flat coupling estimate func_FF boundary,flat coupling (setup|hold) .* boundary:,2,coupling_flat_boundary,$(FLAT_COUPLING_TIGHT)/open.txt,$(comma) 0 others$(comma)) ); then \
+	  echo "the flat coupling estimate passed the boundary with 30 ps of hold uncertainty"; exit 1; \
+	fi
+	@grep -qE '^FAIL flat coupling hold func FF boundary: .* [1-9][0-9]* others,' $(FLAT_COUPLING_TIGHT)/func_FF.log && test ! -s $(FLAT_COUPLING_TIGHT)/open.txt \
+	  || { echo "the flat coupling estimate failed, but not on boundary misses beyond the list"; exit 1; }
+	@echo "the flat coupling estimate failed on the boundary misses beyond the list, as it must"
 
 # The credit must fail where an input's early delay counts from a pin that
 # no clock reaches

@@ -1,5 +1,7 @@
 # Flat timing of the top and its partitions
 
+source [file join [file dirname [info script]] coupling_paths.tcl]
+
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report_dir $::env(FLAT_REPORT_DIR)
@@ -130,6 +132,11 @@ if {$miller ne ""} {
     puts "FAIL flat coupling $session: Miller factor '$miller' on a trial or below 1"
     exit 1
   }
+  set reach [expr {[info exists ::env(FLAT_REACH)] ? $::env(FLAT_REACH) : ""}]
+  if {![string is double -strict $reach] || $reach <= 0} {
+    puts "FAIL flat coupling $session: reach '$reach' is not a positive number of ps"
+    exit 1
+  }
   foreach file [list $top_spef $partition_spef] {
     if {[catch {exec awk {
       /^\*CAP/ { inside = 1; next }
@@ -212,15 +219,6 @@ if {$miller ne ""} {
 }
 
 set failed 0
-
-# Find a pin or port by the name that a report printed
-proc terminal {name} {
-  set object [get_pins -quiet $name]
-  if {$object eq ""} {
-    set object [get_ports -quiet $name]
-  }
-  return $object
-}
 
 # Split a net report into its driver and load pins or ports
 proc net_ends {net} {
@@ -345,61 +343,163 @@ proc worst {side values} {
 }
 
 # Judge the estimate by slack alone, since the nominal run holds the budgets.
-# Paths that start and end inside one copy are the partition's and are
-# judged apart from the top's own and those that cross a copy's boundary.
-# The exit status covers the inputs; make judges the verdict lines.
+# A path is classed by the pins that its data path passes: one that passes
+# a pin of a copy's boundary is a boundary path, scan links from a copy
+# back into itself included. Hold paths from inputs get the credit of their
+# reference pins. The exit status covers the inputs; make judges the
+# verdict lines.
 if {$miller ne ""} {
-  proc path_class {start finish} {
-    set from [lindex [split $start /] 0]
-    set to [lindex [split $finish /] 0]
-    if {$from eq $to && $from in $::partitions} {
-      return copies
+  set boundary {}
+  foreach instance $partitions {
+    lappend boundary {*}[get_pins $instance/*]
+  }
+  if {[catch {
+    set delays [input_delays $report_dir/constraints.sdc]
+    set references [check_references $delays]
+    set groups [group_paths $delays $boundary]
+  } message]} {
+    puts "FAIL flat coupling $session: $message"
+    exit 1
+  }
+  puts "flat coupling $session: [llength $boundary] boundary pins of the copies, [dict size $delays] inputs with delays in $groups groups, $references reference pins of the hold side, each with a clock path"
+
+  # Name the copy that holds a pin, or the top
+  proc pin_scope {name} {
+    foreach instance $::partitions {
+      if {[string match $instance/* $name]} {
+        return $instance
+      }
     }
     return top
   }
-  set reach 20.0
-  set names {top "top and boundary" copies "inside copies"}
+
+  # Class a path by its data path's pins. A wire from a driver to a load
+  # whose nets differ passes a boundary pin.
+  proc classify {end} {
+    set scopes {}
+    set crossings 0
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [$point pin]
+      set scope [pin_scope [get_full_name $pin]]
+      if {$scope ni $scopes} {
+        lappend scopes $scope
+      }
+      if {$previous ne "" && [get_property $previous instance] ne [get_property $pin instance]} {
+        set from [get_full_name [get_nets -quiet -of_objects $previous]]
+        set to [get_full_name [get_nets -quiet -of_objects $pin]]
+        if {$from ne $to} {
+          incr crossings
+        }
+      }
+      set previous $pin
+    }
+    if {$crossings > 0 || [llength $scopes] > 1} {
+      set class boundary
+    } elseif {$scopes eq "top"} {
+      set class top
+    } else {
+      set class copy
+    }
+    set finish [$end endpoint]
+    set ends [expr {[get_property $finish is_port] ? "port" : [pin_scope [get_full_name $finish]]}]
+    if {[$end path_group_name] eq "boundary" && $class ne "boundary"} {
+      error "[get_full_name [$end startpoint]] to [get_full_name $finish] passes a boundary pin, but its data path's pins make it a $class path"
+    }
+    return [list $class $ends]
+  }
+
+  # Gather both kinds before the boundary list is read, so that the lists
+  # of ends stand even where it is missing
   foreach {kind side} {setup max hold min} {
-    set found [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max $reach]
-    foreach class {top copies} {
-      set worst($class) ""
-      set misses($class) 0
-      set negative($class) 0.0
-      set first($class) ""
+    if {[catch {gather_paths $side $reach $delays classify} records]} {
+      puts "FAIL flat coupling $session: $records"
+      exit 1
     }
-    set channel [open $report_dir/$kind.ends w]
-    foreach end $found {
-      set start [get_full_name [get_property $end startpoint]]
-      set finish [get_full_name [get_property $end endpoint]]
-      set slack [get_property $end slack]
-      if {![string is double -strict $slack]} {
-        puts "FAIL flat coupling $session: no $kind slack at $finish"
-        exit 1
-      }
-      set class [path_class $start $finish]
-      puts $channel [format "%-7s %9.1f  %s  %s" $class $slack $start $finish]
-      if {$worst($class) eq "" || $slack < $worst($class)} {
-        set worst($class) $slack
-        set first($class) [list $start $finish]
-      }
-      if {$slack < 0} {
-        incr misses($class)
-        set negative($class) [expr {$negative($class) + $slack}]
-      }
+    set gathered($kind) $records
+    write_ends $report_dir/$kind.ends $records $reach
+  }
+
+  # Read the boundary endpoints at top registers that may stay listed, with
+  # the worst slack that each had on the layout that the list was made from
+  set list_file [expr {[info exists ::env(FLAT_BOUNDARY_LIST)] ? $::env(FLAT_BOUNDARY_LIST) : ""}]
+  if {$list_file eq "" || ![file exists $list_file]} {
+    puts "FAIL flat coupling $session: missing list of boundary endpoints '$list_file'"
+    exit 1
+  }
+  set channel [open $list_file]
+  set lines [split [string trimright [read $channel]] \n]
+  close $channel
+  if {![string match "# *" [lindex $lines 0]]} {
+    puts "FAIL flat coupling $session: $list_file does not begin with a line that says how it was made"
+    exit 1
+  }
+  set listed [dict create]
+  foreach line [lrange $lines 1 end] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
     }
-    close $channel
-    foreach class {top copies} {
-      set label "$kind $session [dict get $names $class]"
-      if {$worst($class) eq ""} {
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]]} {
+      puts "FAIL flat coupling $session: unread line '$line' in $list_file"
+      exit 1
+    }
+    lassign $line list_session kind slack finish
+    if {$list_session eq "${mode}_$corner"} {
+      dict set listed $kind $finish $slack
+    }
+  }
+  puts "flat coupling $session: [tcl::mathop::+ 0 {*}[lmap kind [dict keys $listed] {dict size [dict get $listed $kind]}]] boundary endpoints listed for this session in $list_file"
+
+  # Allow 0.05 ps for the rounding of the listed figures
+  set rounding 0.05
+  set labels {copy "inside one copy" boundary boundary top "top only"}
+  foreach {kind side} {setup max hold min} {
+    set records $gathered($kind)
+    foreach class {copy boundary top} {
+      set summary [sum_class $records $class]
+      lassign $summary endpoints worst_timed worst_judged failing_timed failing_judged
+      set worst_record [lindex $summary end]
+      set label "$kind $session [dict get $labels $class]"
+      if {$worst_record eq ""} {
         puts [format "PASS flat coupling %s: worst slack above %.1f ps, Miller factor %s" $label $reach $miller]
         continue
       }
-      lassign $first($class) start finish
+      lassign $worst_record record_class ends group timed credit judged start finish
       report_checks -path_delay $side -from [terminal $start] -to [terminal $finish] -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $report_dir/${kind}_$class.rpt
-      set verdict [expr {$worst($class) < 0 ? "FAIL" : "PASS"}]
-      puts [format "%s flat coupling %s: worst slack %.1f ps, %d failing endpoints, total negative %.1f ps, Miller factor %s, worst path in %s/%s_%s.rpt, ends within %.1f ps in %s/%s.ends" \
-        $verdict $label $worst($class) $misses($class) $negative($class) $miller $report_dir $kind $class $reach $report_dir $kind]
+
+      # A failing boundary endpoint may stay only at a top register that is
+      # listed, with a slack no worse than its listed one
+      set held_words ""
+      if {$class eq "boundary"} {
+        set worst_by_end [dict create]
+        foreach record $records {
+          lassign $record record_class ends group timed credit judged start finish
+          if {$record_class eq "boundary" && (![dict exists $worst_by_end $finish] || $judged < [lindex [dict get $worst_by_end $finish] 0])} {
+            dict set worst_by_end $finish [list $judged $ends]
+          }
+        }
+        set held 0
+        set others 0
+        dict for {finish figures} $worst_by_end {
+          lassign $figures judged ends
+          if {$judged >= 0} {
+            continue
+          }
+          if {$ends eq "top" && [dict exists $listed $kind $finish] && $judged >= [dict get $listed $kind $finish] - $rounding} {
+            incr held
+          } else {
+            incr others
+          }
+        }
+        set held_words [format ", %d of the failing endpoints listed in %s at no worse a slack, %d others" $held $list_file $others]
+      }
+      set verdict [expr {$failing_judged > 0 ? "FAIL" : "PASS"}]
+      puts [format "%s flat coupling %s: %s%s, Miller factor %s, worst path in %s/%s_%s.rpt, ends within %.1f ps in %s/%s.ends" \
+        $verdict $label [class_figures $kind $summary $reach] $held_words $miller $report_dir $kind $class $reach $report_dir $kind]
+    }
+    if {$side eq "min"} {
+      report_credit "flat coupling $kind $session" $records $report_dir/hold_credit.rpt
     }
   }
   exit $failed
