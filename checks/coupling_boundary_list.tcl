@@ -24,7 +24,9 @@ foreach session $sessions {
         exit 1
       }
       lassign $line class ends timed credit judged start finish
-      if {$class ne "boundary" || $ends ne "top" || $judged >= 0} {
+
+      # A miss of less than 0.005 ps is written as -0.00, which still counts
+      if {$class ne "boundary" || $ends ne "top" || ![string match -* $judged]} {
         continue
       }
       set key [list $session $kind $finish]
