@@ -997,9 +997,111 @@ buffers left. Spacing the request data, 2,223 nets that fill 72% of M4 at 83.5 u
 tracks of a second band. The estimate therefore stays open under ``coupling_top`` and
 ``coupling_flat_top`` in ``signoff/pending``, with the figures of the release run.
 
-Inside the copies the flat estimate fails setup at SS by 45.9 ps (373 endpoints) and hold at FF by
-7.6 ps (312 endpoints) on release 1.3, on the partition of release 1.2. These stay open under
-``coupling_flat_partition`` for a later release of the partition.
+The paths inside the copies are the partition's own, and release 1.4 cures them in the partition.
+
+Inside the partition
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3.1 carries the partition of release 1.2, which was laid before the estimate existed.
+Inside its copies the flat estimate fails setup at SS by 45.9 ps on 379 endpoints and hold at FF by
+7.7 ps on 312, the same lines in every copy. Timed alone as the estimate reads it, the partition
+gives the same slacks within 0.1 ps: the launch and capture clocks of every failing path split at
+the copy's own root buffer (``clkbuf_0_core_clk``), so the top's tree above it is common and
+reconvergence pessimism removal credits it. The partition's misses can therefore be cured inside
+the partition. The coupling census (``make census``, ``build/census/cst_bank_group_coupling.rpt``)
+lists every net of the failing paths with its layers, length, capacitance and largest neighbours.
+
+The failing paths group by start and end unit. The figures are per copy, on the worst path of each
+group, with the loss taken on the same pins between nominal wires and the estimate. "Clock" is the
+change of the two unshared clock branches after the pessimism removal.
+
+======  ======================================================================  ====  ============  ==============  ==============  ============  ==============
+Group   Start to end                                                            Ends  Est.          Nominal         Loss            Data          Clock
+======  ======================================================================  ====  ============  ==============  ==============  ============  ==============
+S1      ``split_buffer_copy`` to ``leader_key``                                 49    -45.9         +94.7           -140.6          -114.3        -24.0
+S2      ``read_register`` to ``buffer_first_key``                               13    -40.1         +36.7           -76.7           -52.9         -22.7
+S3      ``split_first`` to ``leader_key``                                       5     -28.2         +102.1          -130.3          -104.0        -24.2
+S4      ``quad_frame`` to ``have``                                              25    -13.1         +133.7          -146.8          -119.9        -25.3
+S5      ``read_register`` to ``ecc_corrected``                                  1     -10.8         +67.0           -77.9           -54.8         -22.2
+S6      ``quad_frame`` to ``u_order_queue.count``                               2     -6.0          +129.0          -135.0          -108.1        -25.8
+H1-H8   scan links into splitter, table and bank registers  62    -7.7 to -3.9  +11.1 to +18.6  -14.4 to -25.2  +0.5 to +6.8  -12.5 to -20.1
+H9-H24  16 single links and one D input                                         16    -3.3 to -0.1  +11.1 to +23    -14.4 to -24.6                -12.5 to -20.1
+======  ======================================================================  ====  ============  ==============  ==============  ============  ==============
+
+S1 to S6 are setup at SS (all in the splitter, ``u_splitter``, or reading the banks into it) and H1
+to H24 hold at FF. Shift mode adds no group and changes no figure.
+
+Setup loses 69 to 82% of its slack on the data path. On S1 five long nets carry 97 of its 114 ps:
+``net2251`` (72.8 um, 47% of its capacitance coupled), ``net1432`` (69.2 um, 58%, fanout 18 on a
+BUFx3), ``net2254`` (50.5 um on an INVx2 with a fanout of 10, 159 ps of slew), ``_15697_`` and
+``_10987_``. On S2 ``net3469`` (46.7 um on M6, 3.01 of its 4.90 fF coupled to ``_15525_``) and
+``net3470`` carry 38 of 53 ps. S3 to S6 lose most behind weak drivers: an AND5x1 on 44 um, the
+launching SDFHx1 of S4 and S6 on 36.6 um (its slew goes from 138 to 199 ps), and INVx1 repeaters on
+17 to 34 um for S5. Logic depth decides no group: the stages off the long nets add 8 to 22 ps. The
+clock branches cost every setup group 22 to 26 ps, the launch branch 12 to 16 ps later and the
+capture branch 9 to 13 ps earlier. On S2 the capture clock is already 18.9 ps early after the
+pessimism removal, nominally, and 41.6 ps early under the estimate.
+
+The hold misses are direct links, a QN to the next register's SI or through one cell, on wires of
+under 13 um with slews under 30 ps. The estimate makes their data 0.5 to 6.8 ps faster and takes
+the rest in the clock branches: the launch branch, 78 to 88 ps below the root, arrives 5 to 11 ps
+earlier, and the capture branch, 91 to 103 ps below it, 5 to 11 ps later. The branches are gated
+sub-trees on 160 to 193 um of M5 and M6 with 7 to 13 fF coupled each (H1 launches through
+``g_quad[2].u_gate`` on ``_08324_``, 192.9 um, and captures through ``u_leader_gate``). Of their
+coupling, 1.2 to 4.5 fF is to other clock nets and the rest is spread over many data nets.
+
+Clock arrivals at the registers, nominal and under the estimate, in ps from the clock port:
+
+=====  =============  =============  ===================================================
+Group  Launch         Capture        Capture against launch, after the pessimism removal
+=====  =============  =============  ===================================================
+S1     353.9 / 384.1  314.7 / 284.4  -13.6 / -37.6
+S2     359.6 / 391.1  315.1 / 287.5  -18.9 / -41.6
+S4     363.9 / 398.0  304.4 / 276.8  -33.9 / -59.2
+H1     192.6 / 170.3  230.7 / 251.9  +22 / +36
+=====  =============  =============  ===================================================
+
+The fixes follow from these figures:
+
+- Setup (coupled data wire on S1 and S2, the cell's drive on S3 to S6): time the routed partition
+  under the estimate itself and size the drivers of the coupled nets up or to a lower threshold
+  voltage. A stronger driver's delay grows less with the coupled load. A rule of wider spacing does
+  not serve: the long nets couple to many neighbours, the largest 0.3 to 1.4 fF of 4 to 11 fF, as
+  the top's trunk did in layout run 73. Moving S2's capture clock later was not chosen, because the
+  same gated branches feed the hold links below, which fail the other way.
+- Hold (clock skew against the path, capture late): delay cells on the links under the estimate.
+  Each link needs 4 to 13 ps more at FF, which one of the kit's HB delay cells gives. A rule on the
+  eight long gated branches would take M5 and M6 tracks over the splitter for at most 4.5 fF each,
+  and leave the skew of their depth.
+- Port paths are left to the nominal repair. Their far ends are the top's registers, and the flat
+  run judges them as boundary paths.
+
+So the partition gains a stage after fill, ``5_4_coupling``. The open router extracts the filled
+layout with every coupling capacitor (its SPEF equals sign-off's), and the stage reads it as the
+estimate does, late at a factor of 2 and early at 0, with the port paths taken out. It repairs
+setup at SS to a margin of 10 ps and hold at FF to 3 ps, with the HB delay cells allowed for hold
+alone, and routes the changed nets. The routed repair then keeps the nominal margins, 25 ps of
+setup and 10 ps of hold in the flow's own extraction. The partition's spare groups move to 22 um
+inside the 25 um reach, as the top's are (see "Spare cells").
+
+The shares were stated from a trial on 1.3.1's routed partition (layout run 90), before the flow
+took the stage:
+
+=======================================  ===================  ========================  ===============
+Budget                                   1.3.1                Trial, run 90             Limit
+=======================================  ===================  ========================  ===============
+Utilization without spares               56.45%               56.95%                    57.2%
+Cells changed                            (none)               131 resized, 918 buffers  (none)
+Power at TT on the workload              37.6 mW              about 37.7 mW             38.3 mW
+SLVT share                               0.9%                 1.1%                      35%
+Tracks used over the splitter, M2 to M6  16, 31, 33, 30, 27%  within 1 point            the free tracks
+=======================================  ===================  ========================  ===============
+
+The power figure is an estimate: about 0.1 uW a buffer, on links that switch with their register.
+The buffers sit beside the registers on short wires, so the tracks over the splitter and over the
+table (M5 12 to 14% and M6 27 to 29% used over its area) hardly move. The trial ended at +7.7 ps
+of setup and +8.9 ps of hold under the estimate, on the partition's own register paths, once the
+changed nets had been routed and extracted again.
 
 Budgets
 -------

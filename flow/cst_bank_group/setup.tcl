@@ -64,10 +64,11 @@ set routed_setup_margin 25
 set routed_hold_margin 10
 
 # Spare cells: every routed cell within the reach of a full group, and this
-# share of cells at least. The groups are sited 3 um inside the reach, since
+# share of cells at least. The groups are sited 2 um inside the reach, since
 # legalizing a group's own cells moved cells 1.6 um beyond it in release 1.2.
+# Siting at 22 um gave a clock tree one level deeper (layout run 95).
 set spare_reach 25.0
-set spare_distance 22.0
+set spare_distance 23.0
 set spare_fraction 0.012
 
 # Fill, in every threshold voltage
