@@ -1,5 +1,7 @@
 # Repair of a routed level
 
-# Repair what the extracted wires show and route the changed nets again
+# Repair what the extracted wires show and route the changed nets again,
+# padding hold only at the ends that miss the margin
 repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
+  -hold_args [list -hold_missed_only] \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
