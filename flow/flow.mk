@@ -120,10 +120,11 @@ build/%/5_3_fill.spef: build/%/5_3_fill.spef.inputs
 	  $(EXTRACTOR) -exit -no_splash -threads $(FLOW_THREADS) flow/common/coupling_extract.tcl > build/$*/5_3_fill.spef.log 2>&1 \
 	  || { tail -20 build/$*/5_3_fill.spef.log; rm -f $@; exit 1; }
 
-# Repair under the coupling estimate on the filled layout, for the levels
+# Repair under the coupling estimate on the filled layout, for the partition,
 # whose own paths the estimate gates
 build/%/5_4_coupling.inputs: FORCE build/%/5_3_fill.odb build/%/5_3_fill.spef constraints/%.sdc $(FLOW_COMMON) \
-    flow/common/coupling_repair.tcl flow/%/setup.tcl $(PNR_HOOKS)/eco_open.tcl $(PNR_HOOKS)/eco_route.tcl
+    flow/common/coupling_repair.tcl flow/%/setup.tcl $(PNR_HOOKS)/eco_open.tcl $(PNR_HOOKS)/eco_route.tcl \
+    $(PNR_HOOKS)/coupling_hold_repair.tcl
 	$(flow_record_inputs)
 
 build/%/5_4_coupling.odb: build/%/5_4_coupling.inputs

@@ -41,7 +41,7 @@ repair_timing -setup -setup_margin $coupling_setup_margin -skip_pin_swap
 # Pad hold with the kit's delay cells, which give about twice the delay of
 # the smallest buffer for their area at the fast corner
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $coupling_hold_margin -setup_margin $coupling_setup_margin
+source $::env(FLOW_HOOKS)/coupling_hold_repair.tcl
 set_dont_use [get_lib_cells $hold_delay_cells]
 puts "Coupling repair: after, [estimate_figures], [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 
