@@ -120,8 +120,8 @@ build/%/5_3_fill.spef: build/%/5_3_fill.spef.inputs
 	  $(EXTRACTOR) -exit -no_splash -threads $(FLOW_THREADS) flow/common/coupling_extract.tcl > build/$*/5_3_fill.spef.log 2>&1 \
 	  || { tail -20 build/$*/5_3_fill.spef.log; rm -f $@; exit 1; }
 
-# Repair under the coupling estimate on the filled layout, for the partition,
-# whose own paths the estimate gates
+# Repair under the coupling estimate on the filled layout, of the paths that
+# the estimate gates
 build/%/5_4_coupling.inputs: FORCE build/%/5_3_fill.odb build/%/5_3_fill.spef constraints/%.sdc $(FLOW_COMMON) \
     flow/common/coupling_repair.tcl flow/%/setup.tcl $(PNR_HOOKS)/eco_open.tcl $(PNR_HOOKS)/eco_route.tcl \
     $(PNR_HOOKS)/coupling_hold_repair.tcl
@@ -132,7 +132,7 @@ build/%/5_4_coupling.odb: build/%/5_4_coupling.inputs
 
 # ECO on the routed database, then the final layout, netlist, parasitics and constraints
 FLOW_FINAL_FROM_cst_bank_group := 5_4_coupling
-FLOW_FINAL_FROM_cst_top := 5_3_fill
+FLOW_FINAL_FROM_cst_top := 5_4_coupling
 $(foreach level,$(FLOW_LEVELS),$(eval build/$(level)/6_final.inputs: build/$(level)/$(FLOW_FINAL_FROM_$(level)).odb))
 build/%/6_final.inputs: FORCE constraints/%.sdc $(FLOW_COMMON) \
     flow/common/final.tcl flow/%/setup.tcl flow/%/eco.tcl
@@ -187,6 +187,7 @@ FLOW_TOP_BUSES := flow/cst_top/place.tcl flow/cst_top/buses.tcl flow/cst_top/bus
 build/cst_top/3_place.inputs: $(FLOW_TOP_BUSES)
 $(foreach stage,4_cts 5_1_grt 6_final,build/cst_top/$(stage).inputs): flow/cst_top/bus_families.tcl
 build/cst_top/6_final.inputs: $(PNR_HOOKS)/top_routed_repair.tcl
+build/cst_top/4_cts.inputs build/cst_top/5_1_grt.inputs: $(PNR_HOOKS)/top_hold_repair.tcl
 $(foreach stage,4_cts 5_1_grt 5_2_route 6_final,build/cst_top/$(stage).inputs): \
     build/cst_bank_group/cst_bank_group_ss.lib build/cst_bank_group/cst_bank_group_ff.lib
 build/cst_top/6_final_gds.inputs: build/cst_bank_group/6_final.gds build/cst_bank_group/cst_bank_group.lef

@@ -21,12 +21,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Leave the port paths to the nominal repair. Their far ends are the top's
-# registers, so the flat run judges them with the top's wires.
-set_false_path -from [all_inputs]
-set_false_path -to [all_outputs]
-
-# Repair setup at the slow corner and hold at the fast one, under the estimate
+# Time the late paths at the slow corner and the early ones at the fast one
 proc estimate_figures {} {
   return [format "setup %.1f ps at %s, hold %.1f ps at %s" \
     [worst_slack -corner [lindex $::corners 0] -max] [lindex $::corners 0] \
@@ -36,6 +31,39 @@ puts "Coupling repair: before, [estimate_figures]"
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 source $::env(FLOW_HOOKS)/eco_open.tcl
+
+# A partition leaves its port paths to the nominal repair, since their far
+# ends are the top's registers and the flat run judges them with the top's
+# wires. A top sizes the cells of its own late paths alone, and then repairs
+# the paths through a partition's pins, which the flat run judges as
+# boundary paths, in full.
+if {$coupling_scope eq "partition"} {
+  set_false_path -from [all_inputs]
+  set_false_path -to [all_outputs]
+} else {
+  repair_timing -setup -setup_margin $coupling_own_setup_margin -skip_pin_swap -skip_buffering
+  puts "Coupling repair: the top's own paths sized, [estimate_figures]"
+  set partitions [lmap inst [find_macros $partition_masters] {$inst getName}]
+  set own_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_name [get_property $pin instance]] ni $partitions} {
+      lappend own_clock_pins $pin
+    }
+  }
+  set own_data_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_name [get_property $pin instance]] ni $partitions} {
+      lappend own_data_pins $pin
+    }
+  }
+  set_false_path -from $own_clock_pins -to $own_data_pins
+  set_false_path -from [all_inputs] -to $own_data_pins
+  set_false_path -from $own_clock_pins -to [all_outputs]
+  set_false_path -from [all_inputs] -to [all_outputs]
+  puts "Coupling repair: paths through the pins of [llength $partitions] partitions only"
+}
+
+# Repair setup at the slow corner and hold at the fast one, under the estimate
 repair_timing -setup -setup_margin $coupling_setup_margin -skip_pin_swap
 
 # Pad hold with the kit's delay cells, which give about twice the delay of

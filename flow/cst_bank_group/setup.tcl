@@ -52,6 +52,7 @@ set place_density 0.60
 # at twice its value, early ones none. The setup margin covers the change of
 # the rerouted nets.
 set coupling_miller 2
+set coupling_scope partition
 set coupling_setup_margin 10
 set coupling_hold_margin 3
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}

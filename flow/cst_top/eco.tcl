@@ -94,5 +94,6 @@ unset_dont_use [get_lib_cells $hold_cells]
 # that a delay cell on a net shared with a long path goes behind the branch
 # that needs it.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+  set ::placed_hold_margin 10
+  source $::env(FLOW_HOOKS)/top_hold_repair.tcl
 }
