@@ -16,7 +16,11 @@ against the requirements, the plan, the 1.2.1 project with its census of the ban
 the sign-off command's guidance on locks, records and closing, which gave BP-1 to BP-5. The
 coupling estimate and the spare reach of release 1.3.1 were reviewed once before the work,
 against the requirements, the plan, the 1.3 project, the locked limits, the sign-off command's
-timing guidance and the timer's parasitic reader, which gave CX-1 to CX-5. Every fix below is part of "Specification of tipperary-cst" and "Interface of tipperary-cst".
+timing guidance and the timer's parasitic reader, which gave CX-1 to CX-5. The partition's margin
+under the coupling estimate and the top laid again on it, release 1.4, were reviewed once before
+the work, against the requirements, the plan, the 1.3.1 project with its estimate, flat timing,
+floorplan and spare scripts, budgets and records, and the locked limits, which gave PM-1 to PM-5.
+Row CX-6 was found in the same release, on the estimate itself. Every fix below is part of "Specification of tipperary-cst" and "Interface of tipperary-cst".
 
 Testbench runs are named by their plusarg. The message model (``model/cst_protocol.m``) and the
 pipeline model (``model/cst_bank_group.m``) are the Murphi models that ``make model`` runs. Layout
@@ -362,4 +366,57 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
        clock nets: the trunk decides, and its coupling comes from wires that cross it, which a
        spacing rule does not reach.
      - Plan, section Coupling; layout runs 73, 79, 82 and 83
-
+   * - CX-6
+     - The estimate counted the common clock path twice on hold paths from an input port: the
+       timer removes no reconvergence pessimism between an input's reference pin and the capture
+       register, so 43.1 ps of the 65.1 ps miss on 1.3.1's worst path at SS lay on wire and
+       buffers that one clock edge passes once.
+     - high
+     - Each hold path from an input whose delay counts from a reference pin gets the late minus
+       the early arrival at the last pin that both clock paths share. Every session gives both
+       figures, and the top's items are judged on the credited ones. A path whose shared pins
+       cannot be found fails the check.
+     - ``make coupling-credit-negative``; ``make coupling`` and ``make flat-coupling``; plan,
+       section Coupling (the worked path)
+   * - PM-1
+     - The partition's core was sized from the synthesized cell area, so two more scan flops
+       add a site of width and about 17 a row pair, which moves every pin and grows the top's
+       die by about 0.8%, and neither the floorplan check nor the record check would notice.
+     - high
+     - The flow fixes the core at 141.264 x 100.980 um (374 rows of 2,616 sites). The floorplan
+       check holds the die at 142.128 x 102.060 um and every pin at its place in release 1.3.1,
+       from a pin table written from that release's DEF. Added cells count against the 57.2%
+       utilization limit.
+     - ``make check-floorplan``; ``make check-floorplan-negative`` (a moved pin); layout runs 91
+       to 100
+   * - PM-2
+     - The flat estimate classed every path that is not inside one copy as the top's, so the
+       boundary share of 1.3.1's misses was never measured, and a gate on every boundary path
+       might not be met within the release.
+     - medium
+     - The three-way split of 1.3.1 stands in the plan before the targets: no boundary path
+       failed there, so none may stay listed under ``coupling_flat_boundary`` and every boundary
+       path gates. The top repairs the paths through the copies' pins under the estimate.
+     - ``make flat-coupling`` (three verdicts); ``make flat-coupling-negative``; plan, section
+       Coupling
+   * - PM-3
+     - The partition sited its spare groups at exactly 25 um, and ``make spare-reach`` read only
+       the top, so a re-laid partition with cells at 26 um would pass every own check.
+     - medium
+     - The partition's groups are sited 2 um inside the reach, and ``make spare-reach`` holds the
+       routed partition to 25 um as a gate, with a bad-input case of its own.
+     - ``make spare-reach``; ``make spare-reach-negative``; layout runs 95 and 96
+   * - PM-4
+     - The power caps did not add up: four partitions at 38.3 mW and the top's own 16.1 mW make
+       169.3 mW, above the 169.0 mW asked for the whole unit.
+     - medium
+     - The whole unit is held to 169.3 mW.
+     - Sign-off power of both levels on the release run; README, Targets and results
+   * - PM-5
+     - Each copy's ``scan_out`` returns to its own ``scan_in`` through the top's wires, and
+       classing a path by the names of its ends counted these links as inside the copy, so a
+       miss on the top's wires would be charged to the partition.
+     - medium
+     - A path is classed by the pins of its data path, and a path through any pin of a copy is a
+       boundary path.
+     - ``make flat-coupling`` (boundary verdict)

@@ -635,7 +635,7 @@ count is thus derived from the level's shape:
 ==================  ======  ======  =========  ==========  =====================  =============
 Level               Groups  Spares  Tie cells  Share       Siting distance        Farthest cell
 ==================  ======  ======  =========  ==========  =====================  =============
-``cst_bank_group``  21      315     21         1.1%        25 um, placed cells    24.6 um
+``cst_bank_group``  26      390     26         1.3%        23 um, placed cells    23.6 um
 ``cst_top``         49      735     49         2.4%        22 um, cells and band  22.9 um
 ==================  ======  ======  =========  ==========  =====================  =============
 
@@ -645,7 +645,7 @@ needs only the 1.2% share. The top needs more groups for the distance alone, bec
 lie in a long band, two strips, the middle channel and the pin-field fences. Groups that fall in
 a pin-field fence join its group of cells. ``make census`` lists the spares by level, kind and
 region, gives each group's place, and counts the spares that a fix has taken, and ``make
-spare-reach`` holds the routed top to 25 um.
+spare-reach`` holds both routed levels to 25 um.
 
 The spares stay sited at placement, because their flops must be on the clock tree and the scan
 chains, so the siting must allow for what the later stages add and move. In release 1.3 the top's
@@ -668,8 +668,9 @@ Run    Siting                                         Groups  Farthest cell   Ce
 Covering the band's rows bounds the distance of any cell that a later stage puts there. What is
 left is the legalizing of a group's own cells around its site, which moved cells 1.6 um beyond the
 siting distance in release 1.2, so the top sites its groups 3 um inside the 25 um reach. The
-partition keeps its siting of release 1.2, and its placement is unchanged by the new code, which
-only a level that sets a row step runs.
+partition's groups, sited at exactly 25 um up to release 1.3.1 (24.6 um routed), are sited 2 um
+inside the reach from release 1.4 on. At 22 um its clock tree came out a level deeper (layout run
+95), at 23 um it kept six levels. The partition's cells fill no band, so it sets no row step.
 
 Buses of the band
 ~~~~~~~~~~~~~~~~~
@@ -893,12 +894,53 @@ Clock reconvergence pessimism removal stays on, as the timer has it. The constra
 the nominal wires first, so that their reference pins are those of sign-off.
 
 ``make coupling`` (``checks/coupling.tcl``) times the routed top in func and shift, at SS and at
-FF, with the copies timed by their views. ``make flat-coupling`` times both levels flat, each
-copy's SPEF read the same way under its instance, and judges the paths that start and end inside
-one copy apart from the top's own and the boundary paths. Either fails on a negative slack of the
-paths that it gates, on a SPEF without coupling capacitors, or on a missing or unread report line.
-``make coupling`` also lists the 200 nets whose stage delay moves most, with their family, main
-layer and kind.
+FF, with the copies timed by their views, and the routed partition alone in the same four sessions
+with its own constraints. The partition's register paths gate. Its port paths are reported for
+information only, because their far ends are the top's registers. ``make flat-coupling`` times
+both levels flat, each copy's SPEF read the same way under its instance, and gives three verdicts
+in each session: paths inside one copy, boundary paths and the top's own paths. A path is classed
+by the pins of its data path, not by the names of its ends. A path through any pin of a copy is a
+boundary path, the scan links from each copy's ``scan_out`` back to its own ``scan_in`` through the
+top's wires among them. Either check fails on a negative slack of the paths that it gates, on a
+SPEF without coupling capacitors, or on a missing or unread report line. ``make coupling`` also
+lists the 200 nets whose stage delay moves most, with their family, main layer and kind.
+
+An input's delay counts from a reference register's clock pin. On a hold path from such an input
+the timer takes the early arrival at that pin and the late arrival at the capture register, and
+removes no reconvergence pessimism between the two, so the clock path that both share counts early
+on one side and late on the other. A hold check compares one clock edge with itself, and a shared
+wire cannot be both quickened and slowed. The estimate therefore adds the credit that the timer
+leaves out: for each hold path from such an input, the late minus the early arrival at the last pin
+that both clock paths share. Setup paths, which compare two edges, get none, and neither does a path
+whose clock paths share no pin. A path whose shared pins cannot be found fails the check
+(``make coupling-credit-negative``). Every session gives both figures, as timed and with the credit,
+and the items ``coupling_top`` and ``coupling_flat_top`` are judged on the credited ones.
+
+Worked on the worst hold path of release 1.3.1 at SS, from ``sc1_req_data[30]`` to
+``g_ingress[1].u_ingress.skid_flit[30]``: both clock paths run through ``core_clk``,
+``clkbuf_0_core_clk``, ``clkbuf_1_0__f_core_clk`` and ``clkbuf_2_0_0_core_clk``. At the output of
+the last of these the early launch side arrives at 109.8 ps and the late capture side at 152.9 ps,
+and the report removes 0.0 ps of pessimism. The credit is 152.9 - 109.8 = 43.1 ps, so the slack of
+-65.1 ps as timed becomes -65.1 + 43.1 = -22.0 ps.
+
+On release 1.3.1 (layout run 89) the three classes of the flat run split as follows, in ps, with
+failing endpoints in brackets, hold from inputs as timed and with the credit:
+
+====================  ===============  =================  ===================================
+Class                 Setup at SS      Hold at FF         Hold at SS
+====================  ===============  =================  ===================================
+Inside one copy       -45.9 (379)      -7.7 (312)         +5.6
+Boundary              above +20        +3.4               above +20
+Top's own             above +20        -51.8 (2,372),     -65.1 (1,789), credited -22.0 (289)
+                                       credited -25.2
+                                       (1,027)
+====================  ===============  =================  ===================================
+
+Shift mode gives the same hold figures. No boundary path fails, so none may stay listed and every
+boundary path gates: the worst, +3.4 ps of hold at FF, runs from the crossbar's
+``g_xbar[2].u_xbar.req_data[169]`` into ``u_bank_group2``'s ``in_beat[169]``. Every miss that the
+two-way split of 1.3.1 counted as "top and boundary" runs from a top input to the top's ingress and
+register-slave registers and touches no copy.
 
 A Miller factor of 2 is an estimate, not a bound. A neighbour whose edge is faster than the
 victim's pushes it further, and the top's buses are slow victims at 144 to 182 ps. The estimate
@@ -1079,10 +1121,12 @@ The fixes follow from these figures:
 So the partition gains a stage after fill, ``5_4_coupling``. The open router extracts the filled
 layout with every coupling capacitor (its SPEF equals sign-off's), and the stage reads it as the
 estimate does, late at a factor of 2 and early at 0, with the port paths taken out. It repairs
-setup at SS to a margin of 10 ps and hold at FF to 3 ps, with the HB delay cells allowed for hold
-alone, and routes the changed nets. The routed repair then keeps the nominal margins, 25 ps of
-setup and 10 ps of hold in the flow's own extraction. The partition's spare groups move to 22 um
-inside the 25 um reach, as the top's are (see "Spare cells").
+setup at SS to a margin of 10 ps and then hold at FF to 3 ps, padding only the ends that miss, with
+the HB delay cells allowed for that step alone, and routes the changed nets. The routed repair then
+keeps the nominal margins in the flow's own extraction, 25 ps of setup (the flow reads the paths to
+``scan_out`` 23 ps worse than sign-off) and 10 ps of hold (sign-off reads the input ports' hold up
+to 1 ps worse than the flow). The partition's spare groups move 2 um inside the 25 um reach (see
+"Spare cells").
 
 The shares were stated from a trial on 1.3.1's routed partition (layout run 90), before the flow
 took the stage:

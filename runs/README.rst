@@ -1012,6 +1012,193 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 141.26 x 100.98 um, 56.7%; top 316.22 x 262.44 um, 77.5%
      - Coupling estimate and spare reach
+   * - 90
+     - partition
+     - 6_final of release 1.3.1 repaired under the estimate in a scratch session (setup 10 ps, hold 5 ps, buffers), the changed nets routed; not a flow run
+     - 22.2 (estimate +7.7)
+     - 0
+     - 9.0 (estimate +8.9)
+     - 22.2
+     - 0 (103%)
+     - 0
+     - 141.26 x 100.98 um, 56.95% without spares
+     - Partition under the coupling estimate
+   * - 91
+     - partition
+     - 6_final: stage 5_4_coupling (margins 10 and 5 ps), spares at 22 um; sign-off reads the request inputs' hold at 4.5 ps
+     - 14.4
+     - 0
+     - 8.1
+     - 14.4
+     - 0 (109%)
+     - 0
+     - 141.26 x 100.98 um, 57.12% without spares
+     - Partition under the coupling estimate
+   * - 92
+     - partition
+     - 6_final: HB delay cells, hold margin 3 ps, the input ports padded in the same stage; the stage took the scan controls off their false path
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (109%)
+     - 0
+     - 141.26 x 100.98 um, 56.99% without spares
+     - Partition under the coupling estimate
+   * - 93
+     - partition
+     - 6_final: the input ports left to the routed repair at 10 ps of hold
+     - 14.1 (sign-off 37.5)
+     - 0
+     - 12.3 (sign-off 12.1)
+     - 14.1
+     - 0 (109%)
+     - 0
+     - 141.26 x 100.98 um, 57.08% without spares
+     - Partition under the coupling estimate
+   * - 94
+     - partition
+     - 6_final: the routed repair aims at 25 ps of setup
+     - 26.4 (sign-off 49.2)
+     - 0
+     - 12.2 (sign-off 12.1)
+     - 26.4
+     - 0 (109%)
+     - 0
+     - 141.26 x 100.98 um, 57.08% without spares
+     - Partition under the coupling estimate
+   * - 95
+     - top
+     - 6_final on the partition of run 94; u_bank_group3's request inputs 18.9 ps after the mean arrival in flat timing, under the 20 ps budget
+     - 138.0 (sign-off 143.4)
+     - 0
+     - 17.1 (sign-off 15.7)
+     - 138.0
+     - 0 (117%)
+     - 0
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
+   * - 96
+     - partition
+     - 6_final: spares at 23 um, a clock tree of 6 levels again
+     - 25.8 (sign-off 45.0)
+     - 0
+     - 14.6 (sign-off 14.6)
+     - 25.8
+     - 0 (109%)
+     - 0
+     - 141.26 x 100.98 um, 57.25% without spares
+     - Partition under the coupling estimate
+   * - 97
+     - top
+     - 6_final on run 96, synthesized against the views of run 94
+     - 134.1 (sign-off 134.1)
+     - 0
+     - 17.1 (sign-off 15.6)
+     - 134.1
+     - 0 (118%)
+     - 0
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
+   * - 98
+     - top
+     - 5_2_route on run 96, synthesized against its own views: the router stopped after two rounds
+     - 144.4
+     - 0
+     - -4.7
+     - 144.4
+     - 0 (116%)
+     - 61,278
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
+   * - 99
+     - top
+     - 6_final: run 98 with the clock nets at the default spacing and the top's setup repaired under the estimate; the boundary paths miss the estimate
+     - 145.1 (sign-off 149.7)
+     - 0
+     - 17.2 (sign-off 13.7)
+     - 145.1
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
+   * - 100
+     - partition
+     - 6_final: hold padded only at the ends that miss, in both repairs; the release's partition
+     - 26.3 (sign-off 46.3)
+     - 0
+     - 10.3 (sign-off 10.3)
+     - 26.3
+     - 0 (109%)
+     - 0
+     - 141.26 x 100.98 um, 56.81% without spares
+     - Partition under the coupling estimate
+   * - 101
+     - top
+     - 6_final on run 100, clock nets at the default spacing, the top's setup repaired under the estimate with 783 cells; not signed off
+     - 133.0
+     - 0
+     - 17.1
+     - 133.0
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
+   * - 102
+     - top
+     - 6_final on run 100 with the tree's rule and no repair under the estimate; three boundary misses; 8,781 buffers
+     - 126.0 (sign-off 145.4)
+     - 0
+     - 16.8 (sign-off 16.0)
+     - 126.0
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
+   * - 103
+     - top
+     - 6_final: the paths through the partitions' pins repaired under the estimate, margins 10 and 3 ps
+     - 131.9 (sign-off 141.2)
+     - 0
+     - 17.1 (sign-off 16.2)
+     - 131.9
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
+   * - 104
+     - top
+     - 6_final: the same with 14 ps of hold margin; still three boundary misses
+     - 133.1 (sign-off 144.7)
+     - 0
+     - 17.1 (sign-off 16.2)
+     - 133.1
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
+   * - 105
+     - top
+     - 6_final: the top's hold repairs pad only the ends that miss, margins 26 and 23 ps at the partitions' pins; the boundary meets the estimate; 6,958 buffers
+     - 133.8 (sign-off 138.6)
+     - 0
+     - 17.1 (sign-off 15.1)
+     - 133.8
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
+   * - 106
+     - top
+     - 6_final: 105 with the top's own late paths sized under the estimate; the candidate of 1.4; 6,956 buffers
+     - 133.9 (sign-off 141.0)
+     - 0
+     - 17.1 (sign-off 15.2)
+     - 133.9
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - Partition under the coupling estimate
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.
