@@ -17,10 +17,11 @@ Releases and rebuilds
 Release 1.3 is the top's next base. It takes the RECONV_CTRL register of release 1.2.1 into the
 RTL and lays the top again with the bus plan of "Specification of tipperary-cst", section Buses
 of the band. Release 1.3.1 lays the top once more, with more spare groups and a stronger clock
-trunk (sections Spare cells and Coupling there). The pins, outline and power grid of both are those
-of releases 1.1 to 1.2.1, and their partition is release 1.2's, with the same netlist, LEF, Liberty
-and SPEF. Only the top's views change in 1.3.1. The repository holds no database, netlist or GDS.
-You rebuild each from a checkout:
+trunk (sections Spare cells and Coupling there). Release 1.4 lays the partition again, so that its
+own paths meet the project's coupling estimate, and the top on the new partition. The pins, outline
+and power grid of every release from 1.1 on are the same, and the partition's LEF of 1.4 equals
+1.3.1's byte for byte. Its netlist, Liberty and SPEF change in 1.4, with the top's views. The
+repository holds no database, netlist or GDS. You rebuild each from a checkout:
 
 =====================================  ===========================================================
 To get                                 Run
@@ -47,8 +48,8 @@ The port budgets below count from the mean clock arrival at the unit's registers
 must therefore bring the sub-cores' port registers and the register fabric's to the arrival that
 the macro's registers see. The timing views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the constraints name the register
-whose arrival is the mean. The figures below were read from the views of release 1.3.1's release
-run (layout run 89), at zero input transition for the rising edge. The mean register arrival is
+whose arrival is the mean. The figures below were read from the views of release 1.4's release
+run (layout run 107), at zero input transition for the rising edge. The mean register arrival is
 the constraints' own mean (``mean_clock_arrival``) on that layout's extracted wires at SS. Take
 the figures of the release you integrate from its views.
 
@@ -56,13 +57,16 @@ the figures of the release you integrate from its views.
 Clock pin                          SS (ps)     TT (ps)     FF (ps)     Mean register arrival
                                                                        at SS (ps)
 =================================  ==========  ==========  ==========  =======================
-``cst_top`` ``core_clk``           291 to 361  221 to 272  179 to 224  335.4
-``cst_top`` ``hclk``               56 to 60    44 to 47    36 to 39    102.2
-``cst_bank_group`` ``core_clk``    159 to 219  118 to 160  93 to 127   211.5
+``cst_top`` ``core_clk``           311 to 400  245 to 306  202 to 253  373.1
+``cst_top`` ``hclk``               74 to 79    57 to 61    47 to 50    114.7
+``cst_bank_group`` ``core_clk``    175 to 235  129 to 173  101 to 138  218.5
 =================================  ==========  ==========  ==========  =======================
 
-Release 1.3's views gave 300 to 370 ps on the top's ``core_clk`` at SS (mean 358.5 ps), before its
-trunk took BUFx16f, and 61 to 65 ps on ``hclk``. Release 1.1's gave 328 to 397 ps and 57 to 61 ps,
+Release 1.3.1's views gave 291 to 361 ps on the top's ``core_clk`` at SS (mean 335.4 ps), 56 to 60
+ps on ``hclk`` and 159 to 219 ps on the partition's ``core_clk`` (mean 211.5 ps). The partition's
+tree of 1.4 is 16 ps longer, and the top's tree balances its own registers against it. Release
+1.3's views gave 300 to 370 ps on the top's ``core_clk`` at SS (mean 358.5 ps), before its trunk
+took BUFx16f, and 61 to 65 ps on ``hclk``. Release 1.1's gave 328 to 397 ps and 57 to 61 ps,
 and 179 to 232 ps on the partition's ``core_clk``, whose tree holds the spare flops from release
 1.2 on.
 
@@ -234,24 +238,24 @@ reports are kept in ``build/checks/views/LEVEL``.
 ``make handoff-check-negative`` runs each check once on a bad copy of a partition view, made by a
 script in ``tests/cases``, and passes only where the check fails on the expected line.
 
-The following results come from the release run of 1.3.1, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of commit 38231f6, which built the views of both levels and checked them
-(``make handoff-check``), with the results of release 1.3's top for comparison. The negative
-cases come from a run of ``handoff-check-negative`` at commit 460619a.
+The following results come from the release run of 1.4, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit d240361, which built the views of both levels and checked them
+(``make handoff-check``), with the results of release 1.3.1 for comparison. The negative cases
+come from a run of ``handoff-check-negative`` at commit 460619a.
 
-==================  ===============================  ===============================  ===============================
-Check               ``cst_bank_group``               ``cst_top``, 1.3                 ``cst_top``, 1.3.1
-==================  ===============================  ===============================  ===============================
-LEF                 pass, 396 pins,                  pass, 1,686 pins,                pass, 1,686 pins,
-                    142.128 x 102.060 um             317.088 x 263.520 um             317.088 x 263.520 um
-Liberty, SS         pass, largest difference 0.4 ps  pass, largest difference 0.8 ps  pass, largest difference 1.1 ps
-Liberty, TT         pass, largest difference 0.3 ps  pass, largest difference 1.0 ps  pass, largest difference 0.6 ps
-Liberty, FF         pass, largest difference 0.3 ps  pass, largest difference 0.4 ps  pass, largest difference 0.6 ps
-Netlist             pass, equivalent                 pass, equivalent                 pass, equivalent
-SPEF, each corner   pass                             pass                             pass
-SDC, func           pass, largest difference 1.9 ps  pass, largest difference 0.2 ps  pass, largest difference 2.9 ps
-SDC, shift          pass, largest difference 1.9 ps  pass, largest difference 0.2 ps  pass, largest difference 2.9 ps
-==================  ===============================  ===============================  ===============================
+==================  ===============================  ===============================  ===============================  ===============================
+Check               ``cst_bank_group``, 1.3.1        ``cst_bank_group``, 1.4          ``cst_top``, 1.3.1               ``cst_top``, 1.4
+==================  ===============================  ===============================  ===============================  ===============================
+LEF                 pass, 396 pins,                  pass, the same LEF               pass, 1,686 pins,                pass, 1,686 pins,
+                    142.128 x 102.060 um                                              317.088 x 263.520 um             317.088 x 263.520 um
+Liberty, SS         pass, largest difference 0.4 ps  pass, largest difference 0.4 ps  pass, largest difference 1.1 ps  pass, largest difference 1.1 ps
+Liberty, TT         pass, largest difference 0.3 ps  pass, largest difference 0.3 ps  pass, largest difference 0.6 ps  pass, largest difference 0.8 ps
+Liberty, FF         pass, largest difference 0.3 ps  pass, largest difference 0.3 ps  pass, largest difference 0.6 ps  pass, largest difference 0.7 ps
+Netlist             pass, equivalent                 pass, equivalent                 pass, equivalent                 pass, equivalent
+SPEF, each corner   pass                             pass                             pass                             pass
+SDC, func           pass, largest difference 1.9 ps  pass, largest difference 0.1 ps  pass, largest difference 2.9 ps  pass, largest difference 2.3 ps
+SDC, shift          pass, largest difference 1.9 ps  pass, largest difference 0.1 ps  pass, largest difference 2.9 ps  pass, largest difference 2.3 ps
+==================  ===============================  ===============================  ===============================  ===============================
 
 .. list-table::
    :header-rows: 1
@@ -282,37 +286,37 @@ Sizes and checksums
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-table`` prints this table for the current views. It was printed from the build
-folder of the release run of 1.3.1 after the run. The partition's views equal those of releases
-1.2 to 1.3 but for the GDS, whose dates differ.
+folder of the release run of 1.4 after the run. The partition's LEF equals that of releases 1.1 to
+1.3.1, and its other views are new in 1.4.
 
 .. Generated by flow/common/views_table.py (make handoff-table) from the release run's build/handoff,
-   commit 38231f63ba35, working tree clean. Do not edit by hand.
+   commit d240361502c1, working tree clean. Do not edit by hand.
 
 ===========================================  ===========  ====================================================================
 File                                         Bytes        SHA-256
 ===========================================  ===========  ====================================================================
-``cst_bank_group/cst_bank_group.gds``         52,630,738  ``91bb0717a970dff9d02813fe70d94faf50f01513edb1f6fa02356cee02adeff9``
+``cst_bank_group/cst_bank_group.gds``         53,005,236  ``c34c9c77451191f5d5148a458a4f83af3f1ec0b3e58eee7810381da8643a5e4f``
 ``cst_bank_group/cst_bank_group.lef``             61,553  ``df9bc04711808d20c5150382798c1c28bac1c494cce65cf469254a9630ba39f3``
-``cst_bank_group/cst_bank_group.v``            3,768,242  ``0ffe8475006126a9a90080db5940731d37996b881b848c3c07e6c9030b97ec9c``
-``cst_bank_group/cst_bank_group_ff.lib``       1,065,874  ``e89f75c9156e549e12db417d9052170fc4d91ad6faa5d98c7dd58f4e32d6cd3b``
-``cst_bank_group/cst_bank_group_ff.spef``     33,346,682  ``a23de110161442c1d359aec76fb97f3e2ea000d7c488b07c06a596968217b136``
-``cst_bank_group/cst_bank_group_func.sdc``       170,681  ``b182185ef4233b792fe5d99215418c0689fb91e198a6e7724efc480309cb3e92``
-``cst_bank_group/cst_bank_group_shift.sdc``      170,682  ``74096d05fc96ad0f979b29c95911cbc578cfd71b0178dca129e21d1f682cbd3d``
-``cst_bank_group/cst_bank_group_ss.lib``       1,099,340  ``decd951828e6683da131f55b3d9852c434ea0a33765db05e876bcd62431394c0``
-``cst_bank_group/cst_bank_group_ss.spef``     33,346,682  ``a23de110161442c1d359aec76fb97f3e2ea000d7c488b07c06a596968217b136``
-``cst_bank_group/cst_bank_group_tt.lib``       1,080,855  ``8d7a831b4ca107b330897e38929fc76344e3a2337ffdd8aa6c1ca01334fcba83``
-``cst_bank_group/cst_bank_group_tt.spef``     33,346,682  ``a23de110161442c1d359aec76fb97f3e2ea000d7c488b07c06a596968217b136``
-``cst_top/cst_top.gds``                      147,520,526  ``601d60b7bf2df0b5ddcd5b5e1f301a9ca169230fed5ddd83bbb1d4d50c3efdb6``
-``cst_top/cst_top.lef``                          275,628  ``fe48b13fd88bedaf1c73073c1fecb9aba46114f9b78e79a2b8ace115e5588b33``
-``cst_top/cst_top.v``                          4,141,316  ``993b7c8b26b33189ab2f39c93428341c1e0b868d14facbcdafe5c9337d58ccb5``
-``cst_top/cst_top_ff.lib``                     4,162,447  ``859af14783eb44da7db55a0b21795fd0be904d78ec2d8177a7ed165fcc0ae1e7``
-``cst_top/cst_top_ff.spef``                   91,836,547  ``96dbe4437b87a22b17baffe3b7e34f0cb7338b86730871fc564790f4476d6978``
-``cst_top/cst_top_func.sdc``                     761,871  ``20d1835c8a84a7214037f355cdbe0b22d9db07c834ce24cd4b11100e345a10aa``
-``cst_top/cst_top_shift.sdc``                    761,873  ``e49917e29c2b753d1752ec6df29e6ebd37b230e48b0c81d5c0608b7d68e6f680``
-``cst_top/cst_top_ss.lib``                     4,202,693  ``9cd55bd2afdfeee4d93da32c337fbafd3e361920547bacd84d289852f1d04e8e``
-``cst_top/cst_top_ss.spef``                   91,836,547  ``96dbe4437b87a22b17baffe3b7e34f0cb7338b86730871fc564790f4476d6978``
-``cst_top/cst_top_tt.lib``                     4,189,519  ``3561fb542e588bdbb94140a800219f5c24e1110ab9384351374f180185ec23df``
-``cst_top/cst_top_tt.spef``                   91,836,547  ``96dbe4437b87a22b17baffe3b7e34f0cb7338b86730871fc564790f4476d6978``
+``cst_bank_group/cst_bank_group.v``            3,845,490  ``e14521a0a42841392c9c602d93429450b518691bcab63463883e46ebccbe150c``
+``cst_bank_group/cst_bank_group_ff.lib``       1,069,375  ``897edec92b4dea259166640fac39e81a1f0a2f12dfcc5bade5ec09b0e451a6af``
+``cst_bank_group/cst_bank_group_ff.spef``     33,225,091  ``483728240f9d40974f6794af9e79d690dcf25fd00710ed66bf2d0f7767b35c9b``
+``cst_bank_group/cst_bank_group_func.sdc``       167,537  ``06fcb611d3bb987560c3bfa0c063bf039ed9aeaf0164e787a25d9eb9eb4f1878``
+``cst_bank_group/cst_bank_group_shift.sdc``      167,538  ``f624a84914f786436aa535007358521ac3a9f766d6d9bf79ad8033f5d84a8a96``
+``cst_bank_group/cst_bank_group_ss.lib``       1,102,444  ``8dcb23906d4cdcb3bc3bfef5688449973238cbe6fa9569ca98cff0033fb7d430``
+``cst_bank_group/cst_bank_group_ss.spef``     33,225,091  ``483728240f9d40974f6794af9e79d690dcf25fd00710ed66bf2d0f7767b35c9b``
+``cst_bank_group/cst_bank_group_tt.lib``       1,080,794  ``d31393f08fddc6d65e6b98bad33603351b0f0f9533f04ee6d725939614160eb2``
+``cst_bank_group/cst_bank_group_tt.spef``     33,225,091  ``483728240f9d40974f6794af9e79d690dcf25fd00710ed66bf2d0f7767b35c9b``
+``cst_top/cst_top.gds``                      153,957,866  ``b205d2ddc3b81665e967f8a3804f6477ae94e6ae598552334842da1b3b31399f``
+``cst_top/cst_top.lef``                          275,623  ``1c5565717f282906423a0ee83d541b54700afd9a0a426248531b1f91ffd16a62``
+``cst_top/cst_top.v``                          4,097,111  ``f314cddebc484f5dcc7d7b4104ba58300f700b8f6daa587575432400ea80c6b9``
+``cst_top/cst_top_ff.lib``                     4,219,333  ``57ff7df5a493393b6f134ae5eb7da8d726664545ba3cd9fc6625b510b3209d9a``
+``cst_top/cst_top_ff.spef``                   98,428,836  ``23a9b4f682b0495cdca7714d01f9994b5522bd3ec8f8d5f846fbd7af2b9ba0a4``
+``cst_top/cst_top_func.sdc``                     783,619  ``f7ac95f9dc160e3363bc2452e4fb066d75fa03e921b409dafbd1bde80427fe14``
+``cst_top/cst_top_shift.sdc``                    783,621  ``4cc6e70ea7f99468ee13783af841e0eadcb14e70dbed49cc183808a4aab29af6``
+``cst_top/cst_top_ss.lib``                     4,268,803  ``f78ac497f7334a3141ff557962e20f991671a69180f2257b6acf1f9107e7a90a``
+``cst_top/cst_top_ss.spef``                   98,428,836  ``23a9b4f682b0495cdca7714d01f9994b5522bd3ec8f8d5f846fbd7af2b9ba0a4``
+``cst_top/cst_top_tt.lib``                     4,230,594  ``51c34b340238bdcd5a262ac552cc5fa23621b8dbe57156d9e1a959c3017731c8``
+``cst_top/cst_top_tt.spef``                   98,428,836  ``23a9b4f682b0495cdca7714d01f9994b5522bd3ec8f8d5f846fbd7af2b9ba0a4``
 ===========================================  ===========  ====================================================================
 
 Limits of the views

@@ -1039,6 +1039,10 @@ buffers left. Spacing the request data, 2,223 nets that fill 72% of M4 at 83.5 u
 tracks of a second band. The estimate therefore stays open under ``coupling_top`` and
 ``coupling_flat_top`` in ``signoff/pending``, with the figures of the release run.
 
+The tree builder's double spacing on the upper clock nets stays. Without it, on the top of layout
+run 99, hold under the estimate fell to -178.6 ps at SS as timed and the boundary paths missed by
+18.5 ps with the credit, against -81.5 ps and a boundary that met the estimate on run 97 with the rule.
+
 The paths inside the copies are the partition's own, and release 1.4 cures them in the partition.
 
 Inside the partition
@@ -1057,18 +1061,20 @@ The failing paths group by start and end unit. The figures are per copy, on the 
 group, with the loss taken on the same pins between nominal wires and the estimate. "Clock" is the
 change of the two unshared clock branches after the pessimism removal.
 
-======  ======================================================================  ====  ============  ==============  ==============  ============  ==============
-Group   Start to end                                                            Ends  Est.          Nominal         Loss            Data          Clock
-======  ======================================================================  ====  ============  ==============  ==============  ============  ==============
-S1      ``split_buffer_copy`` to ``leader_key``                                 49    -45.9         +94.7           -140.6          -114.3        -24.0
-S2      ``read_register`` to ``buffer_first_key``                               13    -40.1         +36.7           -76.7           -52.9         -22.7
-S3      ``split_first`` to ``leader_key``                                       5     -28.2         +102.1          -130.3          -104.0        -24.2
-S4      ``quad_frame`` to ``have``                                              25    -13.1         +133.7          -146.8          -119.9        -25.3
-S5      ``read_register`` to ``ecc_corrected``                                  1     -10.8         +67.0           -77.9           -54.8         -22.2
-S6      ``quad_frame`` to ``u_order_queue.count``                               2     -6.0          +129.0          -135.0          -108.1        -25.8
-H1-H8   scan links into splitter, table and bank registers  62    -7.7 to -3.9  +11.1 to +18.6  -14.4 to -25.2  +0.5 to +6.8  -12.5 to -20.1
-H9-H24  16 single links and one D input                                         16    -3.3 to -0.1  +11.1 to +23    -14.4 to -24.6                -12.5 to -20.1
-======  ======================================================================  ====  ============  ==============  ==============  ============  ==============
+======  =========================================  ====  =======  ========  ========  =======  ========
+Group   Start to end                               Ends  Est.     Nominal   Loss      Data     Clock
+======  =========================================  ====  =======  ========  ========  =======  ========
+S1      ``split_buffer_copy`` to ``leader_key``    49    -45.9    +94.7     -140.6    -114.3   -24.0
+S2      ``read_register`` to ``buffer_first_key``  13    -40.1    +36.7     -76.7     -52.9    -22.7
+S3      ``split_first`` to ``leader_key``          5     -28.2    +102.1    -130.3    -104.0   -24.2
+S4      ``quad_frame`` to ``have``                 25    -13.1    +133.7    -146.8    -119.9   -25.3
+S5      ``read_register`` to ``ecc_corrected``     1     -10.8    +67.0     -77.9     -54.8    -22.2
+S6      ``quad_frame`` to ``u_order_queue.count``  2     -6.0     +129.0    -135.0    -108.1   -25.8
+H1-H8   scan links into splitter, table            62    -7.7 to  +11.1 to  -14.4 to  +0.5 to  -12.5 to
+        and bank registers                               -3.9     +18.6     -25.2     +6.8     -20.1
+H9-H24  16 single links and one D input            16    -3.3 to  +11.1 to  -14.4 to  faster   -12.5 to
+                                                         -0.1     +23       -24.6              -20.1
+======  =========================================  ====  =======  ========  ========  =======  ========
 
 S1 to S6 are setup at SS (all in the splitter, ``u_splitter``, or reading the banks into it) and H1
 to H24 hold at FF. Shift mode adds no group and changes no figure.
@@ -1146,6 +1152,22 @@ The buffers sit beside the registers on short wires, so the tracks over the spli
 table (M5 12 to 14% and M6 27 to 29% used over its area) hardly move. The trial ended at +7.7 ps
 of setup and +8.9 ps of hold under the estimate, on the partition's own register paths, once the
 changed nets had been routed and extracted again.
+
+In the flow (layout run 100) the stage sized 203 cells and added 195 delay cells. Padding only the
+ends that miss matters here: by default the repair also keeps slack at ends that meet the margin,
+and it strung 1,029 cells where 195 do (run 96). The partition then meets the estimate alone by
++8.3 ps of setup at SS and +2.1 ps of hold at FF, and in every copy of the flat run by +8.4 and
++2.1 ps, at 56.81% without the spares, 37.8 mW and 1.5% SLVT. Sign-off reads +46.3 ps of setup and
++10.3 ps of hold.
+
+The boundary paths are half the top's. The top times the copies by their views, which carry the
+copies' own wires at nominal coupling, so it reads the paths through their pins better than the
+flat estimate does: by 19.3 ps of hold on ``u_bank_group3``'s request inputs and 16.0 ps of setup
+on ``scan_in[2]`` into ``u_bank_group2`` (layout run 104). The top therefore takes the same stage
+for the paths through the partitions' pins alone, at 26 ps of setup and 23 ps of hold, the
+partition's margins with those gaps on top, and sizes its own late paths under the estimate
+without buffers. In layout run 106 this took 247 cells, and the boundary meets the estimate by
++17.4 ps of setup and +5.9 ps of hold with the credit.
 
 Budgets
 -------

@@ -1199,6 +1199,17 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 316.22 x 262.44 um
      - Partition under the coupling estimate
+   * - 107
+     - both
+     - release run of 1.4: make signoff SIGNOFF_FLAGS=--release THREADS=6 FLOW_THREADS=6 from a clean clone of d240361 beside the project's checkout, the partition of run 100 and the top of run 106 (the same DEFs), whole sign-off of both levels under the release bars, own checks (the top's coupling items open) and view checks
+     - 26.3, 133.9 (sign-off 46.3, 141.0)
+     - 0
+     - 10.3, 17.1 (sign-off 10.3, 15.2)
+     - 26.3, 133.9
+     - 0 (109%), 0 (116%)
+     - 0
+     - 141.26 x 100.98 um, 57.2%; top 316.22 x 262.44 um, 77.5%
+     - Partition under the coupling estimate
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.

@@ -2,7 +2,8 @@ Partition under the coupling estimate
 =====================================
 
 Release 1.4 cures the partition's own misses under the coupling estimate and lays the top again on
-the new partition. This record gives every layout of that work (runs 90 to 102 of "Layout runs").
+the new partition. This record gives every layout of that work (runs 90 to 107 of "Layout runs"). Run 107 is the
+release run, which rebuilt runs 100 and 106 to the same DEFs.
 The estimate and the causes of the partition's misses are derived in "Specification of
 tipperary-cst", section Coupling, part Inside the partition. The RTL, the testbench and the top's
 flow are those of release 1.3.1. The estimate's figures come from the sign-off command's own
@@ -94,29 +95,29 @@ with the port groups within their budgets, the boundary paths under the flat est
 SS, hold at FF with the credit, the worst of every session), and the repeaters, repair and hold
 buffers against the cap of 8,210.
 
-=====  ====================================================  ===========  ==============  ==============  ======
-Run    Top                                                   Sign-off     Flat timing     Boundary,       Buffers
-                                                                                          estimate
-=====  ====================================================  ===========  ==============  ==============  ======
-95     on run 94                                             +143.4 /     +61.4 / +12.1,  (not run)
-                                                             +15.7        39 of 40
-97     on run 96, synthesized against run 94's views         +134.1 /     +66.8 / +14.6,  setup > 20,
-                                                             +15.6        40 of 40        hold +10.0
-98     on run 96, synthesized against its own views          (not         (not routed)
-                                                             routed)
-99     98 with the clock nets at the default spacing, the    +149.7 /     +66.8 / +13.6,  -13.5 /
-       top's setup repaired under the estimate               +13.7        40 of 40        -18.5 (1,399)
-102    on run 100, the tree's rule, no repair under the      +145.4 /     +66.9 / +10.3,  -7.5 /
-       estimate                                              +16.0        40 of 40        -1.4 (2)
-103    the paths through the partitions' pins repaired,      +141.2 /     +66.9 / +10.3,  setup > 20,
-       margins 10 and 3 ps                                   +16.2        40 of 40        -1.3 (2)
-104    the same with 14 ps of hold margin                    +144.7 /     +66.9 / +10.3,  -5.2 /         8,781
-                                                             +16.2        40 of 40        -1.3 (2)
-105    hold padded only at the ends that miss, margins 26    +138.6 /     +66.9 / +10.3,  +16.0 /        6,958
-       and 23 ps at the partitions' pins                     +15.1        40 of 40        +5.9
-106    105 with the top's own late paths sized under the     +141.0 /     +66.9 / +10.3,  +17.4 /        6,956
-       estimate, the candidate                               +15.2        40 of 40        +5.9
-=====  ====================================================  ===========  ==============  ==============  ======
+===  ==============================================  ========  ==============  =============  =======
+Run  Top                                             Sign-off  Flat timing     Boundary,      Buffers
+                                                                               estimate
+===  ==============================================  ========  ==============  =============  =======
+95   on run 94                                       +143.4 /  +61.4 / +12.1,  (not run)
+                                                     +15.7     39 of 40
+97   on run 96, synthesized against run 94's views   +134.1 /  +66.8 / +14.6,  setup > 20,
+                                                     +15.6     40 of 40        hold +10.0
+98   on run 96, synthesized against its own views    (not      (not routed)
+                                                     routed)
+99   98 with the clock nets at the default spacing,  +149.7 /  +66.8 / +13.6,  -13.5 /
+     the top's setup repaired under the estimate     +13.7     40 of 40        -18.5 (1,399)
+102  on run 100, the tree's rule, no repair under    +145.4 /  +66.9 / +10.3,  -7.5 /
+     the estimate                                    +16.0     40 of 40        -1.4 (2)
+103  the paths through the partitions' pins          +141.2 /  +66.9 / +10.3,  setup > 20,
+     repaired, margins 10 and 3 ps                   +16.2     40 of 40        -1.3 (2)
+104  the same with 14 ps of hold margin              +144.7 /  +66.9 / +10.3,  -5.2 /         8,781
+                                                     +16.2     40 of 40        -1.3 (2)
+105  hold padded only at the ends that miss,         +138.6 /  +66.9 / +10.3,  +16.0 /        6,958
+     margins 26 and 23 ps at the partitions' pins    +15.1     40 of 40        +5.9
+106  105 with the top's own late paths sized under   +141.0 /  +66.9 / +10.3,  +17.4 /        6,956
+     the estimate, the candidate                     +15.2     40 of 40        +5.9
+===  ==============================================  ========  ==============  =============  =======
 
 Run 97 is not a layout that a clean build gives: the top's netlist was synthesized before the
 partition's views of run 96 were written, against those of run 94. A clean build writes the views

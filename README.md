@@ -11,7 +11,7 @@ clock.
 It is built in ASAP7 at 900 MHz as a top level, `cst_top`, around four copies of one hardened
 partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 
-<img src="runs/cst_top_route.png" width="360" alt="Routed top level with its four bank group partitions">
+<img src="runs/cst_top_route.png" width="360" alt="Routed top level with its four bank group partitions"> <img src="runs/cst_bank_group_route.png" width="300" alt="Routed bank group partition">
 
 ## Releases
 
@@ -24,6 +24,7 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 | 1.2.1 | 7b9183e | bbbc22c | RECONV_CTRL (HOLD_OFF) as a metal-only ECO on 1.2's routed top |
 | 1.3 | 99abf72 | d29c110 | The top's next base: 1.2.1 in the sources, a track and repeater plan for the band's buses |
 | 1.3.1 | 38231f6 | 458dc83 | A coupling estimate on the top's timing, the spare reach of 25 um on the routed top |
+| 1.4 | d240361 | (this commit) | The partition's margin under the coupling estimate, the top laid again on the new partition |
 
 Each release rests on one run of `make signoff` from a clean clone of the commit in the second
 column, placed beside the project's checkout so that the sign-off command compared the locked
@@ -42,58 +43,69 @@ return to the head.
 
 ## Targets and results
 
-The figures of release 1.3.1 come from its release run, `make signoff SIGNOFF_FLAGS=--release
-THREADS=6 FLOW_THREADS=6` at 38231f6, from a clean clone beside the project's checkout with an
-empty build folder (layout run 89 in `runs/README.rst`, 67 minutes, exit 0). It built
-both levels, ran the sign-off command on `cst_bank_group` and `cst_top` under the release bars,
-then the own checks and the view checks. Release 1.3's figures come from its release run at
-99abf72. Excerpts are in `runs/*_signoff.txt`, `runs/flat_timing_paths.txt` and
+The figures of release 1.4 come from its release run, `make signoff SIGNOFF_FLAGS=--release
+THREADS=6 FLOW_THREADS=6` at d240361, from a clean clone beside the project's checkout with an
+empty build folder (layout run 107 in `runs/README.rst`, 57 minutes, exit 0). It built both
+levels, ran the sign-off command on `cst_bank_group` and `cst_top` under the release bars, then the
+own checks and the view checks. Release 1.3.1's figures come from its release run at 38231f6.
+Excerpts are in `runs/*_signoff.txt`, `runs/flat_timing_paths.txt` and
 `runs/coupling_estimate.txt`, and the record that the runs compared their figures with in
 `runs/signoff.csv`. Power, IR drop and paths through the macros rest on the macros' typical-only
 views and are estimates.
 
-| Target | Required | Partition (1.2 to 1.3.1) | Top, 1.3 | Top, 1.3.1 |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars |
-| Setup at SS, 1,111 ps | slack >= 0; 1.3.1 no more than 10 ps below 1.3 | +38.3 ps | +136.4 ps | +138.8 ps |
-| Hold at FF | slack >= 0; 1.3.1 at least +9 ps | +10.2 ps | +11.3 ps | +15.6 ps (+33.1 ps at SS) |
-| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every copy within its port budgets; 1.3.1 setup at least +26.7 ps, hold at least +9 ps | | setup +36.7 ps, hold +10.2 ps, 40 of 40 port groups | setup +36.7 ps (func SS, inside a partition), hold +10.2 ps (FF), 40 of 40 port groups within their budgets in every session (`runs/flat_timing_paths.txt`) |
-| Coupling estimate, Miller factor 2 (own check, 1.3.1) | slack >= 0 in the top's sessions and on the flat run's top and boundary paths | setup -45.9 ps at SS, hold -7.7 ps at FF inside the copies (open) | hold -88.8 ps at SS, -57.6 ps at FF; setup -3.0 ps at SS | hold -65.1 ps at SS, -51.8 ps at FF (open); setup +29.7 ps at SS |
-| Spare reach, routed (1.3.1) | every cell within 25 um of a full group | 24.6 um | 31.5 um (96 cells beyond) | 22.9 um, 735 spares in 49 groups |
-| Throughput, workload run | 500 per 1,000 cycles | 500 | 500 | 500 |
-| Return latency, every port to every bank group | <= 24 cycles | 21 | 21, all 16 pairs | 21, all 16 pairs |
-| Partition utilization | sized at 56%, routed at most 57.2% without spares | 56.7% routed, 56.5% without the spares | | |
-| Die area and outline | 1.1 outlines | 142.13 x 102.06 um = 14,506 um2 | 317.09 x 263.52 um = 83,559 um2 (1.203:1) | same |
-| SLVT share | <= 35% of cells | 1.0% | 3.3% | 3.2%, 1.5% over all cells |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.52% | 1.52%, 2.09% through both levels |
-| DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean |
-| Power (workload, TT) | top's own at most 16.1 mW (1.3.1) | 37.6 mW | 166.0 mW (15.8 mW own) | 166.1 mW (15.8 mW own) |
-| Mutants, coverage | 85%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 28 of 30 (main bench), 100% and 100% | 28 of 30 (main bench), 100% and 100% |
-| Buffers of the top | repeaters, repair and hold together at most 8,210 | | 7,657 (3,924, 645, 86, 3,002) | 7,778: 3,950 repeaters, 643 electrical and 235 setup repair, 2,950 hold; port buffers, outside the count, 628 |
-| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL |
-| Scan shift | every chain | 4 chains | 6 chains | 6 chains with the 4 of each partition, every bit through |
-| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,450 | 21,450 |
+| Target | Required | Partition, 1.3.1 | Partition, 1.4 | Top, 1.3.1 | Top, 1.4 |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars |
+| Setup at SS, 1,111 ps | slack >= 0; 1.4: partition at least +38.3 ps, top at least +128.8 ps | +38.3 ps | +46.3 ps | +138.8 ps | +141.0 ps |
+| Hold at FF | slack >= 0; 1.4 at least +9 ps | +10.2 ps | +10.3 ps | +15.6 ps | +15.2 ps |
+| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every copy within its port budgets; 1.4 setup at least +26.7 ps, hold at least +9 ps | | | setup +36.7 ps, hold +10.2 ps, 40 of 40 port groups | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups in every session (`runs/flat_timing_paths.txt`) |
+| Coupling estimate, paths inside the partition (own check) | 1.4: slack >= 0 alone and in every copy of the flat run, setup at SS, hold at SS and FF, func and shift | setup -45.9 ps at SS (379 endpoints), hold -7.7 ps at FF (312) | alone: setup +8.3 ps, hold +2.1 ps; flat: +8.4 and +2.1 ps | | |
+| Coupling estimate, boundary paths (own check) | 1.4: slack >= 0 | | | setup above +20 ps, hold +3.4 ps at FF | setup +17.4 ps, hold +5.9 ps at FF with the credit |
+| Coupling estimate, the top's own paths (own check, no target) | listed in `signoff/pending` | | | hold -22.0 ps at SS, -25.2 ps at FF with the credit; setup +29.7 ps | hold -36.8 ps at SS, -25.9 ps at FF with the credit; setup -42.0 ps |
+| Spare reach, routed | every cell within 25 um of a full group | 24.6 um, 315 spares in 21 groups | 23.6 um, 390 spares in 26 groups | 22.9 um, 735 spares in 49 groups | 23.2 um, 705 spares in 47 groups |
+| Throughput, workload run | 500 per 1,000 cycles | 500 | 500 | 500 | 500 |
+| Return latency, every port to every bank group | <= 24 cycles | 21 | 21 | 21, all 16 pairs | 21, all 16 pairs |
+| Partition utilization | sized at 56%; 1.4 routed at most 57.2% without spares | 56.7% routed, 56.5% without the spares | 57.2% routed, 56.8% without the spares | | |
+| Die area, outline and pins | 1.1 outlines; 1.4 the partition's core fixed and every pin where 1.3.1 has it | 142.13 x 102.06 um = 14,506 um2 | the same, 394 signal pins at their 1.3.1 places | 317.09 x 263.52 um = 83,559 um2 (1.203:1) | the same |
+| SLVT share | <= 35% of cells | 1.0% | 1.5% | 3.2%, 1.5% over all cells | 2.7%, 1.8% over all cells |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 0.56% | 1.52%, 2.09% through both levels | 1.53%, 2.10% through both levels |
+| DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean |
+| Power (workload, TT) | 1.4: partition at most 38.3 mW, top's own at most 16.1 mW, unit at most 169.3 mW | 37.6 mW | 37.8 mW | 166.1 mW (15.8 mW own) | 167.2 mW (16.0 mW own) |
+| Mutants, lines and branches covered | 85%, 90%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 29 of 30, 100% and 100% | 28 of 30 (main bench), 99.8% and 99.2% | 28 of 30 (main bench), 99.8% and 99.2% |
+| Buffers of the top | repeaters, repair and hold together at most 8,210 | | | 7,778: 3,950 repeaters, 643 electrical and 235 setup repair, 2,950 hold | 6,956: 3,989 repeaters, 577 electrical and 48 setup repair, 2,342 hold; port buffers, outside the count, 628 |
+| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL | 10 of 10 checks, netlist proved against the RTL |
+| Scan shift | every chain | 4 chains | 4 chains | 6 chains with the 4 of each partition, every bit through | the same |
+| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 23,709 | 21,450 | 21,739 |
 
-### The coupling estimate on three layouts
+### The coupling estimate on 1.3.1 and 1.4
 
 The sign-off command has no crosstalk analysis. `make coupling` and `make flat-coupling` estimate
 the delay that coupling can add or take away: each SPEF of the sign-off run is read as late
 parasitics with every coupling capacitor at twice its value and as early parasitics without it,
-clock branches included (`doc/plan.rst`, section Coupling; every layout in `runs/coupling.rst`).
-Worst slack in ps, failing endpoints in brackets:
+clock branches included (`doc/plan.rst`, section Coupling). `make coupling` times the top with its
+copies as views and the partition alone, and `make flat-coupling` times both levels flat, with
+paths classed by the pins that they pass through. Hold paths from inputs whose delay counts from a
+reference pin get the reconvergence credit that the timer leaves out. Worst slack in ps over func
+and shift, failing endpoints in brackets, credited figures after the slash:
 
-| Session | 1.2 (top of 7b9183e) | 1.3 (99abf72) | 1.3.1 (38231f6) |
-|---|---|---|---|
-| Top, setup at SS | -171.4 (350) | -3.0 (1) | +29.7 |
-| Top, hold at SS | -102.8 (2,041) | -88.8 (1,911) | -65.1 (1,789) |
-| Top, hold at FF | -69.0 (2,160) | -57.6 (2,373) | -51.8 (2,372) |
-| Flat, inside the copies, setup at SS | -45.9 (377) | -45.9 (373) | -45.9 (379) |
-| Flat, inside the copies, hold at FF | -7.7 (312) | -7.6 (312) | -7.7 (312) |
+| Level and verdict | 1.3.1 (38231f6) | 1.4 (d240361) |
+|---|---|---|
+| Partition alone, register paths, setup at SS | -46.0 (95) | +8.3 |
+| Partition alone, register paths, hold at FF | -7.6 (78) | +2.1 |
+| Partition alone, register paths, hold at SS | +5.5 | above +20 |
+| Flat, inside one copy, setup at SS | -45.9 (379) | +8.4 |
+| Flat, inside one copy, hold at FF | -7.7 (312) | +2.1 |
+| Flat, boundary, setup at SS | above +20 | +17.4 |
+| Flat, boundary, hold at FF | +3.4 | -10.1 (1) / +5.9 |
+| Top, setup at SS | +29.7 | -42.0 (21) |
+| Top, hold at SS | -65.1 (1,789) / -22.0 (289) | -114.6 (2,136) / -36.8 (409) |
+| Top, hold at FF | -51.8 (2,372) / -25.2 (1,027) | -85.8 (2,512) / -25.9 (1,377) |
 
-Shift mode and the flat run's top and boundary paths give the same hold as the top's func
-sessions. The misses lie at the port registers behind the input pins, where the input's reference
-clock gets no reconvergence credit against the capture clock, so the clock tree's trunk is early
-on one side and late on the other.
+The flat run's top-only paths give the top's figures. On 1.3.1 the boundary class was empty of
+misses: every miss that the earlier two-way split called "top and boundary" ran from a top input
+to the top's ingress and register-slave registers. The partition now repairs its paths under the
+estimate in a stage of its own, and the top repairs the paths through the partitions' pins, with
+margins for what the copies' views leave out (`runs/partition_coupling.rst`).
 
 ### The bus plan against release 1.2
 
@@ -110,7 +122,9 @@ the buffers on each family's wires of 60 um reach or more; wire is in um on M2, 
 | Crossbar request data | 352, 598, 0 | 1,390, 0, 4, 0 | 825 | 11,331 / 15,953 / 19,213 | 18,938 / 40,741 / 0 | 113.4, 164.3 | 89.0, 252.2 |
 
 Release 1.3.1's top, laid by the same plan, has worst slews of 142.5, 149.3, 155.0 and 158.9 ps
-and worst slacks of 265.8, 219.0, 472.8 and 157.8 ps in the order of the table.
+and worst slacks of 265.8, 219.0, 472.8 and 157.8 ps in the order of the table. Release 1.4's top
+has worst slews of 150.5, 187.8, 157.1 and 164.6 ps and worst slacks of 135.9, 236.4, 481.9 and
+166.5 ps.
 
 The top's hold buffers by cause, 1.2 and 1.3: request data inputs 536 and 678, request header
 inputs 91 and 244, functional paths 486 and 1,715, scan links 82 and 194, queue macro inputs 18 and
@@ -121,44 +135,47 @@ request data now follows only that register's clock arrival against the ports' m
 
 ## What is closed and what is open
 
-Closed: release 1.3.1 lays the top again on release 1.3's RTL, testbench and partition (its
-netlist, LEF, Liberty and SPEF equal 1.3's byte for byte). Every routed cell of the top now lies
-within 22.9 um of a full spare group, inside the 25 um reach, because the groups also cover the
-band's free rows. Both levels end SIGNOFF PASS in whole runs under the release bars with the
-locked limits and testbench, and the own checks and the view checks pass but for the items below.
-Every figure of 1.3 that the release holds is held: setup +138.8 ps and hold +15.6 ps at the top,
-flat timing +36.7 and +10.2 ps with 40 of 40 port groups within budget, 7,778 repeaters, repair
-and hold buffers against the cap of 8,210, the top's own power 15.8 mW against at most 16.1 mW,
-the outlines, IR drop, scan shift and the main bench's 29 and 28 of 30 mutants.
+Closed: release 1.4 lays the partition again so that its own paths meet the coupling estimate, and
+lays the top again on it. The RTL and the testbench are those of 1.3.1. The partition's core is
+fixed at the 1.1 outline and every pin stays where 1.3.1 has it, which the floorplan check holds.
+A stage after fill times the routed partition under the estimate, on a SPEF that the open router
+extracts as sign-off does, sizes the drivers of the coupled nets and pads the scan links that the
+gated clock branches make fail hold. The top repairs the paths through the partitions' pins the
+same way, and both levels' hold repairs now pad only the ends that miss their margin, which took
+the top from 7,778 to 6,956 buffers. Both levels end SIGNOFF PASS in whole runs under the release
+bars with the locked limits and testbench, and the own checks and the view checks pass but for the
+items below. Every 1.3.1 figure that the release holds is held, the outlines, IR drop, scan shift,
+latency and throughput among them.
 
 Open, each also listed in `signoff/pending` under a key of the project's own:
 
 - The sign-off command has no crosstalk analysis: it times each coupling capacitor grounded at its
   value. The project's own estimate covers delay only, with a Miller factor of 2 on late paths and
   none on early ones, which is not a strict bound: a neighbour with a faster edge than the victim's
-  pushes it further, and the buses' edges are 143 to 159 ps. Glitch noise on a quiet net is not
-  measured at all.
-- Under that estimate the top misses hold by 65.1 ps at SS and 51.8 ps at FF (1,789 and 2,372
-  endpoints, `coupling_top`, and the same in the flat run, `coupling_flat_top`); its setup meets
-  it by +29.7 ps. Nearly every failing endpoint is an ingress or register-slave register behind
-  an input pin. Three fixes at the clock trunk, whose coupling decides it, were laid (runs 73, 79
-  and 82): a wider spacing changed nothing, because the trunk couples to wires that cross it,
-  shorter stages made it worse, and larger trunk buffers gained 24 ps at SS, which the release
-  keeps. Hold repair under the estimate would need about four times the buffers left under the
-  cap.
-- Inside the partition copies, on the partition of release 1.2, the flat estimate misses setup by
-  45.9 ps at SS and hold by 7.7 ps at FF (`coupling_flat_partition`), for a later release of the
-  partition.
-- The bus plan's own targets against release 1.2 stay missed: the top's own power (15.8 against
-  14.7 mW), every family's worst slew (143 to 159 ps against 113 to 116 ps) and the request
-  data's worst slack (219.0 against 227.3 ps).
-- The main testbench alone leaves two mutants of the default draw alive, which a release counts.
-  The extra benches catch them, but they reach inside the design and do not count at a release:
-  `rtl/cst_secded54_dec.sv:41` (a column of the frame decoder that ECC_INJECT cannot reach) and
-  `rtl/cst_reg_core.sv:263` (bit 13 of the register read data). The partition's main bench leaves
-  `rtl/cst_bg_output.sv:133` alive. Draws with `--seed 2` and `--seed 3` caught 24 and 28 of 30;
-  `doc/plan.rst`, section Mutant draws beyond the default, names every survivor and why the main
-  bench misses it.
+  pushes it further. Glitch noise on a quiet net is not measured at all.
+- The top's own paths miss the estimate (`coupling_top`, `coupling_flat_top`), no target of this
+  release: hold -36.8 ps at SS and -25.9 ps at FF with the reconvergence credit (1.3.1: -22.0 and
+  -25.2 ps), nearly all at the ingress and register-slave registers behind the input pins, and
+  setup -42.0 ps at SS on the strips' FIFO reads (1.3.1: +29.7 ps). The top laid on the new
+  partition moved its own late paths; sizing them under the estimate in the new stage recovered
+  14.5 ps of it. Three fixes at the clock trunk were laid for 1.3.1 (runs 73, 79 and 82), and hold
+  repair under the estimate would need about 2,000 delay cells.
+- The bus plan's own targets against release 1.2 stay missed: the top's own power (16.0 against
+  14.7 mW) and every family's worst slew (150 to 188 ps against 113 to 116 ps). The request data's
+  worst slack, 236.4 ps, now meets its 227.3 ps.
+- The partition meets the estimate's hold at FF by only 2.1 ps, and its request inputs by 0.5 ps
+  at FF and -1.9 ps at SS on its own budgets (information only, since the flat run judges them as
+  boundary paths with the top's wires).
+- On one netlist of this release's work the router stopped with 61,278 violations (layout run 98),
+  on the top synthesized against the views of run 96. It routed with the clock tree's double
+  spacing removed, but the estimate got far worse, so the rule stays. The release's netlist routes
+  clean with it. A later change to the partition's views may give the top a netlist on which the
+  router stops again; the route stage then fails plainly.
+- The main testbench alone leaves mutants of the default draw alive, which a release counts:
+  `rtl/cst_secded54_dec.sv:41` and `rtl/cst_reg_core.sv:263` at the top, and
+  `rtl/cst_bg_output.sv:133` in the partition. The extra benches catch them, but they reach inside
+  the design and do not count at a release; `doc/plan.rst`, section Mutant draws beyond the
+  default, names every survivor and why the main bench misses it.
 - The testbench does not reach the windows in which the reference model and the RTL differ. The
   model takes operations in the order in which the ports accept them, and the RTL checks ownership
   in the order in which headers reach the ownership stage, which back-pressure can change. For a
@@ -166,17 +183,18 @@ Open, each also listed in `signoff/pending` under a key of the project's own:
   applies a register write when its transfer ends, while the request crossbar samples the depth
   limit a few cycles after the port takes the header, and no run places a write in that window.
 - The top's repair works against the partition's timing views, not against its port budgets, so
-  its share of each boundary path moves from one layout to the next. Fences in front of the pin
-  fields hold the registers that meet the partition's pins, and the flow sizes up the small
-  inverters that setup repair puts behind a partition output (three groups over budget in run 85).
-- The top's timing moves a long way with small changes: with 1.3's flow, the spare groups of 1.3.1
-  alone took setup from +136.4 to +53.6 ps (run 81). The routed repair now aims at 130 ps.
-- The whole unit places 145,479 cells (145,232 in 1.3) against the requirements' estimate of about 104,000.
-  Synthesis alone gives 4 x 23,709 + 21,450 = 116,286, and the clock trees, repair and the bus
-  plan's repeaters add the rest, and 1.3.1's 150 more spare cells. The top alone synthesizes to
-  1.8 times its estimate of 12,000.
-- The pipeline Murphi model was not run again for releases 1.1 to 1.3.1, whose changes lie outside
-  the bank group's logic.
+  its share of each boundary path moves from one layout to the next. In layout run 95 a partition
+  tree one level deeper left `u_bank_group3`'s request inputs 1.1 ps under their minimum budget.
+- The top's timing moves a long way with small changes, and its netlist follows the partition's
+  views: a top synthesized against the views of one partition layout and laid on another (run 97)
+  gave other figures than a clean build.
+- The whole unit places 148,062 cells against the requirements' estimate of about 104,000.
+  Synthesis alone gives 4 x 23,709 + 21,739 = 116,575, and the clock trees, repair and the bus
+  plan's repeaters add the rest. The top alone synthesizes to 1.8 times its estimate of 12,000.
+- The own checks do not hold the release's caps on the partition's utilization without spares, on
+  power and on the top's buffers; the README gives them from the census and the sign-off reports.
+- The pipeline Murphi model was not run again for releases 1.1 to 1.4, whose changes lie outside
+  the bank group's logic (1.4 changes no RTL).
 
 ## Building
 
@@ -193,9 +211,10 @@ as signed off.
 | `make synth` | Synthesis of both levels |
 | `make place-cst_bank_group`, `make gds-cst_top` | A level's layout through placement, or through GDS |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels, and their checks (`doc/integration.rst`) |
-| `make own-checks`, `make own-checks-negative` | Scan shift, four-state reset, targets, flat timing, clock slew, the coupling estimate of the top and of flat timing, and the spare reach of the routed top, and each on a bad input; a miss listed in `signoff/pending` under its key is reported as open |
-| `make buffers`, `make census` | Repair and hold buffers of the final layouts by kind and cause; cells, spares and repair buffers by unit, kind, region and net family; the top's bus families with their buffers, wire by layer, worst slew and slack, reach and the band's cuts; the top's coupling by class and layer, the clock trunk's tracks and the wires over the copies (`CENSUS_BUILD` takes another build folder) |
+| `make own-checks`, `make own-checks-negative` | Scan shift, four-state reset, targets, flat timing, clock slew, the coupling estimate of the top, of the partition alone and of flat timing (inside one copy, boundary, the top's own), and the spare reach of both routed levels, and each on a bad input; a miss listed in `signoff/pending` under its key is reported as open |
+| `make buffers`, `make census` | Repair and hold buffers of the final layouts by kind and cause; cells, spares and repair buffers by unit, kind, region and net family; the top's bus families with their buffers, wire by layer, worst slew and slack, reach and the band's cuts; the coupling of both levels by class and layer, the partition's nets on the estimate's failing paths, the clock trunk's tracks and the wires over the copies (`CENSUS_BUILD` takes another build folder) |
 | `make eco-metal ECO_PATCH=script.tcl` | A metal-only ECO on the routed top with its spare cells, into `build/cst_top_eco`; not run by CI or by `make signoff` |
+| `make floorplan-pin-table PIN_TABLE_RELEASE=X` | Writes the partition's pin table for the floorplan check from a routed DEF; the committed table is release 1.3.1's |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on `cst_bank_group` and `cst_top`, the own checks and the view checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
