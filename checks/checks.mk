@@ -21,7 +21,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 
 .PHONY: own-checks own-checks-negative
 .PHONY: scan-shift scan-shift-cst_bank_group scan-shift-cst_top scan-shift-placed scan-shift-negative
-.PHONY: four-state four-state-negative targets targets-negative latency-run
+.PHONY: four-state four-state-negative targets targets-negative targets-caps-negative latency-run
 .PHONY: flat-timing flat-timing-trial flat-trial-netlist flat-timing-negative clock-slew-limit
 .PHONY: flat-parasitics-negative flat-budget-negative coupling flat-coupling coupling-negative coupling-boundary-list
 .PHONY: coupling-partition-negative flat-coupling-negative coupling-credit-negative
@@ -34,7 +34,7 @@ own-checks: scan-shift four-state targets flat-timing clock-slew-limit coupling 
 	  echo "own checks: every one passed"; \
 	fi
 
-own-checks-negative: scan-shift-negative four-state-negative targets-negative flat-timing-negative \
+own-checks-negative: scan-shift-negative four-state-negative targets-negative targets-caps-negative flat-timing-negative \
   flat-parasitics-negative flat-budget-negative coupling-negative coupling-partition-negative \
   flat-coupling-negative coupling-credit-negative spare-reach-negative
 	@echo "own checks: every one failed on its bad input, as it must"
@@ -112,19 +112,24 @@ four-state-negative:
 	  || { echo "four-state simulation failed, but not on sc0_req_ready"; exit 1; }
 	@echo "four-state simulation failed on the unknown ready, as it must"
 
-# Targets of the routed levels, the sign-off reports' drops and the
-# testbench's latency table
+# Targets of the routed levels, the sign-off reports' drops and power, the
+# censuses' buffers of the top and utilization of the partition without
+# spares, and the testbench's latency table
 TARGET_DEF_cst_bank_group ?= build/cst_bank_group/6_final.def
 TARGET_DEF_cst_top ?= build/cst_top/6_final.def
 SIGNOFF_REPORT_cst_bank_group ?= build/signoff/cst_bank_group/report.json
 SIGNOFF_REPORT_cst_top ?= build/signoff/cst_top/report.json
+TARGET_PARTITION_CENSUS ?= build/census/cst_bank_group_6_final.rpt
+TARGET_BUFFER_CENSUS ?= build/census/cst_top_buffers.rpt
 LATENCY_LOG := $(CHECKS_BUILD)/latency/latency.log
 
+# Run the check: $(1) latency log, $(2) log, $(3) more settings
 define targets_run
 echo "targets: routed layouts $(TARGET_DEF_cst_bank_group) and $(TARGET_DEF_cst_top)"; \
 PLATFORM_DIR=$(KIT) TARGET_PARTITION_DEF=$(TARGET_DEF_cst_bank_group) TARGET_TOP_DEF=$(TARGET_DEF_cst_top) \
   TARGET_PARTITION_REPORT=$(SIGNOFF_REPORT_cst_bank_group) TARGET_TOP_REPORT=$(SIGNOFF_REPORT_cst_top) \
-  TARGET_LATENCY_LOG=$(1) tclsh checks/targets.tcl | tee $(2)
+  TARGET_PARTITION_CENSUS=$(TARGET_PARTITION_CENSUS) TARGET_BUFFER_CENSUS=$(TARGET_BUFFER_CENSUS) \
+  TARGET_LATENCY_LOG=$(1) $(3) tclsh checks/targets.tcl | tee $(2)
 endef
 
 # Run the testbench's latency run from a build of its own
@@ -143,7 +148,8 @@ grep -E '^FAIL|^Floorplan check' $(CHECKS_BUILD)/floorplan_$(1).log || tail -5 $
 test $$status -eq 0
 endef
 
-targets: latency-run
+# The censuses of the routed levels are made again on each run
+targets: latency-run $(TARGET_PARTITION_CENSUS) $(TARGET_BUFFER_CENSUS)
 	@mkdir -p $(CHECKS_BUILD)
 	@failed=0; \
 	( $(call floorplan_run,cst_bank_group) ) || failed=1; \
@@ -161,6 +167,38 @@ targets-negative:
 	@grep -q '^FAIL latency: .* over: port 2 to group 3: 25' $(CHECKS_BUILD)/targets_negative.log \
 	  || { echo "target checks failed, but not on the latency"; exit 1; }
 	@echo "target checks failed on the latency, as they must"
+
+# The check must fail on each release cap, from copies of the reports with
+# one figure raised over it by tests/cases/caps_over.tcl and a latency
+# table within its bound: $(1) case, $(2) more settings, $(3) expected
+# line, $(4) what the check must not pass
+TARGET_CAPS_BAD := $(CHECKS_BUILD)/targets_caps
+
+define targets_cap_case
+if ( set -o pipefail; $(call targets_run,tests/cases/latency_within.log,$(TARGET_CAPS_BAD)/$(1).log,$(2)) > /dev/null ); then \
+  echo "target checks passed $(4)"; exit 1; \
+fi; \
+grep -E '^FAIL|^PASS (buffers|power|utilization_without_spares)/' $(TARGET_CAPS_BAD)/$(1).log; \
+grep -qE '$(3)' $(TARGET_CAPS_BAD)/$(1).log || { echo "target checks failed, but not on $(4)"; exit 1; }
+endef
+
+targets-caps-negative: $(TARGET_PARTITION_CENSUS) $(TARGET_BUFFER_CENSUS)
+	@mkdir -p $(TARGET_CAPS_BAD)
+	@echo "target checks with the top's buffers at 8,211 by tests/cases/caps_over.tcl, which must fail"
+	@tclsh tests/cases/caps_over.tcl buffers $(TARGET_BUFFER_CENSUS) $(TARGET_CAPS_BAD)/cst_top_buffers.rpt 8211
+	@$(call targets_cap_case,buffers,TARGET_BUFFER_CENSUS=$(TARGET_CAPS_BAD)/cst_top_buffers.rpt,^FAIL buffers/cst_top: 8211 ,8$(comma)211 buffers)
+	@echo "target checks with the partition at 37.8 mW and the unit at 168.0 mW, the top's own 16.8 mW, which must fail"
+	@tclsh tests/cases/caps_over.tcl power $(SIGNOFF_REPORT_cst_bank_group) $(TARGET_CAPS_BAD)/cst_bank_group_37.json 37.8
+	@tclsh tests/cases/caps_over.tcl power $(SIGNOFF_REPORT_cst_top) $(TARGET_CAPS_BAD)/cst_top_168.json 168.0
+	@$(call targets_cap_case,top_own,TARGET_PARTITION_REPORT=$(TARGET_CAPS_BAD)/cst_bank_group_37.json TARGET_TOP_REPORT=$(TARGET_CAPS_BAD)/cst_top_168.json,^FAIL power/cst_top_own: 16.8 mW,16.8 mW of the top's own)
+	@echo "target checks with the partition at 38.4 mW and the unit at 169.6 mW, the top's own 16.0 mW, which must fail"
+	@tclsh tests/cases/caps_over.tcl power $(SIGNOFF_REPORT_cst_bank_group) $(TARGET_CAPS_BAD)/cst_bank_group_38.json 38.4
+	@tclsh tests/cases/caps_over.tcl power $(SIGNOFF_REPORT_cst_top) $(TARGET_CAPS_BAD)/cst_top_169.json 169.6
+	@$(call targets_cap_case,unit,TARGET_PARTITION_REPORT=$(TARGET_CAPS_BAD)/cst_bank_group_38.json TARGET_TOP_REPORT=$(TARGET_CAPS_BAD)/cst_top_169.json,^FAIL power/unit: 169.6 mW,169.6 mW for the unit)
+	@echo "target checks with the partition at 57.21% without spares, which must fail"
+	@tclsh tests/cases/caps_over.tcl utilization $(TARGET_PARTITION_CENSUS) $(TARGET_CAPS_BAD)/cst_bank_group_6_final.rpt 57.21
+	@$(call targets_cap_case,utilization,TARGET_PARTITION_CENSUS=$(TARGET_CAPS_BAD)/cst_bank_group_6_final.rpt,^FAIL utilization_without_spares/cst_bank_group: 57.21%,57.21% without spares)
+	@echo "target checks failed on each release cap, as they must"
 
 # Flat timing across both levels, one session a mode and corner: $(1) mode,
 # $(2) corner, $(3) folder, $(4) top netlist, $(5) top parasitics,

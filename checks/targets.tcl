@@ -8,6 +8,8 @@ set top_def $::env(TARGET_TOP_DEF)
 set latency_log $::env(TARGET_LATENCY_LOG)
 set reports [dict create cst_bank_group $::env(TARGET_PARTITION_REPORT) cst_top $::env(TARGET_TOP_REPORT)]
 set defs [dict create cst_bank_group $partition_def cst_top $top_def]
+set partition_census $::env(TARGET_PARTITION_CENSUS)
+set buffer_census $::env(TARGET_BUFFER_CENSUS)
 
 set passed 0
 set failed 0
@@ -129,6 +131,32 @@ if {[dict exists $layouts cst_bank_group]} {
       $utilization $core_area $cell_area [expr {[llength $unknown] ? ", masters without a size: $unknown" : ""}]]
 }
 
+# Partition utilization without its spare cells, from the Summary line of
+# the area census of its routed layout. Release 1.4's cap is the limit in
+# Specification of tipperary-cst, section Inside the partition (README,
+# section Targets and results).
+set partition_utilization_cap 57.2
+set item utilization_without_spares/cst_bank_group
+if {![file exists $partition_census]} {
+  result 0 $item "no area census $partition_census"
+} else {
+  set channel [open $partition_census]
+  set lines [split [read $channel] \n]
+  close $channel
+  set summaries [lsearch -all -inline -regexp $lines {^Summary: }]
+  if {![regexp {^Census of \S+, block cst_bank_group$} [lindex $lines 0]]} {
+    result 0 $item "$partition_census is no area census of cst_bank_group"
+  } elseif {[llength $summaries] != 1} {
+    result 0 $item "[llength $summaries] Summary lines in $partition_census, 1 expected"
+  } elseif {![regexp {utilization ([0-9]+\.[0-9]+)% \(([0-9]+\.[0-9]+)% without spares\)} [lindex $summaries 0] -> with without]} {
+    result 0 $item "no utilization without spares in the Summary line of $partition_census: [lindex $summaries 0]"
+  } else {
+    result [expr {$without > 0 && $without <= $partition_utilization_cap}] $item \
+      [format "%.2f%% of the routed core without the spare cells, %.2f%% with them, at most %.1f%%" \
+        $without $with $partition_utilization_cap]
+  }
+}
+
 # SLVT share of the logic cells of each level, and of the whole unit with
 # four partition copies
 set copies {cst_bank_group 4 cst_top 1}
@@ -158,6 +186,84 @@ if {[dict size $layouts] == 2} {
   result 0 slvt/overall "needs the routed layouts of both levels"
 }
 
+# The top's buffers from the buffer census of its routed layout: the totals
+# of its kinds, planned repeaters, electrical repair, setup repair and hold
+# (the delay cells among them), with the port buffers outside the count.
+# Release 1.4's cap is release 1.2's 9,123 less a tenth, as the record
+# Buses of the band sets it (README, section Targets and results).
+set top_buffer_cap 8210
+set buffer_groups {repeater repeaters max_length {electrical repair} fanout {electrical repair}
+  wire {electrical repair} load_slew {electrical repair} rebuffer {setup repair} split {setup repair}
+  hold hold input {port buffers} output {port buffers}}
+set item buffers/cst_top
+if {![file exists $buffer_census]} {
+  result 0 $item "no buffer census $buffer_census"
+} else {
+  set channel [open $buffer_census]
+  set lines [split [read $channel] \n]
+  close $channel
+  # The table of kinds and classes runs from its header to the first blank
+  # line; each kind's classes must add up to its total line
+  set problems {}
+  set totals {}
+  set classes {}
+  if {![regexp {^kind\s+class\s+cells\s+area um2$} [lindex $lines 0]]} {
+    lappend problems "no table of kinds at its head"
+  }
+  foreach line [lrange $lines 1 end] {
+    if {$line eq ""} {
+      break
+    }
+    if {![regexp {^(\S+)\s+(.*\S)\s+(\d+)\s+\d+\.\d+$} $line -> kind class cells]} {
+      lappend problems "unparsed line '$line'"
+    } elseif {![dict exists $buffer_groups $kind]} {
+      lappend problems "kind $kind, which the count does not class"
+    } elseif {$class eq "total"} {
+      if {[dict exists $totals $kind]} {
+        lappend problems "two total lines of $kind"
+      }
+      dict set totals $kind $cells
+    } else {
+      dict incr classes $kind $cells
+    }
+  }
+  foreach kind [lsort -unique [concat [dict keys $totals] [dict keys $classes]]] {
+    set total [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : "none"}]
+    set sum [expr {[dict exists $classes $kind] ? [dict get $classes $kind] : 0}]
+    if {$total ne $sum} {
+      lappend problems "the classes of $kind add up to $sum, its total line gives $total"
+    }
+  }
+  if {[lsearch -regexp $lines {^Summary: }] < 0} {
+    lappend problems "no Summary line, so the census did not finish"
+  }
+  set groups {repeaters 0 {electrical repair} 0 {setup repair} 0 hold 0 {port buffers} 0}
+  dict for {kind cells} $totals {
+    dict incr groups [dict get $buffer_groups $kind] $cells
+  }
+  set counted [expr {[dict get $groups repeaters] + [dict get $groups {electrical repair}] + [dict get $groups {setup repair}] + [dict get $groups hold]}]
+  if {[llength $problems] == 0 && $counted == 0} {
+    lappend problems "no repeaters, repair or hold buffers counted"
+  }
+  if {[llength $problems] > 0} {
+    result 0 $item "$buffer_census: [join $problems {; }]"
+  } else {
+    result [expr {$counted <= $top_buffer_cap}] $item \
+      [format "%d repeaters, repair and hold buffers (%d repeaters, %d electrical repair, %d setup repair, %d hold), at most %d; port buffers, outside the count, %d" \
+        $counted [dict get $groups repeaters] [dict get $groups {electrical repair}] [dict get $groups {setup repair}] \
+        [dict get $groups hold] $top_buffer_cap [dict get $groups {port buffers}]]
+  }
+}
+
+# Return the checksum of a layout, or none where it is missing
+set def_hashes {}
+proc def_hash {def} {
+  if {![dict exists $::def_hashes $def]} {
+    dict set ::def_hashes $def [expr {[file exists $def] ? [lindex [exec sha256sum $def] 0] : "none"}]
+  }
+  return [dict get $::def_hashes $def]
+}
+
 # Static IR drop of each level from its sign-off report, on the layout it
 # was run on. The drops add, so the requirement's 3% is split between the levels.
 set shares {cst_bank_group 1.0 cst_top 2.0}
@@ -169,14 +275,18 @@ dict for {level report} $reports {
     continue
   }
   set channel [open $report]
-  set data [json::json2dict [read $channel]]
+  set text [read $channel]
   close $channel
+  if {[catch {json::json2dict $text} data] || [catch {dict get $data not_run}]} {
+    result 0 ir/$level "$report does not parse as a sign-off report"
+    continue
+  }
   set def [dict get $defs $level]
   set run_hash ""
   if {[dict exists $data inputs $def]} {
     set run_hash [dict get $data inputs $def]
   }
-  set def_hash [expr {[file exists $def] ? [lindex [exec sha256sum $def] 0] : "none"}]
+  set def_hash [def_hash $def]
   if {[lsearch -exact [dict get $data not_run] ir] >= 0 || ![dict exists $data figures ir_drop_pct]} {
     result 0 ir/$level "$report has no ir_drop_pct, since its run left the ir check out"
   } elseif {$run_hash ne $def_hash} {
@@ -192,6 +302,53 @@ if {[dict size $drops] == 2} {
   result [expr {$total <= 3.0}] ir/total [format "%.2f%% through both levels, at most 3%%" $total]
 } else {
   result 0 ir/total "needs the ir_drop_pct of both levels"
+}
+
+# Power on the workload at TT from the sign-off reports, each of the layout
+# it was run on. The unit's figure is the top's, whose run holds the four
+# partition copies, and the top's own is the unit's less four times the
+# partition's. Release 1.4 caps them at 169.3 and 16.1 mW (README, section
+# Targets and results; Design review of tipperary-cst, row PM-4).
+set unit_power_cap 169.3
+set top_own_power_cap 16.1
+set powers {}
+set power_problems {}
+dict for {level report} $reports {
+  if {![file exists $report]} {
+    dict set power_problems $level "no sign-off report $report"
+    continue
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set def [dict get $defs $level]
+  if {[catch {json::json2dict $text} data] || [catch {dict get $data not_run} not_run]} {
+    dict set power_problems $level "$report does not parse as a sign-off report"
+  } elseif {[catch {dict get $data checks power figures power_mw value} power]} {
+    dict set power_problems $level "$report has no power_mw in its power check[expr {[lsearch -exact $not_run power] >= 0 ? ", since its run left the power check out" : ""}]"
+  } elseif {![string is double -strict $power] || $power <= 0} {
+    dict set power_problems $level "$report gives power_mw '$power'"
+  } elseif {[catch {dict get $data inputs $def} run_hash] || $run_hash ne [def_hash $def]} {
+    dict set power_problems $level "$report is of another layout than $def"
+  } else {
+    dict set powers $level $power
+  }
+}
+if {[dict exists $powers cst_top]} {
+  set unit [dict get $powers cst_top]
+  result [expr {$unit <= $unit_power_cap}] power/unit \
+    [format "%.1f mW on the workload at TT, the top's sign-off figure with its four partition copies, at most %.1f mW" $unit $unit_power_cap]
+} else {
+  result 0 power/unit [dict get $power_problems cst_top]
+}
+if {[dict size $powers] == 2} {
+  set partition [dict get $powers cst_bank_group]
+  set own [expr {$unit - 4 * $partition}]
+  result [expr {$own > 0 && $own <= $top_own_power_cap}] power/cst_top_own \
+    [format "%.1f mW on the workload at TT, the unit's %.1f mW less four times the partition's %.1f mW, at most %.1f mW" \
+      $own $unit $partition $top_own_power_cap]
+} else {
+  result 0 power/cst_top_own "needs the power of both levels: [join [dict values $power_problems] {; }]"
 }
 
 # Return latency from every port to every bank group, from the testbench's latency run

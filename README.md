@@ -191,8 +191,8 @@ Open, each also listed in `signoff/pending` under a key of the project's own:
 - The whole unit places 148,062 cells against the requirements' estimate of about 104,000.
   Synthesis alone gives 4 x 23,709 + 21,739 = 116,575, and the clock trees, repair and the bus
   plan's repeaters add the rest. The top alone synthesizes to 1.8 times its estimate of 12,000.
-- The own checks do not hold the release's caps on the partition's utilization without spares, on
-  power and on the top's buffers; the README gives them from the census and the sign-off reports.
+- The own checks do not hold the partition's power cap of 38.3 mW; the README gives it from the
+  partition's sign-off report.
 - The pipeline Murphi model was not run again for releases 1.1 to 1.4, whose changes lie outside
   the bank group's logic (1.4 changes no RTL).
 
@@ -211,7 +211,7 @@ as signed off.
 | `make synth` | Synthesis of both levels |
 | `make place-cst_bank_group`, `make gds-cst_top` | A level's layout through placement, or through GDS |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels, and their checks (`doc/integration.rst`) |
-| `make own-checks`, `make own-checks-negative` | Scan shift, four-state reset, targets, flat timing, clock slew, the coupling estimate of the top, of the partition alone and of flat timing (inside one copy, boundary, the top's own), and the spare reach of both routed levels, and each on a bad input; a miss listed in `signoff/pending` under its key is reported as open |
+| `make own-checks`, `make own-checks-negative` | Scan shift, four-state reset, targets with the release's caps on the top's buffers, the unit's and the top's own power and the partition's utilization without spares, flat timing, clock slew, the coupling estimate of the top, of the partition alone and of flat timing (inside one copy, boundary, the top's own), and the spare reach of both routed levels, and each on a bad input; a miss listed in `signoff/pending` under its key is reported as open |
 | `make buffers`, `make census` | Repair and hold buffers of the final layouts by kind and cause; cells, spares and repair buffers by unit, kind, region and net family; the top's bus families with their buffers, wire by layer, worst slew and slack, reach and the band's cuts; the coupling of both levels by class and layer, the partition's nets on the estimate's failing paths, the clock trunk's tracks and the wires over the copies (`CENSUS_BUILD` takes another build folder) |
 | `make eco-metal ECO_PATCH=script.tcl` | A metal-only ECO on the routed top with its spare cells, into `build/cst_top_eco`; not run by CI or by `make signoff` |
 | `make floorplan-pin-table PIN_TABLE_RELEASE=X` | Writes the partition's pin table for the floorplan check from a routed DEF; the committed table is release 1.3.1's |
