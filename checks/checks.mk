@@ -24,7 +24,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 .PHONY: four-state four-state-negative targets targets-negative latency-run
 .PHONY: flat-timing flat-timing-trial flat-trial-netlist flat-timing-negative clock-slew-limit
 .PHONY: flat-parasitics-negative flat-budget-negative coupling flat-coupling coupling-negative coupling-boundary-list
-.PHONY: coupling-partition-negative flat-coupling-negative coupling-credit-negative
+.PHONY: coupling-partition-negative flat-coupling-negative coupling-credit-negative coupling-groups
 .PHONY: spare-reach spare-reach-negative
 
 own-checks: scan-shift four-state targets flat-timing clock-slew-limit coupling flat-coupling spare-reach
@@ -417,6 +417,40 @@ coupling-partition-negative:
 	@grep -q '^FAIL coupling setup partition func FF registers: ' $(COUPLING_TIGHT)/func_FF.log && test ! -s $(COUPLING_TIGHT)/open.txt \
 	  || { echo "the coupling estimate of the partition failed, but not on its register paths"; exit 1; }
 	@echo "the coupling estimate of the partition failed on its register paths, as it must"
+
+# Failing hold ends of the top's own sessions, grouped by clock branch, with
+# the stages that make up each group's slack. A report, not a gate.
+COUPLING_GROUPS_SESSIONS := func_SS func_FF
+COUPLING_GROUPS_BUILD ?= build
+COUPLING_GROUPS_DB ?= $(COUPLING_GROUPS_BUILD)/cst_top/6_final.odb
+COUPLING_GROUPS_SPEF = $(COUPLING_GROUPS_BUILD)/signoff/cst_top/parasitics/$$corner.spef
+COUPLING_GROUPS_LIB = $(COUPLING_GROUPS_BUILD)/cst_bank_group/cst_bank_group_$$(echo $$corner | tr A-Z a-z).lib
+COUPLING_GROUPS_DIR ?= $(CHECKS_BUILD)/coupling_groups
+
+# On nominal wires no end fails, so give a limit in ps with nominal wires
+COUPLING_GROUPS_WIRES ?= estimate
+COUPLING_GROUPS_LIMIT ?= 0
+
+coupling-groups:
+	@mkdir -p $(COUPLING_GROUPS_DIR)
+	@failed=0; \
+	for session in $(COUPLING_GROUPS_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  name=$${session}$(if $(filter nominal,$(COUPLING_GROUPS_WIRES)),_nominal); \
+	  echo "coupling groups $$mode $$corner: $(COUPLING_GROUPS_WIRES) wires, log in $(COUPLING_GROUPS_DIR)/$$name.log"; \
+	  COUPLING_MODE=$$mode COUPLING_CORNER=$$corner PLATFORM_DIR=$(KIT) COUPLING_DB=$(COUPLING_GROUPS_DB) \
+	    COUPLING_SPEF=$(COUPLING_GROUPS_SPEF) COUPLING_PARTITION_LIB=$(COUPLING_GROUPS_LIB) COUPLING_MILLER=$(COUPLING_MILLER) \
+	    COUPLING_GROUPS_WIRES=$(COUPLING_GROUPS_WIRES) COUPLING_GROUPS_LIMIT=$(COUPLING_GROUPS_LIMIT) \
+	    COUPLING_GROUPS_REPORT=$(COUPLING_GROUPS_DIR)/$$name.rpt \
+	    $(CHECKS_PNR) checks/coupling_groups.tcl > $(COUPLING_GROUPS_DIR)/$$name.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL )?coupling groups' $(COUPLING_GROUPS_DIR)/$$name.log; \
+	  if test $$status -ne 0 || ! grep -q '^coupling groups .*: worst slack .* report in ' $(COUPLING_GROUPS_DIR)/$$name.log; then \
+	    echo "FAIL coupling groups $$mode $$corner: no report, log in $(COUPLING_GROUPS_DIR)/$$name.log"; \
+	    grep -m 3 '^Error' $(COUPLING_GROUPS_DIR)/$$name.log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # The boundary verdict must fail on misses that the list of boundary
 # endpoints does not hold, here from 22 ps more hold uncertainty
