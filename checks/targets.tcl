@@ -307,10 +307,12 @@ if {[dict size $drops] == 2} {
 # Power on the workload at TT from the sign-off reports, each of the layout
 # it was run on. The unit's figure is the top's, whose run holds the four
 # partition copies, and the top's own is the unit's less four times the
-# partition's. Release 1.4 caps them at 169.3 and 16.1 mW (README, section
-# Targets and results; Design review of tipperary-cst, row PM-4).
+# partition's. The unit is capped at 169.3 mW (Design review of
+# tipperary-cst, row PM-4). The top's own cap is release 1.4's 16.0 mW and
+# the 0.5 mW that release 1.5 gives the repair of the top's own paths under
+# the coupling estimate (row TC-3).
 set unit_power_cap 169.3
-set top_own_power_cap 16.1
+set top_own_power_cap 16.5
 set powers {}
 set power_problems {}
 dict for {level report} $reports {
