@@ -38,6 +38,7 @@ FLOW_STAGES := floorplan place cts grt route fill final gds picture
 FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 5_4_coupling 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
   $(foreach level,$(FLOW_LEVELS),build/$(level)/5_3_fill.spef.inputs build/$(level)/5_3_fill.spef) \
   $(foreach level,$(FLOW_LEVELS),build/$(level)/6_final_gds.inputs build/$(level)/6_final.gds) \
+  $(foreach file,5_5_coupling.inputs 5_5_coupling.odb 5_4_coupling.spef.inputs 5_4_coupling.spef,build/cst_top/$(file)) \
   $(foreach corner,ss tt ff,build/cst_bank_group/abstract_$(corner).inputs build/cst_bank_group/cst_bank_group_$(corner).lib)
 .SECONDARY: $(FLOW_STAGE_FILES)
 
@@ -59,7 +60,7 @@ define flow_run
 	@echo "$(1): $(2), log in build/$(2)/$(1).log"
 	@$(call flow_env,$(2)) $(3) $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) $(4) > build/$(2)/$(1).log 2>&1 \
 	  || { tail -30 build/$(2)/$(1).log; exit 1; }
-	@grep -h -E '^(Floorplan|Scan|Clock tree|Timing|Checks|Check failed|.INFO GRT-9041)' build/$(2)/$(1).log || true
+	@grep -h -E '^(Floorplan|Scan|Clock tree|Coupling repair|Timing|Checks|Check failed|.INFO GRT-9041)' build/$(2)/$(1).log || true
 endef
 
 # Floorplan, power grid, pins and scan swap
@@ -130,9 +131,66 @@ build/%/5_4_coupling.inputs: FORCE build/%/5_3_fill.odb build/%/5_3_fill.spef co
 build/%/5_4_coupling.odb: build/%/5_4_coupling.inputs
 	$(call flow_run,5_4_coupling,$*,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_$*)",flow/common/coupling_repair.tcl)
 
+# The top repairs under the estimate by its own script in two passes, each
+# on a fresh extraction. Each pass first runs the estimate's own sessions at
+# SS and at FF on the layout that it starts from, one corner a session as
+# the check does, and takes their reference pins and hold credits. The
+# second pass pads hold on nominal wires first.
+FLOW_TOP_COUPLING := flow/cst_top/coupling_repair.tcl checks/coupling.tcl checks/coupling_paths.tcl constraints/cst_top_func.sdc \
+  flow/cst_top/bus_families.tcl build/cst_bank_group/cst_bank_group_ss.lib build/cst_bank_group/cst_bank_group_ff.lib
+build/cst_top/5_4_coupling.inputs: $(FLOW_TOP_COUPLING)
+
+build/cst_top/5_4_coupling.spef.inputs: FORCE build/cst_top/5_4_coupling.odb flow/common/coupling_extract.tcl
+	$(flow_record_inputs)
+
+build/cst_top/5_5_coupling.inputs: FORCE build/cst_top/5_4_coupling.odb build/cst_top/5_4_coupling.spef constraints/cst_top.sdc \
+    $(FLOW_COMMON) flow/cst_top/setup.tcl $(PNR_HOOKS)/eco_open.tcl $(PNR_HOOKS)/eco_route.tcl $(PNR_HOOKS)/coupling_hold_repair.tcl \
+    $(FLOW_TOP_COUPLING)
+	$(flow_record_inputs)
+
+# Extract a layout of the top with every coupling capacitor: $(1) DEF, $(2) SPEF
+define flow_top_extract
+	@echo "coupling extraction: $(1), log in $(2).log"
+	@FLOW_LEFS="$(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS_cst_top)" FLOW_DEF=$(1) FLOW_SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(EXTRACTOR) -exit -no_splash -threads $(FLOW_THREADS) flow/common/coupling_extract.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; rm -f $(2); exit 1; }
+endef
+
+# One pass of the top's repair: $(1) stage, $(2) stage that it starts
+# from, $(3) 1 to pad hold on nominal wires first
+define flow_top_coupling_pass
+build/cst_top/$(1).odb: build/cst_top/$(1).inputs
+	@echo "$(1): the estimate's sessions of cst_top at SS and FF, logs in build/cst_top/$(1)_estimate"
+	@mkdir -p build/cst_top/$(1)_estimate
+	@for corner in SS FF; do \
+	  lower=$$$$(echo $$$$corner | tr A-Z a-z); \
+	  COUPLING_LEVEL=cst_top COUPLING_MODE=func COUPLING_CORNER=$$$$corner COUPLING_REPORT_DIR=build/cst_top/$(1)_estimate/func_$$$$corner \
+	    PLATFORM_DIR=$(PLATFORM_DIR) COUPLING_DB=build/cst_top/$(2).odb COUPLING_SPEF=build/cst_top/$(2).spef \
+	    COUPLING_PARTITION_LIB=build/cst_bank_group/cst_bank_group_$$$$lower.lib COUPLING_MILLER=$$(COUPLING_MILLER) \
+	    COUPLING_REACH=$$(COUPLING_REACH) COUPLING_FAMILIES=flow/cst_top/bus_families.tcl \
+	    $(PNR) $(PNR_FLAGS) -threads $$$$(( ($(FLOW_THREADS) + 1) / 2 )) checks/coupling.tcl > build/cst_top/$(1)_estimate/func_$$$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$$$(jobs -p); do wait $$$$job || failed=1; done; \
+	for corner in SS FF; do \
+	  session=build/cst_top/$(1)_estimate/func_$$$$corner; \
+	  test $$$$(grep -cE '^(PASS|FAIL) coupling (setup|hold) func' $$$$session.log) -eq 2 \
+	    && test -s $$$$session/hold.ends && test -s $$$$session/constraints.sdc || failed=1; \
+	  grep -hE '^(PASS|FAIL) coupling' $$$$session.log | cut -d, -f1-3; \
+	done; \
+	test $$$$failed -eq 0 || { echo "$(1): an estimate session of cst_top did not run, logs in build/cst_top/$(1)_estimate"; exit 1; }
+	$$(call flow_run,$(1),cst_top,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_cst_top)" FLOW_COUPLING_FROM=$(2) FLOW_COUPLING_STAGE=$(1) \
+	  FLOW_COUPLING_NOMINAL_HOLD=$(3) FLOW_ESTIMATE_SLOW=build/cst_top/$(1)_estimate/func_SS \
+	  FLOW_ESTIMATE_FAST=build/cst_top/$(1)_estimate/func_FF,flow/cst_top/coupling_repair.tcl)
+endef
+$(eval $(call flow_top_coupling_pass,5_4_coupling,5_3_fill,0))
+$(eval $(call flow_top_coupling_pass,5_5_coupling,5_4_coupling,1))
+
+build/cst_top/5_4_coupling.spef: build/cst_top/5_4_coupling.spef.inputs
+	$(call flow_top_extract,build/cst_top/5_4_coupling.def,$@)
+
 # ECO on the routed database, then the final layout, netlist, parasitics and constraints
 FLOW_FINAL_FROM_cst_bank_group := 5_4_coupling
-FLOW_FINAL_FROM_cst_top := 5_4_coupling
+FLOW_FINAL_FROM_cst_top := 5_5_coupling
 $(foreach level,$(FLOW_LEVELS),$(eval build/$(level)/6_final.inputs: build/$(level)/$(FLOW_FINAL_FROM_$(level)).odb))
 build/%/6_final.inputs: FORCE constraints/%.sdc $(FLOW_COMMON) \
     flow/common/final.tcl flow/%/setup.tcl flow/%/eco.tcl

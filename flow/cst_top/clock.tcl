@@ -41,6 +41,88 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # Hang each detached pin on the register tree through a buffer of its own
 attach_to_leaves $macro_clocks
 
+# Clock the gates of the request entry one trunk stage early. The ingress
+# registers capture the sub-core inputs, whose hold counts from the
+# register nearest the mean arrival, and the ownership stage captures the
+# ingress registers a few microns away but through the other half of the
+# tree. Each gate keeps a buffer of its own right ahead of it, fed from the
+# net above the trunk buffer that fed its old one, so that its clock edge
+# stays sharp. The gates and the leaf buffers behind them take SLVT.
+# Section Coupling of the plan gives the figures.
+set entry_gate_pattern {^(g_ingress\\\[[0-3]\\\]\.u_ingress\.u_(main|skid)_gate|u_ownership\.g_port\\\[[0-3]\\\]\.u_gate)\.u_icg$}
+set entry_gate_count 12
+set block [ord::get_db_block]
+set entry_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp $entry_gate_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend entry_gates $inst
+  }
+}
+if {[llength $entry_gates] != $entry_gate_count} {
+  flow_fail "[llength $entry_gates] gates of the request entry found, $entry_gate_count expected"
+}
+
+# Find the buffer that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set entry_buffers 0
+set entry_swaps 0
+foreach gate $entry_gates {
+  set clock_pin [$gate findITerm CLK]
+  set leaf [net_driver [$clock_pin getNet]]
+  set trunk [expr {$leaf eq "" ? "" : [net_driver [[$leaf findITerm A] getNet]]}]
+  if {$trunk eq "" || ![string match BUF* [[$leaf getMaster] getName]] || ![string match BUF* [[$trunk getMaster] getName]]} {
+    flow_fail "gate [$gate getName] is not behind two clock buffers"
+    continue
+  }
+  set feed [[$trunk findITerm A] getNet]
+
+  # Feed the gate's own buffer from above the trunk buffer, or give it one
+  if {[llength [[$clock_pin getNet] getITerms]] == 2} {
+    set buffer $leaf
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+  } else {
+    set name entry_clock_[incr entry_buffers]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  puts "Clock tree: [$gate getName] behind [$buffer getName], fed from [$feed getName] above [$trunk getName]"
+
+  # Take SLVT for the gate and its leaf buffers
+  set cells [list $gate]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  foreach cell $cells {
+    set master [[$cell getMaster] getName]
+    set slvt [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+    if {$slvt ne $master} {
+      replace_cell [get_cells [$cell getName]] $slvt
+      incr entry_swaps
+    }
+  }
+}
+global_connect
+puts "Clock tree: [llength $entry_gates] gates of the request entry one trunk stage early, $entry_buffers buffers added ahead of them, $entry_swaps gates and leaf buffers in SLVT"
+
 # Check that every queue clock pin is still clocked from its own port, or
 # from its own gate or a copy of it with the same enable
 foreach item $queue_clocks {

@@ -85,24 +85,24 @@ set routed_hold_margin 17.0
 # about 5 ps more than the flow's, and later releases hold it within 10 ps.
 set setup_target 130.0
 
-# Repair under the coupling estimate of the paths through the partitions'
-# pins alone, which the flat run gates as boundary paths: late wires take
-# each coupling capacitor at twice its value, early ones none. The top's own
-# paths stay as they are, since the input ports' hold misses would take
-# about four times the buffers left under the cap.
+# Repair under the coupling estimate: late wires take each coupling
+# capacitor at twice its value, early ones none. The paths through the
+# partitions' pins, which the flat run gates as boundary paths, are repaired
+# in full. The copies' views carry their own wires at nominal coupling, and
+# read the boundary paths better than the flat estimate does: by 16.0 ps of
+# setup on scan_in[2] into u_bank_group2 and 19.3 ps of hold on
+# u_bank_group3's request inputs in layout run 104. The margins are the
+# partition's 10 and 3 ps with those on top.
 set coupling_miller 2
-set coupling_scope boundary
+set coupling_reach 20
 set partition_masters {cst_bank_group}
-# The copies' views carry their own wires at nominal coupling, and read the
-# boundary paths better than the flat estimate does: by 16.0 ps of setup on
-# scan_in[2] into u_bank_group2 and 19.3 ps of hold on u_bank_group3's
-# request inputs in layout run 104. The margins are the partition's 10 and
-# 3 ps with those on top.
 set coupling_setup_margin 26
 set coupling_hold_margin 23
-# The top's own paths are sized to meet the estimate's setup, buffers left
-# out; their hold under the estimate stays open (see Coupling in the plan)
-set coupling_own_setup_margin 0
+# The top's own paths are repaired to the estimate with hold from the inputs
+# taken with its credit, and keep these margins for the changes that the
+# routing of the repair and the final stage bring (runs 110 and 111)
+set coupling_own_setup_margin 20
+set coupling_own_hold_margin 5
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 
 # Clock trunk: the buffer that drives each net between the root and the leaf buffers
