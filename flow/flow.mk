@@ -32,7 +32,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) 
   FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).sdc FLOW_CTS_FLAGS="$(PNR_CTS_FLAGS)"
 
 FLOW_STAGES := floorplan place cts grt route fill final gds picture
-.PHONY: buffers census census-negative
+.PHONY: buffers census census-negative census-setup-paths
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(stage)-$(level)))
 .PHONY: abstract-cst_bank_group pictures flow-ci check-floorplan check-floorplan-negative floorplan-pin-table
 FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 5_4_coupling 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
@@ -397,3 +397,24 @@ check-floorplan-negative:
 # Continuous integration: the partition through placement, held to its targets
 flow-ci: build/cst_bank_group/3_place.odb
 	@$(call flow_env,cst_bank_group) $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) checks/floorplan_check.tcl
+
+# The top's setup paths in each build, nominal and under the coupling
+# estimate, on a list of start and end pins: slack, clock arrivals, and
+# each stage's cell, place, wire by layer and coupling
+CENSUS_SETUP_BUILDS ?= $(CENSUS_BUILD)
+CENSUS_SETUP_PATHS ?= build/census/cst_top_setup_paths.txt
+census-setup-paths: FORCE
+	@mkdir -p build/census
+	@test -f $(CENSUS_SETUP_PATHS) || { echo "census: no $(CENSUS_SETUP_PATHS)"; exit 1; }
+	@index=0; for build in $(CENSUS_SETUP_BUILDS); do \
+	  index=$$((index + 1)); report=build/census/cst_top_setup_paths_$$index.rpt; \
+	  for file in $$build/cst_top/6_final.odb $$build/signoff/cst_top/parasitics/SS.spef; do \
+	    test -f $$file || { echo "census: no $$file"; exit 1; }; done; \
+	  echo "census: setup paths of $$build in $$report"; \
+	  $(call flow_env,cst_top) FLOW_RESULTS=$$build/cst_top FLOW_SDC=constraints/cst_top_func.sdc \
+	    FLOW_CENSUS_DB=$$build/cst_top/6_final.odb FLOW_CENSUS_SPEF=$$build/signoff/cst_top/parasitics/SS.spef \
+	    FLOW_CENSUS_MILLER=2 FLOW_CENSUS_PATHS=$(CENSUS_SETUP_PATHS) FLOW_CENSUS_REPORT=$$report \
+	    $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) flow/cst_top/coupling_setup_paths.tcl > $${report%.rpt}.log 2>&1 \
+	    || { tail -20 $${report%.rpt}.log; rm -f $$report; exit 1; }; \
+	  grep -h '^census' $${report%.rpt}.log; \
+	done
