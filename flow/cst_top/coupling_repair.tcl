@@ -29,14 +29,18 @@ remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 source $::env(FLOW_HOOKS)/eco_open.tcl
 
-# Pad hold on nominal wires to the routed repair's margin and some, where
-# the first pass left it short, so that the final stage's routed repair
-# has nothing to pad behind this repair
+# Keep hold cells off the nets that the response ready inputs share
+# between their short stall paths and the long FIFO-read updates
+protect_ready_inputs
+
+# Pad hold on nominal wires to the routed repair's margin, where the first
+# pass left it short, so that the final stage's routed repair has next to
+# nothing to pad behind this repair
 if {$::env(FLOW_COUPLING_NOMINAL_HOLD)} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin [expr {$routed_hold_margin + 3}] -setup_margin $setup_target -hold_missed_only
+  repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $setup_target -hold_missed_only
   set_dont_use [get_lib_cells $hold_delay_cells]
-  puts "Coupling repair: nominal hold padded to [expr {$routed_hold_margin + 3}] ps, [figures]"
+  puts "Coupling repair: nominal hold padded to $routed_hold_margin ps, [figures]"
 }
 
 # Time the late paths with every coupling capacitor at the Miller factor and

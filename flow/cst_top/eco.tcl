@@ -29,6 +29,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # On the routed database, repair what the extracted wires show, route the
 # changed nets again and fill the rows anew around the changed cells
 if {[info exists ::flow_routed] && $::flow_routed} {
+  protect_ready_inputs
   remove_fillers
   unset_dont_use [get_lib_cells $hold_cells]
   source $::env(FLOW_HOOKS)/top_routed_repair.tcl

@@ -102,7 +102,33 @@ set coupling_hold_margin 23
 # taken with its credit, and keep these margins for the changes that the
 # routing of the repair and the final stage bring (runs 110 and 111)
 set coupling_own_setup_margin 20
-set coupling_own_hold_margin 5
+set coupling_own_hold_margin 2
+
+# A response ready input drives both a stall register a few gates away and
+# the FIFOs' read pointer updates across the strip, which the coupling
+# estimate leaves little setup. A hold cell on the net ahead of that fanout
+# cost the updates 40 ps under the estimate in layout run 111, so the
+# repairs after routing leave these nets alone and pad the short branch.
+# The nets from each such pin through its input buffer and the gate behind
+# it are kept, where the two branches part.
+proc protect_ready_inputs {} {
+  set nets [get_nets -of_objects [get_ports sc*_rsp_ready]]
+  set front $nets
+  foreach stage {buffer gate} {
+    set next {}
+    foreach net $front {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+          lappend next [get_nets -of_objects $output]
+        }
+      }
+    }
+    set front $next
+    lappend nets {*}$next
+  }
+  set_dont_touch $nets
+  puts "Repair: [llength $nets] nets of the response ready inputs kept free of hold cells"
+}
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 
 # Clock trunk: the buffer that drives each net between the root and the leaf buffers
