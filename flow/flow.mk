@@ -188,6 +188,24 @@ $(eval $(call flow_top_coupling_pass,5_5_coupling,5_4_coupling,1))
 build/cst_top/5_4_coupling.spef: build/cst_top/5_4_coupling.spef.inputs
 	$(call flow_top_extract,build/cst_top/5_4_coupling.def,$@)
 
+# The hold credit as the top's repair reads it, on a routed top and the
+# estimate's sessions of it (make coupling): with both corners, as the
+# repair runs, and with the slow corner alone
+READING_BUILD ?= build
+READING_CHECKS ?= $(READING_BUILD)/checks/coupling
+.PHONY: coupling-reading
+coupling-reading:
+	@for corners in "ss ff" ss; do \
+	  name=$$(echo $$corners | tr -d ' '); \
+	  fast=$$(echo $$corners | awk '{print toupper($$NF)}'); \
+	  echo "coupling reading, corners $$corners: log in build/cst_top/coupling_reading_$$name.log"; \
+	  $(call flow_env,cst_top) FLOW_CORNERS="$$corners" FLOW_CORNER=ss FLOW_READING_DB=$(READING_BUILD)/cst_top/6_final.odb \
+	    FLOW_READING_SPEF=$(READING_BUILD)/signoff/cst_top/parasitics/SS.spef FLOW_ESTIMATE_SLOW=$(READING_CHECKS)/func_SS \
+	    FLOW_ESTIMATE_FAST=$(READING_CHECKS)/func_$$fast $(PNR) $(PNR_FLAGS) $(PNR_THREAD_FLAGS) flow/cst_top/coupling_reading.tcl \
+	    > build/cst_top/coupling_reading_$$name.log 2>&1 || { tail -5 build/cst_top/coupling_reading_$$name.log; exit 1; }; \
+	  grep -h '^Coupling repair' build/cst_top/coupling_reading_$$name.log; \
+	done
+
 # ECO on the routed database, then the final layout, netlist, parasitics and constraints
 FLOW_FINAL_FROM_cst_bank_group := 5_4_coupling
 FLOW_FINAL_FROM_cst_top := 5_5_coupling
