@@ -98,9 +98,10 @@ set coupling_reach 20
 set partition_masters {cst_bank_group}
 set coupling_setup_margin 26
 set coupling_hold_margin 23
-# The top's own paths are repaired to the estimate with hold from the inputs
-# taken with its credit, and keep these margins for the changes that the
-# routing of the repair and the final stage bring (runs 110 and 111)
+# The top's own paths are repaired to the estimate, hold from the inputs
+# with its credit. Routing a pass's changes moved its own setup by up to 22
+# ps and its hold by up to 19 ps (layout runs 109 and 111): the setup margin
+# covers the first, and the second pass the rest.
 set coupling_own_setup_margin 20
 set coupling_own_hold_margin 2
 
