@@ -20,7 +20,11 @@ timing guidance and the timer's parasitic reader, which gave CX-1 to CX-5. The p
 under the coupling estimate and the top laid again on it, release 1.4, were reviewed once before
 the work, against the requirements, the plan, the 1.3.1 project with its estimate, flat timing,
 floorplan and spare scripts, budgets and records, and the locked limits, which gave PM-1 to PM-5.
-Row CX-6 was found in the same release, on the estimate itself. Every fix below is part of "Specification of tipperary-cst" and "Interface of tipperary-cst".
+Row CX-6 was found in the same release, on the estimate itself. The repair of the top's own paths
+under the estimate, release 1.5, was reviewed once before the work, against the requirements, the
+plan, the 1.4 project (its estimate and credit, the repair stage under the estimate, the top's
+constraints and clock scripts, the integration notes, the bus plan and the records) and the locked
+limits, which gave TC-1 to TC-5. Every fix below is part of "Specification of tipperary-cst" and "Interface of tipperary-cst".
 
 Testbench runs are named by their plusarg. The message model (``model/cst_protocol.m``) and the
 pipeline model (``model/cst_bank_group.m``) are the Murphi models that ``make model`` runs. Layout
@@ -420,3 +424,51 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
      - A path is classed by the pins of its data path, and a path through any pin of a copy is a
        boundary path.
      - ``make flat-coupling`` (boundary verdict)
+   * - TC-1
+     - The credited hold slack of a path from an input is made up below the last clock pin that
+       the reference register and the capture register share. On 1.4's worst path at SS the
+       spread at ``clkbuf_2_0_0_core_clk`` grew from 43.1 to 77.7 ps since 1.3.1, but that
+       explains only the as-timed fall. A diagnosis of the capture branch alone, or a fix at the
+       trunk, would move nothing that the target judges.
+     - high
+     - The diagnosis gives, per capture group and session, the reference register, both branches
+       below the last shared pin stage by stage and the data path's early delay. A change at or
+       above that pin moves only the as-timed figure, and splitting the capture's clock path
+       from the reference's higher up loses credit.
+     - ``make coupling-groups``; plan, section Coupling (the top's own paths); layout runs 108
+       and 109
+   * - TC-2
+     - The flow's hold repair sees the as-timed slack with one margin, so it would pad 2,136 ends
+       at SS and 2,512 at FF where 409 and 1,377 fail with the credit. Its session read the
+       estimate's wires before the constraints, so the constraints picked other reference pins
+       than the check.
+     - high
+     - Each pass of the repair first runs the estimate's own sessions, one corner each, on the
+       layout that it starts from. The repair takes their reference pins and puts each input's
+       credit into its early input delay. The worst path reads the check's figure in the repair.
+     - ``5_4_coupling`` and ``5_5_coupling`` logs; plan, section Coupling (the repair); layout
+       runs 109 to 111
+   * - TC-3
+     - Only the unit's power was held, which left the top the frozen partitions' unused 2.1 mW,
+       where 1.4 held the top's own power at 16.1 mW.
+     - medium
+     - The top's own power is held at 16.5 mW, 1.4's 16.0 mW with a 0.5 mW share for this work,
+       and the unit at 169.3 mW. The own checks hold both.
+     - ``make targets``; ``make targets-caps-negative``
+   * - TC-4
+     - 1.3.1's worst path under the estimate was not a FIFO read, so comparing each release's
+       worst path mixes path differences with release differences. The top's netlist also
+       changed between them with the same RTL, since synthesis reads the partition's views.
+     - medium
+     - The same start and end pins are timed in both releases' databases, and the comparison
+       starts with the synthesized cells on the path.
+     - ``make census-setup-paths``; plan, section Coupling (the top's own paths)
+   * - TC-5
+     - The tree builder's flags, the common repair script and its hooks are inputs of the
+       partition's stages, so a fix of the top there lays the partition again. One boundary
+       input path meets the estimate only with its credit.
+     - medium
+     - The top's changes stay in its own files and hooks. The partition's stage records, DEF,
+       netlist, LEF and SPEF are checked against layout run 100, and each clock fix gives the
+       copies' clock pin arrivals and the boundary figures.
+     - Release run of 1.5; integration notes (views' checksums); layout runs 108 to 111

@@ -1036,8 +1036,9 @@ it. Its release layout (run 89) ends at -65.1 ps at SS and -51.8 ps at FF, with 
 +29.7 ps. The rest is out of reach within the budgets. Hold repair under the estimate would need at
 least one delay cell on each of some 2,000 ingress and register-slave endpoints, four times the
 buffers left. Spacing the request data, 2,223 nets that fill 72% of M4 at 83.5 um, would need the
-tracks of a second band. The estimate therefore stays open under ``coupling_top`` and
-``coupling_flat_top`` in ``signoff/pending``, with the figures of the release run.
+tracks of a second band. The estimate therefore stayed open on the top's own paths in releases
+1.3.1 and 1.4. Release 1.5 cures them below the last clock pin that the reference register shares
+with the capture register, which these trunk fixes did not reach (part The top's own paths).
 
 The tree builder's double spacing on the upper clock nets stays. Without it, on the top of layout
 run 99, hold under the estimate fell to -178.6 ps at SS as timed and the boundary paths missed by
@@ -1168,6 +1169,211 @@ for the paths through the partitions' pins alone, at 26 ps of setup and 23 ps of
 partition's margins with those gaps on top, and sizes its own late paths under the estimate
 without buffers. In layout run 106 this took 247 cells, and the boundary meets the estimate by
 +17.4 ps of setup and +5.9 ps of hold with the credit.
+
+The top's own paths
+^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 leaves the estimate open on the top's own paths only: setup at SS by 42.0 ps on 21
+endpoints, hold with the credit by 36.8 ps at SS on 409 endpoints and by 25.9 ps at FF on 1,377
+(114.6 and 85.8 ps as timed). Release 1.5 cures them on release 1.4's partition, which stays byte
+for byte as it is. Its figures are in the table at the end of this part.
+
+Setup
+"""""
+
+Sixteen of 1.4's 21 failing setup endpoints are FIFO reads from
+``g_strip[0].u_strip.g_group[3].u_fifo.read_pointer[0]`` to the ``stage_value`` registers of
+strip 0. The other five run from ``sc0_rsp_ready`` and ``sc3_rsp_ready`` to read pointers and
+``bank_rsp_credit[0]``. 1.3.1's worst path under the estimate was not a FIFO read, so ``make
+census-setup-paths`` (``flow/cst_top/coupling_setup_paths.tcl``) times the same pins in both
+releases' final databases, nominally and under the estimate, with the SS SPEF of each sign-off run.
+On 1.4's worst path, in ps (nominal / estimate):
+
+=================  ===============  ===============  ===============
+Part               1.3.1            1.4              Change
+=================  ===============  ===============  ===============
+Slack              308.9 / 112.0    152.8 / -42.0    -156.1 / -154.0
+Data path          729.0 / 890.5    872.4 / 1030.0   +143.4 / +139.5
+Launch clock       350.7 / 382.3    400.2 / 443.7    +49.5 / +61.4
+Capture clock      314.9 / 287.8    345.7 / 298.2    +30.8 / +10.4
+=================  ===============  ===============  ===============
+
+The estimate adds about the same delay to the data path in both releases (161.5 and 157.6 ps), so
+the loss is already there on nominal wires. The cells sit in the same places, the repeaters cross
+the band on M6 and M7 in both, and the nets of the path are 45 to 55% coupled in both. The loss
+lies at the front of the path, which takes 207 ps from the read pointer to the far side of its
+fanout buffers in 1.3.1 and 381 ps in 1.4:
+
+=====================  ======================  ======================
+Stage                  1.3.1                   1.4
+=====================  ======================  ======================
+Read pointer           SDFHx4 SLVT, 55.4 ps    SDFHx2 LVT, 87.9 ps
+Inverter               (none)                  INVx1, 42.0 ps
+Decode OR2             OR2x6, 37.7 ps          OR2x2, 76.7 ps
+Fanout buffers         2 x BUFx12f, 44 loads   BUFx6f (50), BUFx4f (31)
+=====================  ======================  ======================
+
+Synthesis, which reads the partition's views, put an inverter after the register in 1.4 (the top
+grew from 21,450 to 21,739 cells with the same RTL). The clock tree stage split the decode's 95 loads
+into a BUFx6f and a BUFx4f. Global routing's repair set the register to SDFHx2. The repair under the
+estimate, which sized without buffering, took the inverter from INVx3 to INVx1. The final stage's
+routed repair took the decode from OR2x6 to OR2x2, since on nominal wires these paths had about 150
+ps in hand.
+
+Release 1.5 therefore sizes and buffers the top's own late paths under the estimate with 20 ps in
+hand, and the routed repair of the final stage sizes no cell down. The five input paths have a
+cause of their own, found in layout run 111: a hold cell that the final stage put on
+``sc3_rsp_ready``'s net ahead of the fanout that its stall registers and the FIFO pointers' updates
+share. The repairs after routing leave the nets of the four response ready inputs, up to the gate
+behind each input buffer, free of hold cells, so hold is padded on the stall branch.
+
+Hold
+""""
+
+The credited slack of a hold path from an input is made up below the last clock pin that the
+reference register and the capture register share: the reference's early arrival below that pin,
+plus the data path's early delay, less the capture's late arrival below it, the hold time and the
+8 ps uncertainty. ``make coupling-groups`` (``checks/coupling_groups.tcl``) reads each session as
+``make coupling`` does, groups the failing ends by capture branch and lists both branches stage by
+stage. On 1.4 the reference pin is ``g_strip[0].u_strip.g_group[1].u_fifo.g_entry[0].value[22]``
+at SS and ``g_xbar[1].u_xbar.req_data[50]`` at FF, both under ``clkbuf_3_0_0_core_clk``, and the
+groups are the ingress gates:
+
+======  ======================================  ====  ==========  =======  =====  ======  ========
+Corner  Capture branch                          Ends  Reference   Capture  Data   Hold    Credited
+                                                      early       late     early  and
+                                                                                  uncer-
+                                                                                  tainty
+======  ======================================  ====  ==========  =======  =====  ======  ========
+SS      ``g_ingress[3].u_ingress.u_main_gate``  112   178.1       258.9    64.4   20.4    -36.8
+SS      ``g_ingress[3].u_ingress.u_skid_gate``  93    178.1       259.8    60.6   13.5    -34.6
+SS      ``g_ingress[2].u_ingress.u_skid_gate``  171   178.1       258.1    63.9   12.8    -28.8
+SS      ``g_ingress[1]`` and ``g_ingress[0]``   25    135.5       185.6    58.2   11.5    -10.9
+                                                                  to       to     to      to
+                                                                  198.8    74.4   21.5    -2.8
+FF      ``g_ingress[3].u_ingress.u_skid_gate``  190   115.1       163.9    38.6   15.7    -25.9
+FF      ``g_ingress[3].u_ingress.u_main_gate``  166   115.1       167.8    42.7   15.2    -25.3
+FF      ``g_ingress[2].u_ingress.u_skid_gate``  231   115.1       163.0    39.6   15.8    -24.1
+FF      ``g_ingress[1]`` and ``g_ingress[0]``   391   85.2        114.8    35.4   14.3    -17.3
+                                                                  to       to     to      to
+                                                                  126.2    41.4   16.0    -9.0
+======  ======================================  ====  ==========  =======  =====  ======  ========
+
+Arrivals are below the last shared pin, ``clkbuf_2_0_0_core_clk`` for ports 2 and 3 and
+``clkbuf_3_0_0_core_clk`` for ports 0 and 1, in ps, each group on its worst end. At FF, 194 ends of
+``u_ownership.g_port[3].op_inverted`` miss by up to 22.4 ps as register paths from
+``g_ingress[3]``: the two halves of the tree part at ``clkbuf_2_0_0_core_clk``, though the
+registers lie a few microns apart. 78 such ends of port 0 miss by 10.5 ps, and 41 ``sc3_rsp_desc``
+outputs by up to 6.3 ps.
+
+On the worst end at SS two terms carry the miss. The request wire from the pin loses 59.6 of its
+124.0 ps of early delay once its coupling is dropped (32.2 ps at FF). Below the shared pin the
+capture's late branch and the reference's early branch part by 80.8 ps, against 39.4 ps on nominal
+wires: the four trunk stages below the split add 32.7 ps under the estimate, and the ingress gate
+and the leaf buffer after it carry 29.0 ps already on nominal wires (an ICGx8DC in LVT whose BUFx8
+leaves drive 33 to 39 registers).
+
+A change at or above a group's last shared pin moves only the as-timed figure: the early and late
+arrivals at that pin enter the timed slack on both sides and the credit takes them out again. On
+the worst group at SS the timed slack is 125.1 + 178.1 + 64.4 - (202.9 + 258.9) - 20.4 = -114.6
+ps, and the credited slack keeps the terms below the pin, -36.8 ps. A change that splits the
+capture's clock path from the reference's higher up loses credit. If ``clkbuf_3_0_0_core_clk`` were
+split into one buffer for the reference's branch and one for the ingress registers of ports 0 and
+1, their shared pin would become ``clkbuf_2_0_0_core_clk``, and ``g_ingress[1]``'s main gate would
+fall from -10.9 to -32.9 ps at SS. The reference pin moves the same way, since the constraints
+choose it in each session as the register nearest the mean arrival.
+
+From 1.3.1 to 1.4 the spread at ``clkbuf_2_0_0_core_clk`` grew from 43.1 to 77.7 ps at SS. That
+explains 34.6 of the 49.5 ps by which the worst slack fell as timed (-65.1 to -114.6 ps), and none of
+the credited fall of 14.8 ps (-22.0 to -36.8 ps), which lies below the pin, in the capture's late
+branch (18.0 ps).
+
+The clock fix
+"""""""""""""
+
+The request entry is clocked one trunk stage early. Each of its twelve clock gates (the main and
+skid gates of the four ingress registers, and the four port gates of the ownership stage) gets a
+buffer of the trunk's size right ahead of it, fed from the net above the trunk buffer that fed its
+old leaf buffer, and the gates and the leaf buffers behind them take SLVT (97 cells). The ingress
+and ownership gates move together, because the ownership stage captures the ingress registers
+through the other half of the tree. The copies' clock pins and the crossbar stay where they were.
+The first try hung the gates on the net above their leaf buffer without a buffer of their own
+(layout run 108): the gate then saw the slow edge of a net of six to eight loads, lost 20.8 ps at
+SS, and the miss did not move.
+
+Its shares, stated before the run and measured after it (run 112):
+
+===========================  ==========================  ==========================
+Budget                       Share                       Measured
+===========================  ==========================  ==========================
+Buffers (1,254 left)         none; 7 clock buffers       the placed stages padded
+                             outside the cap             1,136 hold cells by global
+                                                         routing, against 1,919
+Top's own power (0.5 mW)     about 0.05 mW of SLVT       with the repair, 16.1 mW
+                             leakage and 7 buffers       against 16.0 mW
+Tracks at the band's cuts    none: short clock wires     no clock wire crosses a
+                             beside the gates            cut anew
+Copies' clock pins           a few ps, from the load     2 to 4 ps later at SS,
+                             on the four nets above      2 to 3.5 ps at FF
+===========================  ==========================  ==========================
+
+The fix moves the worst credited hold of the first repair's starting layout from -36.8 to -16.8 ps
+at SS, and leaves FF at -27.0 ps: on this layout the reference pin at FF sits in the other half of
+the tree (``g_strip[1].u_strip.g_group[1].u_fifo.g_entry[0].value[86]``). The rest is padded.
+
+The repair
+""""""""""
+
+The top's repair under the estimate (``flow/cst_top/coupling_repair.tcl``) runs in two passes,
+``5_4_coupling`` from the filled layout and ``5_5_coupling`` from the first pass's, each on a
+fresh extraction. A pass first runs the estimate's own sessions at SS and at FF on its starting
+layout, exactly as ``make coupling`` does, one corner each with the constraints read on nominal
+wires. The repair session reads the flow's constraints on nominal wires, then the estimate's wires,
+and takes every core-clock input's delays from those sessions: the late delay from the SS session's
+reference pin, the early one from the FF session's with the least credit of the input's paths in it
+(``flow/cst_top/coupling_credit.tcl``). It stops on a delay that it cannot read. One delay serves
+both corners, so the SS credit is brought to the FF pin, and the smaller of the two stands: the
+repair reads FF exactly and SS on the safe side, by the difference of the two corners' credits.
+``make coupling-reading`` shows it on release 1.4's top: the worst path at FF reads the check's
+-25.9 ps in the repair's session, and the worst path at SS (``sc3_req_hdr[23]`` to
+``g_ingress[3].u_ingress.main_flit[239]``) reads -59.9 ps there and the check's -36.8 ps in a
+session of the slow corner alone. Sessions of one corner each did meet the estimate (run 110), but
+their FF session padded hold blind to setup at SS, and the SS session then bought 1,326 setup
+buffers, over the cap.
+
+A pass repairs the paths through the partitions' pins first, with the top's own paths set aside, at
+26 ps of setup and 23 ps of hold as in 1.4, then sizes and buffers the top's own late paths at 20
+ps, and pads their hold misses with the credit at 2 ps. The second pass first pads hold on nominal
+wires to the final stage's 17 ps. The repair times the nets that it changes on its own estimates,
+which leave out the coupling that the estimate drops from early paths, so the first pass leaves
+some 50 ends for the second (run 111).
+
+Results
+"""""""
+
+The estimate on releases 1.4 (run 106) and 1.5 (run 112), in ps, hold from the inputs as timed and
+with the credit, failing endpoints in brackets:
+
+==============================  ======================  ======================
+Figure                          1.4                     1.5
+==============================  ======================  ======================
+Top's own, setup at SS          -42.0 (21)              +21.3
+Top's own, hold at SS           -114.6 / -36.8 (409)    -73.6 / +17.9
+Top's own, hold at FF           -85.8 / -25.9 (1,377)   -61.8 / +2.1
+Flat, top only, hold at FF      -85.8 / -25.9 (1,377)   -61.8 / +2.1
+Flat, boundary, setup at SS     +17.4                   above +20
+Flat, boundary, hold at FF      -10.1 / +5.9            -12.3 / +6.3
+Flat, inside one copy           +8.4 / +2.1             +8.4 / +2.1
+Buffers (cap 8,210)             6,956                   8,120
+Top's own power (cap 16.5 mW)   16.0 mW                 16.1 mW
+==============================  ======================  ======================
+
+Each session in shift mode gives the same figures. The buffers by kind are 3,712 repeaters, 918
+electrical repair, 59 setup repair and 3,431 hold, against 3,989, 577, 48 and 2,342 in 1.4: the
+placed stages pad 783 fewer hold cells, and the stages after routing add 2,295, against 423 in
+1.4.
+The bus plan's census gives the families' worst slews at 163 to 194 ps, against 150 to 188 ps in
+1.4, and the request data's worst slack at 227.6 ps, against 236.4 ps.
 
 Budgets
 -------
