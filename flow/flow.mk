@@ -136,8 +136,10 @@ build/%/5_4_coupling.odb: build/%/5_4_coupling.inputs
 # SS and at FF on the layout that it starts from, one corner a session as
 # the check does, and takes their reference pins and hold credits. The
 # second pass pads hold on nominal wires first.
-FLOW_TOP_COUPLING := flow/cst_top/coupling_repair.tcl checks/coupling.tcl checks/coupling_paths.tcl constraints/cst_top_func.sdc \
-  flow/cst_top/bus_families.tcl build/cst_bank_group/cst_bank_group_ss.lib build/cst_bank_group/cst_bank_group_ff.lib
+FLOW_TOP_COUPLING := flow/cst_top/coupling_repair.tcl flow/cst_top/coupling_credit.tcl checks/coupling.tcl checks/coupling_paths.tcl \
+  constraints/cst_top_func.sdc flow/cst_top/bus_families.tcl build/cst_bank_group/cst_bank_group_ss.lib \
+  build/cst_bank_group/cst_bank_group_ff.lib $(PNR_HOOKS)/top_coupling_hold_repair.tcl $(PNR_HOOKS)/top_nominal_hold_repair.tcl \
+  $(PNR_HOOKS)/clock_arrival.tcl
 build/cst_top/5_4_coupling.inputs: $(FLOW_TOP_COUPLING)
 
 build/cst_top/5_4_coupling.spef.inputs: FORCE build/cst_top/5_4_coupling.odb flow/common/coupling_extract.tcl

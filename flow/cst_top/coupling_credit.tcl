@@ -41,15 +41,8 @@ proc read_session {folder} {
   return [list $delays $credits]
 }
 
-# Read the early arrival of the core clock at a clock pin at one corner
-proc early_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
-  if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late] || ![string is double -strict $early]} {
-    flow_fail "no early arrival of the core clock at $pin at $corner"
-    return 0.0
-  }
-  return $early
-}
+# Read the early arrival of the core clock at a pin at one corner
+source $::env(FLOW_HOOKS)/clock_arrival.tcl
 
 # Take each input's delays from the estimate's own sessions, which read the
 # constraints one corner at a time as the check does: the late delay from

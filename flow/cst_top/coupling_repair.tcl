@@ -39,7 +39,7 @@ protect_ready_inputs
 # nothing to pad behind this repair
 if {$::env(FLOW_COUPLING_NOMINAL_HOLD)} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $setup_target -hold_missed_only
+  source $::env(FLOW_HOOKS)/top_nominal_hold_repair.tcl
   set_dont_use [get_lib_cells $hold_delay_cells]
   puts "Coupling repair: nominal hold padded to $routed_hold_margin ps, [figures]"
 }
@@ -90,7 +90,7 @@ foreach path $own_paths {
 repair_timing -setup -setup_margin $coupling_own_setup_margin -skip_pin_swap
 puts "Coupling repair: the top's own late paths repaired, [figures]"
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $coupling_own_hold_margin -setup_margin $coupling_own_setup_margin -hold_missed_only
+source $::env(FLOW_HOOKS)/top_coupling_hold_repair.tcl
 set_dont_use [get_lib_cells $hold_delay_cells]
 puts "Coupling repair: after, [figures], [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 
