@@ -18,7 +18,10 @@ Release 1.3 is the top's next base. It takes the RECONV_CTRL register of release
 RTL and lays the top again with the bus plan of "Specification of tipperary-cst", section Buses
 of the band. Release 1.3.1 lays the top once more, with more spare groups and a stronger clock
 trunk (sections Spare cells and Coupling there). Release 1.4 lays the partition again, so that its
-own paths meet the project's coupling estimate, and the top on the new partition. The pins, outline
+own paths meet the project's coupling estimate, and the top on the new partition. Release 1.5
+lays the top again on 1.4's partition, so that the top's own paths meet the estimate too. Every
+view of the partition but its GDS, which carries a time stamp, equals 1.4's byte for byte, and the
+top's views are new. The pins, outline
 and power grid of every release from 1.1 on are the same, and the partition's LEF of 1.4 equals
 1.3.1's byte for byte. Its netlist, Liberty and SPEF change in 1.4, with the top's views. The
 repository holds no database, netlist or GDS. You rebuild each from a checkout:
@@ -48,8 +51,8 @@ The port budgets below count from the mean clock arrival at the unit's registers
 must therefore bring the sub-cores' port registers and the register fabric's to the arrival that
 the macro's registers see. The timing views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the constraints name the register
-whose arrival is the mean. The figures below were read from the views of release 1.4's release
-run (layout run 107), at zero input transition for the rising edge. The mean register arrival is
+whose arrival is the mean. The figures below were read from the views of release 1.5's release
+run (layout run 113), at zero input transition for the rising edge. The mean register arrival is
 the constraints' own mean (``mean_clock_arrival``) on that layout's extracted wires at SS. Take
 the figures of the release you integrate from its views.
 
@@ -57,12 +60,14 @@ the figures of the release you integrate from its views.
 Clock pin                          SS (ps)     TT (ps)     FF (ps)     Mean register arrival
                                                                        at SS (ps)
 =================================  ==========  ==========  ==========  =======================
-``cst_top`` ``core_clk``           311 to 400  245 to 306  202 to 253  373.1
-``cst_top`` ``hclk``               74 to 79    57 to 61    47 to 50    114.7
+``cst_top`` ``core_clk``           304 to 405  241 to 314  204 to 268  371.6
+``cst_top`` ``hclk``               74 to 79    57 to 61    47 to 50    114.0
 ``cst_bank_group`` ``core_clk``    175 to 235  129 to 173  101 to 138  218.5
 =================================  ==========  ==========  ==========  =======================
 
-Release 1.3.1's views gave 291 to 361 ps on the top's ``core_clk`` at SS (mean 335.4 ps), 56 to 60
+Release 1.5 clocks the request entry's gates one stage early, which widens the top's spread at its
+short end: release 1.4's views gave 311 to 400 ps on the top's ``core_clk`` at SS (mean 373.1 ps)
+and 202 to 253 ps at FF. The partition's views are 1.4's. Release 1.3.1's views gave 291 to 361 ps on the top's ``core_clk`` at SS (mean 335.4 ps), 56 to 60
 ps on ``hclk`` and 159 to 219 ps on the partition's ``core_clk`` (mean 211.5 ps). The partition's
 tree of 1.4 is 16 ps longer, and the top's tree balances its own registers against it. Release
 1.3's views gave 300 to 370 ps on the top's ``core_clk`` at SS (mean 358.5 ps), before its trunk
@@ -238,24 +243,24 @@ reports are kept in ``build/checks/views/LEVEL``.
 ``make handoff-check-negative`` runs each check once on a bad copy of a partition view, made by a
 script in ``tests/cases``, and passes only where the check fails on the expected line.
 
-The following results come from the release run of 1.4, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of commit d240361, which built the views of both levels and checked them
-(``make handoff-check``), with the results of release 1.3.1 for comparison. The negative cases
-come from a run of ``handoff-check-negative`` at commit 460619a.
+The following results come from the release run of 1.5, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 9047d6e, which built the views of both levels and checked them
+(``make handoff-check``), with the results of release 1.4 for comparison. The partition's views are
+1.4's. The negative cases come from a run of ``handoff-check-negative`` at commit 460619a.
 
-==================  ===============================  ===============================  ===============================  ===============================
-Check               ``cst_bank_group``, 1.3.1        ``cst_bank_group``, 1.4          ``cst_top``, 1.3.1               ``cst_top``, 1.4
-==================  ===============================  ===============================  ===============================  ===============================
-LEF                 pass, 396 pins,                  pass, the same LEF               pass, 1,686 pins,                pass, 1,686 pins,
-                    142.128 x 102.060 um                                              317.088 x 263.520 um             317.088 x 263.520 um
-Liberty, SS         pass, largest difference 0.4 ps  pass, largest difference 0.4 ps  pass, largest difference 1.1 ps  pass, largest difference 1.1 ps
-Liberty, TT         pass, largest difference 0.3 ps  pass, largest difference 0.3 ps  pass, largest difference 0.6 ps  pass, largest difference 0.8 ps
-Liberty, FF         pass, largest difference 0.3 ps  pass, largest difference 0.3 ps  pass, largest difference 0.6 ps  pass, largest difference 0.7 ps
-Netlist             pass, equivalent                 pass, equivalent                 pass, equivalent                 pass, equivalent
-SPEF, each corner   pass                             pass                             pass                             pass
-SDC, func           pass, largest difference 1.9 ps  pass, largest difference 0.1 ps  pass, largest difference 2.9 ps  pass, largest difference 2.3 ps
-SDC, shift          pass, largest difference 1.9 ps  pass, largest difference 0.1 ps  pass, largest difference 2.9 ps  pass, largest difference 2.3 ps
-==================  ===============================  ===============================  ===============================  ===============================
+==================  ===============================  ===============================  ===============================
+Check               ``cst_bank_group``, 1.4 and 1.5  ``cst_top``, 1.4                 ``cst_top``, 1.5
+==================  ===============================  ===============================  ===============================
+LEF                 pass, 396 pins,                  pass, 1,686 pins,                pass, 1,686 pins,
+                    142.128 x 102.060 um             317.088 x 263.520 um             317.088 x 263.520 um
+Liberty, SS         pass, largest difference 0.4 ps  pass, largest difference 1.1 ps  pass, largest difference 1.2 ps
+Liberty, TT         pass, largest difference 0.3 ps  pass, largest difference 0.8 ps  pass, largest difference 0.5 ps
+Liberty, FF         pass, largest difference 0.3 ps  pass, largest difference 0.7 ps  pass, largest difference 0.7 ps
+Netlist             pass, equivalent                 pass, equivalent                 pass, equivalent
+SPEF, each corner   pass                             pass                             pass
+SDC, func           pass, largest difference 0.1 ps  pass, largest difference 2.3 ps  pass, largest difference 2.3 ps
+SDC, shift          pass, largest difference 0.1 ps  pass, largest difference 2.3 ps  pass, largest difference 2.3 ps
+==================  ===============================  ===============================  ===============================
 
 .. list-table::
    :header-rows: 1
@@ -286,16 +291,17 @@ Sizes and checksums
 ~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-table`` prints this table for the current views. It was printed from the build
-folder of the release run of 1.4 after the run. The partition's LEF equals that of releases 1.1 to
-1.3.1, and its other views are new in 1.4.
+folder of the release run of 1.5 after the run. The partition's LEF equals that of releases 1.1 to
+1.4, and its netlist, Liberty, SPEF and SDC those of 1.4. Its GDS differs from 1.4's in the time
+stamps of its library and structure records only.
 
-.. Generated by flow/common/views_table.py (make handoff-table) from the release run's build/handoff,
-   commit d240361502c1, working tree clean. Do not edit by hand.
+.. Generated by flow/common/views_table.py (make handoff-table) from build/handoff,
+   commit 9047d6e5926f, working tree clean. Do not edit by hand.
 
 ===========================================  ===========  ====================================================================
 File                                         Bytes        SHA-256
 ===========================================  ===========  ====================================================================
-``cst_bank_group/cst_bank_group.gds``         53,005,236  ``c34c9c77451191f5d5148a458a4f83af3f1ec0b3e58eee7810381da8643a5e4f``
+``cst_bank_group/cst_bank_group.gds``         53,005,236  ``141d4aacfd7f2454907ebfbf16a5d6b210ce140088ab810c027b503d2ef2a531``
 ``cst_bank_group/cst_bank_group.lef``             61,553  ``df9bc04711808d20c5150382798c1c28bac1c494cce65cf469254a9630ba39f3``
 ``cst_bank_group/cst_bank_group.v``            3,845,490  ``e14521a0a42841392c9c602d93429450b518691bcab63463883e46ebccbe150c``
 ``cst_bank_group/cst_bank_group_ff.lib``       1,069,375  ``897edec92b4dea259166640fac39e81a1f0a2f12dfcc5bade5ec09b0e451a6af``
@@ -306,17 +312,17 @@ File                                         Bytes        SHA-256
 ``cst_bank_group/cst_bank_group_ss.spef``     33,225,091  ``483728240f9d40974f6794af9e79d690dcf25fd00710ed66bf2d0f7767b35c9b``
 ``cst_bank_group/cst_bank_group_tt.lib``       1,080,794  ``d31393f08fddc6d65e6b98bad33603351b0f0f9533f04ee6d725939614160eb2``
 ``cst_bank_group/cst_bank_group_tt.spef``     33,225,091  ``483728240f9d40974f6794af9e79d690dcf25fd00710ed66bf2d0f7767b35c9b``
-``cst_top/cst_top.gds``                      153,957,866  ``b205d2ddc3b81665e967f8a3804f6477ae94e6ae598552334842da1b3b31399f``
+``cst_top/cst_top.gds``                      155,726,220  ``2c83d29cb0894827e7ecaa986d2a194139ea41e1637f8bd89a3c93a5bcc74856``
 ``cst_top/cst_top.lef``                          275,623  ``1c5565717f282906423a0ee83d541b54700afd9a0a426248531b1f91ffd16a62``
-``cst_top/cst_top.v``                          4,097,111  ``f314cddebc484f5dcc7d7b4104ba58300f700b8f6daa587575432400ea80c6b9``
-``cst_top/cst_top_ff.lib``                     4,219,333  ``57ff7df5a493393b6f134ae5eb7da8d726664545ba3cd9fc6625b510b3209d9a``
-``cst_top/cst_top_ff.spef``                   98,428,836  ``23a9b4f682b0495cdca7714d01f9994b5522bd3ec8f8d5f846fbd7af2b9ba0a4``
-``cst_top/cst_top_func.sdc``                     783,619  ``f7ac95f9dc160e3363bc2452e4fb066d75fa03e921b409dafbd1bde80427fe14``
-``cst_top/cst_top_shift.sdc``                    783,621  ``4cc6e70ea7f99468ee13783af841e0eadcb14e70dbed49cc183808a4aab29af6``
-``cst_top/cst_top_ss.lib``                     4,268,803  ``f78ac497f7334a3141ff557962e20f991671a69180f2257b6acf1f9107e7a90a``
-``cst_top/cst_top_ss.spef``                   98,428,836  ``23a9b4f682b0495cdca7714d01f9994b5522bd3ec8f8d5f846fbd7af2b9ba0a4``
-``cst_top/cst_top_tt.lib``                     4,230,594  ``51c34b340238bdcd5a262ac552cc5fa23621b8dbe57156d9e1a959c3017731c8``
-``cst_top/cst_top_tt.spef``                   98,428,836  ``23a9b4f682b0495cdca7714d01f9994b5522bd3ec8f8d5f846fbd7af2b9ba0a4``
+``cst_top/cst_top.v``                          4,194,508  ``ac66f103293dc2f470788e80fae82ee2dad06789da2f963081acafe303083d57``
+``cst_top/cst_top_ff.lib``                     4,192,428  ``514b7ffdb8039a6d4f1992387fd6c0609a2b3cef1d519dc5b965331fb7143965``
+``cst_top/cst_top_ff.spef``                   99,738,908  ``ca0f33667f957600d21a88a11279de4229402868c9916b6e39e12e5c7f040663``
+``cst_top/cst_top_func.sdc``                     834,563  ``ca75584f8a4f4e8f6d1b3180328dd2a81a67c9ed0013d7786b2eea76f3cd5675``
+``cst_top/cst_top_shift.sdc``                    834,565  ``d17676529e653ae7e7a6bff7bf08fd314024e620a8470ddd5b3a0533a3a11267``
+``cst_top/cst_top_ss.lib``                     4,233,470  ``e9c44bff0b1cad97ef124a4de70af256b4236a1961dfa241c08b670280b7d2c7``
+``cst_top/cst_top_ss.spef``                   99,738,908  ``ca0f33667f957600d21a88a11279de4229402868c9916b6e39e12e5c7f040663``
+``cst_top/cst_top_tt.lib``                     4,192,582  ``0a4af879fc2d4631ef3a6dcda459ffb0c3d0bfefb53b0ce166c7c93e27e198ef``
+``cst_top/cst_top_tt.spef``                   99,738,908  ``ca0f33667f957600d21a88a11279de4229402868c9916b6e39e12e5c7f040663``
 ===========================================  ===========  ====================================================================
 
 Limits of the views

@@ -1211,5 +1211,76 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 141.26 x 100.98 um, 57.2%; top 316.22 x 262.44 um, 77.5%
      - Partition under the coupling estimate
 
+   * - 108
+     - top
+     - 6_final: the request entry's clock gates hung one stage up; repair as in 1.4
+     - 134.0
+     - 0
+     - 17.0
+     - 134.0
+     - 0 (117%)
+     - 0
+     - 316.22 x 262.44 um
+     - The top's own paths under the coupling estimate
+
+   * - 109
+     - top
+     - 6_final: the gates behind buffers of their own one trunk stage early, SLVT; repair with the credit in the input delays, own late paths buffered; 8,018 buffers
+     - 133.2
+     - 0
+     - 17.1
+     - 133.2
+     - 0 (115%)
+     - 0
+     - 316.22 x 262.44 um
+     - The top's own paths under the coupling estimate
+
+   * - 110
+     - top
+     - 6_final: 109 with the repair in sessions of one corner each, two passes; meets the estimate with 9,860 buffers
+     - 132.3
+     - 0
+     - 17.1
+     - 132.3
+     - 0 (115%)
+     - 0
+     - 316.22 x 262.44 um
+     - The top's own paths under the coupling estimate
+
+   * - 111
+     - top
+     - 6_final: 109 with two passes in sessions of both corners; 8,394 buffers; sign-off stopped before the DRC
+     - 133.2
+     - 0
+     - 18.4
+     - 133.2
+     - 0 (115%)
+     - 0
+     - 316.22 x 262.44 um
+     - The top's own paths under the coupling estimate
+
+   * - 112
+     - top
+     - 6_final: 111 with 2 ps of hold in hand and the response ready inputs' nets kept; the candidate of 1.5; 8,120 buffers
+     - 133.4 (sign-off 143.3)
+     - 0
+     - 17.2 (sign-off 17.1)
+     - 133.4
+     - 0 (115%)
+     - 0
+     - 316.22 x 262.44 um
+     - The top's own paths under the coupling estimate
+   * - 113
+     - both
+     - release run of 1.5: make signoff SIGNOFF_FLAGS=--release THREADS=6 FLOW_THREADS=6 from a clean clone of 9047d6e beside the project's checkout, the partition of run 100 and the top of run 112 (the same DEFs), whole, 77 minutes
+     - 26.3, 133.4 (sign-off 46.3, 143.3)
+     - 0
+     - 10.3, 17.2 (sign-off 10.3, 17.1)
+     - 26.3, 133.4
+     - 0 (109%), 0 (115%)
+     - 0
+     - 141.26 x 100.98 um, 57.2%; top 316.22 x 262.44 um
+     - The top's own paths under the coupling estimate
+
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.

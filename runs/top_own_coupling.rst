@@ -79,6 +79,21 @@ keeps 2 ps of hold in hand, where 5 ps had padded 180 more cells. Its buffers by
 repeaters, 918 electrical repair, 59 setup repair and 3,431 hold, against 3,989, 577, 48 and 2,342
 in 1.4.
 
+The release run
+---------------
+
+Run 113 is the release run of 1.5, ``make signoff SIGNOFF_FLAGS=--release THREADS=6
+FLOW_THREADS=6`` from a clean clone of 9047d6e beside the project's checkout, with an empty build
+folder (77 minutes, exit 0). It rebuilt the partition of run 100 and the top of run 112 to the same
+DEFs. Every stage record of the partition equals run 100's but that of ``5_4_coupling``, whose
+input SPEF differs in its date line alone; the stage's database and every later record are the
+same. Both levels end SIGNOFF PASS under the release bars (29 and 30 checks), the own checks pass
+with nothing open, and the view checks pass 10 of 10 on each level. The top's sign-off reads +143.3
+ps of setup at SS and +17.1 ps of hold at FF, and 167.4 mW for the unit on the workload at TT. Its
+port registers lie within 35.0 ps of the mean arrival at SS, against the limit of 55.6 ps, the
+earliest now an ingress register (``g_ingress[2].u_ingress.skid_flit[187]``). The partitions'
+request inputs meet their 20 ps minimum budget by 19.6 ps at FF in the flat run (1.4: 17.8 ps).
+
 Open
 ----
 

@@ -25,6 +25,7 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 | 1.3 | 99abf72 | d29c110 | The top's next base: 1.2.1 in the sources, a track and repeater plan for the band's buses |
 | 1.3.1 | 38231f6 | 458dc83 | A coupling estimate on the top's timing, the spare reach of 25 um on the routed top |
 | 1.4 | d240361 | f644d4a | The partition's margin under the coupling estimate, the top laid again on the new partition |
+| 1.5 | 9047d6e | (named below) | The top's own paths under the coupling estimate, on 1.4's partition |
 
 Each release rests on one run of `make signoff` from a clean clone of the commit in the second
 column, placed beside the project's checkout so that the sign-off command compared the locked
@@ -43,41 +44,41 @@ return to the head.
 
 ## Targets and results
 
-The figures of release 1.4 come from its release run, `make signoff SIGNOFF_FLAGS=--release
-THREADS=6 FLOW_THREADS=6` at d240361, from a clean clone beside the project's checkout with an
-empty build folder (layout run 107 in `runs/README.rst`, 57 minutes, exit 0). It built both
+The figures of release 1.5 come from its release run, `make signoff SIGNOFF_FLAGS=--release
+THREADS=6 FLOW_THREADS=6` at 9047d6e, from a clean clone beside the project's checkout with an
+empty build folder (layout run 113 in `runs/README.rst`, 77 minutes, exit 0). It built both
 levels, ran the sign-off command on `cst_bank_group` and `cst_top` under the release bars, then the
-own checks and the view checks. Release 1.3.1's figures come from its release run at 38231f6.
-Excerpts are in `runs/*_signoff.txt`, `runs/flat_timing_paths.txt` and
+own checks and the view checks. Release 1.4's figures come from its release run at d240361. The partition of 1.5 is 1.4's,
+byte for byte. Excerpts are in `runs/*_signoff.txt`, `runs/flat_timing_paths.txt` and
 `runs/coupling_estimate.txt`, and the record that the runs compared their figures with in
 `runs/signoff.csv`. Power, IR drop and paths through the macros rest on the macros' typical-only
 views and are estimates.
 
-| Target | Required | Partition, 1.3.1 | Partition, 1.4 | Top, 1.3.1 | Top, 1.4 |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars |
-| Setup at SS, 1,111 ps | slack >= 0; 1.4: partition at least +38.3 ps, top at least +128.8 ps | +38.3 ps | +46.3 ps | +138.8 ps | +141.0 ps |
-| Hold at FF | slack >= 0; 1.4 at least +9 ps | +10.2 ps | +10.3 ps | +15.6 ps | +15.2 ps |
-| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every copy within its port budgets; 1.4 setup at least +26.7 ps, hold at least +9 ps | | | setup +36.7 ps, hold +10.2 ps, 40 of 40 port groups | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups in every session (`runs/flat_timing_paths.txt`) |
-| Coupling estimate, paths inside the partition (own check) | 1.4: slack >= 0 alone and in every copy of the flat run, setup at SS, hold at SS and FF, func and shift | setup -45.9 ps at SS (379 endpoints), hold -7.7 ps at FF (312) | alone: setup +8.3 ps, hold +2.1 ps; flat: +8.4 and +2.1 ps | | |
-| Coupling estimate, boundary paths (own check) | 1.4: slack >= 0 | | | setup above +20 ps, hold +3.4 ps at FF | setup +17.4 ps, hold +5.9 ps at FF with the credit |
-| Coupling estimate, the top's own paths (own check, no target) | listed in `signoff/pending` | | | hold -22.0 ps at SS, -25.2 ps at FF with the credit; setup +29.7 ps | hold -36.8 ps at SS, -25.9 ps at FF with the credit; setup -42.0 ps |
-| Spare reach, routed | every cell within 25 um of a full group | 24.6 um, 315 spares in 21 groups | 23.6 um, 390 spares in 26 groups | 22.9 um, 735 spares in 49 groups | 23.2 um, 705 spares in 47 groups |
-| Throughput, workload run | 500 per 1,000 cycles | 500 | 500 | 500 | 500 |
-| Return latency, every port to every bank group | <= 24 cycles | 21 | 21 | 21, all 16 pairs | 21, all 16 pairs |
-| Partition utilization | sized at 56%; 1.4 routed at most 57.2% without spares | 56.7% routed, 56.5% without the spares | 57.2% routed, 56.8% without the spares | | |
-| Die area, outline and pins | 1.1 outlines; 1.4 the partition's core fixed and every pin where 1.3.1 has it | 142.13 x 102.06 um = 14,506 um2 | the same, 394 signal pins at their 1.3.1 places | 317.09 x 263.52 um = 83,559 um2 (1.203:1) | the same |
-| SLVT share | <= 35% of cells | 1.0% | 1.5% | 3.2%, 1.5% over all cells | 2.7%, 1.8% over all cells |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 0.56% | 1.52%, 2.09% through both levels | 1.53%, 2.10% through both levels |
-| DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean |
-| Power (workload, TT) | 1.4: partition at most 38.3 mW, top's own at most 16.1 mW, unit at most 169.3 mW | 37.6 mW | 37.8 mW | 166.1 mW (15.8 mW own) | 167.2 mW (16.0 mW own) |
-| Mutants, lines and branches covered | 85%, 90%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 29 of 30, 100% and 100% | 28 of 30 (main bench), 99.8% and 99.2% | 28 of 30 (main bench), 99.8% and 99.2% |
-| Buffers of the top | repeaters, repair and hold together at most 8,210 | | | 7,778: 3,950 repeaters, 643 electrical and 235 setup repair, 2,950 hold | 6,956: 3,989 repeaters, 577 electrical and 48 setup repair, 2,342 hold; port buffers, outside the count, 628 |
-| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL | 10 of 10 checks, netlist proved against the RTL |
-| Scan shift | every chain | 4 chains | 4 chains | 6 chains with the 4 of each partition, every bit through | the same |
-| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 23,709 | 21,450 | 21,739 |
+| Target | Required | Partition, 1.4 and 1.5 | Top, 1.4 | Top, 1.5 |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars |
+| Setup at SS, 1,111 ps | slack >= 0; 1.5: top at least +131.0 ps | +46.3 ps | +141.0 ps | +143.3 ps |
+| Hold at FF | slack >= 0; 1.5 at least +9 ps | +10.3 ps | +15.2 ps | +17.1 ps |
+| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every copy within its port budgets; 1.5 setup at least +56.9 ps, hold at least +9 ps | | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups in every session (`runs/flat_timing_paths.txt`) |
+| Coupling estimate, the top's own paths (own check) | 1.5: slack >= 0, setup at SS, hold at SS and FF with the credit, func and shift, in the top's sessions and the flat run | | setup -42.0 ps at SS (21 endpoints); hold -36.8 ps at SS (409), -25.9 ps at FF (1,377) with the credit | setup +21.3 ps; hold +17.9 ps at SS, +2.1 ps at FF with the credit (-73.6 and -61.8 ps as timed) |
+| Coupling estimate, boundary paths (own check) | slack >= 0 | | setup +17.4 ps, hold +5.9 ps at FF with the credit | setup above +20 ps, hold +6.3 ps at FF with the credit |
+| Coupling estimate, paths inside the partition (own check) | slack >= 0 alone and in every copy of the flat run | alone: setup +8.3 ps, hold +2.1 ps; flat: +8.4 and +2.1 ps | | |
+| Spare reach, routed | every cell within 25 um of a full group | 23.6 um, 390 spares in 26 groups | 23.2 um, 705 spares in 47 groups | 23.2 um, 705 spares in 47 groups |
+| Throughput, workload run | 500 per 1,000 cycles | 500 | 500 | 500 |
+| Return latency, every port to every bank group | <= 24 cycles | 21 | 21, all 16 pairs | 21, all 16 pairs |
+| Partition utilization | sized at 56%; routed at most 57.2% without spares (own check) | 57.2% routed, 56.81% without the spares | | |
+| Die area, outline and pins | 1.1 outlines; the partition's core fixed and every pin where 1.3.1 has it | 142.13 x 102.06 um = 14,506 um2, 394 signal pins at their 1.3.1 places | 317.09 x 263.52 um = 83,559 um2 (1.203:1) | the same |
+| SLVT share | <= 35% of cells | 1.5% | 2.7%, 1.8% over all cells | 2.9%, 1.8% over all cells |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.53%, 2.10% through both levels | 1.53%, 2.10% through both levels |
+| DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean |
+| Power (workload, TT) | 1.5: top's own at most 16.5 mW, unit at most 169.3 mW (own check); partition at most 38.3 mW | 37.8 mW | 167.2 mW (16.0 mW own) | 167.4 mW (16.1 mW own) |
+| Mutants, lines and branches covered | 85%, 90%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 28 of 30 (main bench), 99.8% and 99.2% | 28 of 30 (main bench), 99.8% and 99.2% |
+| Buffers of the top | repeaters, repair and hold together at most 8,210 (own check) | | 6,956: 3,989 repeaters, 577 electrical and 48 setup repair, 2,342 hold | 8,120: 3,712 repeaters, 918 electrical and 59 setup repair, 3,431 hold; port buffers, outside the count, 628 |
+| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL | 10 of 10 checks, netlist proved against the RTL |
+| Scan shift | every chain | 4 chains | 6 chains with the 4 of each partition, every bit through | the same |
+| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,739 | 21,739 |
 
-### The coupling estimate on 1.3.1 and 1.4
+### The coupling estimate on 1.4 and 1.5
 
 The sign-off command has no crosstalk analysis. `make coupling` and `make flat-coupling` estimate
 the delay that coupling can add or take away: each SPEF of the sign-off run is read as late
@@ -86,26 +87,24 @@ clock branches included (`doc/plan.rst`, section Coupling). `make coupling` time
 copies as views and the partition alone, and `make flat-coupling` times both levels flat, with
 paths classed by the pins that they pass through. Hold paths from inputs whose delay counts from a
 reference pin get the reconvergence credit that the timer leaves out. Worst slack in ps over func
-and shift, failing endpoints in brackets, credited figures after the slash:
+and shift, failing endpoints in brackets, as timed and then with the credit after the slash:
 
-| Level and verdict | 1.3.1 (38231f6) | 1.4 (d240361) |
+| Level and verdict | 1.4 (d240361) | 1.5 (9047d6e) |
 |---|---|---|
-| Partition alone, register paths, setup at SS | -46.0 (95) | +8.3 |
-| Partition alone, register paths, hold at FF | -7.6 (78) | +2.1 |
-| Partition alone, register paths, hold at SS | +5.5 | above +20 |
-| Flat, inside one copy, setup at SS | -45.9 (379) | +8.4 |
-| Flat, inside one copy, hold at FF | -7.7 (312) | +2.1 |
-| Flat, boundary, setup at SS | above +20 | +17.4 |
-| Flat, boundary, hold at FF | +3.4 | -10.1 (1) / +5.9 |
-| Top, setup at SS | +29.7 | -42.0 (21) |
-| Top, hold at SS | -65.1 (1,789) / -22.0 (289) | -114.6 (2,136) / -36.8 (409) |
-| Top, hold at FF | -51.8 (2,372) / -25.2 (1,027) | -85.8 (2,512) / -25.9 (1,377) |
+| Partition alone, register paths, setup at SS | +8.3 | +8.3 |
+| Partition alone, register paths, hold at FF | +2.1 | +2.1 |
+| Flat, inside one copy, setup at SS | +8.4 | +8.4 |
+| Flat, inside one copy, hold at FF | +2.1 | +2.1 |
+| Flat, boundary, setup at SS | +17.4 | above +20 |
+| Flat, boundary, hold at FF | -10.1 (1) / +5.9 | -12.3 (2) / +6.3 |
+| Top and flat top only, setup at SS | -42.0 (21) | +21.3 |
+| Top and flat top only, hold at SS | -114.6 (2,136) / -36.8 (409) | -73.6 (1,967) / +17.9 |
+| Top and flat top only, hold at FF | -85.8 (2,512) / -25.9 (1,377) | -61.8 (2,167) / +2.1 |
 
-The flat run's top-only paths give the top's figures. On 1.3.1 the boundary class was empty of
-misses: every miss that the earlier two-way split called "top and boundary" ran from a top input
-to the top's ingress and register-slave registers. The partition now repairs its paths under the
-estimate in a stage of its own, and the top repairs the paths through the partitions' pins, with
-margins for what the copies' views leave out (`runs/partition_coupling.rst`).
+The top's own paths now meet the estimate and gate like the other two classes. The request entry's
+clock gates are clocked one trunk stage early behind buffers of their own, and the repair under the
+estimate runs in two passes, with each input's hold credit in its early input delay
+(`runs/top_own_coupling.rst`).
 
 ### The bus plan against release 1.2
 
@@ -124,7 +123,8 @@ the buffers on each family's wires of 60 um reach or more; wire is in um on M2, 
 Release 1.3.1's top, laid by the same plan, has worst slews of 142.5, 149.3, 155.0 and 158.9 ps
 and worst slacks of 265.8, 219.0, 472.8 and 157.8 ps in the order of the table. Release 1.4's top
 has worst slews of 150.5, 187.8, 157.1 and 164.6 ps and worst slacks of 135.9, 236.4, 481.9 and
-166.5 ps.
+166.5 ps, and release 1.5's 166.6, 194.1, 162.8 and 171.3 ps and 136.2, 227.6, 531.1 and 166.2 ps.
+The request data's 227.6 ps still meets release 1.2's 227.3 ps, by 0.3 ps.
 
 The top's hold buffers by cause, 1.2 and 1.3: request data inputs 536 and 678, request header
 inputs 91 and 244, functional paths 486 and 1,715, scan links 82 and 194, queue macro inputs 18 and
@@ -135,17 +135,19 @@ request data now follows only that register's clock arrival against the ports' m
 
 ## What is closed and what is open
 
-Closed: release 1.4 lays the partition again so that its own paths meet the coupling estimate, and
-lays the top again on it. The RTL and the testbench are those of 1.3.1. The partition's core is
-fixed at the 1.1 outline and every pin stays where 1.3.1 has it, which the floorplan check holds.
-A stage after fill times the routed partition under the estimate, on a SPEF that the open router
-extracts as sign-off does, sizes the drivers of the coupled nets and pads the scan links that the
-gated clock branches make fail hold. The top repairs the paths through the partitions' pins the
-same way, and both levels' hold repairs now pad only the ends that miss their margin, which took
-the top from 7,778 to 6,956 buffers. Both levels end SIGNOFF PASS in whole runs under the release
-bars with the locked limits and testbench, and the own checks and the view checks pass but for the
-items below. Every 1.3.1 figure that the release holds is held, the outlines, IR drop, scan shift,
-latency and throughput among them.
+Closed: release 1.5 lays the top again on release 1.4's partition so that the top's own paths meet
+the coupling estimate, and they now gate like the boundary and the copies' paths. The RTL, the
+testbench and the partition are those of 1.4: the partition's DEF, netlist, LEF and SPEF keep their
+checksums, and its sign-off record is unchanged. The request entry's twelve clock gates are clocked
+one trunk stage early, each behind a buffer of its own and in SLVT with its leaf buffers. The
+repair under the estimate runs in two passes on fresh extractions, takes each corner's reference
+pins and each input's hold credit from the estimate's own sessions, sizes and buffers the top's own
+late paths, and pads their hold misses. Both levels end SIGNOFF PASS in whole runs under the release
+bars with the locked limits and testbench, and the own checks and the view checks pass with nothing
+open. The own checks now hold the release's caps on the top's buffers (8,210), the top's own
+power (16.5 mW), the unit's power (169.3 mW) and the partition's utilization without spares
+(57.2%). Every 1.4 figure that the release holds is held, the outlines, IR drop, scan shift, latency
+and throughput among them.
 
 Open, each also listed in `signoff/pending` under a key of the project's own:
 
@@ -153,24 +155,32 @@ Open, each also listed in `signoff/pending` under a key of the project's own:
   value. The project's own estimate covers delay only, with a Miller factor of 2 on late paths and
   none on early ones, which is not a strict bound: a neighbour with a faster edge than the victim's
   pushes it further. Glitch noise on a quiet net is not measured at all.
-- The top's own paths miss the estimate (`coupling_top`, `coupling_flat_top`), no target of this
-  release: hold -36.8 ps at SS and -25.9 ps at FF with the reconvergence credit (1.3.1: -22.0 and
-  -25.2 ps), nearly all at the ingress and register-slave registers behind the input pins, and
-  setup -42.0 ps at SS on the strips' FIFO reads (1.3.1: +29.7 ps). The top laid on the new
-  partition moved its own late paths; sizing them under the estimate in the new stage recovered
-  14.5 ps of it. Three fixes at the clock trunk were laid for 1.3.1 (runs 73, 79 and 82), and hold
-  repair under the estimate would need about 2,000 delay cells.
-- The bus plan's own targets against release 1.2 stay missed: the top's own power (16.0 against
-  14.7 mW) and every family's worst slew (150 to 188 ps against 113 to 116 ps). The request data's
-  worst slack, 236.4 ps, now meets its 227.3 ps.
-- The partition meets the estimate's hold at FF by only 2.1 ps, and its request inputs by 0.5 ps
-  at FF and -1.9 ps at SS on its own budgets (information only, since the flat run judges them as
-  boundary paths with the top's wires).
-- On one netlist of this release's work the router stopped with 61,278 violations (layout run 98),
+- The bus plan's own targets against release 1.2 stay missed: the top's own power (16.1 against
+  14.7 mW) and every family's worst slew (163 to 194 ps against 113 to 116 ps; 150 to 188 ps in
+  1.4). The request data's worst slack, 227.6 ps, meets its 227.3 ps by 0.3 ps.
+
+Open, and known weaknesses:
+
+- The top meets the estimate's hold at FF by 2.1 ps with the credit, and the partition by 2.1 ps.
+  The top's buffers, 8,120, leave 90 under the cap of 8,210. Its own power leaves 0.4 mW of 16.5 mW.
+- The repair under the estimate reads the fast corner's hold exactly and the slow corner's on the
+  safe side, because one early input delay serves both corners: on release 1.4's top its session
+  reads the worst path at SS at -59.9 ps where the check gives -36.8 ps (`make coupling-reading`;
+  a session of the slow corner alone reads -36.8 ps). It therefore pads some ends that the check
+  passes. Sessions of one corner each met the estimate but broke setup at SS with 1,326 buffers
+  (layout run 110).
+- The repair times the nets that it changes on its own estimates, without the coupling that the
+  estimate drops from early paths, so each pass leaves misses for the next: the first pass of run
+  112 left 13 ends at SS and 30 at FF, which the second closed.
+- The request entry's clock fix moved the copies' clock pins 2 to 4 ps later, and the repair of
+  the boundary paths padded more hold (615 cells over both passes, against 204 in 1.4).
+- The partition's request inputs meet their own budgets by 0.5 ps at FF and miss by 1.9 ps at SS
+  (information only, since the flat run judges them as boundary paths with the top's wires).
+- On one netlist of release 1.4's work the router stopped with 61,278 violations (layout run 98),
   on the top synthesized against the views of run 96. It routed with the clock tree's double
-  spacing removed, but the estimate got far worse, so the rule stays. The release's netlist routes
-  clean with it. A later change to the partition's views may give the top a netlist on which the
-  router stops again; the route stage then fails plainly.
+  spacing removed, but the estimate got far worse, so the rule stays. A later change to the
+  partition's views may give the top a netlist on which the router stops again; the route stage
+  then fails plainly.
 - The main testbench alone leaves mutants of the default draw alive, which a release counts:
   `rtl/cst_secded54_dec.sv:41` and `rtl/cst_reg_core.sv:263` at the top, and
   `rtl/cst_bg_output.sv:133` in the partition. The extra benches catch them, but they reach inside
@@ -182,19 +192,18 @@ Open, each also listed in `signoff/pending` under a key of the project's own:
   slot whose CLAIM or RELEASE is still in flight the model accepts either outcome. The model also
   applies a register write when its transfer ends, while the request crossbar samples the depth
   limit a few cycles after the port takes the header, and no run places a write in that window.
-- The top's repair works against the partition's timing views, not against its port budgets, so
-  its share of each boundary path moves from one layout to the next. In layout run 95 a partition
-  tree one level deeper left `u_bank_group3`'s request inputs 1.1 ps under their minimum budget.
 - The top's timing moves a long way with small changes, and its netlist follows the partition's
   views: a top synthesized against the views of one partition layout and laid on another (run 97)
-  gave other figures than a clean build.
-- The whole unit places 148,062 cells against the requirements' estimate of about 104,000.
+  gave other figures than a clean build. The reference pin of the inputs' budgets, the register
+  nearest the mean arrival, moves between the two halves of the clock tree from one layout to the
+  next, and the credited hold of each port's ingress moves with it.
+- The whole unit places about 149,000 cells against the requirements' estimate of about 104,000.
   Synthesis alone gives 4 x 23,709 + 21,739 = 116,575, and the clock trees, repair and the bus
   plan's repeaters add the rest. The top alone synthesizes to 1.8 times its estimate of 12,000.
 - The own checks do not hold the partition's power cap of 38.3 mW; the README gives it from the
   partition's sign-off report.
-- The pipeline Murphi model was not run again for releases 1.1 to 1.4, whose changes lie outside
-  the bank group's logic (1.4 changes no RTL).
+- The pipeline Murphi model was not run again for releases 1.1 to 1.5, whose changes lie outside
+  the bank group's logic (1.4 and 1.5 change no RTL).
 
 ## Building
 
