@@ -25,7 +25,7 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 | 1.3 | 99abf72 | d29c110 | The top's next base: 1.2.1 in the sources, a track and repeater plan for the band's buses |
 | 1.3.1 | 38231f6 | 458dc83 | A coupling estimate on the top's timing, the spare reach of 25 um on the routed top |
 | 1.4 | d240361 | f644d4a | The partition's margin under the coupling estimate, the top laid again on the new partition |
-| 1.5 | 9047d6e | (named below) | The top's own paths under the coupling estimate, on 1.4's partition |
+| 1.5 | 9047d6e | 0135dc0 | The top's own paths under the coupling estimate, on 1.4's partition |
 
 Each release rests on one run of `make signoff` from a clean clone of the commit in the second
 column, placed beside the project's checkout so that the sign-off command compared the locked
