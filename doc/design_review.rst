@@ -445,7 +445,10 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
      - high
      - Each pass of the repair first runs the estimate's own sessions, one corner each, on the
        layout that it starts from. The repair takes their reference pins and puts each input's
-       credit into its early input delay. The worst path reads the check's figure in the repair.
+       credit into its early input delay. On 1.4's top the worst path at FF reads the check's
+       -25.9 ps in the repair's session, and the worst at SS the check's -36.8 ps in a session of
+       the slow corner alone. One delay serves both corners, so the repair reads SS on the safe
+       side (-59.9 ps), and padding alone stays far beyond the cap.
      - ``5_4_coupling`` and ``5_5_coupling`` logs; plan, section Coupling (the repair); layout
        runs 109 to 111
    * - TC-3
