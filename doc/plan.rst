@@ -1221,11 +1221,12 @@ routed repair took the decode from OR2x6 to OR2x2, since on nominal wires these 
 ps in hand.
 
 Release 1.5 therefore sizes and buffers the top's own late paths under the estimate with 20 ps in
-hand, and the routed repair of the final stage sizes no cell down. The five input paths have a
-cause of their own, found in layout run 111: a hold cell that the final stage put on
-``sc3_rsp_ready``'s net ahead of the fanout that its stall registers and the FIFO pointers' updates
-share. The repairs after routing leave the nets of the four response ready inputs, up to the gate
-behind each input buffer, free of hold cells, so hold is padded on the stall branch.
+hand, and the routed repair of the final stage sizes no cell down. 1.4's five input paths were not
+traced. In layout runs 109 and 111 the same paths missed for a cause of their own: a hold cell that
+the final stage put on ``sc3_rsp_ready``'s net, ahead of the fanout that the stall registers and
+the FIFO pointers' updates share. The repairs after routing now leave the nets of the four response
+ready inputs, up to the gate behind each input buffer, free of hold cells, so hold is padded on the
+stall branch.
 
 Hold
 """"
@@ -1296,12 +1297,12 @@ skid gates of the four ingress registers, and the four port gates of the ownersh
 buffer of the trunk's size right ahead of it, fed from the net above the trunk buffer that fed its
 old leaf buffer, and the gates and the leaf buffers behind them take SLVT (97 cells). The ingress
 and ownership gates move together, because the ownership stage captures the ingress registers
-through the other half of the tree. The copies' clock pins and the crossbar stay where they were.
+through the other half of the tree. The copies and the crossbar keep their clock branches.
 The first try hung the gates on the net above their leaf buffer without a buffer of their own
 (layout run 108): the gate then saw the slow edge of a net of six to eight loads, lost 20.8 ps at
 SS, and the miss did not move.
 
-Its shares, stated before the run and measured after it (run 112):
+Its shares of the budgets, as estimated for the fix and as measured on run 112:
 
 ===========================  ==========================  ==========================
 Budget                       Share                       Measured
@@ -1346,7 +1347,7 @@ A pass repairs the paths through the partitions' pins first, with the top's own 
 ps, and pads their hold misses with the credit at 2 ps. The second pass first pads hold on nominal
 wires to the final stage's 17 ps. The repair times the nets that it changes on its own estimates,
 which leave out the coupling that the estimate drops from early paths, so the first pass leaves
-some 50 ends for the second (run 111).
+some 40 to 55 ends for the second (runs 111 and 112).
 
 Results
 """""""
