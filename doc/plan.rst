@@ -1369,7 +1369,9 @@ Buffers (cap 8,210)             6,956                   8,120
 Top's own power (cap 16.5 mW)   16.0 mW                 16.1 mW
 ==============================  ======================  ======================
 
-Each session in shift mode gives the same figures. The buffers by kind are 3,712 repeaters, 918
+Each session in shift mode gives the same figures. Together the two fixes take 1,164 of the 1,254
+buffers that 1.4 left under the cap and 0.1 of the 0.5 mW of the top's own power. The buffers by
+kind are 3,712 repeaters, 918
 electrical repair, 59 setup repair and 3,431 hold, against 3,989, 577, 48 and 2,342 in 1.4: the
 placed stages pad 783 fewer hold cells, and the stages after routing add 2,295, against 423 in
 1.4.
