@@ -54,11 +54,17 @@ module cst_reg_slave
   logic [3:0] data_index;
   logic       accept;
   logic       start;
+  logic [1:0] settle;
+  logic [7:0] write_data;
 
   // Take an address phase during the synchronizer's reset tail too: the master may start in the
   // first cycle after hresetn rises, and an idle data phase must not be stretched
   assign accept = address_valid & register_address & (~hreset_n | (~pending & ~waiting & ~error_first));
-  assign start = pending & core_reset_n & ~acknowledge_seen;
+
+  // The master is reset at the pin and the slave only through its synchronizer. The write data is
+  // therefore taken at the first data-phase edge, and the request waits until the synchronized
+  // reset shows that edge, so a write whose master was reset before its data was taken never starts.
+  assign start = pending & (settle == 2'd0) & core_reset_n & ~acknowledge_seen;
 
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
@@ -111,12 +117,30 @@ module cst_reg_slave
     end
   end
 
+  // Count the edges from the address phase to the synchronized reset's view of the data phase
+  always_ff @(posedge hclk) begin
+    if (accept) begin
+      settle <= 2'd2;
+    end else if (!hreset_n) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd0) begin
+      settle <= settle - 2'd1;
+    end
+  end
+
+  // Take the write data at the first data-phase edge
+  always_ff @(posedge hclk) begin
+    if (settle == 2'd2) begin
+      write_data <= hwdata[7:0];
+    end
+  end
+
   // Handshake payload, never reset and held until the acknowledge is seen low again
   always_ff @(posedge hclk) begin
     if (start) begin
       request_index <= data_index;
       request_write <= data_write;
-      request_data <= hwdata[7:0];
+      request_data <= write_data;
     end
   end
 
