@@ -45,7 +45,8 @@ Clocks and resets
 
 Drive ``core_clk`` at up to 900 MHz and ``hclk`` at up to 450 MHz. The unit assumes no phase or
 frequency relation between them, so they may come from unrelated sources. Every port except
-AHB-Lite is timed to ``core_clk``, and AHB-Lite to ``hclk``.
+AHB-Lite is timed to ``core_clk``, and AHB-Lite to ``hclk``. ``hclk`` may stop, and either clock may
+change its frequency within its limit, while no register transfer is in flight.
 
 The port budgets below count from the mean clock arrival at the unit's registers. Your clock tree
 must therefore bring the sub-cores' port registers and the register fabric's to the arrival that

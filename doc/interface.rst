@@ -212,12 +212,12 @@ releases the slot when the wave is done.
      - One per group (RESUME or PARKED), then one ERROR, cause RETURN, if any lane underflowed or
        was uncorrectable.
 
-A CALL or RETURN with an empty lane mask changes nothing and returns no descriptor, but it still
-holds its bank group for its 8 cycles. A frame with a single-bit error is corrected and returned as
-pushed.
+A CALL or RETURN with an empty lane mask that is not refused changes nothing and returns no
+descriptor, but it still holds its bank group for its 8 cycles. A frame with a single-bit error is
+corrected and returned as pushed.
 
-An operation is refused in the cases below. It changes nothing and returns one ERROR, whose cause
-is that of the first case that applies.
+An operation is refused in the cases below, whatever its lane mask. It changes nothing and returns
+one ERROR, whose cause is that of the first case that applies.
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +521,8 @@ behind it has left reset, no port accepts a transfer.
        transfer in progress at that edge ends with OKAY or ERROR.
      - An address phase sampled up to the 2nd ``hclk`` edge after the core domain leaves reset
        (the 2nd ``core_clk`` edge) ends with ERROR, and one from the 3rd ``hclk`` edge on is served.
+       An address phase that the slave holds under its own reset counts here as sampled one
+       ``hclk`` edge later.
 
 An ERROR is the two-cycle AHB-Lite response with ``ahb_hrdata`` at 0.
 
@@ -589,7 +591,8 @@ stood before that cycle, except for CLAIMs of one free slot.
    * - CLAIMs of a free slot from several ports
      - The lowest-numbered port's CLAIM wins, and the others receive OWNED. A lower port's CLAIM
        counts from the first cycle in which it is offered to the stage, even while it cannot enter,
-       and it wins itself when it enters unless a still lower port has taken the slot.
+       and it wins itself when it enters unless a still lower port has taken the slot or is offering
+       a CLAIM of it.
    * - CLAIM of a free slot, and a RELEASE, CALL or RETURN from another port
      - CLAIMED, and NOT_OWNER for the other operation
    * - The owner's RELEASE, CALL or RETURN, and operations from other ports
@@ -708,20 +711,20 @@ Registers and traffic
        Back-pressure), so the injection stays armed until then.
    * - ECC_INJECT written while its type reads non-zero
      - The stored type and target are replaced at once. A CALL that has already taken the old
-       injection still applies it, as a double error if the type now stored is 2 and as a single
-       error otherwise, and if the target is unchanged its completion clears the new type. A new
-       injection at the same bank group can also stay armed without being applied, because the
-       bank group takes no second injection until it has seen the type at 0. Write ECC_INJECT only
-       while its type reads 0 if you need a predictable result.
+       injection still applies it, as a double error if the type now stored is 2 and its target is
+       unchanged, and as a single error otherwise, and if the target is unchanged its completion
+       clears the new type. A new injection at the same bank group can also stay armed without being
+       applied, because the bank group takes no second injection until it has seen the type at 0.
+       Write ECC_INJECT only while its type reads 0 if you need a predictable result.
    * - A count written (cleared) while it counts
      - Both counts of the register are cleared in one ``core_clk`` cycle. An event counted in that
        same cycle becomes the new value of its count. Whether an event that happens while the write
        is carried across counts before or after the clear is free.
    * - A count read while it counts
      - No event is lost or counted twice, and both counts are read in one cycle. An event that
-       happens during the transfer may or may not be included. A read whose address
-       phase follows the arrival at its port of the first descriptor of a RETURN, or of a queued
-       descriptor, includes that RETURN's or that descriptor's events.
+       happens during the transfer may or may not be included. A read whose address phase follows
+       the edge at which its port's ``scN_rsp_valid`` first shows the first descriptor of a RETURN,
+       or a queued descriptor, includes that RETURN's or that descriptor's events.
    * - A register transfer while the previous handshake is still returning to idle
      - Wait states until the handshake is idle, then the transfer is served as usual.
 
@@ -864,9 +867,10 @@ pin field. Widths are in bits.
    * - ``ecc_inject``
      - in
      - 2
-     - Armed injection type, held until ``ecc_inject_done``. A CALL whose header arrives while it
-       reads 1 or 2 takes it and applies it to its lowest pushed lane. A CALL that pushes no frame
-       leaves it armed. After the pulse the partition ignores ``ecc_inject`` until it reads 0.
+     - The type that ECC_INJECT holds while its target is this bank group, else 0. A CALL whose
+       header arrives while it reads 1 or 2 takes it and applies it to its lowest pushed lane. A
+       CALL that pushes no frame leaves it armed. After the pulse the partition ignores
+       ``ecc_inject`` until it reads 0.
    * - ``ecc_inject_done``
      - out
      - 1
