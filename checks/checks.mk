@@ -29,7 +29,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 
 own-checks: scan-shift four-state targets flat-timing clock-slew-limit coupling flat-coupling spare-reach
 	@if cat $(CHECKS_OPEN)/*.txt 2>/dev/null | grep -q .; then \
-	  echo "own checks: every one passed but for these items, open in signoff/pending:"; cat $(CHECKS_OPEN)/*.txt; \
+	  echo "own checks: every one passed but for these items, open in tb/pending:"; cat $(CHECKS_OPEN)/*.txt; \
 	else \
 	  echo "own checks: every one passed"; \
 	fi
@@ -310,7 +310,7 @@ clock-slew-limit:
 # factor and early paths none, clock branches as well as data. Hold paths
 # from an input whose delay counts from a reference pin get the clock
 # reconvergence credit that the timer leaves out. A miss stays open where
-# signoff/pending lists it under its key; a check that cannot run fails.
+# tb/pending lists it under its key; a check that cannot run fails.
 COUPLING_MILLER := 2
 COUPLING_REACH := 20
 COUPLING_SESSIONS := func_SS func_FF shift_SS shift_FF
@@ -329,9 +329,9 @@ if test "$$lines" -ne $(4); then \
 fi; \
 if grep -qE '^FAIL $(3)' $(1); then \
   if test -n '$(7)' && grep -E '^FAIL $(3)' $(1) | grep -qvE '$(7)'; then \
-    echo "FAIL $(2): misses the estimate beyond what signoff/pending may hold open"; exit 1; \
-  elif grep -q '^$(5) ' signoff/pending; then \
-    echo "OPEN $(2): misses the estimate, listed in signoff/pending under $(5)"; \
+    echo "FAIL $(2): misses the estimate beyond what tb/pending may hold open"; exit 1; \
+  elif grep -q '^$(5) ' tb/pending; then \
+    echo "OPEN $(2): misses the estimate, listed in tb/pending under $(5)"; \
     echo "$(5): $(2)" >> $(6); \
   else \
     echo "FAIL $(2): misses the estimate"; exit 1; \
@@ -522,7 +522,7 @@ coupling-credit-negative:
 
 # Spare reach of both routed levels, from the census of their final
 # layouts: every cell within 25 um of a group that holds a free spare of
-# every kind. A miss of the top stays open where signoff/pending lists it
+# every kind. A miss of the top stays open where tb/pending lists it
 # under spare_reach_top, while a miss of the partition fails.
 SPARE_REACH := 25.0
 SPARE_REACH_PARTITION_REPORT ?= build/census/cst_bank_group_6_final.rpt

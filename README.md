@@ -149,7 +149,7 @@ power (16.5 mW), the unit's power (169.3 mW) and the partition's utilization wit
 (57.2%). Every 1.4 figure that the release holds is held, the outlines, IR drop, scan shift, latency
 and throughput among them.
 
-Open, each also listed in `signoff/pending` under a key of the project's own:
+Open, each also listed in `tb/pending` under a key of the project's own:
 
 - The sign-off command has no crosstalk analysis: it times each coupling capacitor grounded at its
   value. The project's own estimate covers delay only, with a Miller factor of 2 on late paths and
@@ -220,7 +220,7 @@ as signed off.
 | `make synth` | Synthesis of both levels |
 | `make place-cst_bank_group`, `make gds-cst_top` | A level's layout through placement, or through GDS |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels, and their checks (`doc/integration.rst`) |
-| `make own-checks`, `make own-checks-negative` | Scan shift, four-state reset, targets with the release's caps on the top's buffers, the unit's and the top's own power and the partition's utilization without spares, flat timing, clock slew, the coupling estimate of the top, of the partition alone and of flat timing (inside one copy, boundary, the top's own), and the spare reach of both routed levels, and each on a bad input; a miss listed in `signoff/pending` under its key is reported as open |
+| `make own-checks`, `make own-checks-negative` | Scan shift, four-state reset, targets with the release's caps on the top's buffers, the unit's and the top's own power and the partition's utilization without spares, flat timing, clock slew, the coupling estimate of the top, of the partition alone and of flat timing (inside one copy, boundary, the top's own), and the spare reach of both routed levels, and each on a bad input; a miss listed in `tb/pending` under its key is reported as open |
 | `make buffers`, `make census` | Repair and hold buffers of the final layouts by kind and cause; cells, spares and repair buffers by unit, kind, region and net family; the top's bus families with their buffers, wire by layer, worst slew and slack, reach and the band's cuts; the coupling of both levels by class and layer, the partition's nets on the estimate's failing paths, the clock trunk's tracks and the wires over the copies (`CENSUS_BUILD` takes another build folder) |
 | `make eco-metal ECO_PATCH=script.tcl` | A metal-only ECO on the routed top with its spare cells, into `build/cst_top_eco`; not run by CI or by `make signoff` |
 | `make floorplan-pin-table PIN_TABLE_RELEASE=X` | Writes the partition's pin table for the floorplan check from a routed DEF; the committed table is release 1.3.1's |
