@@ -63,7 +63,8 @@ module cst_reg_slave
 
   // The master is reset at the pin and the slave only through its synchronizer. The write data is
   // therefore taken at the first data-phase edge, and the request waits until the synchronized
-  // reset shows that edge, so a write whose master was reset before its data was taken never starts.
+  // reset shows the edge after it, so a write whose master was reset before its data was taken
+  // never starts, even when the synchronizer takes its extra edge on a fall close to that edge.
   assign start = pending & (settle == 2'd0) & core_reset_n & ~acknowledge_seen;
 
   always_ff @(posedge hclk) begin
@@ -120,7 +121,7 @@ module cst_reg_slave
   // Count the edges from the address phase to the synchronized reset's view of the data phase
   always_ff @(posedge hclk) begin
     if (accept) begin
-      settle <= 2'd2;
+      settle <= 2'd3;
     end else if (!hreset_n) begin
       settle <= 2'd0;
     end else if (settle != 2'd0) begin
@@ -130,7 +131,7 @@ module cst_reg_slave
 
   // Take the write data at the first data-phase edge
   always_ff @(posedge hclk) begin
-    if (settle == 2'd2) begin
+    if (settle == 2'd3) begin
       write_data <= hwdata[7:0];
     end
   end
