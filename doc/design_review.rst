@@ -175,13 +175,17 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
        pipeline model
    * - R2-4
      - A fabric reset during a register write. The synchronized ``hresetn`` cleared the request's
-       address and data while the core side was about to apply them, which could corrupt a depth
-       limit.
+       address and data while the core side was about to apply them, and a request that started
+       after the master's reset carried the reset master's write data. Either could corrupt a
+       depth limit.
      - high
-     - The handshake's address, data and direction registers have no reset and are held until the
-       acknowledge has returned low. After ``hresetn`` the fabric side starts no request until it
-       sees the acknowledge low.
-     - ``+test=resets`` (fabric reset and both resets in every cycle of a register write)
+     - The write data is taken at the first data-phase edge, and the request starts only once the
+       synchronized ``hresetn`` shows the edge after it. The handshake's address, data and direction
+       registers have no reset and are held until the acknowledge has returned low. After
+       ``hresetn`` the fabric side starts no request until it sees the acknowledge low.
+     - ``+test=resets`` (fabric reset and both resets in every cycle of a register write, and a
+       fabric reset whose master drives IDLE and zero write data from the fall, in quarter
+       ``hclk`` cycles through a back-to-back write's data phase at four clock settings)
    * - AR-1
      - The die's height stacks the channels, two partitions and the band, and its width is 1.2
        times its height. None of these depends on the top's cells, so removing top registers saves
@@ -298,7 +302,7 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
        setup within 10 ps of 1.2.1 and hold at +9 ps or more, but missed three of the figures
        that the fix meant to hold: the top's power (15.8 against 14.7 mW), the families' worst
        slews (144 to 182 against 113 to 116 ps) and the request data's slack (197.1 against
-       227.3 ps). They stand in ``signoff/pending``.
+       227.3 ps). They stand in ``tb/pending``.
      - Plan, section Buses of the band; ``make census`` (bus census) on both layouts; the sign-off
        run of release 1.3
    * - BP-4
@@ -337,7 +341,7 @@ runs are numbered as in "Layout runs", and the floorplan check is ``make check-f
        could pass.
      - high
      - The top's own sessions and the top's and boundary paths of the flat run gate the check.
-       Paths that start and end inside one copy are judged apart, listed in ``signoff/pending``
+       Paths that start and end inside one copy are judged apart, listed in ``tb/pending``
        under ``coupling_flat_partition`` and reported by ``make own-checks`` as open.
      - ``make flat-coupling`` (verdict lines inside copies); ``make own-checks``
    * - CX-3

@@ -439,14 +439,19 @@ A core reset alone clears all core state and sets the depth limits to their rese
 seen in ``hclk``, register accesses end with ERROR and a handshake in flight is abandoned. After the
 reset the core side acts on a request only once it has seen the request low.
 
-A fabric reset alone clears the AHB-Lite slave and nothing else. The depth limits and ECC counts
-are held in the core domain, so they keep their values. The fabric side's address, data and
-direction registers of the handshake have no reset and are held from the request until the
-acknowledge has returned low, and after ``hresetn`` the fabric side starts no request until it sees
-the acknowledge low. A write in flight therefore reaches the core whole or not at all. Only bits 7:0
-of the write data cross, and the core side takes them into its own registers one cycle before it
-acts on them. The slave takes an address phase even while its synchronized reset is still asserted
-after ``hresetn`` rises, and answers it once that reset has ended.
+A fabric reset alone clears the AHB-Lite slave and nothing else. The depth limits and ECC counts are
+held in the core domain, so they keep their values. The master is reset at the pin, but the slave
+only through its synchronizer, so the slave takes the write data at the first data-phase edge and
+starts the request only once its synchronized reset shows the edge after it. A write whose master
+was reset before its data was taken therefore never starts, even where the synchronizer takes an
+extra edge because the pin fell close to the data edge. Every register transfer waits for this. The
+fabric side's address, data and direction registers of the handshake have no reset and are held from
+the request until the acknowledge has returned low, and after ``hresetn`` the fabric side starts no
+request until it sees the acknowledge low. A write in flight therefore reaches the core whole, with
+the data that the master drove before its reset, or not at all. Only bits 7:0 of the write data
+cross, and the core side takes them into its own registers one cycle before it acts on them. The
+slave takes an address phase even while its synchronized reset is still asserted after ``hresetn``
+rises, and answers it once that reset has ended.
 
 The minimum reset lengths are given in "Interface of tipperary-cst", section Clocks and resets (16
 ``core_clk`` and 8 ``hclk`` cycles for the core reset, 8 ``hclk`` cycles for the fabric reset). The
@@ -1433,7 +1438,10 @@ simulator.
    * - ``+test=resets``
      - Each reset alone in mid-traffic and both together, at the minimum lengths, in each cycle of
        a register write and read, with a held ingress flit and queued descriptors, and with
-       operations and register accesses from the first cycle after each reset ends.
+       operations and register accesses from the first cycle after each reset ends. A fabric reset
+       whose master drives IDLE and zero write data from the fall of ``hresetn`` is swept in
+       quarter ``hclk`` cycles through the data phase of a write that follows another one, with
+       ``core_clk`` at 1,111, 2,107 and 4,001 ps and ``hclk`` at 9,001 ps.
    * - ``+test=ownership``
      - CLAIMs of one free slot from several ports in one cycle, every refusal, operations to a
        releasing slot, and CLAIMs from every other port in every cycle after a RELEASE that follows
