@@ -61,7 +61,7 @@ foreach {match reference} [regexp -all -inline {\-reference_pin \[get_pins \{([^
 foreach reference [dict keys $references] {
   set pin [get_pins $reference]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set port [net_clock_source [[$inst findITerm CLK] getNet]]
+  set port [net_clock_source [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
   set target [rising_arrival $pin]
   if {[ungated_port $pin] ne ""} {
     puts [format "views: budgets on %s count from %s at %.1f ps, which no clock gate drives" $port $reference $target]
