@@ -1,7 +1,10 @@
 # Physical design flow
 
 PNR ?= openroad
-FLOW_THREADS ?= 8
+# The top's global placement changes with the thread count (layout runs 114
+# and 116 placed one netlist apart at 8 and 6 threads), so every run pins
+# it, and releases run at 6
+FLOW_THREADS ?= 6
 PNR_FLAGS ?= -exit -no_splash
 PNR_THREAD_FLAGS ?= -threads $(FLOW_THREADS)
 PNR_CTS_FLAGS ?=
