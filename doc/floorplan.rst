@@ -157,7 +157,11 @@ crossbar registers, its receive FIFOs in both strips and the two strips' credit 
 1,057 cells in a region as wide as the pin field and 10.8 um deep, at y = 147.960 to 158.760 um for
 the north copies and 104.760 to 115.560 um for the south copies. Only these cells may stand there.
 The reads of the FIFOs then cross the band to the strips' arbiters, a path between two registers of
-the top that its own timing covers. The lengths below are routed from pin to the far ends,
+the top that its own timing covers. Each strip's output stage (``g_port[*].stage_value``, 192
+registers) stands in a fence of its own at the band's middle, centred between the two pin fields
+on its strip's side and 40 um wide at a quarter full (x = 63.504 to 103.572 um and 213.408 to
+253.476 um, y = 128.790 to 134.460 um). The heads of all four FIFOs meet there, and the fence keeps
+the stage's select fanout short. The lengths below are routed from pin to the far ends,
 buffers included:
 
 =================  ===============================  ===============================

@@ -567,19 +567,21 @@ all. They run on M4 and M6, which give 20.8 and 15.6 tracks per um of height. At
 2,042 tracks, and the wires take 72% of them. The top's floorplan gives the band 56.16 um, and the
 global route of its placement in layout run 12 found no congested gcell.
 
-The die's height stacks a south channel, a partition, the band, a partition and a north channel.
-Its width follows from the aspect of 1.2:1, and the port strips at the west and east edges take
-what the partitions and the middle channel between them leave. Release 1.1 brings the south pins in
-through the middle channel, so the south channel holds only a row below the partitions (1.62 um,
-like the north channel), and the die is 317.088 x 263.520 um, 83,559 um2. Each strip holds its ports'
+The die's height stacks a south channel, a partition, the band, a partition and a north channel. Its
+width follows from the aspect of 1.2:1, and the port strips at the west and east edges take what the
+partitions and the middle channel between them leave. Release 1.1 brings the south pins in through
+the middle channel, so the south channel holds only a row below the partitions (1.62 um, like the
+north channel), and the die is 317.088 x 263.520 um, 83,559 um2. Each strip holds its ports'
 registers, the receive FIFOs, the arbiters and one queue macro, level with the band. The channels
 are at most 8 um. ``sc0_`` and ``sc1_`` have their pins on the west edge and ``sc2_`` and ``sc3_``
-on the east edge, on M4 and M6, north and south of the queue. AHB-Lite, scan, clocks and resets
-have theirs on the south edge at the mouth of the middle channel, on M5 and M7, and the register
-slave stands in that channel. Every top register that meets a partition pin (the copy's crossbar,
-its receive FIFOs in both strips and their credit registers) is fenced in front of that copy's pin
-field, so the top's share of each boundary path stays within the partition's budgets. The top routes on M1 to M7,
-and M8 and M9 carry power. The sizes are given in "Floorplan of tipperary-cst", section Top level.
+on the east edge, on M4 and M6, north and south of the queue. AHB-Lite, scan, clocks and resets have
+theirs on the south edge at the mouth of the middle channel, on M5 and M7, and the register slave
+stands in that channel. Every top register that meets a partition pin (the copy's crossbar, its
+receive FIFOs in both strips and their credit registers) is fenced in front of that copy's pin
+field, so the top's share of each boundary path stays within the partition's budgets. Each strip's
+output stage is fenced at the band's middle on its own side, between the FIFOs that it reads. The
+top routes on M1 to M7, and M8 and M9 carry power. The sizes are given in "Floorplan of
+tipperary-cst", section Top level.
 
 Power grid
 ~~~~~~~~~~

@@ -106,12 +106,59 @@ foreach inst $partitions {
     $copy $members $fence_x1 $fence_x2 $fence_y1 $fence_y2]
 }
 
+# Fence each strip's output stage between the pin fields on its own side,
+# at the band's middle. The stage takes the heads of all four receive FIFOs
+# and drives its port, and its 96-bit select fanout must stay short. Left
+# free, the placer spread one strip's stage over 90 um (layout run 115),
+# and the FIFO reads missed the coupling estimate by 171 ps. The fence is
+# wide and a quarter full because the heads' wires from both sides meet
+# there: 20 um at half fill left the router 57,273 violations (run 117).
+set band_middle [expr {($south_y + $partition_height + $north_y) / 2.0}]
+set stage_width 40.0
+set stage_utilization 0.25
+foreach strip {0 1} side {west east} {
+  set fence_xs {}
+  foreach region [$block getRegions] {
+    if {![string match pin_field_* [$region getName]]} continue
+    set box [lindex [$region getBoundaries] 0]
+    set centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    if {($side eq "west") == ($centre < $core_margin_x + $core_width / 2.0)} {
+      lappend fence_xs $centre
+    }
+  }
+  set stage_x [expr {([lindex $fence_xs 0] + [lindex $fence_xs end]) / 2.0}]
+  set stage_pattern [format {^g_strip\[%s\]\.u_strip\.g_port\[\d\]\.stage_value} $strip]
+  set members {}
+  set area 0.0
+  foreach cell [$block getInsts] {
+    if {[regexp $stage_pattern [string map {\\ {}} [$cell getName]]]} {
+      lappend members $cell
+      set master [$cell getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set stage_height [snap_up [expr {$area / $stage_utilization / $stage_width}] $row_height]
+  set x1 [snap_down [expr {$stage_x - $stage_width / 2.0}] $site_width]
+  set x2 [snap_up [expr {$stage_x + $stage_width / 2.0}] $site_width]
+  set y1 [snap_down [expr {$band_middle - $stage_height / 2.0}] $row_height]
+  set y2 [expr {$y1 + $stage_height}]
+  set region [odb::dbRegion_create $block output_stage_$strip]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region output_stage_$strip]
+  foreach cell $members {
+    $group addInst $cell
+  }
+  puts [format "Fence output_stage_%s: %d cells in x %.3f to %.3f, y %.3f to %.3f um" \
+    $strip [llength $members] $x1 $x2 $y1 $y2]
+}
+
 # Place a queue macro in each port strip, level with the band, pins facing
 # the centre; the first strip by name serves the west ports
 set track_pitch 0.048
 set queues [sort_by_name [find_macros fakeregfile_64x64]]
 set queue_master [[lindex $queues 0] getMaster]
-set band_middle [expr {($south_y + $partition_height + $north_y) / 2.0}]
 set queue_y [snap_down [expr {$band_middle - [um [$queue_master getHeight]] / 2.0}] $track_pitch]
 set queue_sites [list \
   [list $core_margin_x $queue_y MY] \
