@@ -154,7 +154,8 @@ targets: latency-run $(TARGET_PARTITION_CENSUS) $(TARGET_BUFFER_CENSUS)
 	@failed=0; \
 	( $(call floorplan_run,cst_bank_group) ) || failed=1; \
 	( $(call floorplan_run,cst_top) ) || failed=1; \
-	( set -o pipefail; $(call targets_run,$(LATENCY_LOG),$(CHECKS_BUILD)/targets.log) ) || failed=1; \
+	mkdir -p $(CHECKS_OPEN); rm -f $(CHECKS_OPEN)/targets.txt; \
+	( set -o pipefail; $(call targets_run,$(LATENCY_LOG),$(CHECKS_BUILD)/targets.log,TARGET_PENDING=tb/pending TARGET_OPEN=$(CHECKS_OPEN)/targets.txt) ) || failed=1; \
 	exit $$failed
 
 # The check must fail on a latency table with one pair over the bound

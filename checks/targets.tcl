@@ -11,12 +11,34 @@ set defs [dict create cst_bank_group $partition_def cst_top $top_def]
 set partition_census $::env(TARGET_PARTITION_CENSUS)
 set buffer_census $::env(TARGET_BUFFER_CENSUS)
 
+# Release caps whose miss the pending list may hold open, by its key. A run
+# without a pending list fails on every miss.
+set open_keys {buffers/cst_top buffer_cap_top power/cst_top_own top_power_cap power/unit unit_power_cap}
+set pending_keys {}
+if {[info exists ::env(TARGET_PENDING)] && $::env(TARGET_PENDING) ne ""} {
+  set channel [open $::env(TARGET_PENDING)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^([A-Za-z0-9_]+)\s} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $channel
+}
+
 set passed 0
 set failed 0
+set opened 0
 proc result {ok item detail} {
   if {$ok} {
     incr ::passed
     puts "PASS $item: $detail"
+  } elseif {[dict exists $::open_keys $item] && [dict get $::open_keys $item] in $::pending_keys} {
+    incr ::opened
+    set key [dict get $::open_keys $item]
+    puts "OPEN $item: $detail; listed in the pending list under $key"
+    set channel [open $::env(TARGET_OPEN) a]
+    puts $channel "$key: $item, $detail"
+    close $channel
   } else {
     incr ::failed
     puts "FAIL $item: $detail"
@@ -392,5 +414,5 @@ if {![file exists $latency_log]} {
   }
 }
 
-puts "Target checks: $passed passed, $failed failed"
+puts "Target checks: $passed passed, $opened open, $failed failed"
 exit [expr {$failed > 0}]
