@@ -488,7 +488,7 @@ reset passes through a second one in ``hclk``. A synchronizer output changes on 
 edge of its clock after its input changes, and the registers act on it at the third. When the pin
 changes less than 120 ps before an edge reaches the clock pin of the first synchronizer register,
 this can happen one edge later. The 120 ps cover that register's setup and hold window at SS and
-the wire from the pin (94 ps together), with margin. Edges below are counted from the first rising
+the wire from the pin (75 ps together), with margin. Edges below are counted from the first rising
 edge after the pin changes, without that extra edge. Because of the second synchronizer, the
 register slave sees the core enter reset only after the core logic has, and leave it only after the
 core logic has left.
