@@ -1281,6 +1281,83 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 141.26 x 100.98 um, 57.2%; top 316.22 x 262.44 um
      - The top's own paths under the coupling estimate
+   * - 114
+     - top
+     - 6_final: the register slave's first mend (26a4824, request at the data edge), 8 threads
+     - 148.2
+     - 0
+     - 17.1
+     - 148.2
+     - 0 (117%)
+     - 0
+     - 316.22 x 262.44 um
+     - A register write that meets a fabric reset
+   * - 115
+     - top
+     - 6_final: the mend with the request one edge later (05239c9), the same placement at 8 and 6 threads; 9,593 buffers
+     - 133.5
+     - 0
+     - 17.6
+     - 133.5
+     - 0 (116%)
+     - 0
+     - 316.22 x 262.44 um
+     - A register write that meets a fabric reset
+   * - 116
+     - top
+     - 5_2_route, failed: 114's netlist at 6 threads, another placement; the router rested
+     - 128.1
+     - 0
+     - 9.4
+     - 128.1
+     - 0 (114%)
+     - 60,075
+     - 316.22 x 262.44 um
+     - A register write that meets a fabric reset
+   * - 117
+     - top
+     - 5_2_route, failed: 115 with each strip's output stage fenced, 20 um wide, half full
+     - 114.9
+     - 0
+     - 8.2
+     - 114.9
+     - 0 (117%)
+     - 57,273
+     - 316.22 x 262.44 um
+     - A register write that meets a fabric reset
+   * - 118
+     - top
+     - 5_2_route, failed: the fence 30 um wide, 30% full
+     - 0.4
+     - 0
+     - 5.3
+     - 0.4
+     - 0 (117%)
+     - 9,431
+     - 316.22 x 262.44 um
+     - A register write that meets a fabric reset
+   * - 119
+     - top
+     - 6_final: the fence 40 um wide, a quarter full; the candidate of 1.5.1; 8,873 buffers
+     - 131.9 (sign-off 143.0)
+     - 0
+     - 17.1 (sign-off 17.1)
+     - 131.9
+     - 0 (118%)
+     - 0
+     - 316.22 x 262.44 um
+     - A register write that meets a fabric reset
+   * - 120
+     - both
+     - release run of 1.5.1: make signoff SIGNOFF_FLAGS=--release THREADS=6 FLOW_THREADS=6 from a clean clone of f951e6c beside the project's checkout, the partition of run 100 and the top of run 119 (the same DEFs), 102 minutes, exit 2 at the own checks (the top's coupling estimate)
+     - 26.3, 131.9 (sign-off 46.3, 143.0)
+     - 0
+     - 10.3, 17.1 (sign-off 10.3, 17.1)
+     - 26.3, 131.9
+     - 0 (109%), 0 (118%)
+     - 0
+     - 141.26 x 100.98 um, 57.2%; top 316.22 x 262.44 um
+     - A register write that meets a fabric reset
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.

@@ -26,6 +26,7 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 | 1.3.1 | 38231f6 | 458dc83 | A coupling estimate on the top's timing, the spare reach of 25 um on the routed top |
 | 1.4 | d240361 | f644d4a | The partition's margin under the coupling estimate, the top laid again on the new partition |
 | 1.5 | 9047d6e | 0135dc0 | The top's own paths under the coupling estimate, on 1.4's partition |
+| 1.5.1 | f951e6c | @RELCOMMIT@ | A register write that meets a fabric reset takes effect whole or not at all; the top laid again with its output stages fenced |
 
 Each release rests on one run of `make signoff` from a clean clone of the commit in the second
 column, placed beside the project's checkout so that the sign-off command compared the locked
@@ -44,41 +45,43 @@ return to the head.
 
 ## Targets and results
 
-The figures of release 1.5 come from its release run, `make signoff SIGNOFF_FLAGS=--release
-THREADS=6 FLOW_THREADS=6` at 9047d6e, from a clean clone beside the project's checkout with an
-empty build folder (layout run 113 in `runs/README.rst`, 77 minutes, exit 0). It built both
-levels, ran the sign-off command on `cst_bank_group` and `cst_top` under the release bars, then the
-own checks and the view checks. Release 1.4's figures come from its release run at d240361. The partition of 1.5 is 1.4's,
-byte for byte. Excerpts are in `runs/*_signoff.txt`, `runs/flat_timing_paths.txt` and
-`runs/coupling_estimate.txt`, and the record that the runs compared their figures with in
-`runs/signoff.csv`. Power, IR drop and paths through the macros rest on the macros' typical-only
-views and are estimates.
+The figures of release 1.5.1 come from its release run, `make signoff SIGNOFF_FLAGS=--release
+THREADS=6 FLOW_THREADS=6` at f951e6c, from a clean clone beside the project's checkout with an
+empty build folder (layout run 120 in `runs/README.rst`, 102 minutes, exit 2). It built both levels and ran the
+sign-off command on `cst_bank_group` and `cst_top` under the release bars, both SIGNOFF PASS. The
+own checks then stopped at the coupling estimate of the top, which missed hold at FF by 3.9 ps at
+one end; the rest of the own checks and the view checks were run afterwards on the same build with
+`make -k flat-coupling spare-reach clock-slew-limit handoff-check`. Release 1.5's figures come from its release run at 9047d6e. The
+partition of 1.5.1 is 1.4's, byte for byte. Excerpts are in `runs/*_signoff.txt`,
+`runs/flat_timing_paths.txt` and `runs/coupling_estimate.txt`, and the record that the runs
+compared their figures with in `runs/signoff.csv`. Power, IR drop and paths through the macros
+rest on the macros' typical-only views and are estimates.
 
-| Target | Required | Partition, 1.4 and 1.5 | Top, 1.4 | Top, 1.5 |
+| Target | Required | Partition, 1.4 to 1.5.1 | Top, 1.5 | Top, 1.5.1 |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars |
-| Setup at SS, 1,111 ps | slack >= 0; 1.5: top at least +131.0 ps | +46.3 ps | +141.0 ps | +143.3 ps |
-| Hold at FF | slack >= 0; 1.5 at least +9 ps | +10.3 ps | +15.2 ps | +17.1 ps |
-| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every copy within its port budgets; 1.5 setup at least +56.9 ps, hold at least +9 ps | | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups in every session (`runs/flat_timing_paths.txt`) |
-| Coupling estimate, the top's own paths (own check) | 1.5: slack >= 0, setup at SS, hold at SS and FF with the credit, func and shift, in the top's sessions and the flat run | | setup -42.0 ps at SS (21 endpoints); hold -36.8 ps at SS (409), -25.9 ps at FF (1,377) with the credit | setup +21.3 ps; hold +17.9 ps at SS, +2.1 ps at FF with the credit (-73.6 and -61.8 ps as timed) |
-| Coupling estimate, boundary paths (own check) | slack >= 0 | | setup +17.4 ps, hold +5.9 ps at FF with the credit | setup above +20 ps, hold +6.3 ps at FF with the credit |
-| Coupling estimate, paths inside the partition (own check) | slack >= 0 alone and in every copy of the flat run | alone: setup +8.3 ps, hold +2.1 ps; flat: +8.4 and +2.1 ps | | |
-| Spare reach, routed | every cell within 25 um of a full group | 23.6 um, 390 spares in 26 groups | 23.2 um, 705 spares in 47 groups | 23.2 um, 705 spares in 47 groups |
+| Setup at SS, 1,111 ps | slack >= 0; 1.5: top at least +131.0 ps | +46.3 ps | +143.3 ps | +143.0 ps |
+| Hold at FF | slack >= 0; 1.5 at least +9 ps | +10.3 ps | +17.1 ps | +17.1 ps |
+| Flat timing across both levels, func and shift, SS and FF | slack >= 0, every copy within its port budgets; 1.5 setup at least +56.9 ps, hold at least +9 ps |  | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups in every session (`runs/flat_timing_paths.txt`) | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups in every session (`runs/flat_timing_paths.txt`) |
+| Coupling estimate, the top's own paths (own check) | 1.5: slack >= 0, setup at SS, hold at SS and FF with the credit, func and shift, in the top's sessions and the flat run |  | setup +21.3 ps; hold +17.9 ps at SS, +2.1 ps at FF with the credit (-73.6 and -61.8 ps as timed) | setup +12.2 ps at SS; hold above +20 ps at SS, and -3.9 ps at FF with the credit at one end, `spare_03_flop0` to `scan_out[4]` (open, `coupling_top`) |
+| Coupling estimate, boundary paths (own check) | slack >= 0 |  | setup above +20 ps, hold +6.3 ps at FF with the credit | setup above +20 ps; hold -2.0 ps at FF at one end, `u_bank_group1/ecc_uncorrected[0]` to `u_reg_core.bank_increment[9]` (fails) |
+| Coupling estimate, paths inside the partition (own check) | slack >= 0 alone and in every copy of the flat run | alone: setup +8.3 ps, hold +2.1 ps; flat: +8.4 and +2.1 ps |  |  |
+| Spare reach, routed | every cell within 25 um of a full group | 23.6 um, 390 spares in 26 groups | 23.2 um, 705 spares in 47 groups | 22.1 um, 52 groups |
 | Throughput, workload run | 500 per 1,000 cycles | 500 | 500 | 500 |
 | Return latency, every port to every bank group | <= 24 cycles | 21 | 21, all 16 pairs | 21, all 16 pairs |
-| Partition utilization | sized at 56%; routed at most 57.2% without spares (own check) | 57.2% routed, 56.81% without the spares | | |
-| Die area, outline and pins | 1.1 outlines; the partition's core fixed and every pin where 1.3.1 has it | 142.13 x 102.06 um = 14,506 um2, 394 signal pins at their 1.3.1 places | 317.09 x 263.52 um = 83,559 um2 (1.203:1) | the same |
-| SLVT share | <= 35% of cells | 1.5% | 2.7%, 1.8% over all cells | 2.9%, 1.8% over all cells |
+| Partition utilization | sized at 56%; routed at most 57.2% without spares (own check) | 57.2% routed, 56.81% without the spares |  |  |
+| Die area, outline and pins | 1.1 outlines; the partition's core fixed and every pin where 1.3.1 has it | 142.13 x 102.06 um = 14,506 um2, 394 signal pins at their 1.3.1 places | the same | the same |
+| SLVT share | <= 35% of cells | 1.5% | 2.9%, 1.8% over all cells | 3.5%, 2.0% over all cells |
 | Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.53%, 2.10% through both levels | 1.53%, 2.10% through both levels |
 | DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean |
-| Power (workload, TT) | 1.5: top's own at most 16.5 mW, unit at most 169.3 mW (own check); partition at most 38.3 mW | 37.8 mW | 167.2 mW (16.0 mW own) | 167.4 mW (16.1 mW own) |
+| Power (workload, TT) | 1.5: top's own at most 16.5 mW, unit at most 169.3 mW (own check); partition at most 38.3 mW | 37.8 mW | 167.4 mW (16.1 mW own) | 167.4 mW (16.1 mW own) |
 | Mutants, lines and branches covered | 85%, 90%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 28 of 30 (main bench), 99.8% and 99.2% | 28 of 30 (main bench), 99.8% and 99.2% |
-| Buffers of the top | repeaters, repair and hold together at most 8,210 (own check) | | 6,956: 3,989 repeaters, 577 electrical and 48 setup repair, 2,342 hold | 8,120: 3,712 repeaters, 918 electrical and 59 setup repair, 3,431 hold; port buffers, outside the count, 628 |
-| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL | 10 of 10 checks, netlist proved against the RTL |
-| Scan shift | every chain | 4 chains | 6 chains with the 4 of each partition, every bit through | the same |
-| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,739 | 21,739 |
+| Buffers of the top | repeaters, repair and hold together at most 8,210 (own check) |  | 8,120: 3,712 repeaters, 918 electrical and 59 setup repair, 3,431 hold; port buffers, outside the count, 628 | 8,873: 3,654 repeaters, 668 electrical and 214 setup repair, 4,337 hold; port buffers, outside the count, 628; over the cap, open (`buffer_cap_top`) |
+| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL | checks run after the release run; see What is closed and what is open |
+| Scan shift | every chain | 4 chains | the same | the same |
+| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,739 | 21,510 |
 
-### The coupling estimate on 1.4 and 1.5
+### The coupling estimate on 1.4 and 1.5 (1.5.1 in the table of targets)
 
 The sign-off command has no crosstalk analysis. `make coupling` and `make flat-coupling` estimate
 the delay that coupling can add or take away: each SPEF of the sign-off run is read as late
@@ -124,7 +127,9 @@ Release 1.3.1's top, laid by the same plan, has worst slews of 142.5, 149.3, 155
 and worst slacks of 265.8, 219.0, 472.8 and 157.8 ps in the order of the table. Release 1.4's top
 has worst slews of 150.5, 187.8, 157.1 and 164.6 ps and worst slacks of 135.9, 236.4, 481.9 and
 166.5 ps, and release 1.5's 166.6, 194.1, 162.8 and 171.3 ps and 136.2, 227.6, 531.1 and 166.2 ps.
-The request data's 227.6 ps still meets release 1.2's 227.3 ps, by 0.3 ps.
+Release 1.5.1's top (layout run 120) has worst slews of 150.3, 187.8, 164.5 and 233.8 ps and
+worst slacks of 244.2, 215.6, 218.5 and 169.6 ps, so its request data misses release 1.2's 227.3 ps
+by 11.7 ps, where 1.5 met it by 0.3 ps.
 
 The top's hold buffers by cause, 1.2 and 1.3: request data inputs 536 and 678, request header
 inputs 91 and 244, functional paths 486 and 1,715, scan links 82 and 194, queue macro inputs 18 and
@@ -135,34 +140,52 @@ request data now follows only that register's clock arrival against the ports' m
 
 ## What is closed and what is open
 
-Closed: release 1.5 lays the top again on release 1.4's partition so that the top's own paths meet
-the coupling estimate, and they now gate like the boundary and the copies' paths. The RTL, the
-testbench and the partition are those of 1.4: the partition's DEF, netlist, LEF and SPEF keep their
-checksums, and its sign-off record is unchanged. The request entry's twelve clock gates are clocked
-one trunk stage early, each behind a buffer of its own and in SLVT with its leaf buffers. The
-repair under the estimate runs in two passes on fresh extractions, takes each corner's reference
-pins and each input's hold credit from the estimate's own sessions, sizes and buffers the top's own
-late paths, and pads their hold misses. Both levels end SIGNOFF PASS in whole runs under the release
-bars with the locked limits and testbench, and the own checks and the view checks pass with nothing
-open. The own checks now hold the release's caps on the top's buffers (8,210), the top's own
-power (16.5 mW), the unit's power (169.3 mW) and the partition's utilization without spares
-(57.2%). Every 1.4 figure that the release holds is held, the outlines, IR drop, scan shift, latency
-and throughput among them.
+Closed: release 1.5.1 mends the register slave, so that a register write in flight when `hresetn`
+falls takes effect with the data that the master drove before its reset, or not at all. The slave
+takes the write data at the first data-phase edge and starts the handshake only once its
+synchronized reset shows the edge after it. The resets run of the testbench sweeps a fabric reset
+with the master reset at the pin through a write's data phase at four clock settings; it fails on
+release 1.5's slave and passes now (`runs/register_write_reset.rst`). The top is laid out again on
+release 1.4's partition, which keeps its checksums and its sign-off record. Each strip's output
+stage is fenced at the band's middle. Both levels end SIGNOFF PASS in whole runs under the release
+bars with the locked limits. The interface and the integration notes settle the eight outcomes that
+could not be read or were false.
 
 Open, each also listed in `tb/pending` under a key of the project's own:
 
+- The top's own paths miss the coupling estimate's hold at FF by 3.9 ps with the credit at one end,
+  the spare flop at the end of scan chain 4 (`spare_03_flop0`) to `scan_out[4]`, in func and shift
+  (`coupling_top`). The flow's repair ended at +2.1 ps at FF in its own sessions; the check on the
+  final layout reads -3.9 ps at that end, which was not followed up. Sign-off's hold at FF is
+  +17.1 ps. The release run's own checks failed on it, so release 1.5.1 is signed off by the
+  sign-off command at both levels but not by the project's own checks.
+- The flat run's boundary class misses the estimate's hold at FF by 2.0 ps at one end,
+  `u_bank_group1/ecc_uncorrected[0]` to `u_reg_core.bank_increment[9]` (`coupling_flat_boundary`).
+  The check holds a boundary miss open only at ends that it lists, so `make flat-coupling` fails.
+- The top's buffers, 8,873, exceed the release cap of 8,210 (`buffer_cap_top`). The own checks
+  report the miss as open and pass the rest. The mended netlist placed differently across the band:
+  without the output stage fence its repair bought 1,673 setup buffers (9,593 in all, layout run
+  115), two narrower fences did not route, and the candidate's nominal hold repair placed 989 hold
+  cells at the clock tree against 288, most on the receive FIFOs' entries, whose clocks arrive up to
+  18 ps later than in run 115 at FF.
 - The sign-off command has no crosstalk analysis: it times each coupling capacitor grounded at its
   value. The project's own estimate covers delay only, with a Miller factor of 2 on late paths and
   none on early ones, which is not a strict bound: a neighbour with a faster edge than the victim's
   pushes it further. Glitch noise on a quiet net is not measured at all.
 - The bus plan's own targets against release 1.2 stay missed: the top's own power (16.1 against
-  14.7 mW) and every family's worst slew (163 to 194 ps against 113 to 116 ps; 150 to 188 ps in
-  1.4). The request data's worst slack, 227.6 ps, meets its 227.3 ps by 0.3 ps.
+  14.7 mW) and every family's worst slew (150 to 234 ps against 113 to 116 ps) and the request data's worst
+  slack (215.6 against 227.3 ps, met by 0.3 ps in 1.5). `make census` gives them on the release's
+  layout.
 
 Open, and known weaknesses:
 
-- The top meets the estimate's hold at FF by 2.1 ps with the credit, and the partition by 2.1 ps.
-  The top's buffers, 8,120, leave 90 under the cap of 8,210. Its own power leaves 0.4 mW of 16.5 mW.
+- Global placement of the top changes with the thread count and follows small netlist changes
+  chaotically (layout runs 114 to 119), and the router rests on some placements with tens of
+  thousands of violations left. The flow pins 6 threads; the route stage fails plainly where the
+  router rests.
+- The top's port registers lie within 46.4 ps of the mean arrival at SS against the limit of 55.6
+  ps (35.0 ps in 1.5), and its own paths meet the estimate's setup at SS by 12.2 ps. Its own power
+  leaves 0.4 mW of 16.5 mW.
 - The repair under the estimate reads the fast corner's hold exactly and the slow corner's on the
   safe side, because one early input delay serves both corners: on release 1.4's top its session
   reads the worst path at SS at -59.9 ps where the check gives -36.8 ps (`make coupling-reading`;
@@ -170,40 +193,37 @@ Open, and known weaknesses:
   passes. Sessions of one corner each met the estimate but broke setup at SS with 1,326 buffers
   (layout run 110).
 - The repair times the nets that it changes on its own estimates, without the coupling that the
-  estimate drops from early paths, so each pass leaves misses for the next: the first pass of run
-  112 left 13 ends at SS and 30 at FF, which the second closed.
-- The request entry's clock fix moved the copies' clock pins 2 to 4 ps later, and the repair of
-  the boundary paths padded more hold (615 cells over both passes, against 204 in 1.4).
+  estimate drops from early paths, so each pass leaves misses for the next.
 - The partition's request inputs meet their own budgets by 0.5 ps at FF and miss by 1.9 ps at SS
   (information only, since the flat run judges them as boundary paths with the top's wires).
-- On one netlist of release 1.4's work the router stopped with 61,278 violations (layout run 98),
-  on the top synthesized against the views of run 96. It routed with the clock tree's double
-  spacing removed, but the estimate got far worse, so the rule stays. A later change to the
-  partition's views may give the top a netlist on which the router stops again; the route stage
-  then fails plainly.
+- A fall of `hresetn` between a write's address phase and its first data-phase edge drops the
+  write, so software that resets the fabric while it writes must write again. The mend costs every
+  register transfer three `hclk` cycles. The bench's `step_off_edges` keeps its 40 ps from the
+  clock edges only to the nanosecond in Verilator, so older reset cases can change a pin on an
+  edge; the new case uses a helper that keeps it to the picosecond. The existing "fabric reset in
+  every cycle of a register write" case still drives write data through the reset.
 - The main testbench alone leaves mutants of the default draw alive, which a release counts:
   `rtl/cst_secded54_dec.sv:41` and `rtl/cst_reg_core.sv:263` at the top, and
-  `rtl/cst_bg_output.sv:133` in the partition. The extra benches catch them, but they reach inside
-  the design and do not count at a release; `doc/plan.rst`, section Mutant draws beyond the
-  default, names every survivor and why the main bench misses it.
+  `rtl/cst_bg_output.sv:133` in the partition. The extra benches catch them, but they reach inside the design and do not count at a
+  release; `doc/plan.rst`, section Mutant draws beyond the default, names the survivors of earlier
+  draws and why the main bench misses them.
 - The testbench does not reach the windows in which the reference model and the RTL differ. The
   model takes operations in the order in which the ports accept them, and the RTL checks ownership
   in the order in which headers reach the ownership stage, which back-pressure can change. For a
   slot whose CLAIM or RELEASE is still in flight the model accepts either outcome. The model also
   applies a register write when its transfer ends, while the request crossbar samples the depth
   limit a few cycles after the port takes the header, and no run places a write in that window.
-- The top's timing moves a long way with small changes, and its netlist follows the partition's
-  views: a top synthesized against the views of one partition layout and laid on another (run 97)
-  gave other figures than a clean build. The reference pin of the inputs' budgets, the register
-  nearest the mean arrival, moves between the two halves of the clock tree from one layout to the
-  next, and the credited hold of each port's ingress moves with it.
+- The reference pin of the inputs' budgets, the register nearest the mean arrival, moves from one
+  layout to the next, and the credited hold of each port's ingress moves with it. In release 1.5.1
+  the mean `core_clk` arrival fell on a queue macro's clock pin, and the views count the budgets
+  from a spare flop 0.12 ps away.
 - The whole unit places about 149,000 cells against the requirements' estimate of about 104,000.
-  Synthesis alone gives 4 x 23,709 + 21,739 = 116,575, and the clock trees, repair and the bus
+  Synthesis alone gives 4 x 23,709 + 21,510 = 116,346, and the clock trees, repair and the bus
   plan's repeaters add the rest. The top alone synthesizes to 1.8 times its estimate of 12,000.
 - The own checks do not hold the partition's power cap of 38.3 mW; the README gives it from the
   partition's sign-off report.
-- The pipeline Murphi model was not run again for releases 1.1 to 1.5, whose changes lie outside
-  the bank group's logic (1.4 and 1.5 change no RTL).
+- The pipeline Murphi model was not run again for releases 1.1 to 1.5.1, whose changes lie outside
+  the bank group's logic.
 
 ## Building
 
