@@ -26,7 +26,7 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 | 1.3.1 | 38231f6 | 458dc83 | A coupling estimate on the top's timing, the spare reach of 25 um on the routed top |
 | 1.4 | d240361 | f644d4a | The partition's margin under the coupling estimate, the top laid again on the new partition |
 | 1.5 | 9047d6e | 0135dc0 | The top's own paths under the coupling estimate, on 1.4's partition |
-| 1.5.1 | f951e6c | @RELCOMMIT@ | A register write that meets a fabric reset takes effect whole or not at all; the top laid again with its output stages fenced |
+| 1.5.1 | f951e6c | bea8a85 | A register write that meets a fabric reset takes effect whole or not at all; the top laid again with its output stages fenced |
 
 Each release rests on one run of `make signoff` from a clean clone of the commit in the second
 column, placed beside the project's checkout so that the sign-off command compared the locked
