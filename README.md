@@ -77,7 +77,7 @@ rest on the macros' typical-only views and are estimates.
 | Power (workload, TT) | 1.5: top's own at most 16.5 mW, unit at most 169.3 mW (own check); partition at most 38.3 mW | 37.8 mW | 167.4 mW (16.1 mW own) | 167.4 mW (16.1 mW own) |
 | Mutants, lines and branches covered | 85%, 90%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 28 of 30 (main bench), 99.8% and 99.2% | 28 of 30 (main bench), 99.8% and 99.2% |
 | Buffers of the top | repeaters, repair and hold together at most 8,210 (own check) |  | 8,120: 3,712 repeaters, 918 electrical and 59 setup repair, 3,431 hold; port buffers, outside the count, 628 | 8,873: 3,654 repeaters, 668 electrical and 214 setup repair, 4,337 hold; port buffers, outside the count, 628; over the cap, open (`buffer_cap_top`) |
-| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL | checks run after the release run; see What is closed and what is open |
+| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL | 10 of 10 checks, netlist proved against the RTL (run on the release build after the run) |
 | Scan shift | every chain | 4 chains | the same | the same |
 | Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,739 | 21,510 |
 
@@ -148,8 +148,9 @@ with the master reset at the pin through a write's data phase at four clock sett
 release 1.5's slave and passes now (`runs/register_write_reset.rst`). The top is laid out again on
 release 1.4's partition, which keeps its checksums and its sign-off record. Each strip's output
 stage is fenced at the band's middle. Both levels end SIGNOFF PASS in whole runs under the release
-bars with the locked limits. The interface and the integration notes settle the eight outcomes that
-could not be read or were false.
+bars with the locked limits, and the view checks pass 10 of 10 on each level (run on the release
+build after the run). The interface and the integration notes settle the eight outcomes that could
+not be read or were false.
 
 Open, each also listed in `tb/pending` under a key of the project's own:
 
@@ -162,8 +163,8 @@ Open, each also listed in `tb/pending` under a key of the project's own:
 - The flat run's boundary class misses the estimate's hold at FF by 2.0 ps at one end,
   `u_bank_group1/ecc_uncorrected[0]` to `u_reg_core.bank_increment[9]` (`coupling_flat_boundary`).
   The check holds a boundary miss open only at ends that it lists, so `make flat-coupling` fails.
-- The top's buffers, 8,873, exceed the release cap of 8,210 (`buffer_cap_top`). The own checks
-  report the miss as open and pass the rest. The mended netlist placed differently across the band:
+- The top's buffers, 8,873, exceed the release cap of 8,210 (`buffer_cap_top`). The targets check
+  reports the miss as open. The mended netlist placed differently across the band:
   without the output stage fence its repair bought 1,673 setup buffers (9,593 in all, layout run
   115), two narrower fences did not route, and the candidate's nominal hold repair placed 989 hold
   cells at the clock tree against 288, most on the receive FIFOs' entries, whose clocks arrive up to
