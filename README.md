@@ -201,7 +201,7 @@ Open, and known weaknesses:
   write, so software that resets the fabric while it writes must write again. The mend costs every
   register transfer three `hclk` cycles. The bench's `step_off_edges` keeps its 40 ps from the
   clock edges only to the nanosecond in Verilator, so older reset cases can change a pin on an
-  edge; the new case uses a helper that keeps it to the picosecond. The existing "fabric reset in
+  edge; the new case uses a task that keeps it to the picosecond. The existing "fabric reset in
   every cycle of a register write" case still drives write data through the reset.
 - The main testbench alone leaves mutants of the default draw alive, which a release counts:
   `rtl/cst_secded54_dec.sv:41` and `rtl/cst_reg_core.sv:263` at the top, and
