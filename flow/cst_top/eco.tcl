@@ -1,15 +1,18 @@
 # Top timing repair
 
 # Price the band's wires as extracted, on the estimates of the placed stages
-if {!([info exists ::flow_routed] && $::flow_routed)} {
-  dict for {layer rc} $bus_layer_rc {
-    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
-  }
+proc estimate_placed_wires {} {
   if {[grt::have_routes]} {
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
+}
+if {!([info exists ::flow_routed] && $::flow_routed)} {
+  dict for {layer rc} $bus_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+  }
+  estimate_placed_wires
 }
 
 # Keep the buffer at each port, which sign-off asks for. Setup repair took
@@ -39,8 +42,12 @@ if {[info exists ::flow_routed] && $::flow_routed} {
 }
 
 # Repair setup, taking out no buffer, so that the bus plan's repeaters
-# stay. The routed repair aims at the setup target.
+# stay. The routed repair aims at the setup target. The setup repair also
+# pads the hold misses that it meets, so hold is set aside until the hold
+# repair below.
+set_false_path -hold -from [all_clocks]
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
+unset_path_exceptions -hold -from [all_clocks]
 
 # The partition's output budgets leave the top 300 ps after some pins, which
 # a pair of the repair's smallest inverters spends alone where it splits
@@ -94,7 +101,21 @@ unset_dont_use [get_lib_cells $hold_cells]
 # while the wires are estimates, and leave the paths the setup target, so
 # that a delay cell on a net shared with a long path goes behind the branch
 # that needs it.
+#
+# On global routes, time hold on the kit's wire prices. The band's prices
+# also fall on the clock trunks on M4 and M6, and read the gated branches of
+# the response FIFO entries up to 45 ps late at FF against 10 ps at the
+# partitions' clock pins. Hold repair then padded about 900 FIFO entry paths
+# in layout run 120 that kept over 60 ps of hold once routed.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {[grt::have_routes]} {
+    source $::platform/setRC.tcl
+    estimate_placed_wires
+  }
   set ::placed_hold_margin 10
   source $::env(FLOW_HOOKS)/top_hold_repair.tcl
+  dict for {layer rc} $::bus_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+  }
+  estimate_placed_wires
 }
