@@ -41,7 +41,9 @@ FLOW_STAGES := floorplan place cts grt route fill final gds picture
 FLOW_STAGE_FILES := $(foreach level,$(FLOW_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_fill 5_4_coupling 6_final,build/$(level)/$(stage).inputs build/$(level)/$(stage).odb)) \
   $(foreach level,$(FLOW_LEVELS),build/$(level)/5_3_fill.spef.inputs build/$(level)/5_3_fill.spef) \
   $(foreach level,$(FLOW_LEVELS),build/$(level)/6_final_gds.inputs build/$(level)/6_final.gds) \
-  $(foreach file,5_5_coupling.inputs 5_5_coupling.odb 5_4_coupling.spef.inputs 5_4_coupling.spef,build/cst_top/$(file)) \
+  $(foreach file,5_5_coupling.inputs 5_5_coupling.odb 5_6_coupling.inputs 5_6_coupling.odb,build/cst_top/$(file)) \
+  $(foreach file,5_4_coupling.spef.inputs 5_4_coupling.spef 5_5_coupling.spef.inputs 5_5_coupling.spef,build/cst_top/$(file)) \
+  $(foreach file,6_final.spef.inputs 6_final.spef estimate_ff.inputs cst_bank_group_estimate_ff.lib,build/cst_bank_group/$(file)) \
   $(foreach corner,ss tt ff,build/cst_bank_group/abstract_$(corner).inputs build/cst_bank_group/cst_bank_group_$(corner).lib)
 .SECONDARY: $(FLOW_STAGE_FILES)
 
@@ -141,11 +143,11 @@ build/%/5_4_coupling.odb: build/%/5_4_coupling.inputs
 # second pass pads hold on nominal wires first.
 FLOW_TOP_COUPLING := flow/cst_top/coupling_repair.tcl flow/cst_top/coupling_credit.tcl checks/coupling.tcl checks/coupling_paths.tcl \
   constraints/cst_top_func.sdc flow/cst_top/bus_families.tcl build/cst_bank_group/cst_bank_group_ss.lib \
-  build/cst_bank_group/cst_bank_group_ff.lib $(PNR_HOOKS)/top_coupling_hold_repair.tcl $(PNR_HOOKS)/top_nominal_hold_repair.tcl \
-  $(PNR_HOOKS)/clock_arrival.tcl
+  build/cst_bank_group/cst_bank_group_ff.lib build/cst_bank_group/cst_bank_group_estimate_ff.lib \
+  $(PNR_HOOKS)/top_coupling_hold_repair.tcl $(PNR_HOOKS)/top_nominal_hold_repair.tcl $(PNR_HOOKS)/clock_arrival.tcl
 build/cst_top/5_4_coupling.inputs: $(FLOW_TOP_COUPLING)
 
-build/cst_top/5_4_coupling.spef.inputs: FORCE build/cst_top/5_4_coupling.odb flow/common/coupling_extract.tcl
+build/cst_top/5_%_coupling.spef.inputs: FORCE build/cst_top/5_%_coupling.odb flow/common/coupling_extract.tcl
 	$(flow_record_inputs)
 
 build/cst_top/5_5_coupling.inputs: FORCE build/cst_top/5_4_coupling.odb build/cst_top/5_4_coupling.spef constraints/cst_top.sdc \
@@ -153,10 +155,16 @@ build/cst_top/5_5_coupling.inputs: FORCE build/cst_top/5_4_coupling.odb build/cs
     $(FLOW_TOP_COUPLING)
 	$(flow_record_inputs)
 
-# Extract a layout of the top with every coupling capacitor: $(1) DEF, $(2) SPEF
+build/cst_top/5_6_coupling.inputs: FORCE build/cst_top/5_5_coupling.odb build/cst_top/5_5_coupling.spef constraints/cst_top.sdc \
+    $(FLOW_COMMON) flow/cst_top/setup.tcl $(PNR_HOOKS)/eco_open.tcl $(PNR_HOOKS)/eco_route.tcl $(PNR_HOOKS)/coupling_hold_repair.tcl \
+    $(FLOW_TOP_COUPLING)
+	$(flow_record_inputs)
+
+# Extract a layout with every coupling capacitor: $(1) DEF, $(2) SPEF, $(3)
+# level, the top by default
 define flow_top_extract
 	@echo "coupling extraction: $(1), log in $(2).log"
-	@FLOW_LEFS="$(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS_cst_top)" FLOW_DEF=$(1) FLOW_SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@FLOW_LEFS="$(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS_$(or $(3),cst_top))" FLOW_DEF=$(1) FLOW_SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(EXTRACTOR) -exit -no_splash -threads $(FLOW_THREADS) flow/common/coupling_extract.tcl > $(2).log 2>&1 \
 	  || { tail -20 $(2).log; rm -f $(2); exit 1; }
 endef
@@ -184,14 +192,16 @@ build/cst_top/$(1).odb: build/cst_top/$(1).inputs
 	done; \
 	test $$$$failed -eq 0 || { echo "$(1): an estimate session of cst_top did not run, logs in build/cst_top/$(1)_estimate"; exit 1; }
 	$$(call flow_run,$(1),cst_top,FLOW_CORNERS="$(FLOW_TIMING_CORNERS_cst_top)" FLOW_COUPLING_FROM=$(2) FLOW_COUPLING_STAGE=$(1) \
-	  FLOW_COUPLING_NOMINAL_HOLD=$(3) FLOW_ESTIMATE_SLOW=build/cst_top/$(1)_estimate/func_SS \
+	  FLOW_COUPLING_NOMINAL_HOLD=$(3) FLOW_PARTITION_ESTIMATE_VIEW=build/cst_bank_group/cst_bank_group_estimate_ff.lib \
+	  FLOW_ESTIMATE_SLOW=build/cst_top/$(1)_estimate/func_SS \
 	  FLOW_ESTIMATE_FAST=build/cst_top/$(1)_estimate/func_FF,flow/cst_top/coupling_repair.tcl)
 endef
 $(eval $(call flow_top_coupling_pass,5_4_coupling,5_3_fill,0))
 $(eval $(call flow_top_coupling_pass,5_5_coupling,5_4_coupling,1))
+$(eval $(call flow_top_coupling_pass,5_6_coupling,5_5_coupling,0))
 
-build/cst_top/5_4_coupling.spef: build/cst_top/5_4_coupling.spef.inputs
-	$(call flow_top_extract,build/cst_top/5_4_coupling.def,$@)
+build/cst_top/5_%_coupling.spef: build/cst_top/5_%_coupling.spef.inputs
+	$(call flow_top_extract,build/cst_top/5_$*_coupling.def,$@)
 
 # The hold credit as the top's repair reads it, on a routed top and the
 # estimate's sessions of it (make coupling): with both corners, as the
@@ -213,7 +223,7 @@ coupling-reading:
 
 # ECO on the routed database, then the final layout, netlist, parasitics and constraints
 FLOW_FINAL_FROM_cst_bank_group := 5_4_coupling
-FLOW_FINAL_FROM_cst_top := 5_5_coupling
+FLOW_FINAL_FROM_cst_top := 5_6_coupling
 $(foreach level,$(FLOW_LEVELS),$(eval build/$(level)/6_final.inputs: build/$(level)/$(FLOW_FINAL_FROM_$(level)).odb))
 build/%/6_final.inputs: FORCE constraints/%.sdc $(FLOW_COMMON) \
     flow/common/final.tcl flow/%/setup.tcl flow/%/eco.tcl
@@ -255,6 +265,21 @@ build/cst_bank_group/cst_bank_group_%.lib: build/cst_bank_group/abstract_%.input
 	$(call flow_run,abstract_$*,cst_bank_group,FLOW_CORNER=$*,flow/common/abstract.tcl)
 
 build/cst_bank_group/cst_bank_group.lef: build/cst_bank_group/cst_bank_group_ss.lib
+
+# The routed partition with every coupling capacitor, and its view at FF
+# under the coupling estimate, on which the top repairs its boundary paths
+build/cst_bank_group/6_final.spef.inputs: FORCE build/cst_bank_group/6_final.odb flow/common/coupling_extract.tcl
+	$(flow_record_inputs)
+
+build/cst_bank_group/6_final.spef: build/cst_bank_group/6_final.spef.inputs
+	$(call flow_top_extract,build/cst_bank_group/6_final.def,$@,cst_bank_group)
+
+build/cst_bank_group/estimate_ff.inputs: FORCE build/cst_bank_group/6_final.odb build/cst_bank_group/6_final.spef \
+    constraints/cst_bank_group.sdc $(FLOW_COMMON) flow/common/estimate_view.tcl flow/cst_bank_group/setup.tcl
+	$(flow_record_inputs)
+
+build/cst_bank_group/cst_bank_group_estimate_ff.lib: build/cst_bank_group/estimate_ff.inputs
+	$(call flow_run,estimate_ff,cst_bank_group,FLOW_CORNER=ff FLOW_ESTIMATE_SPEF=build/cst_bank_group/6_final.spef,flow/common/estimate_view.tcl)
 
 # The top reads the partition as a macro, at both corners from the clock
 # tree on, and merges its GDS

@@ -11,6 +11,11 @@ set stage $::env(FLOW_COUPLING_STAGE)
 set spef $results/$from.spef
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
+
+# Time the copies at the fast corner on the partition's view under the
+# estimate, which reads their boundary paths within 2.4 ps of the flat run
+# (layout run 120), where the nominal view read up to 26 ps more hold
+read_liberty -corner $fast $::env(FLOW_PARTITION_ESTIMATE_VIEW)
 read_db $results/$from.odb
 
 # Read the constraints on nominal wires
@@ -92,6 +97,28 @@ puts "Coupling repair: the top's own late paths repaired, [figures]"
 unset_dont_use [get_lib_cells $hold_delay_cells]
 source $::env(FLOW_HOOKS)/top_coupling_hold_repair.tcl
 set_dont_use [get_lib_cells $hold_delay_cells]
+
+# Pad the ends that the hold repair leaves short with small buffers at
+# their pins, one at a time, and take back a buffer that leaves the pin's
+# setup under the floor. The hold repair left the request inputs of
+# g_ingress[3] up to 7.7 ps short in layout run 121, where setup under the
+# estimate stood at 19 ps, under its margin.
+set padded 0
+foreach path [find_timing_paths -path_delay min -slack_max $coupling_own_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  for {set count 0} {$count < $hold_pad_most && [get_property $pin slack_min] < $coupling_own_hold_margin} {incr count} {
+    set buffer [insert_buffer -buffer_cell $hold_pad_cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad]
+    if {[get_property $pin slack_max] < $hold_pad_setup_floor} {
+      remove_buffers [list [get_full_name $buffer]]
+      break
+    }
+    incr padded
+  }
+}
+puts "Coupling repair: $padded buffers pad the ends that the hold repair left short, [figures]"
 puts "Coupling repair: after, [figures], [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 
 # Route what changed and fill the rows again

@@ -88,22 +88,28 @@ set setup_target 130.0
 # Repair under the coupling estimate: late wires take each coupling
 # capacitor at twice its value, early ones none. The paths through the
 # partitions' pins, which the flat run gates as boundary paths, are repaired
-# in full. The copies' views carry their own wires at nominal coupling, and
-# read the boundary paths better than the flat estimate does: by 16.0 ps of
-# setup on scan_in[2] into u_bank_group2 and 19.3 ps of hold on
-# u_bank_group3's request inputs in layout run 104. The margins are the
-# partition's 10 and 3 ps with those on top.
+# in full. At SS the copies' nominal views read the boundary paths better
+# than the flat estimate does, by 16.0 ps of setup on scan_in[2] into
+# u_bank_group2 in layout run 104, so the setup margin is the partition's 10
+# ps with that on top. At FF the repair times the copies on the partition's
+# view under the estimate, and the hold margin is the partition's 3 ps with
+# 2 ps for the rerouted nets.
 set coupling_miller 2
 set coupling_reach 20
 set partition_masters {cst_bank_group}
 set coupling_setup_margin 26
-set coupling_hold_margin 23
+set coupling_hold_margin 5
 # The top's own paths are repaired to the estimate, hold from the inputs
 # with its credit. Routing a pass's changes moved its own setup by up to 22
 # ps and its hold by up to 19 ps (layout runs 109 and 111): the setup margin
-# covers the first, and the second pass the rest.
+# covers the first, and the later passes the rest.
 set coupling_own_setup_margin 20
 set coupling_own_hold_margin 2
+# Ends that the hold repair leaves short take up to three small buffers at
+# their pins, while the pin keeps this much setup under the estimate
+set hold_pad_cell BUFx2_ASAP7_75t_R
+set hold_pad_most 3
+set hold_pad_setup_floor 5.0
 
 # A response ready input drives both a stall register a few gates away and
 # the FIFOs' read pointer updates across the strip, which the coupling
