@@ -862,7 +862,13 @@ M2, M4 and M6. Repair then mends what the plan leaves. Setup repair takes out no
 the repeaters stay, and after it each placed stage sizes up a repair buffer or adds a repeater on
 any bus wire whose edge is slower than 150 ps on its estimates. Hold repair may use the kit's delay
 cells (HB1xp67 to HB4xp67), which the rule against thin cells bars everywhere else, since one of
-them does the work of several buffers. The top's routed repair keeps more hold in hand than the
+them does the work of several buffers. The placed stages' setup repair also pads the hold misses
+that it meets, so hold is set aside while it runs and repaired after it. On global routes that
+hold repair prices the wires at the kit's figures. The measured figures above also fall on the
+clock trunks, which run on M4 and M6, and read the gated branches of the response FIFO entries up
+to 45 ps late at FF, against 11 ps at the partitions' clock pins. Repaired on them, release 1.5.1's
+top padded some 940 FIFO entry paths at global route that kept 60 to 90 ps of hold once routed
+(layout run 120). The top's routed repair keeps more hold in hand than the
 partition's 5 ps, because the top's input ports close hold on the routed wires alone: with 5 ps
 the 1.3 candidate ended at +5.1 ps, and 12 ps took 36 more hold buffers. With the trunk of release
 1.3.1, sign-off read 4.8 ps less than the repair on an input's path at SS (+7.3 ps in layout run
@@ -1168,13 +1174,18 @@ and it strung 1,029 cells where 195 do (run 96). The partition then meets the es
 +2.1 ps, at 56.81% without the spares, 37.8 mW and 1.5% SLVT. Sign-off reads +46.3 ps of setup and
 +10.3 ps of hold.
 
-The boundary paths are half the top's. The top times the copies by their views, which carry the
-copies' own wires at nominal coupling, so it reads the paths through their pins better than the
-flat estimate does: by 19.3 ps of hold on ``u_bank_group3``'s request inputs and 16.0 ps of setup
-on ``scan_in[2]`` into ``u_bank_group2`` (layout run 104). The top therefore takes the same stage
-for the paths through the partitions' pins alone, at 26 ps of setup and 23 ps of hold, the
-partition's margins with those gaps on top, and sizes its own late paths under the estimate
-without buffers. In layout run 106 this took 247 cells, and the boundary meets the estimate by
+The boundary paths are half the top's. At SS the top times the copies by their views, which
+carry the copies' own wires at nominal coupling, so it reads the paths through their pins better
+than the flat estimate does, by 16.0 ps of setup on ``scan_in[2]`` into ``u_bank_group2`` (layout
+run 104). At FF the nominal view read their hold up to 26 ps better than the flat run did on
+release 1.5.1's top (``ecc_uncorrected[0]`` of ``u_bank_group1``, layout run 120), because the
+estimate drops the copies' own coupling from early paths. The partition's flow therefore also
+writes a view at FF under the estimate (``cst_bank_group_estimate_ff.lib``, from its routed layout
+extracted with every coupling capacitor), which reads the boundary's hold on that top within 2.4
+ps of the flat run, outputs and inputs alike. The top takes the same stage for the paths through
+the partitions' pins alone, on that view at FF, at 26 ps of setup and 5 ps of hold: the
+partition's margins with the setup gap on top, and 2 ps more of hold for the nets that the stage
+reroutes. It then sizes its own late paths under the estimate without buffers. In layout run 106 this took 247 cells, and the boundary meets the estimate by
 +17.4 ps of setup and +5.9 ps of hold with the credit.
 
 The top's own paths
@@ -1332,9 +1343,9 @@ the tree (``g_strip[1].u_strip.g_group[1].u_fifo.g_entry[0].value[86]``). The re
 The repair
 """"""""""
 
-The top's repair under the estimate (``flow/cst_top/coupling_repair.tcl``) runs in two passes,
-``5_4_coupling`` from the filled layout and ``5_5_coupling`` from the first pass's, each on a
-fresh extraction. A pass first runs the estimate's own sessions at SS and at FF on its starting
+The top's repair under the estimate (``flow/cst_top/coupling_repair.tcl``) runs in three passes,
+``5_4_coupling`` from the filled layout, ``5_5_coupling`` from the first pass's and
+``5_6_coupling`` from the second's, each on a fresh extraction. A pass first runs the estimate's own sessions at SS and at FF on its starting
 layout, exactly as ``make coupling`` does, one corner each with the constraints read on nominal
 wires. The repair session reads the flow's constraints on nominal wires, then the estimate's wires,
 and takes every core-clock input's delays from those sessions: the late delay from the SS session's
@@ -1350,11 +1361,16 @@ their FF session padded hold blind to setup at SS, and the SS session then bough
 buffers, over the cap.
 
 A pass repairs the paths through the partitions' pins first, with the top's own paths set aside, at
-26 ps of setup and 23 ps of hold as in 1.4, then sizes and buffers the top's own late paths at 20
-ps, and pads their hold misses with the credit at 2 ps. The second pass first pads hold on nominal
-wires to the final stage's 17 ps. The repair times the nets that it changes on its own estimates,
-which leave out the coupling that the estimate drops from early paths, so the first pass leaves
-some 40 to 55 ends for the second (runs 111 and 112).
+26 ps of setup and 5 ps of hold, then sizes and buffers the top's own late paths at 20 ps, and
+pads their hold misses with the credit at 2 ps. Where the hold repair leaves an end short, the pass
+puts a small buffer (BUFx2) at the end's pin, up to three, and takes one back that leaves the pin
+under 5 ps of setup under the estimate. The hold repair gave up on the request inputs of
+``g_ingress[3]`` in layout run 121, 7.7 ps short, where setup under the estimate stood at 19 ps,
+under the repair's margin. The second pass first pads hold on nominal wires to the final stage's
+17 ps. The repair times the nets that it changes on its own estimates, which leave out the coupling
+that the estimate drops from early paths, so the first pass leaves some 40 to 55 ends for the
+second (runs 111 and 112), and the second a few for the third: routing the second pass's changes
+took 6 ps from ``scan_out[4]`` in run 120.
 
 Results
 """""""

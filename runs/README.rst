@@ -1358,6 +1358,28 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
      - 0
      - 141.26 x 100.98 um, 57.2%; top 316.22 x 262.44 um
      - A register write that meets a fabric reset
+   * - 121
+     - top
+     - 6_final: 119 with hold set aside in the placed stages' setup repair and repaired at global route on the kit's wire prices, the copies timed at FF on the partition's view under the estimate, a third coupling pass; 8,026 buffers, 17 own ends 7.7 ps short under the estimate
+     - 132.5
+     - 0
+     - 17.3
+     - 132.5
+     - 0 (117%)
+     - 0
+     - 316.22 x 262.44 um
+     - A register write that meets a fabric reset
+   * - 122
+     - top
+     - 6_final: 121 with buffers at the pins of the ends that the hold repair leaves short; the candidate of 1.5.2; 8,046 buffers
+     - 132.5
+     - 0
+     - 17.3
+     - 132.5
+     - 0 (117%)
+     - 0
+     - 316.22 x 262.44 um
+     - A register write that meets a fabric reset
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.
 Their record is Area recovery of the top.

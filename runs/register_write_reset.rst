@@ -103,19 +103,84 @@ setup at SS and +17.1 ps of hold at FF, and 167.4 mW for the unit. The own check
 the top's coupling estimate and the run ended with exit 2. The flat coupling estimate, the spare
 reach and the view checks were run afterwards on the same build.
 
+The own checks of release 1.5.1
+-------------------------------
+
+Run 120 left three items of the own checks open: two hold ends under the coupling estimate and
+the top's buffer cap. The fixes are flow changes alone, on the same netlist and placement, and
+runs 121 and 122 lay the top again from it.
+
+The boundary end, ``u_bank_group1/ecc_uncorrected[0]`` to ``u_reg_core.bank_increment[9]``,
+read +23.6 ps in the top's session and -2.0 ps in the flat run. The top timed the copies by their
+nominal view, whose clock-to-output at FF was 206.3 ps against about 184 ps from the copy's clock
+pin to its output pin in the flat run, where the estimate drops the copy's coupling from early paths (the register's
+QN net came to 2.8 fF there against 5.5 fF nominal). On all 989 boundary ends that the flat run
+listed within 20 ps, the nominal view read hold 7 to 26 ps better than the flat run, outputs of
+the ECC counts worst. A view of the partition written at FF under the estimate read the same ends
+within 2.4 ps, inputs and outputs alike:
+
+==========================  ======  =========================  =========================
+Partition pins               Ends    Nominal view, gap (ps)     Estimate view, gap (ps)
+==========================  ======  =========================  =========================
+``rsp_desc`` outputs         925     7.4 to 14.5                -2.4 to 0.3
+ECC count outputs            18      9.7 to 25.8                -1.0 to 0.1
+other outputs                16      9.1 to 12.5                -0.7 to -0.1
+request inputs               30      7.0 to 21.2                -0.4 to -0.3
+==========================  ======  =========================  =========================
+
+The gap is the top's reading less the flat run's, on run 120's layout. The partition's flow now
+writes that view (``cst_bank_group_estimate_ff.lib``), and the top's coupling passes time the
+copies on it at FF, with the boundary's hold margin at 5 ps in place of 23.
+
+The own end, the spare flop at the end of scan chain 4 to ``scan_out[4]``, had been repaired to
++2.1 ps in the second pass and read -3.9 ps once its new cell was routed. A third pass now repairs
+what routing the second pass moves.
+
+The buffers: the flow's hold repair at global route added 1,046 hold cells in run 120, 940 of them
+on the receive FIFOs' entries, whose paths from the partitions then kept 60 to 90 ps of hold at FF
+once routed. Replaying that stage on run 120's clock tree showed the cause. The stage prices the
+band's wires at the measured figures for M2, M4 and M6, and those fall on the clock trunks too,
+which put the FIFO entries' gated branches 45 ps late at FF against 11 ps at the partitions' clock
+pins (the FIFO entry ``g_entry[3].value[38]`` of strip 0, group 3, read -26.7 ps of hold with the
+band's figures and +5.7 ps with the kit's). The stage's setup repair also pads the hold misses that
+it meets, 622 cells of the 1,046. The flow now sets hold aside during that setup repair and repairs
+it afterwards at the kit's wire prices. Replayed on run 120's clock tree, the stage then adds 193
+hold cells.
+
+Run 121 had these three changes. The hold repair of the second and third passes gave up on the
+request inputs of ``g_ingress[3]``, 7.7 ps short on 17 ends: the inputs' setup under the estimate
+stood at 19 ps, under the repair's 20 ps margin, and the repair put no cell at them. A pass now
+puts a BUFx2 at the pin of each end that the hold repair leaves short, up to three, and takes one
+back that leaves the pin under 5 ps of setup under the estimate. In run 122 the second pass padded
+17 ends, and the third pass found 6 misses after routing, the worst -8.7 ps where the second pass's
+setup repair had sized a crossbar register up, which its hold repair mended.
+
+===========================================  ===========  ===========  ===========
+Figure                                       Run 120      Run 121      Run 122
+===========================================  ===========  ===========  ===========
+Hold cells after the clock tree              989          881          881
+Hold cells after global route                2,035        1,304        1,304
+Hold cells after the first coupling pass     3,514        3,401        3,401
+Hold cells, routed                           4,337        3,720        3,740
+Buffers under the cap of 8,210               8,873        8,026        8,046
+Top's own hold at FF with the credit (ps)    -3.9         -7.7 (17)    +1.4
+Flat boundary hold at FF (ps)                -2.0 (1)     +4.1         +3.2
+Top's own setup at SS under the estimate     +12.2        +20.1        +18.8
+===========================================  ===========  ===========  ===========
+
+The figures of runs 121 and 122 under the estimate come from ``make coupling flat-coupling`` on
+the flow's own extraction of each final layout (the sign-off command's extraction had not run),
+with the partition's sign-off parasitics of run 120.
+
 Open
 ----
 
-* The top's own paths miss the estimate's hold at FF by 3.9 ps with the credit at one end, the
-  spare flop at the end of scan chain 4 to ``scan_out[4]``, in func and shift. The repair's own
-  sessions had ended at +2.1 ps; why they did not see this end was not followed up.
-* The flat run's boundary class misses hold at FF by 2.0 ps at one end,
-  ``u_bank_group1/ecc_uncorrected[0]`` to ``u_reg_core.bank_increment[9]``.
-* Run 119 holds 8,873 repeaters, repair and hold buffers against the cap of 8,210 that release 1.4
-  set (4,337 hold cells against 3,431 in release 1.5). The flow's nominal hold repair already
-  placed 989 hold cells at the clock tree, against 288 in run 115, most on the receive FIFOs'
-  entries, whose clock arrivals at FF reach 233.8 ps against 215.6 ps in run 115.
-* The port registers lie within 46.4 ps of the mean arrival at SS against the limit of 55.6 ps
-  (35.0 ps in 1.5).
+* The bus plan's targets against release 1.2 stay missed on run 122: the top's own power (16.0
+  against 14.7 mW), every family's worst slew (150 to 251 ps against 113 to 116 ps) and the
+  request data's worst slack (211.9 against 227.3 ps).
+* The port registers lie within 47.6 ps of the mean arrival at SS against the limit of 55.6 ps
+  (35.0 ps in 1.5), on run 122's layout.
+* The top's own paths meet the estimate by 1.4 ps of hold at FF with the credit and 18.8 ps of
+  setup at SS, and the boundary by 3.2 ps of hold, on run 122's layout.
 
-Each stands in ``tb/pending``.
+Each stands in ``tb/pending`` or the README.

@@ -23,16 +23,16 @@ cst_top,bench_return_latency_max,21
 cst_top,bench_steady_end_ns,9427
 cst_top,bench_steady_start_ns,539
 cst_top,bench_wave_ops_per_kcycle,500
-cst_top,cell_area_um2,5763.33
+cst_top,cell_area_um2,5673.66
 cst_top,core_area_um2,82989.8
 cst_top,die_area_um2,83559
 cst_top,excepted_endpoints,200
 cst_top,exceptions,10
-cst_top,hold_slack_ns,0.017123
+cst_top,hold_slack_ns,0.01696
 cst_top,max_delays_ns,1.111
 cst_top,period_ns,1.111
-cst_top,power_mw,167.358
-cst_top,setup_slack_ns,0.142956
+cst_top,power_mw,167.282
+cst_top,setup_slack_ns,0.139075
 cst_top,synth_cells,21510
 cst_top,timed_endpoints,39072
-cst_top,wire_length_um,601179
+cst_top,wire_length_um,598183
