@@ -1372,13 +1372,24 @@ The first four rows ran on netlists synthesized from the RTL as it stood before 
    * - 122
      - top
      - 6_final: 121 with buffers at the pins of the ends that the hold repair leaves short; the candidate of 1.5.2; 8,046 buffers
-     - 132.5
+     - 132.5 (sign-off 139.1)
      - 0
-     - 17.3
+     - 17.3 (sign-off 17.0)
      - 132.5
      - 0 (117%)
      - 0
      - 316.22 x 262.44 um
+     - A register write that meets a fabric reset
+   * - 123
+     - both
+     - release run of 1.5.2: make signoff SIGNOFF_FLAGS=--release THREADS=6 FLOW_THREADS=6 from a clean clone of 862727a beside the project's checkout, the partition of run 100 and the top of run 122 (the same DEFs), 140 minutes, exit 0
+     - 26.3, 132.5 (sign-off 46.3, 139.1)
+     - 0
+     - 10.3, 17.3 (sign-off 10.3, 17.0)
+     - 26.3, 132.5
+     - 0 (109%), 0 (117%)
+     - 0
+     - 141.26 x 100.98 um, 57.2%; top 316.22 x 262.44 um
      - A register write that meets a fabric reset
 
 The syntheses of the top for the area recovery of release 1.1 reached no layout and have no row.

@@ -4,7 +4,8 @@ A register write that meets a fabric reset
 Release 1.5.1 mends the register slave, so that a write in flight when ``hresetn`` falls takes
 effect with the data that the master drove before its reset, or not at all. The partition is
 release 1.4's (layout run 100) throughout, and only the top was laid out again (layout runs 114 to
-119 of "Layout runs").
+119 of "Layout runs"). Release 1.5.2 then closes the own checks that release 1.5.1's run left
+open, with changes to the top's flow alone (runs 121 and 122).
 
 The fault
 ---------
@@ -171,6 +172,16 @@ Top's own setup at SS under the estimate     +12.2        +20.1        +18.8
 The figures of runs 121 and 122 under the estimate come from ``make coupling flat-coupling`` on
 the flow's own extraction of each final layout (the sign-off command's extraction had not run),
 with the partition's sign-off parasitics of run 120.
+
+The release run of 1.5.2
+------------------------
+
+Run 123 is the release run of 1.5.2, ``make signoff SIGNOFF_FLAGS=--release THREADS=6
+FLOW_THREADS=6`` from a clean clone of 862727a beside the project's checkout, with an empty build
+folder (140 minutes, exit 0). It rebuilt the partition of run 100 and the top of run 122 to the
+same DEFs. Both levels end SIGNOFF PASS under the release bars (29 and 30 checks): the top reads
++139.1 ps of setup at SS, +17.0 ps of hold at FF and 167.3 mW for the unit. The own checks and the
+view checks passed in the same run, the coupling estimate with the figures of the table above.
 
 Open
 ----

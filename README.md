@@ -27,6 +27,7 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 | 1.4 | d240361 | f644d4a | The partition's margin under the coupling estimate, the top laid again on the new partition |
 | 1.5 | 9047d6e | 0135dc0 | The top's own paths under the coupling estimate, on 1.4's partition |
 | 1.5.1 | f951e6c | bea8a85 | A register write that meets a fabric reset takes effect whole or not at all; the top laid again with its output stages fenced |
+| 1.5.2 | 862727a | @RELCOMMIT@ | The own checks of 1.5.1 met: the copies timed at FF under the coupling estimate, hold at the placed stages on the kit's wire prices, a third repair pass |
 
 Each release rests on one run of `make signoff` from a clean clone of the commit in the second
 column, placed beside the project's checkout so that the sign-off command compared the locked
@@ -45,43 +46,42 @@ return to the head.
 
 ## Targets and results
 
-The figures of release 1.5.1 come from its release run, `make signoff SIGNOFF_FLAGS=--release
-THREADS=6 FLOW_THREADS=6` at f951e6c, from a clean clone beside the project's checkout with an
-empty build folder (layout run 120 in `runs/README.rst`, 102 minutes, exit 2). It built both levels and ran the
-sign-off command on `cst_bank_group` and `cst_top` under the release bars, both SIGNOFF PASS. The
-own checks then stopped at the coupling estimate of the top, which missed hold at FF by 3.9 ps at
-one end; the rest of the own checks and the view checks were run afterwards on the same build with
-`make -k flat-coupling spare-reach clock-slew-limit handoff-check`. Release 1.5's figures come from its release run at 9047d6e. The
-partition of 1.5.1 is 1.4's, byte for byte. Excerpts are in `runs/*_signoff.txt`,
+The figures of release 1.5.2 come from its release run, `make signoff SIGNOFF_FLAGS=--release
+THREADS=6 FLOW_THREADS=6` at 862727a, from a clean clone beside the project's checkout with an
+empty build folder (layout run 123 in `runs/README.rst`, 140 minutes, exit 0). It built both
+levels, ran the sign-off command on `cst_bank_group` and `cst_top` under the release bars, both
+SIGNOFF PASS, and then the own checks and the view checks, which passed. Release 1.5.1's figures
+come from its release run at f951e6c. The partition of 1.5.2 is 1.4's, byte for byte, and the
+top's DEF equals that of the candidate, layout run 122. Excerpts are in `runs/*_signoff.txt`,
 `runs/flat_timing_paths.txt` and `runs/coupling_estimate.txt`, and the record that the runs
 compared their figures with in `runs/signoff.csv`. Power, IR drop and paths through the macros
 rest on the macros' typical-only views and are estimates.
 
-| Target | Required | Partition, 1.4 to 1.5.1 | Top, 1.5 | Top, 1.5.1 |
+| Target | Required | Partition, 1.4 to 1.5.2 | Top, 1.5.1 | Top, 1.5.2 |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars | SIGNOFF PASS, 30 checks under the release bars |
-| Setup at SS, 1,111 ps | slack >= 0; 1.5: top at least +131.0 ps | +46.3 ps | +143.3 ps | +143.0 ps |
-| Hold at FF | slack >= 0; 1.5 at least +9 ps | +10.3 ps | +17.1 ps | +17.1 ps |
+| Setup at SS, 1,111 ps | slack >= 0; 1.5: top at least +131.0 ps | +46.3 ps | +143.0 ps | +139.1 ps |
+| Hold at FF | slack >= 0; 1.5 at least +9 ps | +10.3 ps | +17.1 ps | +17.0 ps |
 | Flat timing across both levels, func and shift, SS and FF | slack >= 0, every copy within its port budgets; 1.5 setup at least +56.9 ps, hold at least +9 ps |  | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups in every session (`runs/flat_timing_paths.txt`) | setup +66.9 ps, hold +10.3 ps, 40 of 40 port groups in every session (`runs/flat_timing_paths.txt`) |
-| Coupling estimate, the top's own paths (own check) | 1.5: slack >= 0, setup at SS, hold at SS and FF with the credit, func and shift, in the top's sessions and the flat run |  | setup +21.3 ps; hold +17.9 ps at SS, +2.1 ps at FF with the credit (-73.6 and -61.8 ps as timed) | setup +12.2 ps at SS; hold above +20 ps at SS, and -3.9 ps at FF with the credit at one end, `spare_03_flop0` to `scan_out[4]` (open, `coupling_top`) |
-| Coupling estimate, boundary paths (own check) | slack >= 0 |  | setup above +20 ps, hold +6.3 ps at FF with the credit | setup above +20 ps; hold -2.0 ps at FF at one end, `u_bank_group1/ecc_uncorrected[0]` to `u_reg_core.bank_increment[9]` (fails) |
+| Coupling estimate, the top's own paths (own check) | 1.5: slack >= 0, setup at SS, hold at SS and FF with the credit, func and shift, in the top's sessions and the flat run |  | setup +12.2 ps at SS; hold above +20 ps at SS, and -3.9 ps at FF with the credit at one end, `spare_03_flop0` to `scan_out[4]` (open, `coupling_top`) | setup +18.8 ps at SS; hold above +20 ps at SS and +1.4 ps at FF with the credit |
+| Coupling estimate, boundary paths (own check) | slack >= 0 |  | setup above +20 ps; hold -2.0 ps at FF at one end, `u_bank_group1/ecc_uncorrected[0]` to `u_reg_core.bank_increment[9]` (fails) | setup above +20 ps; hold +3.2 ps at FF |
 | Coupling estimate, paths inside the partition (own check) | slack >= 0 alone and in every copy of the flat run | alone: setup +8.3 ps, hold +2.1 ps; flat: +8.4 and +2.1 ps |  |  |
-| Spare reach, routed | every cell within 25 um of a full group | 23.6 um, 390 spares in 26 groups | 23.2 um, 705 spares in 47 groups | 22.1 um, 52 groups |
+| Spare reach, routed | every cell within 25 um of a full group | 23.6 um, 390 spares in 26 groups | 22.1 um, 52 groups | 22.1 um, 52 groups |
 | Throughput, workload run | 500 per 1,000 cycles | 500 | 500 | 500 |
 | Return latency, every port to every bank group | <= 24 cycles | 21 | 21, all 16 pairs | 21, all 16 pairs |
 | Partition utilization | sized at 56%; routed at most 57.2% without spares (own check) | 57.2% routed, 56.81% without the spares |  |  |
 | Die area, outline and pins | 1.1 outlines; the partition's core fixed and every pin where 1.3.1 has it | 142.13 x 102.06 um = 14,506 um2, 394 signal pins at their 1.3.1 places | the same | the same |
-| SLVT share | <= 35% of cells | 1.5% | 2.9%, 1.8% over all cells | 3.5%, 2.0% over all cells |
+| SLVT share | <= 35% of cells | 1.5% | 3.5%, 2.0% over all cells | 3.6%, 2.0% over all cells |
 | Static IR drop | 1% partition, 2% top, 3% together | 0.56% | 1.53%, 2.10% through both levels | 1.53%, 2.10% through both levels |
 | DRC, LVS | clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean | 0 judged markers, LVS clean |
-| Power (workload, TT) | 1.5: top's own at most 16.5 mW, unit at most 169.3 mW (own check); partition at most 38.3 mW | 37.8 mW | 167.4 mW (16.1 mW own) | 167.4 mW (16.1 mW own) |
+| Power (workload, TT) | 1.5: top's own at most 16.5 mW, unit at most 169.3 mW (own check); partition at most 38.3 mW | 37.8 mW | 167.4 mW (16.1 mW own) | 167.3 mW (16.0 mW own) |
 | Mutants, lines and branches covered | 85%, 90%; main bench no fewer than 29 and 28 of 30 | 29 of 30, 100% and 100% | 28 of 30 (main bench), 99.8% and 99.2% | 28 of 30 (main bench), 99.8% and 99.2% |
-| Buffers of the top | repeaters, repair and hold together at most 8,210 (own check) |  | 8,120: 3,712 repeaters, 918 electrical and 59 setup repair, 3,431 hold; port buffers, outside the count, 628 | 8,873: 3,654 repeaters, 668 electrical and 214 setup repair, 4,337 hold; port buffers, outside the count, 628; over the cap, open (`buffer_cap_top`) |
-| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL | 10 of 10 checks, netlist proved against the RTL (run on the release build after the run) |
+| Buffers of the top | repeaters, repair and hold together at most 8,210 (own check) |  | 8,873: 3,654 repeaters, 668 electrical and 214 setup repair, 4,337 hold; port buffers, outside the count, 628; over the cap, open (`buffer_cap_top`) | 8,046: 3,476 repeaters, 668 electrical and 162 setup repair, 3,740 hold; port buffers, outside the count, 628 |
+| Hand-off views | each checked by another tool | 10 of 10 checks | 10 of 10 checks, netlist proved against the RTL (run on the release build after the run) | 10 of 10 checks, netlist proved against the RTL |
 | Scan shift | every chain | 4 chains | the same | the same |
-| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,739 | 21,510 |
+| Synthesized cells | top at most 24,000 | 23,709 (`RECONV_ENTRIES` = 4) | 21,510 | 21,510 |
 
-### The coupling estimate on 1.4 and 1.5 (1.5.1 in the table of targets)
+### The coupling estimate on 1.4 and 1.5 (1.5.1 and 1.5.2 in the table of targets)
 
 The sign-off command has no crosstalk analysis. `make coupling` and `make flat-coupling` estimate
 the delay that coupling can add or take away: each SPEF of the sign-off run is read as late
@@ -129,7 +129,8 @@ has worst slews of 150.5, 187.8, 157.1 and 164.6 ps and worst slacks of 135.9, 2
 166.5 ps, and release 1.5's 166.6, 194.1, 162.8 and 171.3 ps and 136.2, 227.6, 531.1 and 166.2 ps.
 Release 1.5.1's top (layout run 120) has worst slews of 150.3, 187.8, 164.5 and 233.8 ps and
 worst slacks of 244.2, 215.6, 218.5 and 169.6 ps, so its request data misses release 1.2's 227.3 ps
-by 11.7 ps, where 1.5 met it by 0.3 ps.
+by 11.7 ps, where 1.5 met it by 0.3 ps. Release 1.5.2's top (layout run 122) has worst slews of
+150.3, 181.9, 162.4 and 250.7 ps and worst slacks of 226.2, 211.9, 249.2 and 195.3 ps.
 
 The top's hold buffers by cause, 1.2 and 1.3: request data inputs 536 and 678, request header
 inputs 91 and 244, functional paths 486 and 1,715, scan links 82 and 194, queue macro inputs 18 and
@@ -140,43 +141,31 @@ request data now follows only that register's clock arrival against the ports' m
 
 ## What is closed and what is open
 
-Closed: release 1.5.1 mends the register slave, so that a register write in flight when `hresetn`
-falls takes effect with the data that the master drove before its reset, or not at all. The slave
-takes the write data at the first data-phase edge and starts the handshake only once its
-synchronized reset shows the edge after it. The resets run of the testbench sweeps a fabric reset
-with the master reset at the pin through a write's data phase at four clock settings; it fails on
-release 1.5's slave and passes now (`runs/register_write_reset.rst`). The top is laid out again on
-release 1.4's partition, which keeps its checksums and its sign-off record. Each strip's output
-stage is fenced at the band's middle. Both levels end SIGNOFF PASS in whole runs under the release
-bars with the locked limits, and the view checks pass 10 of 10 on each level (run on the release
-build after the run). The interface and the integration notes settle the eight outcomes that could
-not be read or were false.
+Closed: release 1.5.2 is signed off. Both levels end SIGNOFF PASS in one whole run under the release
+bars with the locked limits, and the own checks and the view checks pass in the same run
+(`runs/register_write_reset.rst`). Release 1.5.1 mended the register slave, so that a register
+write in flight when `hresetn` falls takes effect with the data that the master drove before its
+reset, or not at all. The slave takes the write data at the first data-phase edge and starts the
+handshake only once its synchronized reset shows the edge after it. The resets run of the
+testbench sweeps a fabric reset with the master reset at the pin through a write's data phase at
+four clock settings; it fails on release 1.5's slave and passes now. Release 1.5.2 changes the
+top's flow alone: the coupling repair times the copies at FF on a partition view under the
+estimate and runs in three passes, and the placed stages repair hold at the kit's wire prices. It
+meets the top's buffer cap and the estimate's hold on the top's own paths and on the boundary,
+which 1.5.1 missed. The partition is release 1.4's, which keeps its checksums and its sign-off
+record. The interface and the integration notes settle the eight outcomes that could not be read
+or were false.
 
 Open, each also listed in `tb/pending` under a key of the project's own:
 
-- The top's own paths miss the coupling estimate's hold at FF by 3.9 ps with the credit at one end,
-  the spare flop at the end of scan chain 4 (`spare_03_flop0`) to `scan_out[4]`, in func and shift
-  (`coupling_top`). The flow's repair ended at +2.1 ps at FF in its own sessions; the check on the
-  final layout reads -3.9 ps at that end, which was not followed up. Sign-off's hold at FF is
-  +17.1 ps. The release run's own checks failed on it, so release 1.5.1 is signed off by the
-  sign-off command at both levels but not by the project's own checks.
-- The flat run's boundary class misses the estimate's hold at FF by 2.0 ps at one end,
-  `u_bank_group1/ecc_uncorrected[0]` to `u_reg_core.bank_increment[9]` (`coupling_flat_boundary`).
-  The check holds a boundary miss open only at ends that it lists, so `make flat-coupling` fails.
-- The top's buffers, 8,873, exceed the release cap of 8,210 (`buffer_cap_top`). The targets check
-  reports the miss as open. The mended netlist placed differently across the band:
-  without the output stage fence its repair bought 1,673 setup buffers (9,593 in all, layout run
-  115), two narrower fences did not route, and the candidate's nominal hold repair placed 989 hold
-  cells at the clock tree against 288, most on the receive FIFOs' entries, whose clocks arrive up to
-  18 ps later than in run 115 at FF.
 - The sign-off command has no crosstalk analysis: it times each coupling capacitor grounded at its
   value. The project's own estimate covers delay only, with a Miller factor of 2 on late paths and
   none on early ones, which is not a strict bound: a neighbour with a faster edge than the victim's
   pushes it further. Glitch noise on a quiet net is not measured at all.
-- The bus plan's own targets against release 1.2 stay missed: the top's own power (16.1 against
-  14.7 mW) and every family's worst slew (150 to 234 ps against 113 to 116 ps) and the request data's worst
-  slack (215.6 against 227.3 ps, met by 0.3 ps in 1.5). `make census` gives them on the release's
-  layout.
+- The bus plan's own targets against release 1.2 stay missed: the top's own power (16.0 against
+  14.7 mW), every family's worst slew (150 to 251 ps against 113 to 116 ps) and the request data's
+  worst slack (211.9 against 227.3 ps, met by 0.3 ps in 1.5). `make census` gives them on the
+  release's layout.
 
 Open, and known weaknesses:
 
@@ -184,9 +173,15 @@ Open, and known weaknesses:
   chaotically (layout runs 114 to 119), and the router rests on some placements with tens of
   thousands of violations left. The flow pins 6 threads; the route stage fails plainly where the
   router rests.
-- The top's port registers lie within 46.4 ps of the mean arrival at SS against the limit of 55.6
-  ps (35.0 ps in 1.5), and its own paths meet the estimate's setup at SS by 12.2 ps. Its own power
-  leaves 0.4 mW of 16.5 mW.
+- The top's port registers lie within 47.6 ps of the mean arrival at SS against the limit of 55.6
+  ps (35.0 ps in 1.5). Under the estimate its own paths meet hold at FF by 1.4 ps with the credit
+  and setup at SS by 18.8 ps, and the boundary meets hold at FF by 3.2 ps. Its own power leaves
+  0.5 mW of 16.5 mW.
+- The repair's hold step leaves some ends short where setup under the estimate stands below its
+  margin (the request inputs of `g_ingress[3]`, 7.7 ps short in layout run 121). The flow pads them
+  with buffers at their pins, up to three, down to 5 ps of setup under the estimate.
+- The partition's view under the estimate is the flow's own product for the top's repair and is
+  not a hand-off view; it is written from the flow's extraction of the routed partition.
 - The repair under the estimate reads the fast corner's hold exactly and the slow corner's on the
   safe side, because one early input delay serves both corners: on release 1.4's top its session
   reads the worst path at SS at -59.9 ps where the check gives -36.8 ps (`make coupling-reading`;
@@ -223,7 +218,7 @@ Open, and known weaknesses:
   plan's repeaters add the rest. The top alone synthesizes to 1.8 times its estimate of 12,000.
 - The own checks do not hold the partition's power cap of 38.3 mW; the README gives it from the
   partition's sign-off report.
-- The pipeline Murphi model was not run again for releases 1.1 to 1.5.1, whose changes lie outside
+- The pipeline Murphi model was not run again for releases 1.1 to 1.5.2, whose changes lie outside
   the bank group's logic.
 
 ## Building
