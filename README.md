@@ -27,7 +27,7 @@ partition, the bank group `cst_bank_group`, with 22 SRAM macros.
 | 1.4 | d240361 | f644d4a | The partition's margin under the coupling estimate, the top laid again on the new partition |
 | 1.5 | 9047d6e | 0135dc0 | The top's own paths under the coupling estimate, on 1.4's partition |
 | 1.5.1 | f951e6c | bea8a85 | A register write that meets a fabric reset takes effect whole or not at all; the top laid again with its output stages fenced |
-| 1.5.2 | 862727a | @RELCOMMIT@ | The own checks of 1.5.1 met: the copies timed at FF under the coupling estimate, hold at the placed stages on the kit's wire prices, a third repair pass |
+| 1.5.2 | 862727a | 59f1953 | The own checks of 1.5.1 met: the copies timed at FF under the coupling estimate, hold at the placed stages on the kit's wire prices, a third repair pass |
 
 Each release rests on one run of `make signoff` from a clean clone of the commit in the second
 column, placed beside the project's checkout so that the sign-off command compared the locked
