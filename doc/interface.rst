@@ -560,8 +560,8 @@ Register transfers that meet a reset
      - The reset value, whatever the outcome of a write
    * - Fabric reset
      - None, because the master is reset too
-     - A write in flight takes effect whole, with its address, direction and the data driven at
-       its first data-phase edge, or not at all. A read has no effect.
+     - A write in flight takes effect whole, with its address, direction and the data that the
+       master drove before its reset, or not at all. A read has no effect.
    * - Both, in any order and overlap
      - OKAY, ERROR or none
      - The reset value
